@@ -1,0 +1,150 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Plan review findings and their cover
+.. ----------------------------------------------------------------------------
+
+##########################
+Sabang-RSD design review
+##########################
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it: ordinary operation, limits and mode changes, and budgets. A second
+review read the plan again for framing, resets, symbol order and ordering
+rules. The table keeps every finding that held, with its failing case, its
+severity, the change made and the test or run that covers it. Bench runs are
+named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Back to back, S1 of codeword k+2 rewrites the 128x64 half of codeword k
+       28 cycles into S3 of codeword k, so S3 would read another codeword's
+       positions and values.
+     - serious
+     - S1 writes the syndromes and test positions that S3 needs into words 229
+       to 240 of the codeword's own buffer.
+     - ``workload`` (six codewords back to back, bit-exact); buffer-switch
+       assertion that no two clients address one buffer.
+   * - R2
+     - 25 errors, one at the least reliable position whose second choice is
+       right: the kept vector flips it, and correcting only the roots leaves
+       that symbol wrong with ``out_fail`` low.
+     - serious
+     - S2 hands the kept vector index to S3, which takes the second choice at
+       every flipped position before adding the error value there.
+       ``out_count`` counts positions that differ from the hard decision.
+     - ``flips`` and ``beyond_t``
+   * - R3
+     - With every clock gate closed outside its window, gated registers see no
+       clock edge during reset and stay unknown.
+     - serious
+     - Each gate is forced open during its domain's reset, port registers are
+       on ungated clocks, SRAM chip enables are low in reset, and a minimum
+       reset width is specified.
+     - four-state reset simulation; ``core_reset``
+   * - R4
+     - A core reset in mid-stream restarts framing at the first beat, which is
+       offset from the codeword boundary forever after.
+     - serious
+     - After a core reset, framing starts only after 32 consecutive idle cycles.
+     - ``core_reset``
+   * - R5
+     - A register reset during a counter read releases before the core drops
+       its acknowledge, and the next read completes on the stale acknowledge.
+     - serious
+     - Each side leaves reset waiting to see the other side's signal low. Held
+       data registers have no reset.
+     - ``reg_reset``
+   * - R6
+     - A bare SRAM read stage has about 620 ps of slack while full stages end
+       near zero, far beyond the 140.6 ps stage-balance limit.
+     - serious
+     - Every pipeline stage of the re-encoder, recovery and EVU datapaths,
+       read stages included, is sized to 450 to 550 ps at SS.
+     - stage-balance script on the placed and routed database
+   * - R7
+     - S1 of codeword k+1 writes while S2 of codeword k reads through the one
+       port of the 128x64.
+     - moderate
+     - Fixed slots: S2 reads in even cycles, S1 writes in odd cycles.
+     - wrapper assertion of one request per cycle; ``workload``
+       (DECODE_INTERVAL at most 3,600)
+   * - R8
+     - With the forward map the preset coefficient is not an evaluation at a
+       finite point and needs S_49.
+     - moderate
+     - Reversed map with the preset point at x = 0, and S_1 to S_49 in the input
+       stage.
+     - ``model/crosscheck.py`` (S_49 = 0 for every encoded word, selection test
+       against S_49 of the plainly decoded word)
+   * - R9
+     - An input-spacing violation had no testable outcome.
+     - moderate
+     - The early beat is discarded and sets a sticky bit held in the core
+       domain, cleared by core reset or a write.
+     - ``spacing``
+   * - R10
+     - Free-running SRAM clocks would count about 3 mW a macro on top of the
+       specified macro power in the IR analysis.
+     - moderate
+     - Each SRAM clock is gated by its access inside its wrapper.
+     - sign-off power and IR run
+   * - R11
+     - Choosing the lane count for a cell count could read as logic added to
+       reach a size.
+     - moderate, plan kept
+     - ``LANES`` is the specification's sizing parameter with its accepted range,
+       and every lane does interpolation work.
+     - first synthesis count recorded in ``runs/``; floorplan check
+   * - R12
+     - Full-width via stacks at every rail crossing block over a fifth of the
+       vertical tracks under each strap.
+     - moderate
+     - Stack cut arrays are capped so that their pads block two or three tracks.
+     - global-route overflow and layer usage; IR drop run
+   * - S1
+     - The read channel alone restarts after 100 beats and idles. Framing that
+       restarts only after a core reset would cut every later codeword in the
+       wrong place. One early beat would shift all later codewords.
+     - serious
+     - Any 32 idle cycles discard a partial codeword and restart at beat 0.
+       After a spacing error the partial codeword is discarded and framing
+       waits for such a gap.
+     - ``channel_restart``, ``spacing``
+   * - S2
+     - A core reset while the register side waits for an acknowledge can hang
+       the port, or repeat an access on a stale acknowledge.
+     - serious
+     - The register side drops its request while the core is in reset and
+       raises it again once the acknowledge is low. The core waits for the
+       request to be low after its reset. The minimum core reset covers three
+       register clock cycles.
+     - ``core_reset_access``
+   * - S3
+     - The arrival order of the coefficients was not stated, so a reversed
+       write path would pass every block test and fail on tape.
+     - serious
+     - The specification fixes the order: the highest power arrives first.
+     - ``known_codeword`` (codeword of an independent systematic encoder)
+   * - S4
+     - Test order and the order of equal reliabilities were undefined, and they
+       change the result near the correction limit.
+     - moderate
+     - The vector index, the test order and the tie rule (earlier arrival first)
+       are specified and used in the model and the RTL.
+     - ``ties``
+   * - S5
+     - The effect of a single-domain reset on MODE and the counters was
+       contradictory.
+     - moderate
+     - A table gives the holding domain and the value after each reset alone.
+     - ``reset_values``

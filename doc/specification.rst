@@ -1,0 +1,466 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Sabang-RSD decoder specification
+.. ----------------------------------------------------------------------------
+
+##########################################
+Sabang-RSD soft-decision RS decoder
+##########################################
+
+1 Design
+========
+
+Sabang-RSD is a re-encoded low-complexity Chase (LCC) soft-decision decoder for
+the RS(458,410) code over GF(2^10), hardened as one flat block (sign-off level
+``sabang_rsd``) at 1,066.7 MHz. An enterprise tape-drive controller carries two
+of them, one for each read-channel group. The read channel delivers two symbols
+per beat, one beat every 16 core cycles, each symbol with a hard decision, a
+second choice and a 6-bit reliability. The decoder tests 256 vectors built from
+the eight least reliable positions and writes the corrected codeword out at a
+fixed latency of 10,950 cycles.
+
+The decoding scheme is selection-then-interpolation: the re-encoded points are
+interpolated once over their common part, the selection value of every test
+vector is found by tracking evaluation values through a depth-first walk of the
+test-vector tree, and only the two vectors that pass the selection test are
+interpolated in full. This follows Algorithm B of "Novel Interpolation and
+Polynomial Selection for Low-Complexity Chase Soft-Decision Reed-Solomon
+Decoding" (Section III). The reference model (``model/rsd_model.py``) is the
+normative definition of every decoded output. The interface, registers and
+reset behaviour seen at the pins are specified in ``doc/interface.rst``.
+
+2 Code and symbol order
+=======================
+
+2.1 Field and code
+------------------
+
+The field is GF(2^10) with the polynomial x^10 + x^3 + 1 and primitive element
+alpha = 0x002. A codeword is c(x) = c_0 + c_1 x + ... + c_457 x^457 with
+c(alpha^j) = 0 for j = 1 to 48, so t = 24.
+
+Position i has the locator value X_i = alpha^i and the evaluation point
+x_i = alpha^-i. In this reversed evaluation map a codeword is
+c_i = v_i f(x_i) with deg f <= 409 and column multipliers
+v_i = x_i^48 / prod_{l != i} (x_i - x_l). The write path presets the message
+symbol f(0) to zero. Because sum_i v_i f(x_i) x_i^-49 = f(0) / A(0) with
+A(x) = prod_i (x - x_i), every written codeword also has alpha^49 as a root,
+and a decoded word was written by the write path only if S_49 = 0. The preset
+point is x = 0, a finite point, so the selection value is an ordinary
+evaluation.
+
+2.2 Symbol order
+----------------
+
+The write path sends the coefficient of the highest power first. Symbol 0 of
+beat 0 carries c_457, symbol 1 of beat 0 carries c_456, and symbol 1 of beat 228
+carries c_0. Arrival symbol m (m = 2b + s for beat b and symbol s) is position
+i = 457 - m. The output uses the same order and packing.
+
+3 Decoding algorithm
+====================
+
+3.1 Syndromes and reliability order
+-----------------------------------
+
+The input stage accumulates S_j = r(alpha^j) of the hard decisions r for
+j = 1 to 49 while the codeword arrives. It also keeps the 48 least reliable
+positions in order of reliability, least reliable first. Equal reliabilities
+are ordered by arrival, the earlier symbol first. The sorted index k runs from
+0 to 47. Indices 0 to 7 are the test positions and indices 8 to 47 are the
+common points.
+
+3.2 Re-encoding and coordinate transform
+----------------------------------------
+
+Re-encoding finds the codeword that equals the hard decisions on the 410 most
+reliable positions. Its difference from the hard decisions is the erasure
+pattern of the 48 least reliable positions, and the coordinate transform
+divides out the factor that the 410 zero points force on every interpolation
+polynomial. Both steps fold into the following values, all computed in S1.
+
+- Erasure locator Gamma(x) = prod_k (1 + X_k x), degree 48, Gamma_0 = 1.
+- Erasure evaluator Omega(x) = S(x) Gamma(x) mod x^48, with
+  S(x) = S_1 + S_2 x + ... + S_48 x^47.
+- Preset-point value D = sum_{l=0..48} Gamma_l S_{49-l}.
+- For each sorted index k, with X = X_k:
+
+  - y_h[k] = X * sum_{m=0..47} Omega_m X^(47-m), which equals Omega(x_k) X^48,
+  - g[k] = X * sum_{m odd} Gamma_m X^(48-m), which equals Gamma'(x_k) X^48,
+  - delta[k] = second[k] XOR hard[k] and y_s[k] = y_h[k] XOR delta[k] g[k].
+
+The transformed point of position k is (x_k, y_h[k]) for the hard decision and
+(x_k, y_s[k]) for the second choice. The preset point is (0, D). All y values
+carry the common factor 1 / prod_k X_k, which is left out because it scales
+every discrepancy of the interpolation alike and changes no decision. The
+values need no division, so S1 uses four general multipliers and no inverter.
+
+3.3 Interpolation
+-----------------
+
+A bivariate polynomial Q = a(x) + b(x) y carries a weight w, the
+(1, k-1)-weighted degree in transformed coordinates. Interpolation starts from
+Q0 = 1 with w0 = 1 and Q1 = y with w1 = 0. One iteration at the point
+(xp, yp) does the following.
+
+1. The discrepancies are d0 = a0(xp) + b0(xp) yp and d1 = a1(xp) + b1(xp) yp.
+2. When both are zero, nothing changes.
+3. Otherwise the selected index s is 0 when d0 is nonzero and either d1 is zero
+   or w0 <= w1, and 1 otherwise. The other index is o.
+4. Qo becomes d_s Qo + d_o Qs, also when d_o is zero.
+5. Qs becomes (x + xp) Qs, and w_s grows by 1.
+
+The output polynomial is the one of smaller weight, Q0 on a tie. Its b(x) is
+the error locator. The registers hold 24 coefficients of a (degree 0 to 23) and
+25 of b (degree 0 to 24), and terms above are dropped. The output never has
+a higher weight than 24, and a polynomial whose weight passes 24 never feeds the
+other one, so the truncation changes no output.
+
+The three phases of Algorithm B are as follows.
+
+- B1 interpolates the 40 common points, k = 8 to 47 in that order, at
+  (x_k, y_h[k]). The polynomial evaluator of interpolator 1 gives the
+  discrepancies from the stored coefficients.
+- B2 finds the selection value of every test vector. During B1 each
+  evaluation-value update unit (EVU) tracks the values V0, V1 of Q0, Q1 at the
+  16 test points and at the preset point, starting from V0 = 1, V1 = y, with
+  the iteration's own update (Vo becomes d_s Vo + d_o Vs, Vs becomes
+  (x + xp) Vs). The tree walk then applies one iteration per level, with the
+  tracked values at the chosen point as its discrepancies.
+- B3 interpolates the two selected vectors from the B1 state with the eight
+  discrepancies that the EVU recorded on their paths.
+
+3.4 Test vectors and tree
+-------------------------
+
+Vector index v runs from 0 to 255. Bit n of v selects, at sorted index k = n,
+the hard decision (0) or the second choice (1). The test order is ascending v.
+Tree level L (0 to 7) decides bit 7 - L, so the root decides the eighth least
+reliable position and the leaves the least reliable one. A depth-first walk
+with the hard-decision child first visits the leaves in ascending v. The root
+split gives EVU 0 the vectors 0 to 127 and EVU 1 the vectors 128 to 255.
+
+3.5 Selection test
+------------------
+
+A vector passes when the tracked preset-point value of its output polynomial is
+zero. For a vector within t errors of a codeword this holds exactly when the
+corrected word has S_49 = 0, that is when its f(0) is zero. The two candidates
+are the first two passing vectors in test order.
+
+3.6 Candidate check and failure rule
+------------------------------------
+
+For each candidate the degree of Lambda = b is the index of its highest nonzero
+coefficient. A zero Lambda fails. The roots are the positions i = 0 to 457 with
+Lambda(x_i) = 0. A candidate passes when its root count equals its degree. The
+first candidate in test order that passes is kept. The decode fails when no
+vector passes the selection test or no candidate passes the check.
+
+3.7 Correction
+--------------
+
+The kept vector's errors are relative to its own test vector TV, which holds the
+second choice at each flipped position. S3 therefore forms the test vector's
+syndromes S_j + sum_{flipped k} delta[k] X_k^j (j = 1 to 48), the evaluator
+Omega_TV = S_TV Lambda mod x^48, and at each root the error value
+e_i = Omega_TV(x_i) / Lambda'(x_i). The output at a root is TV_i + e_i, at a
+flipped position that is not a root it is the second choice, and elsewhere the
+hard decision. ``out_count`` is the number of positions whose output differs
+from the hard decision, at most 24 + 8 = 32.
+
+On a failure the hard decisions are output with ``out_fail`` set and
+``out_count`` = 0. With correction disabled (MODE bit 0 = 0) the hard decisions
+are output with ``out_fail`` and ``out_count`` at 0, at the same latency.
+
+3.8 Model checks
+----------------
+
+``model/crosscheck.py`` decodes every test vector of random cases with a plain
+Berlekamp-Massey, Chien and Forney decoder written apart from the model. It
+checks that every word of the write-path encoder has S_1 to S_49 at zero, that
+for every test vector that the plain decoder corrects the model's selection
+test passes exactly when the corrected word has S_49 = 0, and that the kept
+output equals the plain decoder's first selected vector.
+
+4 Units and schedule
+====================
+
+4.1 Units
+---------
+
+The block is a macro-pipeline of an arrival stage, three decode stages and an
+output stage. The table lists each unit.
+
+=================  ====================  =======  ==============================================
+Unit               Module                Stage    Function
+=================  ====================  =======  ==============================================
+Input stage        ``rsd_input``         arrival  beat register, framing, buffer write, sorter,
+                                                  syndromes S_1 to S_49, double-banked for S1
+Re-encoder         ``rsd_reencoder``     S1       Gamma, Omega, D, transformed points
+Interpolator 1     ``rsd_interpolator``  S2       polynomial evaluator and update, B1 and B3
+Interpolator 2     ``rsd_interpolator``  S2       update only, B1 and B3 of the second candidate
+EVU 0 and 1        ``rsd_evu``           S2       value tracking in B1, tree walk of one half in B2
+Selector           ``rsd_selector``      S2       first two passing vectors, B3 hand-over
+S2 control         ``rsd_stage2``        S2       B1, B2, B3 sequencing, 128x64 reads
+Recovery           ``rsd_recovery``      S3       Chien search, root count, Forney, correction
+Buffer switch      ``rsd_cwbuf``         all      five codeword buffers and their clients
+Output stage       ``rsd_output``        output   corrected port, flag and count
+Sequencer          ``rsd_sequencer``     all      stage windows, busy time
+Register block     ``rsd_registers``     clk_reg  register port, counters, crossings
+=================  ====================  =======  ==============================================
+
+4.2 Stage windows
+-----------------
+
+Edge T is the clock edge that samples the last beat of a codeword at the port,
+and cycle c is the cycle that follows edge c. The table gives the windows.
+
+=========  ==================  ===========================
+Stage      Start pulse cycle   Window (cycles)
+=========  ==================  ===========================
+S1         T + 1               T + 1 to T + 3,650
+S2         T + 3,651           T + 3,651 to T + 7,300
+S3         T + 7,301           T + 7,301 to T + 10,950
+Output     T + 10,930          first beat sampled at T + 10,950
+=========  ==================  ===========================
+
+Each stage must finish within 3,600 cycles of its start, which leaves 50 cycles
+for the hand-over. The busy time of a stage is its done cycle minus its start
+cycle, and DECODE_INTERVAL holds the largest busy time since it was cleared.
+Last beats of consecutive codewords are at least 3,664 cycles apart, so a stage
+never holds two codewords.
+
+4.3 Buffers
+-----------
+
+Codeword sequence number q counts accepted codeword starts from core reset.
+Codeword q uses codeword buffer q mod 5 and 128x64 half q mod 2. A codeword
+holds its buffer from its first beat t0 to its last output beat at
+t0 + 3,648 + 10,950 + 3,648 = t0 + 18,246, and the fifth codeword after it
+starts no earlier than t0 + 5 x 3,664 = t0 + 18,320, so five buffers suffice.
+S1 writes everything that S3 needs into the codeword's own buffer (words 229 to
+240), because the 128x64 half of codeword q is rewritten by S1 of codeword q+2,
+28 cycles into S3 of codeword q.
+
+The 128x64 port is shared in fixed slots. S2 reads in even cycles and S1 writes
+in odd cycles, and each holds its request until its slot comes.
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+Eight single-port SRAM macros are used, each behind its own wrapper, which
+gates the macro clock with the access enable and holds the chip enable low in
+reset. Their views are typical-only, so their timing carries a 10% derate and
+every result that rests on them is an estimate.
+
+==================  ===================  =====  ============  ===============================
+Memory              Macro                Count  Size (um)     Wrapper
+==================  ===================  =====  ============  ===============================
+Codeword buffer     ``fakeram_256x64``   5      16.72 x 42.0  ``rsd_sram_256x64``
+Re-encoded values   ``fakeram7_128x64``  1      16.72 x 21.6  ``rsd_sram_128x64``
+Evaluation values   ``fakeram7_64x28``   2      14.63 x 6.0   ``rsd_sram_64x28``
+==================  ===================  =====  ============  ===============================
+
+5.2 Codeword buffer words
+-------------------------
+
+The table gives the layout of one codeword buffer.
+
+=========  ==========================================================================
+Words      Content
+=========  ==========================================================================
+0 to 228   beat b as received, symbol 0 at [25:0], symbol 1 at [51:26], [63:52] zero.
+           S3 rewrites the hard-decision fields [9:0] and [35:26] in place.
+229 to 236 S_1 to S_48, six per word, S_{6q+1} of word 229+q at [9:0]
+237 to 240 test positions k = 2w at [28:0] and k = 2w+1 at [60:32] of word 237+w,
+           each {delta[28:19], X[18:9], position[8:0]}
+241 to 255 unused
+=========  ==========================================================================
+
+5.3 Re-encoded values
+---------------------
+
+Half h of the 128x64 occupies addresses 64h to 64h + 63.
+
+=========  ==========================================================================
+Words      Content
+=========  ==========================================================================
+0 to 19    common points k = 8+2w at [29:0] and 9+2w at [59:30], each {0, y_h[19:10], x[9:0]}
+20 to 23   test points k = 2w at [29:0] and 2w+1 at [59:30] (w = word - 20), each
+           {y_s[29:20], y_h[19:10], x[9:0]}
+24         D at [9:0]
+=========  ==========================================================================
+
+5.4 Evaluation values
+---------------------
+
+Each EVU holds one word per tree level and point of the node on its current
+path: level L keeps the values of the points of the deeper levels and of the
+preset point, 15 + 13 + ... + 1 = 64 words of 28 bits. No more than 6 cycles
+pass from the read of a value to the write of its updated value.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The two clocks are asynchronous to each other and enter on the south edge.
+
+===========  ==============  =============  ====================================
+Clock        Func period     Shift period   Domain
+===========  ==============  =============  ====================================
+``clk_core`` 0.9375 ns       10 ns          decoding logic and the eight SRAMs
+``clk_reg``  5.0 ns          10 ns          register port and its crossing side
+===========  ==============  =============  ====================================
+
+The core clock is eight times the 133.33 Msymbol/s symbol clock. Every stage
+unit is clock-gated outside its window by ``rsd_clock_gate``, an integrated
+clock gate whose test enable is ``scan_en``. Each gate is forced open while its
+domain is in reset, and the port registers are on ungated clocks, so every
+register sees the synchronous reset.
+
+6.2 Resets
+----------
+
+Each domain has an active-low reset port that is asserted asynchronously and
+synchronized in its own domain by ``rsd_reset_sync``. The logic resets
+synchronously because the kit's scan flip-flops have no asynchronous reset.
+``rst_core_n`` must stay low for at least 16 ``clk_core`` cycles and 3
+``clk_reg`` cycles, so that the register side sees every core reset.
+``rst_reg_n`` must stay low for at least 3 ``clk_reg`` cycles.
+
+A core reset alone drops every codeword in flight, drives ``out_valid`` low and
+clears the core-held counters and the sticky spacing error. Framing then waits
+for 32 consecutive idle cycles on ``in_valid``, because a stream at one beat
+every 16 cycles never has such a gap and a reset in mid-codeword must not
+splice two codewords. A register reset alone returns the register side to idle
+and MODE to 1, and leaves the core running. ``doc/interface.rst`` gives the
+value of every register after each reset alone.
+
+6.3 Framing
+-----------
+
+Beats of one codeword are 16 to 32 cycles apart. Any run of 32 or more idle
+cycles discards a partial codeword and restarts framing at beat 0, so the read
+channel's gap between records, or after its own reset, always restarts it. A
+beat that comes less than 16 cycles after the last accepted beat is discarded
+and sets the sticky spacing error, the partial codeword is discarded, and
+framing waits for a 32-cycle gap. Accepted beats are therefore always at least
+16 cycles apart and the schedule holds.
+
+6.4 Crossings
+-------------
+
+Register accesses to core-held state cross by a four-phase level handshake with
+held data, through two-flop synchronizers. The held data registers have no
+reset. After its own reset each side waits until it sees the other side's
+signal low. When the register side sees the core in reset it drops its request
+and raises it again after the reset, once the core's acknowledge is low. MODE
+crosses to the core through a synchronizer and is sampled when the first beat
+of a codeword is accepted, so a codeword is never processed in two modes.
+
+6.5 Modes
+---------
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1,
+every clock gate is open, and both clocks run at 100 MHz. Eight scan chains run
+from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain 7 holds the ``clk_reg``
+domain, and no chain ends on the first stage of a synchronizer.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The die is a rectangle exactly 1.25 wide to 1 tall, with core margins in the
+same ratio, snapped to the 0.054 x 0.27 um site grid. The core area is the
+synthesized cell area plus the macro area (5 x 702.24 + 361.15 + 2 x 87.78 =
+4,047.9 um2), divided by the starting utilization of 0.53. The core height is
+the square root of that area divided by 1.25. The frozen values come from the
+first synthesis of the full design and are recorded in ``runs/``.
+
+7.2 Regions
+-----------
+
+Data flows from west to east. The table gives the regions in core coordinates
+from the south-west corner, for a core about 160 um wide.
+
+=======================  =============  ==============  ==========================================
+Region                   x (um)         y (um)          Contents
+=======================  =============  ==============  ==========================================
+Codeword buffer row      0 to 130       north 42        five ``fakeram_256x64``, paired face to
+                                                        face (MY, R0) around shared pin channels
+Keep-out                 east 25        north 25        no cells, no routing on M1 to M4
+Input                    0 to 30        below the row   input register at the west pins, sorter,
+                                                        syndromes
+Re-encoder               30 to 60       below the row   re-encoder, ``fakeram7_128x64`` on the
+                                                        south edge
+Interpolation            60 to 115      below the row   interpolators, EVUs, both
+                                                        ``fakeram7_64x28`` on the south edge
+Recovery and output      115 to 160     below keep-out  recovery, output register at the east pins
+Register block           south centre   south 15        register block, crossings, reset
+                                                        synchronizers
+=======================  =============  ==============  ==========================================
+
+Macros stay R0 or MY so that their M4 pins keep the horizontal direction of M4,
+and their pins face open channels with room for hold buffers. The ``in_*``
+pins are on the west edge at mid-height of the logic band, the ``out_*`` pins
+on the east edge below the keep-out, and every other pin on the south edge
+with ``clk_core`` at its centre. The interpolation region is congestion-bound,
+so its density is capped by the placement density and by soft blockages at the
+channel mouths.
+
+7.3 Power grid
+--------------
+
+Signals route on M1 to M7. The supply mesh is on M8 (horizontal) and M9
+(vertical). Cell rails on M1 and M2 reach the M9 straps through stacked vias
+at each crossing, and the macro pins on M4 join the mesh the same way. Each
+stack's cut array is capped so that its landing pads block two or three tracks,
+because full-width stacks every 0.54 um would take over a fifth of the vertical
+tracks under the straps. The grid is fed as the chip's bumps land on M9, one
+VDD and one VSS bump every 50 um in each direction, each a set of points on the
+straps under a 16 um pad. Static drop must stay within 2.5% per rail. The
+analysis adds the specified macro powers (1.5 mW for each 256x64 and 128x64,
+0.4 mW for each 64x28, 9.8 mW in all) to the macros' own Liberty power, which
+stays small because every SRAM clock is gated by its access.
+
+7.4 Clock tree, scan and clones
+-------------------------------
+
+The core tree is built on M5 and above from the south-centre root. The SRAM
+clock pins are taken off before the tree is built and hung on the register
+tree afterwards. Scan flip-flops are swapped in after the floorplan and
+stitched by location after cloning. After global placement the discrepancy
+registers of both interpolators (``disc_keep_q``, ``disc_other_q``) and the
+stage-control registers of S2 (``state_q``) are cloned from placed timing so
+that no clone drives more than 24 loads. Clones are named
+``<register>_clone<n>``, join the scan chains and are listed in the run report.
+
+8 Timing
+========
+
+The slow corner is SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at
+FF. The core period of 937.5 ps loses 28 ps of setup uncertainty, about 20 ps
+of clock skew and about 45 ps to the 5% derate, which leaves about 845 ps of
+path delay per stage, flip-flop clock-to-output and setup (about 90 ps)
+included.
+
+The stage-balance limit (15% of the period, 140.6 ps) binds harder than the
+period in the re-encoder, recovery and EVU datapaths. Each of their pipeline
+stages, SRAM read stages included, is sized to a path delay of 450 to 550 ps at
+SS, so a read stage carries the operand select after the 240 ps read (218 ps
+clock-to-output with the 10% derate). Their pipeline registers carry the
+suffix ``_s<n>`` so that the stage-balance script can group the endpoints.
+
+The symbol port leaves 534 ps after its 375 ps input delay and the corrected
+port 439 ps after its 470 ps output delay, so both are registered at the pins
+and their registers sit within 30 ps of the mean clock arrival. The register
+port budget is 45% of 5 ns each way. Crossings and reset inputs are bounded by
+a maximum delay of one core period with the hold check cut. SLVT cells stay at
+or below 28% of the cell count.

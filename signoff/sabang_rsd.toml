@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# sabang_rsd.toml  Sign-off configuration of the decoder block
+# ----------------------------------------------------------------------------
+
+include = "signoff/sabang_rsd.limits.toml"
+design  = "design.json"
+
+# ============================================================================
+# Built views
+# ============================================================================
+
+[files]
+synth = "build/flow/results/asap7/sabang_rsd/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/sabang_rsd/base/6_final.odb"
+gds   = "build/flow/results/asap7/sabang_rsd/base/6_final.gds"
+
+# ============================================================================
+# Macros: the kit's fakeram views with the project's own models
+# ============================================================================
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["model/sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["model/sram/fakeram7_64x28.sv"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Scan, inserted in the layout
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=workload"
