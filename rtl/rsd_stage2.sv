@@ -40,8 +40,8 @@ module rsd_stage2 #(
     PHASE_ITERATE
   } phase_t;
 
-  localparam logic [5:0] WORD_TEST = 6'd20;
-  localparam logic [5:0] WORD_LAST = 6'd39;
+  localparam logic [5:0] WORD_TEST      = 6'd20;
+  localparam logic [5:0] ITERATION_LAST = 6'd39;
 
   // ==========================================================================
   // Stage control registers
@@ -159,6 +159,7 @@ module rsd_stage2 #(
     if (rst) begin
       read_req_q  <= 1'b0;
       read_wait_q <= 1'b0;
+      read_addr_q <= 6'd0;
     end else begin
       read_wait_q <= granted;
       if (granted) begin
@@ -218,8 +219,13 @@ module rsd_stage2 #(
           init_y1_q     <= sr_rdata[29:20];
           load_word_q   <= {sr_rdata[59:50], sr_rdata[49:40]};
           load_second_q <= 1'b1;
-          test_x_q[{load_index_q[1:0], 1'b0} * 10 +: 10]   <= sr_rdata[9:0];
-          test_x_q[{load_index_q[1:0], 1'b1} * 10 +: 10]   <= sr_rdata[39:30];
+          // Constant slices, because Yosys read the variable part-select writes wrongly
+          for (int word = 0; word < 4; word++) begin
+            if (load_index_q[1:0] == 2'(word)) begin
+              test_x_q[word*20 +: 10]      <= sr_rdata[9:0];
+              test_x_q[word*20 + 10 +: 10] <= sr_rdata[39:30];
+            end
+          end
         end
       end else if (load_second_q) begin
         init_valid_q <= 1'b1;
@@ -321,7 +327,7 @@ module rsd_stage2 #(
               if ((pending_q & ~accepted) == 4'b0000) begin
                 iteration_q <= iteration_q + 6'd1;
                 phase_q     <= PHASE_FETCH;
-                if (iteration_q == WORD_LAST) begin
+                if (iteration_q == ITERATION_LAST) begin
                   state_q <= STATE_DRAIN;
                 end
               end
@@ -389,6 +395,7 @@ module rsd_stage2 #(
     .lambda   (lambda1)
   );
 
+  // Second candidate only, without an evaluator
   rsd_interpolator #(
     .LANES   (LANES),
     .WITH_PE (0)
