@@ -47,17 +47,19 @@ module rsd_evu #(
   // root edge has read them, and the two records reuse 48..63 afterwards.
   localparam logic [5:0] STORE_ROOT    = 6'd55;
 
-  // Register file of value pairs {V1, V0}
-  //   1        root discrepancy (also the B1 discrepancy)
-  //   2..13    discrepancy pair of depth 1..6 nodes, 2 * depth + kind
-  //   14..17   discrepancy pair of the two depth-7 nodes, 14 + 2 * bit6 + kind
-  //   18..20   depth-6 sources: (0, hard), (0, second), preset
-  //   21..22   preset value of the two depth-7 nodes
-  localparam int         REGISTERS     = 23;
-  localparam logic [4:0] REG_ROOT      = 5'd1;
-  localparam logic [4:0] REG_DEPTH7    = 5'd14;
-  localparam logic [4:0] REG_SOURCE6   = 5'd18;
-  localparam logic [4:0] REG_PRESET7   = 5'd21;
+  // Discrepancy registers, value pairs {V1 == 0, V0 == 0, V1, V0}
+  //   1        root pair (also the common-point pair)
+  //   2..13    pair of the depth 1..6 node, 2 * depth + kind
+  //   14..17   pair of the two depth-7 nodes, 14 + 2 * bit6 + kind
+  localparam int         DISC_REGISTERS = 18;
+  localparam logic [4:0] DISC_ROOT      = 5'd1;
+  localparam logic [4:0] DISC_DEPTH7    = 5'd14;
+
+  // Source registers
+  //   0..2     depth-6 node: (0, hard), (0, second), preset
+  //   3..4     preset value of the two depth-7 nodes
+  localparam logic [2:0] SOURCE_PRESET6 = 3'd2;
+  localparam logic [2:0] SOURCE_PRESET7 = 3'd3;
 
   localparam logic [3:0] PRESET        = 4'd8;
   localparam logic [3:0] LAST_COMMON   = UNIT ? 4'd7 : 4'd8;
@@ -70,7 +72,8 @@ module rsd_evu #(
 
   typedef enum logic [1:0] {
     TARGET_MEMORY,
-    TARGET_REGISTER,
+    TARGET_DISC,
+    TARGET_SOURCE,
     TARGET_LEAF
   } target_t;
 
@@ -84,7 +87,7 @@ module rsd_evu #(
   typedef struct packed {
     logic        valid;
     source_t     source;
-    logic [4:0]  source_register;
+    logic [2:0]  source_register;
     logic [4:0]  disc_register;
     logic        hold;
     target_t     target;
@@ -101,26 +104,6 @@ module rsd_evu #(
   } job_t;
 
   // ==========================================================================
-  // Field arithmetic
-  // ==========================================================================
-
-  function automatic logic [9:0] gf_multiply(input logic [9:0] a, input logic [9:0] b);
-    logic [18:0] product;
-    product = '0;
-    for (int i = 0; i < 10; i++) begin
-      if (b[i]) begin
-        product = product ^ (19'(a) << i);
-      end
-    end
-    for (int i = 18; i >= 10; i--) begin
-      if (product[i]) begin
-        product = product ^ (19'h409 << (i - 10));
-      end
-    end
-    return product[9:0];
-  endfunction
-
-  // ==========================================================================
   // Walk program tables
   // ==========================================================================
 
@@ -134,9 +117,11 @@ module rsd_evu #(
     endcase
   endfunction
 
-  // Job order within an edge. Three source jobs lead every edge so that the
-  // three jobs issued after a leaf never overwrite a discrepancy pair of its
-  // path, which a passing leaf still has to record.
+  // Job order within an edge. A passing leaf is only seen three jobs later,
+  // and its record is still taken from the path registers, so no edge may
+  // start by overwriting a discrepancy pair on the path just left. The
+  // depth-5 edge leads with the preset and hard pair that the block needs
+  // first.
   function automatic logic [3:0] edge_job(input logic [2:0] level, input logic [3:0] position);
     if (level == 3'd5) begin
       case (position)
@@ -184,17 +169,31 @@ module rsd_evu #(
   logic [3:0]       common_point_q;
   logic [9:0]       common_xp_q;
   logic [2:0]       cycle_q;
+  logic             next_ready_q;
+  logic             next_last_q;
+  logic [5:0]       next_address_q;
 
-  logic [19:0]      node_value_q [REGISTERS];
+  logic [21:0]      disc_q        [DISC_REGISTERS];
+  logic [19:0]      source_q      [5];
   logic signed [6:0] balance_q   [9];
 
   logic [1:0]       record_valid_q;
   logic [1:0]       record_written_q;
   logic [6:0]       record_leaf_q [2];
   logic [2:0]       flush_level_q;
+  logic             flush_write_q;
+  logic [5:0]       flush_address_q;
+  logic [4:0]       flush_register_q;
+  logic             flush_record;
+  logic             flush_step;
+  logic [4:0]       flush_register;
+  logic [6:0]       flush_leaf;
 
   logic             edge0_issue_q;
 
+  job_t             walk_job;
+  logic [5:0]       walk_address;
+  job_t             next_job_q;
   job_t             job;
   logic [5:0]       job_address;
   job_t             read_job_q;
@@ -228,7 +227,11 @@ module rsd_evu #(
   // Job generation
   // ==========================================================================
 
+  // The walk position registers describe the job after next_job_q, so that
+  // decoding the walk program stays off the issue path.
+
   logic       walk_running;
+  logic       walk_finished;
   logic       record_pending;
   logic       pipeline_empty;
   logic [3:0] job_index;
@@ -238,11 +241,13 @@ module rsd_evu #(
   logic [1:0] leaf_step;
   logic       branch_bit;
   logic       job_last;
+  logic       walk_issue;
+  logic       walk_advance;
 
   assign record_pending = |(record_valid_q & ~record_written_q);
+  assign walk_finished  = walk_end_q | halt | (&record_valid_q);
   assign pipeline_empty = ~read_job_q.valid & ~valid_s1 & ~valid_s2;
-  assign walk_running   = (mode_q == MODE_WALK) & ~walk_end_q & ~halt & ~record_pending
-                        & ~(&record_valid_q);
+  assign walk_running   = (mode_q == MODE_WALK) & ~walk_finished & ~record_pending;
 
   assign job_index  = edge_job(level_q, position_q);
   assign edge_last  = 4'd14 - {level_q, 1'b0};
@@ -264,114 +269,121 @@ module rsd_evu #(
                     : (position_q == edge_last);
 
   always_comb begin
-    job         = '0;
+    job         = next_job_q;
+    job.valid   = walk_running & next_ready_q;
     job.stamp   = cycle_q;
-    job_address = 6'd0;
+    job_address = next_address_q;
 
+    // Common point: update one tracked value in place
     if (common_busy_q) begin
-      // Common point: update one tracked value in place
+      job                = '0;
       job.valid          = 1'b1;
+      job.stamp          = cycle_q;
       job.source         = SOURCE_OWN;
       job_address        = store_address(common_point_q);
-      job.disc_register  = REG_ROOT;
+      job.disc_register  = DISC_ROOT;
       job.target         = TARGET_MEMORY;
       job.target_address = store_address(common_point_q);
       job.point          = common_point_q;
       job.common         = 1'b1;
       job.balance_write  = (common_point_q == LAST_COMMON);
-    end else if (walk_running) begin
-      job.valid = 1'b1;
-      job.level = level_q;
-
-      case (level_q)
-        3'd7: begin
-          // Root discrepancy copy
-          job.source          = SOURCE_OWN;
-          job_address         = STORE_ROOT;
-          job.disc_register   = REG_ROOT;
-          job.hold            = 1'b1;
-          job.target          = TARGET_REGISTER;
-          job.target_register = REG_ROOT;
-        end
-
-        3'd6: begin
-          if (position_q < 4'd6) begin
-            // Both depth-7 children of the depth-6 node
-            job.source          = SOURCE_REGISTER;
-            job.disc_register   = 5'd12 + 5'(block_bit);
-            job.parent_balance  = 4'd6;
-            job.child_balance   = 4'd7 + 4'(block_bit);
-            job.balance_write   = (block_step == 3'd0);
-            case (block_step)
-              3'd0: begin
-                job.source_register = REG_SOURCE6 + 5'd2;
-                job.target          = TARGET_REGISTER;
-                job.target_register = REG_PRESET7 + 5'(block_bit);
-                job.point           = PRESET;
-              end
-              3'd1: begin
-                job.source_register = REG_SOURCE6;
-                job.target          = TARGET_REGISTER;
-                job.target_register = REG_DEPTH7 + {3'd0, block_bit, 1'b0};
-                job.point           = 4'd0;
-              end
-              default: begin
-                job.source_register = REG_SOURCE6 + 5'd1;
-                job.target          = TARGET_REGISTER;
-                job.target_register = REG_DEPTH7 + {3'd0, block_bit, 1'b1};
-                job.point           = 4'd0;
-              end
-            endcase
-          end else begin
-            // Leaves
-            job.level           = 3'd7;
-            job.source          = SOURCE_REGISTER;
-            job.source_register = REG_PRESET7 + 5'(leaf_step[1]);
-            job.disc_register   = REG_DEPTH7 + {3'd0, leaf_step};
-            job.parent_balance  = 4'd7 + 4'(leaf_step[1]);
-            job.target          = TARGET_LEAF;
-            job.point           = PRESET;
-            job.leaf            = {node_q, leaf_step};
-          end
-        end
-
-        default: begin
-          // Edge from a node of depth level_q
-          job.point          = (job_index == edge_last) ? PRESET
-                             : 4'(3'd6 - level_q - 3'(job_index[3:1]));
-          job.parent_balance = 4'(level_q);
-          job.child_balance  = 4'(level_q) + 4'd1;
-          job.balance_write  = (position_q == 4'd0);
-
-          if (level_q == 3'd0) begin
-            if ((job.point != PRESET) & (job_index[0] != UNIT)) begin
-              job.source = SOURCE_PARTNER;
-            end else if ((job.point == PRESET) & UNIT) begin
-              job.source = SOURCE_PARTNER;
-            end else begin
-              job.source = SOURCE_OWN;
-            end
-            job_address        = store_address(job.point);
-            job.disc_register  = REG_ROOT;
-          end else begin
-            job.source         = SOURCE_OWN;
-            job_address        = slot_base(level_q) + 6'(job_index);
-            job.disc_register  = {1'b0, level_q, branch_bit};
-          end
-
-          if (job_index < 4'd2) begin
-            job.target          = TARGET_REGISTER;
-            job.target_register = {1'b0, level_q + 3'd1, job_index[0]};
-          end else if (level_q == 3'd5) begin
-            job.target          = TARGET_REGISTER;
-            job.target_register = REG_SOURCE6 + 5'(job_index - 4'd2);
-          end else begin
-            job.target          = TARGET_MEMORY;
-            job.target_address  = slot_base(level_q + 3'd1) + 6'(job_index) - 6'd2;
-          end
-        end
-      endcase
     end
+  end
+
+  always_comb begin
+    walk_job       = '0;
+    walk_job.level = level_q;
+    walk_address   = 6'd0;
+
+    case (level_q)
+      3'd7: begin
+        // Root discrepancy copy
+        walk_job.source          = SOURCE_OWN;
+        walk_address             = STORE_ROOT;
+        walk_job.disc_register   = DISC_ROOT;
+        walk_job.hold            = 1'b1;
+        walk_job.target          = TARGET_DISC;
+        walk_job.target_register = DISC_ROOT;
+      end
+
+      3'd6: begin
+        // Both depth-7 children before the four leaves, so that sibling
+        // jobs cover the update latency
+        if (position_q < 4'd6) begin
+          walk_job.source         = SOURCE_REGISTER;
+          walk_job.disc_register  = 5'd12 + 5'(block_bit);
+          walk_job.parent_balance = 4'd6;
+          walk_job.child_balance  = 4'd7 + 4'(block_bit);
+          walk_job.balance_write  = (block_step == 3'd0);
+          case (block_step)
+            3'd0: begin
+              walk_job.source_register = SOURCE_PRESET6;
+              walk_job.target          = TARGET_SOURCE;
+              walk_job.target_register = 5'(SOURCE_PRESET7) + 5'(block_bit);
+              walk_job.point           = PRESET;
+            end
+            3'd1: begin
+              walk_job.source_register = 3'd0;
+              walk_job.target          = TARGET_DISC;
+              walk_job.target_register = DISC_DEPTH7 + {3'd0, block_bit, 1'b0};
+              walk_job.point           = 4'd0;
+            end
+            default: begin
+              walk_job.source_register = 3'd1;
+              walk_job.target          = TARGET_DISC;
+              walk_job.target_register = DISC_DEPTH7 + {3'd0, block_bit, 1'b1};
+              walk_job.point           = 4'd0;
+            end
+          endcase
+        end else begin
+          // Leaves
+          walk_job.level           = 3'd7;
+          walk_job.source          = SOURCE_REGISTER;
+          walk_job.source_register = SOURCE_PRESET7 + 3'(leaf_step[1]);
+          walk_job.disc_register   = DISC_DEPTH7 + {3'd0, leaf_step};
+          walk_job.parent_balance  = 4'd7 + 4'(leaf_step[1]);
+          walk_job.target          = TARGET_LEAF;
+          walk_job.point           = PRESET;
+          walk_job.leaf            = {node_q, leaf_step};
+        end
+      end
+
+      default: begin
+        // Edge from a node of depth level_q
+        walk_job.point          = (job_index == edge_last) ? PRESET
+                                : 4'(3'd6 - level_q - 3'(job_index[3:1]));
+        walk_job.parent_balance = 4'(level_q);
+        walk_job.child_balance  = 4'(level_q) + 4'd1;
+        walk_job.balance_write  = (position_q == 4'd0);
+
+        if (level_q == 3'd0) begin
+          if ((walk_job.point != PRESET) & (job_index[0] != UNIT)) begin
+            walk_job.source = SOURCE_PARTNER;
+          end else if ((walk_job.point == PRESET) & UNIT) begin
+            walk_job.source = SOURCE_PARTNER;
+          end else begin
+            walk_job.source = SOURCE_OWN;
+          end
+          walk_address           = store_address(walk_job.point);
+          walk_job.disc_register = DISC_ROOT;
+        end else begin
+          walk_job.source        = SOURCE_OWN;
+          walk_address           = slot_base(level_q) + 6'(job_index);
+          walk_job.disc_register = {1'b0, level_q, branch_bit};
+        end
+
+        if (job_index < 4'd2) begin
+          walk_job.target          = TARGET_DISC;
+          walk_job.target_register = {1'b0, level_q + 3'd1, job_index[0]};
+        end else if (level_q == 3'd5) begin
+          walk_job.target          = TARGET_SOURCE;
+          walk_job.target_register = 5'(job_index - 4'd2);
+        end else begin
+          walk_job.target          = TARGET_MEMORY;
+          walk_job.target_address  = slot_base(level_q + 3'd1) + 6'(job_index) - 6'd2;
+        end
+      end
+    endcase
   end
 
   // ==========================================================================
@@ -385,8 +397,9 @@ module rsd_evu #(
   logic issue;
 
   function automatic logic writes_register(input logic valid, input target_t target,
-                                           input logic [4:0] written, input logic [4:0] read);
-    return valid & (target == TARGET_REGISTER) & (written == read);
+                                           input logic [4:0] written, input target_t kind,
+                                           input logic [4:0] read);
+    return valid & (target == kind) & (written == read);
   endfunction
 
   function automatic logic writes_memory(input logic valid, input target_t target,
@@ -406,15 +419,21 @@ module rsd_evu #(
                         | writes_memory(valid_s2, target_s2, address_s2, job_address));
 
   assign register_hazard = writes_register(read_job_q.valid, read_job_q.target,
-                                           read_job_q.target_register, job.disc_register)
-                         | writes_register(valid_s1, target_s1, register_s1, job.disc_register)
+                                           read_job_q.target_register, TARGET_DISC,
+                                           job.disc_register)
+                         | writes_register(valid_s1, target_s1, register_s1, TARGET_DISC,
+                                           job.disc_register)
                          | ((job.source == SOURCE_REGISTER)
                           & (writes_register(read_job_q.valid, read_job_q.target,
-                                             read_job_q.target_register, job.source_register)
-                           | writes_register(valid_s1, target_s1, register_s1,
-                                             job.source_register)));
+                                             read_job_q.target_register, TARGET_SOURCE,
+                                             5'(job.source_register))
+                           | writes_register(valid_s1, target_s1, register_s1, TARGET_SOURCE,
+                                             5'(job.source_register))));
 
-  assign issue = job.valid & ~(port_user & memory_write) & ~memory_hazard & ~register_hazard;
+  assign issue        = job.valid & ~(port_user & memory_write) & ~memory_hazard & ~register_hazard;
+  assign walk_issue   = issue & ~common_busy_q;
+  assign walk_advance = ((mode_q == MODE_WALK) & ~next_ready_q & ~walk_end_q)
+                      | (walk_issue & ~next_last_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -430,10 +449,15 @@ module rsd_evu #(
   // ==========================================================================
 
   logic [19:0]       source_value;
-  logic [19:0]       disc_pair;
+  logic [4:0]        disc_index;
+  logic [21:0]       disc_pair;
   logic signed [6:0] balance;
+  logic              balance_negative;
+  logic              balance_positive;
+  logic              balance_above_one;
   logic              no_change;
   logic              choice;
+  logic              output_index;
   logic signed [6:0] child;
   logic [9:0]        point_x;
   logic [9:0]        branch_x;
@@ -443,17 +467,28 @@ module rsd_evu #(
     case (read_job_q.source)
       SOURCE_OWN:     source_value = rdata[19:0];
       SOURCE_PARTNER: source_value = partner_rdata[19:0];
-      default:        source_value = node_value_q[read_job_q.source_register];
+      default:        source_value = source_q[read_job_q.source_register];
     endcase
   end
 
-  assign disc_pair = node_value_q[read_job_q.disc_register];
+  // The record flush shares the discrepancy read port while the pipeline
+  // is empty.
+  assign disc_index = read_job_q.valid ? read_job_q.disc_register : flush_register_q;
+  assign disc_pair  = disc_q[disc_index];
   assign balance   = balance_q[read_job_q.parent_balance];
 
-  // Branch choice (weights tracked as w0 - w1)
-  assign no_change = read_job_q.hold | (disc_pair == 20'd0);
-  assign choice    = ~((disc_pair[9:0] != 10'd0) & ((disc_pair[19:10] == 10'd0) | (balance <= 0)));
-  assign child     = no_change ? balance : choice ? balance - 7'sd1 : balance + 7'sd1;
+  // Branch choice, with the weights tracked as w0 - w1. The output index of
+  // a leaf compares the parent balance against constants, which keeps the
+  // balance adder off this path.
+  assign balance_negative  = balance[6];
+  assign balance_positive  = ~balance[6] & (balance[5:0] != 6'd0);
+  assign balance_above_one = ~balance[6] & (balance[5:1] != 5'd0);
+
+  assign no_change    = read_job_q.hold | (disc_pair[20] & disc_pair[21]);
+  assign choice       = ~(~disc_pair[20] & (disc_pair[21] | ~balance_positive));
+  assign output_index = no_change ? balance_positive
+                      : choice ? balance_above_one : ~balance_negative;
+  assign child        = no_change ? balance : choice ? balance - 7'sd1 : balance + 7'sd1;
 
   assign branch_point = 3'd7 - read_job_q.level;
   assign point_x      = read_job_q.point[3] ? 10'd0 : test_x[read_job_q.point[2:0] * 10 +: 10];
@@ -471,10 +506,10 @@ module rsd_evu #(
 
   always_ff @(posedge clk) begin
     value_s1    <= source_value;
-    disc_s1     <= no_change ? 20'd1 : disc_pair;
+    disc_s1     <= no_change ? 20'd1 : disc_pair[19:0];
     factor_s1   <= no_change ? 10'd1 : point_x ^ branch_x;
     choice_s1   <= no_change ? 1'b0 : choice;
-    output_s1   <= (child > 0);
+    output_s1   <= output_index;
     target_s1   <= read_job_q.target;
     address_s1  <= read_job_q.target_address;
     register_s1 <= read_job_q.target_register;
@@ -504,10 +539,31 @@ module rsd_evu #(
     end
   end
 
+  logic [9:0] keep_product;
+  logic [9:0] other_product;
+  logic [9:0] shift_product;
+
+  rsd_gf_mul keep_multiplier (
+    .a (disc_s1[9:0]),
+    .b (value_s1[19:10]),
+    .p (keep_product)
+  );
+
+  rsd_gf_mul other_multiplier (
+    .a (disc_s1[19:10]),
+    .b (value_s1[9:0]),
+    .p (other_product)
+  );
+
+  rsd_gf_mul shift_multiplier (
+    .a (factor_s1),
+    .b (choice_s1 ? value_s1[19:10] : value_s1[9:0]),
+    .p (shift_product)
+  );
+
   always_ff @(posedge clk) begin
-    other_s2    <= gf_multiply(disc_s1[9:0], value_s1[19:10])
-                 ^ gf_multiply(disc_s1[19:10], value_s1[9:0]);
-    shift_s2    <= gf_multiply(factor_s1, choice_s1 ? value_s1[19:10] : value_s1[9:0]);
+    other_s2    <= keep_product ^ other_product;
+    shift_s2    <= shift_product;
     choice_s2   <= choice_s1;
     output_s2   <= output_s1;
     target_s2   <= target_s1;
@@ -530,10 +586,16 @@ module rsd_evu #(
                        & ((output_s2 ? result[19:10] : result[9:0]) == 10'd0);
 
   always_ff @(posedge clk) begin
-    if (valid_s2 & (target_s2 == TARGET_REGISTER)) begin
-      node_value_q[register_s2] <= result;
+    if (valid_s2 & (target_s2 == TARGET_DISC)) begin
+      disc_q[register_s2] <= {result[19:10] == 10'd0, result[9:0] == 10'd0, result};
     end else if (b1_valid & b1_ready) begin
-      node_value_q[REG_ROOT] <= {b1_d1, b1_d0};
+      disc_q[DISC_ROOT] <= {b1_d1 == 10'd0, b1_d0 == 10'd0, b1_d1, b1_d0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_s2 & (target_s2 == TARGET_SOURCE)) begin
+      source_q[register_s2[2:0]] <= result;
     end
   end
 
@@ -570,21 +632,19 @@ module rsd_evu #(
   // Walk control
   // ==========================================================================
 
-  logic [1:0] flush_record;
-  logic       flush_write;
-  logic [4:0] flush_register;
-  logic [6:0] flush_leaf;
-
-  assign flush_record = (record_valid_q[0] & ~record_written_q[0]) ? 2'd0 : 2'd1;
-  assign flush_leaf   = record_leaf_q[flush_record[0]];
-  assign flush_write  = (mode_q == MODE_FLUSH) & pipeline_empty;
+  // A record is written one pair per cycle once the pipeline has drained.
+  // Each step registers the pair index and the word address, and the pair
+  // is written in the following cycle.
+  assign flush_record = ~(record_valid_q[0] & ~record_written_q[0]);
+  assign flush_leaf   = record_leaf_q[flush_record];
+  assign flush_step   = (mode_q == MODE_FLUSH) & pipeline_empty & record_pending;
 
   // Record level L holds the discrepancy pair of the path's level-L edge
   always_comb begin
     case (flush_level_q)
-      3'd0:    flush_register = REG_ROOT;
+      3'd0:    flush_register = DISC_ROOT;
       3'd6:    flush_register = 5'd12 + 5'(flush_leaf[1]);
-      3'd7:    flush_register = REG_DEPTH7 + {3'd0, flush_leaf[1:0]};
+      3'd7:    flush_register = DISC_DEPTH7 + {3'd0, flush_leaf[1:0]};
       default: flush_register = {1'b0, flush_level_q, flush_leaf[3'd7 - flush_level_q]};
     endcase
   end
@@ -596,6 +656,8 @@ module rsd_evu #(
       position_q    <= 4'd0;
       node_q        <= 5'd0;
       walk_end_q    <= 1'b0;
+      next_ready_q  <= 1'b0;
+      next_last_q   <= 1'b0;
       flush_level_q <= 3'd0;
     end else if (clear) begin
       mode_q        <= MODE_IDLE;
@@ -608,6 +670,7 @@ module rsd_evu #(
             position_q    <= 4'd0;
             node_q        <= 5'd0;
             walk_end_q    <= 1'b0;
+            next_ready_q  <= 1'b0;
             flush_level_q <= 3'd0;
           end
         end
@@ -615,39 +678,33 @@ module rsd_evu #(
         MODE_WALK: begin
           if (record_pending) begin
             mode_q <= MODE_FLUSH;
-          end else if ((walk_end_q | halt | (&record_valid_q)) & pipeline_empty) begin
+          end else if (walk_finished & pipeline_empty) begin
             mode_q <= MODE_DONE;
           end
         end
 
         MODE_FLUSH: begin
-          if (flush_write) begin
+          if (flush_step) begin
             flush_level_q <= flush_level_q + 3'd1;
-            if ((flush_level_q == 3'd7) & ~(record_valid_q[1] & ~record_written_q[1]
-                                            & (flush_record == 2'd0))) begin
-              if (walk_end_q | halt | (&record_valid_q)) begin
-                mode_q <= MODE_DONE;
-              end else begin
-                mode_q <= MODE_WALK;
-              end
+          end else if (!record_pending && !flush_write_q) begin
+            if (walk_finished) begin
+              mode_q <= MODE_DONE;
+            end else begin
+              mode_q <= MODE_WALK;
             end
           end
         end
 
         default: begin
-          if (walk_start) begin
-            mode_q        <= MODE_WALK;
-            level_q       <= 3'd7;
-            position_q    <= 4'd0;
-            node_q        <= 5'd0;
-            walk_end_q    <= 1'b0;
-            flush_level_q <= 3'd0;
-          end
         end
       endcase
 
-      // Walk position
-      if (issue & ~common_busy_q) begin
+      // Next job and walk position
+      if (walk_advance) begin
+        next_job_q     <= walk_job;
+        next_address_q <= walk_address;
+        next_last_q    <= job_last & (level_q == 3'd6) & (node_q == 5'd31);
+        next_ready_q   <= 1'b1;
         if (!job_last) begin
           position_q <= position_q + 4'd1;
         end else if (level_q == 3'd7) begin
@@ -656,13 +713,15 @@ module rsd_evu #(
         end else if (level_q != 3'd6) begin
           level_q    <= level_q + 3'd1;
           position_q <= 4'd0;
-        end else if (node_q == 5'd31) begin
-          walk_end_q <= 1'b1;
-        end else begin
+        end else if (node_q != 5'd31) begin
           node_q     <= node_q + 5'd1;
           level_q    <= next_level(4'(node_q + 5'd1));
           position_q <= 4'd0;
         end
+      end
+      if (walk_issue & next_last_q) begin
+        walk_end_q   <= 1'b1;
+        next_ready_q <= 1'b0;
       end
     end
   end
@@ -686,8 +745,8 @@ module rsd_evu #(
           record_valid_q[1] <= 1'b1;
         end
       end
-      if (flush_write & (flush_level_q == 3'd7)) begin
-        record_written_q[flush_record[0]] <= 1'b1;
+      if (flush_step & (flush_level_q == 3'd7)) begin
+        record_written_q[flush_record] <= 1'b1;
       end
     end
   end
@@ -700,6 +759,21 @@ module rsd_evu #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_write_q <= 1'b0;
+    end else begin
+      flush_write_q <= flush_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_step) begin
+      flush_register_q <= flush_register;
+      flush_address_q  <= {2'b11, flush_record, flush_level_q};
+    end
+  end
+
   assign record_count = {1'b0, record_valid_q[0]} + {1'b0, record_valid_q[1]};
   assign record_index = {UNIT, record_leaf_q[1], UNIT, record_leaf_q[0]};
   assign walk_done    = (mode_q == MODE_DONE);
@@ -708,7 +782,7 @@ module rsd_evu #(
     if (rst) begin
       edge0_issue_q <= 1'b0;
     end else begin
-      edge0_issue_q <= issue & ~common_busy_q & (level_q == 3'd0);
+      edge0_issue_q <= walk_issue & (job.level == 3'd0);
     end
   end
 
@@ -738,10 +812,10 @@ module rsd_evu #(
     if (memory_write) begin
       memory_write_enable = 1'b1;
       memory_address      = address_s2;
-    end else if (flush_write) begin
+    end else if (flush_write_q) begin
       memory_write_enable = 1'b1;
-      memory_address      = {2'b11, flush_record[0], flush_level_q};
-      memory_wdata        = {8'd0, node_value_q[flush_register]};
+      memory_address      = flush_address_q;
+      memory_wdata        = {8'd0, disc_pair[19:0]};
     end else if (init_write) begin
       memory_write_enable = 1'b1;
       memory_address      = store_address(init_point);
@@ -784,7 +858,7 @@ module rsd_evu #(
       assert (!read_job_q.valid || (read_job_q.source != SOURCE_PARTNER)
               || (partner_rdata[27:20] == 8'd0));
       // One access per cycle on the single port
-      assert (32'(memory_write) + 32'(flush_write) + 32'(init_write) + 32'(record_access)
+      assert (32'(memory_write) + 32'(flush_write_q) + 32'(init_write) + 32'(record_access)
               + 32'(issue_read) <= 1);
     end
   end

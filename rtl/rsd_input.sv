@@ -176,9 +176,9 @@ module rsd_input (
   // Codeword buffer write
   // ==========================================================================
 
-  logic       bw_en_q;
-  logic [2:0] bw_buf_q;
-  logic [7:0] bw_addr_q;
+  logic        bw_en_q;
+  logic [2:0]  bw_buf_q;
+  logic [7:0]  bw_addr_q;
   logic [51:0] work_q;
 
   always_ff @(posedge clk) begin
@@ -246,8 +246,8 @@ module rsd_input (
   // Symbol steps
   // ==========================================================================
 
-  // Symbol 0 of an accepted beat is taken in the next cycle, symbol 1 in the
-  // cycle after; the closed bank is loaded once the last symbol has settled.
+  // Symbol 0 of an accepted beat is taken in the next cycle and symbol 1 in
+  // the cycle after. The closed bank is loaded once the last symbol settled.
   logic step0_q;
   logic step1_q;
   logic first_q;
@@ -396,9 +396,9 @@ module rsd_input (
 
   always_ff @(posedge bank_clk) begin
     for (int k = 0; k < ENTRIES; k++) begin
-      bank_pos[k*9 +: 9]   <= entry_pos[k];
-      bank_X[k*10 +: 10]   <= entry_X[k];
-      bank_x[k*10 +: 10]   <= entry_x[k];
+      bank_pos[k*9 +: 9] <= entry_pos[k];
+      bank_X[k*10 +: 10] <= entry_X[k];
+      bank_x[k*10 +: 10] <= entry_x[k];
     end
     for (int j = 0; j < SYNDROMES; j++) begin
       bank_synd[j*10 +: 10] <= synd_q[j];

@@ -54,6 +54,7 @@ module rsd_selector (
     STEP_CAPTURE_FIRST,
     STEP_CAPTURE_SECOND,
     STEP_ISSUE,
+    STEP_SETTLE,
     STEP_FINISH
   } step_t;
 
@@ -212,11 +213,16 @@ module rsd_selector (
           if ((~it1_valid_q | it1_ready) & (~it2_valid_q | it2_ready)) begin
             level_q <= level_q + 3'd1;
             if (level_q == 3'd7) begin
-              step_q <= STEP_FINISH;
+              step_q <= STEP_SETTLE;
             end else begin
               step_q <= STEP_READ_FIRST;
             end
           end
+        end
+
+        // One cycle for it_ready to fall after the last iteration is accepted
+        STEP_SETTLE: begin
+          step_q <= STEP_FINISH;
         end
 
         STEP_FINISH: begin
