@@ -36,11 +36,12 @@ module rsd_recovery (
 
   localparam int         LOCATOR_TERMS   = 25;
   localparam int         NUMERATOR_TERMS = 24;
-  localparam int         TEST_POSITIONS  = 8;
   localparam logic [8:0] LAST_ARRIVAL    = 9'd457;
   localparam logic [7:0] SYNDROME_WORD   = 8'd233;
-  localparam logic [5:0] LAST_POWER      = 6'd48;
-  localparam logic [5:0] FIRST_KEPT      = 6'd25;
+  localparam logic [7:0] TEST_WORD       = 8'd237;
+  localparam logic [5:0] FIRST_POWER     = 6'd2;
+  localparam logic [5:0] FIRST_KEPT      = 6'd26;
+  localparam logic [5:0] LAST_POWER      = 6'd49;
   localparam logic [3:0] ROOT_LAST_STEP  = 4'd10;
 
   function automatic logic [9:0] alpha_power(input int exponent);
@@ -118,26 +119,27 @@ module rsd_recovery (
   logic [9:0]  spare_locator_q [LOCATOR_TERMS];
   logic [7:0]  flips_q;
   logic [7:0]  spare_flips_q;
+  logic        promote_q;
   logic        spare_valid_q;
   logic [4:0]  degree;
   logic        locator_zero;
 
   // Values read from the buffer
   logic [9:0]  syndrome_q [NUMERATOR_TERMS];
-  logic [9:0]  delta_q    [TEST_POSITIONS];
-  logic [9:0]  locator_x_q [TEST_POSITIONS];
-  logic [8:0]  position_q [TEST_POSITIONS];
   logic        capture_q;
-  logic [2:0]  capture_word_q;
+  logic [1:0]  capture_word_q;
   logic        capture_data_q;
-  logic [2:0]  capture_data_word_q;
+  logic [1:0]  capture_data_word_q;
+  logic        test_half;
+  logic [28:0] test_entry;
 
   // Chien search
   logic [9:0]  chien_q     [LOCATOR_TERMS];
   logic [9:0]  numerator_q [NUMERATOR_TERMS];
   logic [9:0]  chien_step     [LOCATOR_TERMS];
   logic [9:0]  numerator_step [NUMERATOR_TERMS];
-  logic        chien_start;
+  logic        chien_start_q;
+  logic        correcting_q;
   logic        chien_run_q;
   logic [8:0]  chien_arrival_q;
   logic [4:0]  root_count_q;
@@ -156,19 +158,24 @@ module rsd_recovery (
   logic        root_found;
   logic        job_start;
   logic [3:0]  job_step_q;
+  logic        job_busy_q;
   logic [9:0]  root_odd_q;
   logic [9:0]  root_numerator_q;
   logic        root_symbol_q;
 
   // Arithmetic unit
   arithmetic_t arithmetic_q;
-  logic        arithmetic_start;
+  logic        arithmetic_start_q;
   logic        arithmetic_empty;
   logic [2:0]  flip_k_q;
-  logic [5:0]  power_q;
+  logic [5:0]  flip_count_q;
   logic [4:0]  term_m_q;
   logic [4:0]  term_l_q;
   logic [4:0]  term_syndrome_q;
+  logic        fetch_valid_s1;
+  logic [4:0]  fetch_index_s1;
+  logic [9:0]  locator_term_s1;
+  logic [9:0]  syndrome_term_s1;
   logic [9:0]  opa_s2;
   logic [9:0]  opb_s2;
   logic        feedback_s2;
@@ -182,8 +189,9 @@ module rsd_recovery (
 
   // Flip pass
   logic [2:0]  flip_pass_k_q;
-  logic [1:0]  flip_step_q;
+  logic [2:0]  flip_step_q;
   logic        flip_symbol_q;
+  logic [9:0]  flip_delta_q;
   logic [8:0]  flip_arrival;
 
   // Buffer port
@@ -210,23 +218,28 @@ module rsd_recovery (
 
   logic passes_q;
 
-  // Root count check, registered because the degree comes from a 25-way priority encoder
+  // Root count check, registered after the 25-way degree encoder
   always_ff @(posedge clk) begin
     passes_q <= !locator_zero && degree == root_count_q;
   end
 
-  assign chien_start      = (control_q == LOAD && load_count_q == 4'd0)
-                          || (control_q == CHECK && passes_q && arithmetic_q == AU_READY);
-  assign arithmetic_start = control_q == LOAD && load_count_q == 4'd10;
-
+  // Start strobes are registered here because they drive the wide register banks
   always_ff @(posedge clk) begin
     if (rst) begin
-      control_q    <= IDLE;
-      mode_q       <= 1'b0;
-      attempt_q    <= 1'b0;
-      fail_q       <= 1'b0;
-      load_count_q <= 4'd0;
+      control_q          <= IDLE;
+      mode_q             <= 1'b0;
+      attempt_q          <= 1'b0;
+      fail_q             <= 1'b0;
+      load_count_q       <= 4'd0;
+      chien_start_q      <= 1'b0;
+      arithmetic_start_q <= 1'b0;
+      promote_q          <= 1'b0;
+      correcting_q       <= 1'b0;
     end else begin
+      chien_start_q      <= 1'b0;
+      arithmetic_start_q <= 1'b0;
+      promote_q          <= 1'b0;
+
       case (control_q)
         IDLE: begin
           if (s3_start) begin
@@ -243,8 +256,10 @@ module rsd_recovery (
         end
 
         LOAD: begin
-          load_count_q <= load_count_q + 4'd1;
-          if (load_count_q == 4'd10) begin
+          load_count_q       <= load_count_q + 4'd1;
+          chien_start_q      <= load_count_q == 4'd0;
+          arithmetic_start_q <= load_count_q == 4'd5;
+          if (load_count_q == 4'd6) begin
             control_q <= SEARCH;
           end
         end
@@ -258,9 +273,12 @@ module rsd_recovery (
         CHECK: begin
           if (passes_q) begin
             if (arithmetic_q == AU_READY) begin
-              control_q <= CORRECT;
+              chien_start_q <= 1'b1;
+              correcting_q  <= 1'b1;
+              control_q     <= CORRECT;
             end
           end else if (!attempt_q && spare_valid_q) begin
+            promote_q    <= 1'b1;
             attempt_q    <= 1'b1;
             load_count_q <= 4'd0;
             control_q    <= LOAD;
@@ -271,16 +289,17 @@ module rsd_recovery (
         end
 
         CORRECT: begin
-          if (!chien_run_q && !valid_s1 && job_step_q == 4'd0) begin
-            control_q <= FLIP;
+          if (!chien_start_q && !chien_run_q && !valid_s1 && !job_busy_q) begin
+            correcting_q <= 1'b0;
+            control_q    <= FLIP;
           end
         end
 
         FLIP: begin
-          if (flip_step_q == 2'd0 && !flips_q[flip_pass_k_q] && flip_pass_k_q == 3'd7) begin
+          if (flip_step_q == 3'd0 && !flips_q[flip_pass_k_q] && flip_pass_k_q == 3'd7) begin
             control_q <= SETTLE;
           end
-          if (flip_step_q == 2'd2 && flip_pass_k_q == 3'd7) begin
+          if (flip_step_q == 3'd4 && flip_pass_k_q == 3'd7) begin
             control_q <= SETTLE;
           end
         end
@@ -330,7 +349,7 @@ module rsd_recovery (
         locator_q[m]       <= cand_lambda[m*10 +: 10];
         spare_locator_q[m] <= cand_lambda[(LOCATOR_TERMS + m)*10 +: 10];
       end
-    end else if (control_q == CHECK && !passes_q && !attempt_q) begin
+    end else if (promote_q) begin
       flips_q <= spare_flips_q;
       for (int m = 0; m < LOCATOR_TERMS; m++) begin
         locator_q[m] <= spare_locator_q[m];
@@ -353,41 +372,35 @@ module rsd_recovery (
   // Syndromes and test positions from the buffer
   // ==========================================================================
 
-  // Words 233 to 240 are read back to back: S_25 to S_48, then the test positions
+  // Words 233 to 236 are read back to back for S_25 to S_48
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_q      <= 1'b0;
       capture_data_q <= 1'b0;
     end else begin
-      capture_q      <= control_q == LOAD && load_count_q < 4'd8;
+      capture_q      <= control_q == LOAD && load_count_q < 4'd4;
       capture_data_q <= capture_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    capture_word_q      <= load_count_q[2:0];
+    capture_word_q      <= load_count_q[1:0];
     capture_data_word_q <= capture_word_q;
   end
 
   always_ff @(posedge clk) begin
-    if (capture_data_q && !capture_data_word_q[2]) begin
+    if (capture_data_q) begin
       for (int n = 0; n < 6; n++) begin
-        syndrome_q[6*capture_data_word_q[1:0] + n] <= cb_rdata[n*10 +: 10];
+        syndrome_q[6*capture_data_word_q + n] <= cb_rdata[n*10 +: 10];
       end
     end else if (target_s3 == TARGET_SYNDROME) begin
       syndrome_q[index_s3] <= syndrome_q[index_s3] ^ prod_s3;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_data_q && capture_data_word_q[2]) begin
-      for (int half = 0; half < 2; half++) begin
-        position_q[2*capture_data_word_q[1:0] + half]  <= cb_rdata[32*half      +: 9];
-        locator_x_q[2*capture_data_word_q[1:0] + half] <= cb_rdata[32*half + 9  +: 10];
-        delta_q[2*capture_data_word_q[1:0] + half]     <= cb_rdata[32*half + 19 +: 10];
-      end
-    end
-  end
+  // Test positions are read again wherever they are used: {delta, X, pos}
+  assign test_half  = (control_q == FLIP) ? flip_pass_k_q[0] : flip_k_q[0];
+  assign test_entry = test_half ? cb_rdata[60:32] : cb_rdata[28:0];
 
   // ==========================================================================
   // Chien search
@@ -396,9 +409,9 @@ module rsd_recovery (
   // Root job waits
   // A root found while the previous root's error value is still in the
   // arithmetic unit stops the search, because that unit has one multiplier.
-  assign root_found = control_q == CORRECT && valid_s1 && root_s1;
-  assign job_start  = root_found && job_step_q == 4'd0;
-  assign hold       = root_found && job_step_q != 4'd0;
+  assign root_found = correcting_q && valid_s1 && root_s1;
+  assign job_start  = root_found && !job_busy_q;
+  assign hold       = root_found && job_busy_q;
   assign advance    = chien_run_q && !hold;
 
   // Constant steps, x_i = alpha^-i
@@ -416,7 +429,7 @@ module rsd_recovery (
     if (rst) begin
       chien_run_q     <= 1'b0;
       chien_arrival_q <= LAST_ARRIVAL;
-    end else if (chien_start) begin
+    end else if (chien_start_q) begin
       chien_run_q     <= 1'b1;
       chien_arrival_q <= LAST_ARRIVAL;
     end else if (advance) begin
@@ -427,7 +440,7 @@ module rsd_recovery (
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < LOCATOR_TERMS; m++) begin
-      if (chien_start) begin
+      if (chien_start_q) begin
         chien_q[m] <= locator_q[m];
       end else if (advance) begin
         chien_q[m] <= chien_step[m];
@@ -438,11 +451,11 @@ module rsd_recovery (
   // Numerator terms: accumulated by the arithmetic unit, then stepped in the second pass
   always_ff @(posedge clk) begin
     for (int m = 0; m < NUMERATOR_TERMS; m++) begin
-      if (arithmetic_start) begin
+      if (arithmetic_start_q) begin
         numerator_q[m] <= 10'd0;
       end else if (target_s3 == TARGET_NUMERATOR && index_s3 == 5'(m)) begin
         numerator_q[m] <= numerator_q[m] ^ prod_s3;
-      end else if (advance && control_q == CORRECT) begin
+      end else if (advance && correcting_q) begin
         numerator_q[m] <= numerator_step[m];
       end
     end
@@ -484,7 +497,7 @@ module rsd_recovery (
   always_ff @(posedge clk) begin
     if (rst) begin
       root_count_q <= 5'd0;
-    end else if (chien_start) begin
+    end else if (chien_start_q) begin
       root_count_q <= 5'd0;
     end else if (valid_s1 && root_s1 && !hold) begin
       root_count_q <= root_count_q + 5'd1;
@@ -495,16 +508,20 @@ module rsd_recovery (
   // Root job: error value Omega(x_i) / Lambda'(x_i) at one root
   // ==========================================================================
 
-  // The value is x^49 H(x) / odd(Lambda)(x), and 1/a = a^1022 is formed as
-  // ((a^3)^4 a^3)^16 (a^15) = a^255, then (a^255)^2 a = a^511, squared once more.
+  // The value is x^49 H(x) / odd(Lambda)(x) with odd(Lambda)(x) = x Lambda'(x).
+  // The divisor a is inverted as a^1022 through a^3, a^15, a^255 and a^511,
+  // and the last squaring is taken into the product with the numerator.
   always_ff @(posedge clk) begin
     if (rst) begin
       job_step_q <= 4'd0;
+      job_busy_q <= 1'b0;
     end else if (job_start) begin
       job_step_q <= 4'd1;
+      job_busy_q <= 1'b1;
     end else if (job_step_q == ROOT_LAST_STEP) begin
       job_step_q <= 4'd0;
-    end else if (job_step_q != 4'd0) begin
+      job_busy_q <= 1'b0;
+    end else if (job_busy_q) begin
       job_step_q <= job_step_q + 4'd1;
     end
   end
@@ -521,7 +538,7 @@ module rsd_recovery (
   // Arithmetic unit
   // ==========================================================================
 
-  assign arithmetic_empty = target_s2 == TARGET_NONE && target_s3 == TARGET_NONE;
+  assign arithmetic_empty = !fetch_valid_s1 && target_s2 == TARGET_NONE && target_s3 == TARGET_NONE;
 
   // Job sequence: test-vector syndromes, then numerator coefficients
   // A job left over from a failed first candidate stops when the buffer
@@ -529,14 +546,14 @@ module rsd_recovery (
   always_ff @(posedge clk) begin
     if (rst) begin
       arithmetic_q <= AU_IDLE;
-    end else if (arithmetic_start) begin
+    end else if (arithmetic_start_q) begin
       arithmetic_q <= AU_FLIP;
     end else if (control_q == LOAD) begin
       arithmetic_q <= AU_IDLE;
     end else begin
       case (arithmetic_q)
         AU_FLIP: begin
-          if (flip_k_q == 3'd7 && (!flips_q[7] || power_q == LAST_POWER)) begin
+          if (flip_k_q == 3'd7 && (!flips_q[7] || flip_count_q == LAST_POWER)) begin
             arithmetic_q <= AU_WAIT;
           end
         end
@@ -562,23 +579,26 @@ module rsd_recovery (
   end
 
   // Flip syndromes: delta_k X_k^j for j = 1 to 48, kept from j = 25
+  // Counts 0 and 1 read the test position, count j + 1 issues power j.
   always_ff @(posedge clk) begin
-    if (arithmetic_start) begin
-      flip_k_q <= 3'd0;
-      power_q  <= 6'd1;
+    if (arithmetic_start_q) begin
+      flip_k_q     <= 3'd0;
+      flip_count_q <= 6'd0;
     end else if (arithmetic_q == AU_FLIP) begin
-      if (!flips_q[flip_k_q] || power_q == LAST_POWER) begin
-        flip_k_q <= flip_k_q + 3'd1;
-        power_q  <= 6'd1;
+      if (!flips_q[flip_k_q] || flip_count_q == LAST_POWER) begin
+        flip_k_q     <= flip_k_q + 3'd1;
+        flip_count_q <= 6'd0;
       end else begin
-        power_q <= power_q + 6'd1;
+        flip_count_q <= flip_count_q + 6'd1;
       end
     end
   end
 
   // Numerator coefficients: H_m = sum over l = m+1 to 24 of Lambda_l S_(49+m-l)
+  // H is the part of S(x) Lambda(x) above x^48. At a root Omega(x_i) equals
+  // x_i^48 H(x_i), so only S_25 to S_48 are read and no Omega is formed.
   always_ff @(posedge clk) begin
-    if (arithmetic_start) begin
+    if (arithmetic_start_q) begin
       term_m_q        <= 5'd0;
       term_l_q        <= 5'd1;
       term_syndrome_q <= 5'd23;
@@ -594,6 +614,21 @@ module rsd_recovery (
     end
   end
 
+  // Coefficient and syndrome fetch, a cycle ahead of the operand stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid_s1 <= 1'b0;
+    end else begin
+      fetch_valid_s1 <= arithmetic_q == AU_NUMERATOR;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_index_s1   <= term_m_q;
+    locator_term_s1  <= locator_q[term_l_q];
+    syndrome_term_s1 <= syndrome_q[term_syndrome_q];
+  end
+
   // Operand stage
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -602,25 +637,27 @@ module rsd_recovery (
     end else begin
       target_s2   <= TARGET_NONE;
       feedback_s2 <= 1'b0;
-      if (arithmetic_q == AU_FLIP && flips_q[flip_k_q]) begin
-        feedback_s2 <= power_q != 6'd1;
-        if (power_q >= FIRST_KEPT) begin
+      if (arithmetic_q == AU_FLIP && flips_q[flip_k_q] && flip_count_q >= FIRST_POWER) begin
+        feedback_s2 <= flip_count_q != FIRST_POWER;
+        if (flip_count_q >= FIRST_KEPT) begin
           target_s2 <= TARGET_SYNDROME;
         end
-      end else if (arithmetic_q == AU_NUMERATOR) begin
+      end else if (fetch_valid_s1) begin
         target_s2 <= TARGET_NUMERATOR;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    index_s2 <= (arithmetic_q == AU_NUMERATOR) ? term_m_q : 5'(power_q - FIRST_KEPT);
+    index_s2 <= fetch_valid_s1 ? fetch_index_s1 : 5'(flip_count_q - FIRST_KEPT);
     if (arithmetic_q == AU_FLIP) begin
-      opa_s2 <= delta_q[flip_k_q];
-      opb_s2 <= locator_x_q[flip_k_q];
-    end else if (arithmetic_q == AU_NUMERATOR) begin
-      opa_s2 <= locator_q[term_l_q];
-      opb_s2 <= syndrome_q[term_syndrome_q];
+      if (flip_count_q == FIRST_POWER) begin
+        opa_s2 <= test_entry[28:19];
+        opb_s2 <= test_entry[18:9];
+      end
+    end else if (fetch_valid_s1) begin
+      opa_s2 <= locator_term_s1;
+      opb_s2 <= syndrome_term_s1;
     end else if (job_start) begin
       opa_s2 <= apply_matrix(SQUARE, odd_s1);
       opb_s2 <= odd_s1;
@@ -665,25 +702,27 @@ module rsd_recovery (
   // Flip pass: second choice at every flipped test position
   // ==========================================================================
 
-  assign flip_arrival = LAST_ARRIVAL - position_q[flip_pass_k_q];
+  // Steps: read the test position, wait, read its word, wait, write it back
+  assign flip_arrival = LAST_ARRIVAL - test_entry[8:0];
 
   always_ff @(posedge clk) begin
     if (control_q != FLIP) begin
       flip_pass_k_q <= 3'd0;
-      flip_step_q   <= 2'd0;
-    end else if (flip_step_q == 2'd0 && !flips_q[flip_pass_k_q]) begin
+      flip_step_q   <= 3'd0;
+    end else if (flip_step_q == 3'd0 && !flips_q[flip_pass_k_q]) begin
       flip_pass_k_q <= flip_pass_k_q + 3'd1;
-    end else if (flip_step_q == 2'd2) begin
+    end else if (flip_step_q == 3'd4) begin
       flip_pass_k_q <= flip_pass_k_q + 3'd1;
-      flip_step_q   <= 2'd0;
+      flip_step_q   <= 3'd0;
     end else begin
-      flip_step_q <= flip_step_q + 2'd1;
+      flip_step_q <= flip_step_q + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (control_q == FLIP && flip_step_q == 2'd0) begin
+    if (control_q == FLIP && flip_step_q == 3'd2) begin
       flip_symbol_q <= flip_arrival[0];
+      flip_delta_q  <= test_entry[28:19];
     end
   end
 
@@ -693,7 +732,7 @@ module rsd_recovery (
 
   // Read-modify-write of one symbol's hard-decision field
   assign merge_symbol = (control_q == FLIP) ? flip_symbol_q : root_symbol_q;
-  assign merge_value  = (control_q == FLIP) ? delta_q[flip_pass_k_q] : prod_s3;
+  assign merge_value  = (control_q == FLIP) ? flip_delta_q : prod_s3;
   assign read_hard    = merge_symbol ? cb_rdata[35:26] : cb_rdata[9:0];
   assign read_second  = merge_symbol ? cb_rdata[45:36] : cb_rdata[19:10];
 
@@ -713,7 +752,10 @@ module rsd_recovery (
     end else begin
       cb_en_q <= 1'b0;
       cb_we_q <= 1'b0;
-      if (control_q == LOAD && load_count_q < 4'd8) begin
+      if (control_q == LOAD && load_count_q < 4'd4) begin
+        cb_en_q <= 1'b1;
+      end
+      if (arithmetic_q == AU_FLIP && flips_q[flip_k_q] && flip_count_q == 6'd0) begin
         cb_en_q <= 1'b1;
       end
       if (job_start) begin
@@ -723,10 +765,13 @@ module rsd_recovery (
         cb_en_q <= 1'b1;
         cb_we_q <= 1'b1;
       end
-      if (control_q == FLIP && flip_step_q == 2'd0 && flips_q[flip_pass_k_q]) begin
+      if (control_q == FLIP && flip_step_q == 3'd0 && flips_q[flip_pass_k_q]) begin
         cb_en_q <= 1'b1;
       end
-      if (control_q == FLIP && flip_step_q == 2'd2) begin
+      if (control_q == FLIP && flip_step_q == 3'd2) begin
+        cb_en_q <= 1'b1;
+      end
+      if (control_q == FLIP && flip_step_q == 3'd4) begin
         cb_en_q <= 1'b1;
         cb_we_q <= 1'b1;
       end
@@ -736,17 +781,21 @@ module rsd_recovery (
   always_ff @(posedge clk) begin
     if (control_q == LOAD) begin
       cb_addr_q <= SYNDROME_WORD + {4'd0, load_count_q};
+    end else if (arithmetic_q == AU_FLIP) begin
+      cb_addr_q <= TEST_WORD + {6'd0, flip_k_q[2:1]};
     end else if (job_start) begin
       cb_addr_q <= arrival_s1[8:1];
-    end else if (control_q == FLIP && flip_step_q == 2'd0) begin
+    end else if (control_q == FLIP && flip_step_q == 3'd0) begin
+      cb_addr_q <= TEST_WORD + {6'd0, flip_pass_k_q[2:1]};
+    end else if (control_q == FLIP && flip_step_q == 3'd2) begin
       cb_addr_q <= flip_arrival[8:1];
     end
   end
 
   always_ff @(posedge clk) begin
     write_word_s4 <= merged_word;
-    raise_s4      <= control_q == FLIP && flip_step_q == 2'd2 && read_hard != read_second;
-    lower_s4      <= control_q == FLIP && flip_step_q == 2'd2 && read_hard != (read_second ^ merge_value);
+    raise_s4      <= control_q == FLIP && flip_step_q == 3'd4 && read_hard != read_second;
+    lower_s4      <= control_q == FLIP && flip_step_q == 3'd4 && read_hard != (read_second ^ merge_value);
   end
 
   assign cb_en    = cb_en_q;
