@@ -160,13 +160,17 @@ vector passes the selection test or no candidate passes the check.
 --------------
 
 The kept vector's errors are relative to its own test vector TV, which holds the
-second choice at each flipped position. S3 therefore forms the test vector's
-syndromes S_j + sum_{flipped k} delta[k] X_k^j (j = 1 to 48), the evaluator
-Omega_TV = S_TV Lambda mod x^48, and at each root the error value
-e_i = Omega_TV(x_i) / Lambda'(x_i). The output at a root is TV_i + e_i, at a
-flipped position that is not a root it is the second choice, and elsewhere the
-hard decision. ``out_count`` is the number of positions whose output differs
-from the hard decision, at most 24 + 8 = 32.
+second choice at each flipped position. The error value at a root i is
+e_i = Omega_TV(x_i) / Lambda'(x_i), with Omega_TV = S_TV Lambda mod x^48 and
+the test vector's syndromes S_j + sum_{flipped k} delta[k] X_k^j (j = 1 to 48).
+S3 computes the same value without forming Omega_TV. Writing
+S_TV(x) Lambda(x) = Omega_TV(x) + x^48 H(x), a root gives
+Omega_TV(x_i) = x_i^48 H(x_i), and H needs only S_25 to S_48 because
+deg Lambda <= 24. The divisor is inverted as a^1022 on the shared multiplier.
+The output at a root is TV_i + e_i, at a flipped position that is not a root it
+is the second choice, and elsewhere the hard decision. ``out_count`` is the
+number of positions whose output differs from the hard decision, at most
+24 + 8 = 32.
 
 On a failure the hard decisions are output with ``out_fail`` set and
 ``out_count`` = 0. With correction disabled (MODE bit 0 = 0) the hard decisions
@@ -297,10 +301,20 @@ Words      Content
 5.4 Evaluation values
 ---------------------
 
-Each EVU holds one word per tree level and point of the node on its current
-path: level L keeps the values of the points of the deeper levels and of the
-preset point, 15 + 13 + ... + 1 = 64 words of 28 bits. No more than 6 cycles
-pass from the read of a value to the write of its updated value.
+Each EVU owns one 64x28, whose words hold one value pair (V0, V1) and a zero
+flag for each value. Words 0 to 44 hold the values of the nodes at tree depths
+1 to 5 on the current path, one word per (depth, point). Words 48 to 63 hold
+the B1 results and later the discrepancy records of the unit's first two
+passing vectors. The discrepancy pairs and the values at depths 6 and 7 stay
+in flip-flops, so that the last two levels, which hold three quarters of the
+tree's nodes, run without a memory round trip. No more than 6 cycles pass from
+the read of a value to the write of its updated value (3 in this design), and
+an assertion in the RTL checks the bound.
+
+During B1 the work is split: EVU 0 tracks the hard-decision points and the
+preset point, EVU 1 the second-choice points. The two units then run the root
+edge in step, each reading the other's memory. EVU 0 stops after its second
+passing vector, and EVU 1 after its second or as soon as EVU 0 has two.
 
 6 Clocks, resets and modes
 ==========================

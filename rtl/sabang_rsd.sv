@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module sabang_rsd #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        clk_core,
   input  logic        clk_reg,
