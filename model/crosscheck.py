@@ -207,8 +207,10 @@ def main():
         problems, compared, fail, right = check_case(*make_case(rng, errors, flips))
         print("case %2d errors %2d flips %d: %3d vectors compared, fail %d, right %d, %s"
               % (case, errors, flips, compared, fail, right, "ok" if not problems else "MISMATCH"))
-        for problem in problems:
+        for problem in problems[:4]:
             print("    " + problem)
+        if len(problems) > 4:
+            print("    and %d more" % (len(problems) - 4))
         failed_cases += 1 if problems else 0
     print("%d passed, %d failed" % (cases - failed_cases, failed_cases))
     return 1 if failed_cases else 0

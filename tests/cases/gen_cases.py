@@ -161,6 +161,7 @@ class Case:
         self.output, self.fail, self.count, info = model.decode(self.beats, trace=True)
         self.passing = info.get("stage2", {}).get("passing", [])
         self.candidates = info.get("stage2", {}).get("candidates", [])
+        self.degrees = [model.poly_degree(b) for b in info.get("stage2", {}).get("lambdas", [])]
         self.kept = info.get("kept")
         self.errors = sum(1 for h, c in zip(hard, codeword) if h != c)
         self.positions = info["positions"]
@@ -248,6 +249,13 @@ def flips(rng):
         lambda: make(rng, "", soft=everything, reliable=24),
         lambda case: case.corrected() and len(case.candidates) == 2 and case.kept == case.candidates[1],
         400))
+    # The first two vectors differ only at k 0, where both choices are wrong, so the
+    # two candidates have locators of one degree and the second cannot hide a wrong
+    # check of the first.
+    case = make(rng, "6 errors, k 0 wrong in both choices", hard_test=(0,), reliable=5)
+    case.expect(corrected=True, count=6, kept=0)
+    assert case.candidates == [0, 1] and case.degrees == [6, 6]
+    cases.append(case)
     return cases
 
 
