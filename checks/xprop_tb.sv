@@ -66,6 +66,9 @@ module xprop_tb;
   integer unknown;
   integer reset_cycles;
 
+  logic [27:0] core_outputs;
+  logic [40:0] register_outputs;
+
   initial begin
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
       reset_cycles = 16;
@@ -88,22 +91,26 @@ module xprop_tb;
   end
 
   // Count only after both synchronized resets have surely released
+  // Outputs are copied into variables before the test, because Icarus 13
+  // reports a known concatenation as unknown in a repeated $isunknown.
   initial begin
     unknown = 0;
     wait (rst_core_n === 1'b1);
     repeat (4) @(posedge clk_reg);
     for (core_edges = 0; core_edges < 200; core_edges = core_edges + 1) begin
       @(negedge clk_core);
-      if ($isunknown({out_valid, out_fail, out_count, out_data})) begin
+      core_outputs     = {out_valid, out_fail, out_count, out_data};
+      register_outputs = {reg_ack, reg_rdata, scan_out};
+      if ($isunknown(core_outputs)) begin
         unknown = unknown + 1;
         if (unknown <= 5) begin
-          $display("unknown core output at %0t: valid %b fail %b count %b", $time, out_valid, out_fail, out_count);
+          $display("unknown core output at %0t: valid %b fail %b count %b data %b", $realtime, out_valid, out_fail, out_count, out_data);
         end
       end
-      if ($isunknown({reg_ack, reg_rdata, scan_out})) begin
+      if ($isunknown(register_outputs)) begin
         unknown = unknown + 1;
         if (unknown <= 5) begin
-          $display("unknown register output at %0t: ack %b", $time, reg_ack);
+          $display("unknown register output at %0t: ack %b rdata %b scan %b", $realtime, reg_ack, reg_rdata, scan_out);
         end
       end
     end
