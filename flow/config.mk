@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings for sabang_rsd
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export PROJECT_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_SCRIPTS     := $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM          = asap7
+export DESIGN_NAME       = sabang_rsd
+export VERILOG_FILES     = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
+export FUNC_SDC          = $(PROJECT_ROOT)/constraints/func.sdc
+
+export SRAM_MACROS       = fakeram_256x64 fakeram7_128x64 fakeram7_64x28
+export ADDITIONAL_LEFS   = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS   = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The first flavour gives the flops, clock buffers, ties and taps
+export ASAP7_USE_VT      = LVT RVT SLVT
+
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export CORNER            = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS        = -noabc
+export ADDER_MAP_FILE    =
+export ABC_AREA          = 0
+
+# DFFHQx4 has no scan twin. Barring it leaves DFFHQN flops, which the
+# floorplan swaps for SDFH. The platform sets this list with a plain
+# assignment, so only an override reaches it.
+override DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export DONT_USE_CELLS
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export FLOORPLAN_UTILIZATION = 0.53
+export FLOORPLAN_ASPECT      = 1.25
+
+export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS        = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/macro_place.tcl
+export POST_MACRO_PLACE_TCL  = $(FLOW_SCRIPTS)/blockages.tcl
+export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL          = $(FLOW_SCRIPTS)/pdn_mesh.tcl
+
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/supply_connect.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/layer_rc.tcl
