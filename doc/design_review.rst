@@ -50,7 +50,7 @@ named by their ``+test`` argument.
      - Each gate is forced open during its domain's reset, port registers are
        on ungated clocks, SRAM chip enables are low in reset, and a minimum
        reset width is specified.
-     - four-state reset simulation; ``core_reset``
+     - four-state reset simulation (``checks/xprop.sh``); ``core_reset``
    * - R4
      - A core reset in mid-stream restarts framing at the first beat, which is
        offset from the codeword boundary forever after.
@@ -70,7 +70,8 @@ named by their ``+test`` argument.
      - serious
      - Every pipeline stage of the re-encoder, recovery and EVU datapaths,
        read stages included, is sized to 450 to 550 ps at SS.
-     - stage-balance script on the placed and routed database
+     - stage-balance script (``checks/stage_balance.tcl``) on the placed and
+       routed database
    * - R7
      - S1 of codeword k+1 writes while S2 of codeword k reads through the one
        port of the 128x64.
@@ -147,4 +148,5 @@ named by their ``+test`` argument.
        contradictory.
      - moderate
      - A table gives the holding domain and the value after each reset alone.
-     - ``reset_values``
+     - ``core_reset``, ``core_reset_access``, ``reg_reset`` and ``spacing``
+       (register values after each reset alone)

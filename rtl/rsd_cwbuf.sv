@@ -79,6 +79,37 @@ module rsd_cwbuf (
       end
     end
 
+    // Codeword ownership, for the checks only
+    // Beat 0 of a new codeword starts its ownership of the buffer. S3 may read
+    // the re-encoder's words only after S1 wrote them for this codeword, and the
+    // output stage may read beats only once the codeword has all 229.
+    logic beats_complete_q;
+    logic results_written_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        beats_complete_q  <= 1'b0;
+        results_written_q <= 1'b0;
+      end else if (from_input && bw_we && (bw_addr == 8'd0)) begin
+        beats_complete_q  <= 1'b0;
+        results_written_q <= 1'b0;
+      end else begin
+        if (from_input && bw_we && (bw_addr == 8'd228)) begin
+          beats_complete_q <= 1'b1;
+        end
+        if (from_reencoder && rb_we && (rb_addr == 8'd240)) begin
+          results_written_q <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(from_recovery && !cb_we && (cb_addr >= 8'd229)) || results_written_q);
+        assert (!from_output || beats_complete_q);
+      end
+    end
+
     rsd_sram_256x64 sram (
       .clk   (clk),
       .rst   (rst),

@@ -651,4 +651,21 @@ module rsd_interpolator #(
     end
   end
 
+  // One-cycle coefficient update, for the checks only
+  // The broadcast registers change only in the cycle after a request is
+  // taken, so every lane update of a pass multiplies their current values.
+  logic [19:0] disc_previous_q;
+  logic        disc_loaded_q;
+
+  always_ff @(posedge clk) begin
+    disc_previous_q <= {disc_keep_q, disc_other_q};
+    disc_loaded_q   <= take_init | take_iterate | take_evaluate;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!iterate_pass_q || disc_loaded_q || ({disc_keep_q, disc_other_q} == disc_previous_q));
+    end
+  end
+
 endmodule

@@ -370,4 +370,19 @@ module sabang_rsd #(
     .busy_clear    (busy_clear)
   );
 
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // S1 and S3 address only the buffer of the codeword that owns their window,
+  // so neither reads words written for another codeword. The output stage is
+  // held to complete codewords by the buffer switch's own check, because its
+  // last reads overlap the next codeword's start.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core) begin
+      assert (!rb_en || (rb_buf == s1_buf));
+      assert (!cb_en || (cb_buf == s3_buf));
+    end
+  end
+
 endmodule

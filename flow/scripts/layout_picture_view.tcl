@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------------
+# layout_picture_view.tcl  View settings for the layout picture
+# ----------------------------------------------------------------------------
+
+# Supply layers hidden so that the cells and signal wires show
+foreach layer {M8 M9 V7 V8} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
+gui::set_display_controls "Nets/Power"  visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::fit
+save_image -resolution 0.25 $::env(PICTURE_PNG)

@@ -1,0 +1,23 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of flow runs
+.. ----------------------------------------------------------------------------
+
+#############
+Flow runs
+#############
+
+Each row is one run of the flow on the full design. Slacks are at SS with 5%
+derates and the specification's uncertainty, in ps. Hold is the worst over the
+slow and fast corners. Overflow is from global routing. Area is the standard
+cell area reported by the stage, without macros. A dash means the stage did
+not produce the figure.
+
+==============================  ==============  =======  =======  ============  ==========  ====  ==========  ============================
+Run                             Stage reached   WNS      TNS      Hold          Overflow    DRC   Area (um2)  Record
+==============================  ==============  =======  =======  ============  ==========  ====  ==========  ============================
+synthesis, LANES 8              synthesis       \-       \-       \-            \-          \-    9,696.6     ``synth_lanes.rst``
+synthesis, LANES 6              synthesis       \-       \-       \-            \-          \-    9,322.9     ``synth_lanes.rst``
+first placement, LANES 6        placement       -7.8     -18.4    -4.2 (ideal   0 (trial)   \-    10,197      ``place_first.rst``
+                                                                  clocks, no
+                                                                  repair)
+==============================  ==============  =======  =======  ============  ==========  ====  ==========  ============================
