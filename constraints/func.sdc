@@ -64,10 +64,20 @@ set_output_delay {*}$core_edge -max 375 $core_scan_out
 set_output_delay {*}$core_edge -min 0   $core_scan_out
 
 # Scan enable reaches both domains but is timed against the core clock, which
-# clocks nearly all of its loads. Its paths into the register domain then fall
-# under the crossing bound below.
+# clocks nearly all of its loads.
 set_input_delay  {*}$core_edge -max 375 [get_ports scan_en]
 set_input_delay  {*}$core_edge -min 0   [get_ports scan_en]
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # Functional mode holds scan_en low; shift mode times it in its own SDC.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The flow leaves scan_en free so that hold repair sees the shift paths.
+  # Its setup paths would be timed from the mean clock arrival into clock-gate
+  # and flop enables that sit early on the tree, a case that functional mode
+  # never has, so only their hold is kept.
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # clk_reg: register port and scan chain 7
