@@ -213,6 +213,12 @@ Sequencer          ``rsd_sequencer``     all      stage windows, busy time
 Register block     ``rsd_registers``     clk_reg  register port, counters, crossings
 =================  ====================  =======  ==============================================
 
+The sizing parameter ``LANES`` sets the GF(2^10) multiply lanes of each
+interpolator, accepted from 6 to 12. The first synthesis gave 71,992 cells at
+6 and 75,479 at 8, both above the planned 48,000, so ``LANES`` is 6, the
+accepted value nearest the planned size. S2 then takes 2,111 cycles at most,
+and 1,839 at 12, so every accepted value keeps within 3,600.
+
 4.2 Stage windows
 -----------------
 
