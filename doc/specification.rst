@@ -216,8 +216,9 @@ Register block     ``rsd_registers``     clk_reg  register port, counters, cross
 The sizing parameter ``LANES`` sets the GF(2^10) multiply lanes of each
 interpolator, accepted from 6 to 12. The first synthesis gave 71,992 cells at
 6 and 75,479 at 8, both above the planned 48,000, so ``LANES`` is 6, the
-accepted value nearest the planned size. S2 then takes 2,111 cycles at most,
-and 1,839 at 12, so every accepted value keeps within 3,600.
+accepted value nearest the planned size. The bench's workload run reads a
+decode interval of 2,102 cycles at 6, 1,926 at 8 and 1,923 at 12 (where the
+re-encoder's 1,923 cycles bind), so every accepted value keeps within 3,600.
 
 4.2 Stage windows
 -----------------

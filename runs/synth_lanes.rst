@@ -33,5 +33,7 @@ syndromes, the re-encoder's coefficient ring, the interpolators' coefficients
 and the recovery unit's Chien registers) and from the unoptimized mapping that
 ``-noabc`` gives.
 
-At ``LANES`` = 6 the workload run of the bench prints
-``FIGURE decode_interval 2102`` (bound 3,600), against 1,926 at ``LANES`` = 8.
+The workload run of the bench prints ``FIGURE decode_interval 2102`` at
+``LANES`` = 6 (bound 3,600). The same run on copies of the RTL with the top's
+default set to 8 and 12 printed 1,926 and 1,923. At 12 the re-encoder's 1,923
+busy cycles bind, and S2 is shorter.
