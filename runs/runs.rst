@@ -20,4 +20,6 @@ synthesis, LANES 6              synthesis       \-       \-       \-            
 first placement, LANES 6        placement       -7.8     -18.4    -4.2 (ideal   0 (trial)   \-    10,197      ``place_first.rst``
                                                                   clocks, no
                                                                   repair)
+placement in CI, 444c011        placement       0.0      0.0      +12.7 (SS,    \-          \-    10,181      ``place_ci.rst``
+                                                                  ideal clocks)
 ==============================  ==============  =======  =======  ============  ==========  ====  ==========  ============================

@@ -11,11 +11,11 @@ registers and reset behaviour are in `doc/interface.rst`.
 
 ![Placed layout: five codeword buffers on the north edge, the 128x64 and the two 64x28 on the south edge, the keep-out in the north-east corner](runs/layout_place.png)
 
-The picture is the placed database of the first placement (`runs/place_first.rst`). The block has not been routed yet.
+The picture is the placed database of the CI run at commit 444c011 (`runs/place_ci.rst`). The block has not been routed yet.
 
 ## Status
 
-The block is **not signed off**. It has been placed, not yet routed, and no whole sign-off run has been made. The figures below come from the RTL and flow at commit 2dab807, on which `make ci` passed from a clean clone (the first placement was run on the same RTL); later commits added assertions, records and the functional-mode case analysis of `scan_en`. Each figure names the run or record that gave it.
+The block is **not signed off**. It has been placed, not yet routed, and no whole sign-off run has been made. The figures below come from commit 444c011, on which `bash .ci/run` (`make ci`) passed from a clean clone with `5 passed, 0 failed`; later commits changed only documents and records. Each figure names the run or record that gave it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -25,17 +25,17 @@ The block is **not signed off**. It has been placed, not yet routed, and no whol
 | Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | `signoff run --only mutants` |
 | Gate simulation, synthesized netlist | every run passes | 12 of 12 (final netlist not yet built) | `signoff run --only gatesim` |
-| Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | WNS -7.8 ps, TNS -18.4 ps at placement, ideal clocks | `runs/place_first.rst` |
-| Hold at SS and FF | 8 ps uncertainty | not yet measured (no clock tree) | |
-| Outline | 1.25:1, 53% starting utilization | die 189.000 x 151.200 um, core 183.600 x 146.880 um, 53.26% | `runs/place_first.rst` |
+| Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | no negative slack at placement (worst +106.0 ps), ideal clocks; -243.8 ps on a clock-gate enable in a first clock-tree probe | `runs/place_ci.rst`, `runs/cts_probe.rst` |
+| Hold at SS and FF | 8 ps uncertainty | +12.7 ps at SS with ideal clocks; FF and the built tree not yet measured | `runs/place_ci.rst` |
+| Outline | 1.25:1, 53% starting utilization | die 189.000 x 151.200 um, core 183.600 x 146.880 um, 53.28% | `runs/place_ci.rst` |
 | Keep-out | 25 x 25 um, no cells, no M1 to M4 | clean (floorplan check) | `make check` |
 | Layers | signals M1 to M7, supply M8 and M9 | held by the flow settings and the floorplan check | `make check` |
-| SLVT share | at most 28% of cells | 15.8% at placement | `checks/slvt_share.tcl` |
-| Stage-slack spread | at most 140.6 ps after route | 211.5 ps at placement (estimated wires); after route not measured | `checks/stage_balance.tcl` |
+| SLVT share | at most 28% of cells | 15.69% at placement | `checks/slvt_share.tcl` on `runs/place_ci.rst` |
+| Stage-slack spread | at most 140.6 ps after route | 220.4 ps at placement (estimated wires); after route not measured | `checks/stage_balance.tcl` on `runs/place_ci.rst` |
 | Clones | at most 24 loads each | not yet in the flow | |
 | Scan | full scan, eight chains | scan flip-flops swapped in; chains not yet stitched | `make check` |
 | Static IR drop | at most 2.5% per rail | not yet measured | |
-| Cell count | about 48,000 planned, at most 96,000 | 71,992 at `LANES` = 6 | `runs/synth_lanes.rst` |
+| Cell count | about 48,000 planned, at most 96,000 | 71,977 at `LANES` = 6 | `runs/place_ci.rst`, `runs/synth_lanes.rst` |
 
 ### Closed
 
@@ -47,7 +47,7 @@ The block is **not signed off**. It has been placed, not yet routed, and no whol
 ### Open
 
 - Clones, scan stitching, clock tree, routing, GDS and the whole sign-off run (`signoff/pending` lists the project checks that wait for them).
-- Stage-slack spread of 211.5 ps at placement against 140.6 ps.
+- Stage-slack spread of 220.4 ps at placement against 140.6 ps: the recovery unit's operand stage and the re-encoder's buffer-read stage are about 740 ps long.
 - A first clock tree (`runs/cts_probe.rst`) showed the stage clock-gate enables 244 ps short, because the ungated flip-flops are delayed to match the gated subtrees while the gates sit early on the tree.
 - RTL freeze has not been declared.
 - A second mutant draw (`--seed 2`) caught 24 of 30, below the 85% bar; the default draw that CI runs passes.
