@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan_size.tcl scan_swap.tcl pins.tcl \
                       macro_place.tcl blockages.tcl pdn.tcl pdn_mesh.tcl)
-PLACE_SCRIPTS     = flow/scripts/supply_connect.tcl
+PLACE_SCRIPTS     = flow/scripts/clone.tcl flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl
 
 .PHONY: all synth floorplan place check clean
 all: place
@@ -84,7 +84,7 @@ clean:
 SIGNOFF_CONFIG = signoff/sabang_rsd.toml
 PLACED         = $(RESULTS)/3_place.odb
 
-.PHONY: ci bench mutants crosscheck early xprop
+.PHONY: ci bench mutants crosscheck early clones xprop
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
@@ -101,8 +101,11 @@ xprop:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff_early
 
+clones: place
+	DATABASE=$(abspath $(PLACED)) openroad -no_init -no_splash -exit checks/clone_loads.tcl
+
 # Each step runs even after an earlier one failed; the summary line counts them.
-CI_STEPS = mutants crosscheck xprop early check
+CI_STEPS = mutants crosscheck xprop early check clones
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -457,11 +457,19 @@ stays small because every SRAM clock is gated by its access.
 The core tree is built on M5 and above from the south-centre root. The SRAM
 clock pins are taken off before the tree is built and hung on the register
 tree afterwards. Scan flip-flops are swapped in after the floorplan and
-stitched by location after cloning. After global placement the discrepancy
-registers of both interpolators (``disc_keep_q``, ``disc_other_q``) and the
-stage-control registers of S2 (``state_q``) are cloned from placed timing so
-that no clone drives more than 24 loads. Clones are named
-``<register>_clone<n>``, join the scan chains and are listed in the run report.
+stitched by location after cloning, in eight chains: seven balanced chains of
+core flip-flops, each a vertical strip walked up and back down so that it
+starts and ends near the scan pins, and chain 7 with every ``clk_reg``
+flip-flop. A synchronizer's first stage sits directly ahead of its second, so
+no chain ends on one. After global placement the registers broadcast to every
+coefficient lane of the interpolators (the discrepancy registers
+``disc_keep_q`` and ``disc_other_q``, and with them the selection and point
+registers ``select_q`` and ``xp_q``) and the stage-control registers of S2
+(``state_q``, ``phase_q``) are cloned from placed timing, so that no register
+or clone drives more than 24 loads. Each clone takes a group of at most 22
+loads by location, leaving room for its scan successor and one inverter, is
+placed at the centre of its loads, is named ``<register>_clone<n>``, joins the
+scan chains and is listed in the run's clone report.
 
 8 Timing
 ========

@@ -67,6 +67,8 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/clone.tcl
+export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/supply_connect.tcl
 
 # ----------------------------------------------------------------------------
