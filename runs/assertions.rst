@@ -25,8 +25,17 @@ Assertion                 Property                                    Bad input 
 ``rsd_interpolator``      the broadcast discrepancy registers hold    registers reloaded in every cycle of a
                           still through a coefficient-update pass,    pass; fired at 6,978 ns
                           so each update is one cycle from them
-``rsd_evu``               no more than 6 cycles from the SRAM read    not run on a bad input here
-                          of a value to its written-back value
-``rsd_sram_128x64``       at most one request per cycle on the        not run on a bad input here
-                          shared port
+``rsd_evu``               no more than 6 cycles from the SRAM read    read stamp taken 4 cycles earlier, as a
+                          of a value to its written-back value        7-cycle recurrence would give; fired at
+                                                                      6,980 ns
+``rsd_sram_128x64``       at most one request per cycle on the        S1 granted in every cycle, with both
+                          shared port                                 requests raised together in a small
+                                                                      testbench of the wrapper; fired at 11 ns
 ========================  ==========================================  ========================================
+
+Two weaknesses showed on the way. The EVU's bound is measured with a 3-bit
+cycle stamp, so a recurrence of 8 cycles or more wraps and is not seen: with
+the read stamp taken 5 cycles earlier the assertion stayed silent. The 128x64
+bad grant did not fire in the twelve bench runs, because S1's writes and S2's
+reads never fell in one cycle there, so the wrapper's assertion was shown in
+its own small testbench.
