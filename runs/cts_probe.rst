@@ -47,10 +47,26 @@ putting five delay buffers ahead of them, so ordinary flip-flops see about
 tree, and lose the difference against the early gate clock. The second group
 is the write data path of the codeword buffers seen at placement.
 
+Two more probes on the same placement changed only the tree builder's
+options. With ``-balance_levels`` the tree and the figures were the same. With
+``-no_insertion_delay`` the delay buffers ahead of the ungated flip-flops went,
+and the skew moved to the macros:
+
+.. code-block:: text
+
+    669.39 source latency codeword_buffers.g_buffer[2].sram.macro/clk ^
+   -280.01 target latency output_stage.hold_data_q[4]$_DFFE_PP_/CLK ^
+    394.94 setup skew
+   tns max -1676.17
+   wns max -149.19
+
 4 Next
 ======
 
 The stage gates need their enables from flip-flops on their own early branch,
 or the tree must place the gates near their sinks with shallow gated subtrees
-so that the ungated branch needs no delay buffers. The write data to the
+so that the ungated branch needs no delay buffers. The SRAM clocks, each behind
+its own access gate, must join the register tree at the latency of the
+flip-flops that talk to them, as the plan's hand-built hookup after the tree
+intends, rather than set the insertion target for the whole tree. The write data to the
 codeword buffers needs a register next to the buffer row. Neither is done yet.
