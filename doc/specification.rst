@@ -402,14 +402,21 @@ The die is a rectangle exactly 1.25 wide to 1 tall, with core margins in the
 same ratio, snapped to the 0.054 x 0.27 um site grid. The core area is the
 synthesized cell area plus the macro area (5 x 702.24 + 361.15 + 2 x 87.78 =
 4,047.9 um2), divided by the starting utilization of 0.53. The core height is
-the square root of that area divided by 1.25. The frozen values come from the
-first synthesis of the full design and are recorded in ``runs/``.
+the square root of that area divided by 1.25. A core of k x 1.35 um by
+k x 1.08 um is exactly 1.25:1 and lies on the site grid for every whole k, so
+the height is rounded to the nearest multiple of 1.08 um, and each margin is
+two such steps (2.70 um at the sides, 2.16 um at the top and bottom). The
+flip-flops are counted at the area of their scan twins, which replace them
+straight after the floorplan. With 10,312.9 um2 of cells this gives a core of
+183.600 x 146.880 um and a die of 189.000 x 151.200 um at 53.3% starting
+utilization (``runs/place_ci.rst``). The outline is frozen at RTL freeze.
 
 7.2 Regions
 -----------
 
 Data flows from west to east. The table gives the regions in core coordinates
-from the south-west corner, for a core about 160 um wide.
+from the south-west corner. They were laid out for a core of about 160 um,
+and the placement scripts scale them to the 183.6 um core.
 
 =======================  =============  ==============  ==========================================
 Region                   x (um)         y (um)          Contents
