@@ -381,7 +381,7 @@ def decode(beats, correction_enabled=True, trace=False):
 
 
 # ============================================================================
-# Memory images of the contract layouts, for unit tests
+# Memory images of the specified layouts, for unit tests
 # ============================================================================
 
 def buffer_words_from_s1(info):

@@ -67,6 +67,6 @@ The stage gates need their enables from flip-flops on their own early branch,
 or the tree must place the gates near their sinks with shallow gated subtrees
 so that the ungated branch needs no delay buffers. The SRAM clocks, each behind
 its own access gate, must join the register tree at the latency of the
-flip-flops that talk to them, as the plan's hand-built hookup after the tree
+flip-flops that talk to them, as the specification's hookup after the tree
 intends, rather than set the insertion target for the whole tree. The write data to the
 codeword buffers needs a register next to the buffer row. Neither is done yet.

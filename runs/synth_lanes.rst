@@ -28,7 +28,7 @@ Both counts lie above the planned 48,000 cells, and every accepted value from
 6 to 12 adds lanes, so ``LANES`` = 6 is the value nearest the planned size.
 The top's default is set to 6. The planned size is corrected to about 72,000
 cells, within the specification's bound of 96,000 cells. The difference from
-the plan comes mostly from the 12,000 flip-flops (the double-banked sorter and
+the planned size comes mostly from the 12,000 flip-flops (the double-banked sorter and
 syndromes, the re-encoder's coefficient ring, the interpolators' coefficients
 and the recovery unit's Chien registers) and from the unoptimized mapping that
 ``-noabc`` gives.
