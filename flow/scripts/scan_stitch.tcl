@@ -381,12 +381,12 @@ global_connect
 # ----------------------------------------------------------------------------
 # Chain list
 # ----------------------------------------------------------------------------
+# A first stage may open a chain, where it still feeds only its own second
+# stage, but must never be the last flop, which would also drive scan_out.
 foreach chain [lsort -integer [dict keys $chain_members]] {
-  set members [dict get $chain_members $chain]
-  foreach end [list [lindex $members 0] [lindex $members end]] {
-    if {$end in $first_stages} {
-      error "scan_stitch: chain $chain ends on synchronizer stage [$end getName]"
-    }
+  set last [lindex [dict get $chain_members $chain] end]
+  if {$last in $first_stages} {
+    error "scan_stitch: chain $chain ends on synchronizer stage [$last getName]"
   }
 }
 
