@@ -382,6 +382,26 @@ proc next_flops {net} {
   return $found
 }
 
+# True when the net, or a buffer or inverter chain from it, drives the port
+proc reaches_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [reaches_port [$output getNet] $port]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set self_loops 0
 foreach flop $flops {
   if {[source_of [[$flop findITerm SI] getNet]] eq [list pin $flop]} {
@@ -412,12 +432,7 @@ if {$self_loops == [llength $flops]} {
       incr length
       set net [[$last findITerm QN] getNet]
     }
-    set ends_at_port 0
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} {
-        set ends_at_port 1
-      }
-    }
+    set ends_at_port [reaches_port $net "scan_out\[$chain\]"]
     if {!$ends_at_port} {
       lappend problems "chain $chain stops after $length flops"
     }
