@@ -15,7 +15,7 @@ The picture is the placed database of the CI run at commit 444c011 (`runs/place_
 
 ## Status
 
-The block is **not signed off**. It has been placed, not yet routed, and no whole sign-off run has been made. The figures below come from commit 444c011, on which `bash .ci/run` (`make ci`) passed from a clean clone with `5 passed, 0 failed`; later commits changed only documents and records. Each figure names the run or record that gave it.
+The block is **not signed off**. It has been placed, not yet routed, and no whole sign-off run has been made. The placement figures come from commit 444c011, on which `bash .ci/run` (`make ci`) passed from a clean clone with `5 passed, 0 failed`. Clones and scan chains joined placement afterwards: on commit b7bdb34 every CI step passed but the floorplan check, whose chain tracing did not follow the scan_out port buffers; with that fixed (531f1c9) the check passed on the same database. Each figure names the run or record that gave it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -25,15 +25,15 @@ The block is **not signed off**. It has been placed, not yet routed, and no whol
 | Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | `signoff run --only mutants` |
 | Gate simulation, synthesized netlist | every run passes | 12 of 12 (final netlist not yet built) | `signoff run --only gatesim` |
-| Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | no negative slack at placement (worst +106.0 ps), ideal clocks; -243.8 ps on a clock-gate enable in a first clock-tree probe | `runs/place_ci.rst`, `runs/cts_probe.rst` |
+| Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | no negative slack at placement, ideal clocks (worst +106.0 ps at 444c011; none negative with clones at b7bdb34, hold +10.6 ps); -243.8 ps on a clock-gate enable in a first clock-tree probe | `runs/place_ci.rst`, `runs/cts_probe.rst` |
 | Hold at SS and FF | 8 ps uncertainty | +12.7 ps at SS with ideal clocks; FF and the built tree not yet measured | `runs/place_ci.rst` |
 | Outline | 1.25:1, 53% starting utilization | die 189.000 x 151.200 um, core 183.600 x 146.880 um, 53.28% | `runs/place_ci.rst` |
 | Keep-out | 25 x 25 um, no cells, no M1 to M4 | clean (floorplan check) | `make check` |
 | Layers | signals M1 to M7, supply M8 and M9 | held by the flow settings and the floorplan check | `make check` |
 | SLVT share | at most 28% of cells | 15.69% at placement | `checks/slvt_share.tcl` on `runs/place_ci.rst` |
 | Stage-slack spread | at most 140.6 ps after route | 220.4 ps at placement (estimated wires); after route not measured | `checks/stage_balance.tcl` on `runs/place_ci.rst` |
-| Clones | at most 24 loads each | not yet in the flow | |
-| Scan | full scan, eight chains | scan flip-flops swapped in; chains not yet stitched | `make check` |
+| Clones | at most 24 loads each | 188 clones, at most 23 loads on any driver, at placement | `checks/clone_loads.tcl` in the CI run of b7bdb34 |
+| Scan | full scan, eight chains | 12,022 SDFH plus clones; chains of 1,737 or 1,738 flops (0 to 6) and 49 (7, `clk_reg`), stitched at placement; shift simulation passed on a trial database, not yet on the final netlist | `make check` in the CI run of b7bdb34; `checks/scan_shift.sh` |
 | Static IR drop | at most 2.5% per rail | not yet measured | |
 | Cell count | about 48,000 planned, at most 96,000 | 71,977 at `LANES` = 6 | `runs/place_ci.rst`, `runs/synth_lanes.rst` |
 
@@ -42,11 +42,11 @@ The block is **not signed off**. It has been placed, not yet routed, and no whol
 - Specification, interface, design review and reference model with its cross-check against a plain decoder.
 - Full-size RTL of every unit, with `LANES` = 6 chosen from the first synthesis count.
 - Self-checking testbench with twelve runs, coverage and mutants in CI.
-- Constraints for both modes, floorplan, macro and pin placement, power grid and placement, with the early sign-off on the placed database and the floorplan check in CI.
+- Constraints for both modes, floorplan, macro and pin placement, power grid, placement with register clones and eight scan chains, with the early sign-off on the placed database, the floorplan check and the clone-load check in CI.
 
 ### Open
 
-- Clones, scan stitching, clock tree, routing, GDS and the whole sign-off run (`signoff/pending` lists the project checks that wait for them).
+- Clock tree, routing, GDS and the whole sign-off run (`signoff/pending` lists the project check that misses so far).
 - Stage-slack spread of 220.4 ps at placement against 140.6 ps: the recovery unit's operand stage and the re-encoder's buffer-read stage are about 740 ps long.
 - A first clock tree (`runs/cts_probe.rst`) showed the stage clock-gate enables 244 ps short, because the ungated flip-flops are delayed to match the gated subtrees while the gates sit early on the tree.
 - RTL freeze has not been declared.
