@@ -22,6 +22,6 @@ first placement, LANES 6        placement       -7.8     -18.4    -4.2 (ideal   
                                                                   repair)
 placement in CI, 444c011        placement       0.0      0.0      +12.7 (SS,    \-          \-    10,181      ``place_ci.rst``
                                                                   ideal clocks)
-placement in CI, b7bdb34        placement with  0.0      0.0      +10.6 (SS,    \-          \-    \-          ``place_ci.rst`` (clones,
-(clones, chains)                clones, chains                    ideal clocks)                           chains: README)
+CI b7bdb34, clones, chains      placement       0.0      0.0      +10.6 (SS,    \-          \-    \-          ``README.md``
+                                                                  ideal clocks)
 ==============================  ==============  =======  =======  ============  ==========  ====  ==========  ============================
