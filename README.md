@@ -51,6 +51,7 @@ The block is **not signed off**. It has been placed, not yet routed, and no whol
 - A first clock tree (`runs/cts_probe.rst`) showed the stage clock-gate enables 244 ps short, because the ungated flip-flops are delayed to match the gated subtrees while the gates sit early on the tree.
 - RTL freeze has not been declared.
 - A second mutant draw (`--seed 2`) caught 24 of 30, below the 85% bar; the default draw that CI runs passes.
+- The register block's two wait-for-low guards around a one-sided reset are not reached by any test at these clock rates, so a fault in either would go unseen.
 - The EVU's 6-cycle assertion measures with a 3-bit stamp, so a recurrence of 8 cycles or more would wrap unseen (`runs/assertions.rst`).
 
 ## Repository
