@@ -18,8 +18,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan_size.tcl scan_swap.tcl pins.tcl \
                       macro_place.tcl blockages.tcl pdn.tcl pdn_mesh.tcl)
 PLACE_SCRIPTS     = flow/scripts/clone.tcl flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl
+CTS_SCRIPTS       = flow/scripts/clock_prepare.tcl flow/scripts/clock_attach.tcl flow/scripts/post_cts.tcl
+ROUTE_SCRIPTS     = flow/scripts/fastroute.tcl
+FINAL_SCRIPTS     = flow/scripts/layer_rc.tcl
 
-.PHONY: all synth floorplan place check clean
+.PHONY: all synth floorplan place cts grt route final gds check clean
 all: place
 
 # ----------------------------------------------------------------------------
@@ -38,9 +41,10 @@ stage_hash = { $(if $(1),cat $(STAMPS)/$(1);) \
                for file in $(3); do echo "$$file"; cat "$$file"; done; } | sha256sum | cut -c1-16
 
 # $(1) stage, $(2) upstream stage, $(3) configuration sections, $(4) files,
-# $(5) result that must exist, $(6) ORFS target that runs the stage. After
-# synthesis the do- targets are used, which skip ORFS's own date checks, so
-# that only the stamps decide what runs.
+# $(5) result that must exist, $(6) ORFS targets that run the stage, $(7) the
+# ORFS clean target (default clean_<stage>), or a shell command after "sh:".
+# After synthesis the do- targets are used, which skip ORFS's own date checks,
+# so that only the stamps decide what runs.
 define run_stage
 	@mkdir -p $(STAMPS)
 	@hash=$$($(call stage_hash,$(2),$(3),$(4))); \
@@ -48,7 +52,9 @@ define run_stage
 	  echo "$(1): inputs unchanged ($$hash)"; \
 	else \
 	  rm -f $(STAMPS)/$(1) && \
-	  $(ORFS) clean_$(1) && $(ORFS) $(6) && \
+	  $(if $(filter sh:%,$(7)),$(patsubst sh:%,%,$(7)),$(ORFS) $(if $(7),$(7),clean_$(1))) && \
+	  start=$$(date +%s) && $(ORFS) $(6) && \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" >> $(WORK)/stage_times.txt && \
 	  echo "$$hash" > $(STAMPS)/$(1); \
 	fi
 endef
@@ -65,6 +71,21 @@ floorplan: synth
 place: floorplan
 	$(call run_stage,place,floorplan,Placement,$(PLACE_SCRIPTS),3_place.odb,do-place)
 
+cts: place
+	$(call run_stage,cts,place,Clock tree,$(CTS_SCRIPTS) constraints/func.sdc,4_cts.odb,do-cts)
+
+grt: cts
+	$(call run_stage,grt,cts,Routing,$(ROUTE_SCRIPTS),5_1_grt.odb,do-5_1_grt,clean_route)
+
+route: grt
+	$(call run_stage,route,grt,Routing,$(ROUTE_SCRIPTS),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,sh:rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb)
+
+final: route
+	$(call run_stage,final,route,Final,$(FINAL_SCRIPTS),6_final.odb,do-finish,clean_finish)
+
+gds: final
+	$(call run_stage,gds,final,Final,,6_final.gds,do-gds,sh:rm -f $(RESULTS)/6_final.gds)
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -77,6 +98,68 @@ check: place
 
 clean:
 	rm -rf $(WORK)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The machine's sign-off command judges the final layout, then the project's
+# own checks run on the same database. A check that fails counts as open when
+# signoff/pending lists its key, and as failed otherwise.
+FINAL       = $(RESULTS)/6_final.odb
+OWN         = build/own_checks
+OWN_CHECKS  = xprop scan_shift slvt_share stage_balance clone_loads floorplan
+
+.PHONY: signoff signoff-run own-checks sources $(addprefix own-,$(OWN_CHECKS))
+
+signoff: gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	cat $(WORK)/stage_times.txt; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sabang_rsd
+
+own-checks:
+	@mkdir -p $(OWN); passed=0; open=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory own-$$check > $(OWN)/$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "$$check: PASS"; \
+	  elif grep -q "^$$check " signoff/pending; then \
+	    open=$$((open + 1)); echo "$$check: FAIL, pending"; tail -3 $(OWN)/$$check.log; \
+	  else \
+	    failed=$$((failed + 1)); echo "$$check: FAIL"; tail -3 $(OWN)/$$check.log; \
+	  fi; \
+	done; \
+	echo "own checks: $$passed passed, $$open open, $$failed failed"; \
+	test $$failed -eq 0
+
+own-xprop:
+	bash checks/xprop.sh
+
+own-scan_shift:
+	bash checks/scan_shift.sh $(FINAL) $(WORK)/reports/asap7/sabang_rsd/base/scan_chains.rpt
+
+own-slvt_share:
+	DATABASE=$(abspath $(FINAL)) openroad -no_init -no_splash -exit checks/slvt_share.tcl
+
+own-stage_balance:
+	DATABASE=$(abspath $(FINAL)) SPEF=$(abspath $(RESULTS)/6_final.spef) \
+	  openroad -no_init -no_splash -exit checks/stage_balance.tcl
+
+own-clone_loads:
+	DATABASE=$(abspath $(FINAL)) openroad -no_init -no_splash -exit checks/clone_loads.tcl
+
+own-floorplan:
+	$(ORFS) $(addprefix print-,$(SETTINGS)) > $(WORK)/flow_settings.txt
+	RESULTS_DIR=$(abspath $(RESULTS)) PLACED_ODB=$(abspath $(FINAL)) FLOW_SETTINGS=$(abspath $(WORK)/flow_settings.txt) \
+	  openroad -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
+
+# Bump feed points for the static drop analysis, from the floorplan's grid
+sources: floorplan
+	DATABASE=$(abspath $(RESULTS)/2_floorplan.odb) OUTPUT=$(abspath signoff/power_sources.toml) \
+	  openroad -no_init -no_splash -exit flow/scripts/bump_sources.tcl
 
 # ----------------------------------------------------------------------------
 # Verification and continuous integration

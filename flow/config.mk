@@ -74,11 +74,21 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/supply_connect.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# The tree is routed on M5 to M7 from the clock port at the south centre.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_prepare.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER  = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+export SKIP_REPORT_METRICS    = 1
 
 # ----------------------------------------------------------------------------
-# Final report
+# Routing
+# ----------------------------------------------------------------------------
+export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/fastroute.tcl
+
+# ----------------------------------------------------------------------------
+# Final
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/layer_rc.tcl
