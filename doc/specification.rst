@@ -461,9 +461,17 @@ stays small because every SRAM clock is gated by its access.
 7.4 Clock tree, scan and clones
 -------------------------------
 
-The core tree is built on M5 and above from the south-centre root. The SRAM
-clock pins are taken off before the tree is built and hung on the register
-tree afterwards. Scan flip-flops are swapped in after the floorplan and
+The core tree is built on M5 and above from the south-centre root, with
+BUFx12, BUFx8 and BUFx4 and clock wires estimated at M5's resistance. Each
+stage clock gate is split before the tree is built into leaf gates, each at the
+centre of at most 24 of its registers and sharing its enable and scan enable,
+so that the tree sees every gate at leaf level. A single gate over a whole unit
+would put its clock pin several buffer levels ahead of its registers, and the
+enable would lose that difference. The SRAM access gates are placed at their
+macros' clock pins, sized to x4 for the 25 fF pin, and taken off the clock
+before the tree is built. Each is then hung on the leaf net of the nearest
+ungated register, so that its macro is clocked one gate delay after the
+registers. Scan flip-flops are swapped in after the floorplan and
 stitched by location after cloning, in eight chains: seven balanced chains of
 core flip-flops, each a vertical strip walked up and back down so that it
 starts and ends near the scan pins, and chain 7 with every ``clk_reg``

@@ -84,3 +84,58 @@ scheme = "reset"
 from   = ["rst_core_n"]
 to     = ["core_reset_sync.meta_q"]
 reason = "core reset, asserted asynchronously and released through its own synchronizer"
+
+# ============================================================================
+# Faults in the project's own checks
+# ============================================================================
+# Each build rewrites the database of the fault's copy in place. To move a
+# fault to the final database, change the path in its build, command and
+# needs together (for example 3_place.odb to 6_final.odb).
+
+[[fault]]
+name    = "xprop_run_reset"
+patch   = "tests/faults/output_run_reset.patch"
+command = "make xprop"
+says    = "XPROP FAIL"
+
+[[fault]]
+name    = "slvt_swap"
+build   = "DATABASE=build/flow/results/asap7/sabang_rsd/base/3_place.odb openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
+command = "DATABASE=build/flow/results/asap7/sabang_rsd/base/3_place.odb openroad -no_init -no_splash -exit checks/slvt_share.tcl"
+says    = "SLVT SHARE FAIL"
+needs   = ["build/flow/results/asap7/sabang_rsd/base/3_place.odb"]
+
+# The placed and clock-tree databases fail the spread bar without the fault,
+# so this one waits for a final database that passes it.
+[[fault]]
+name    = "stage_slow"
+build   = "DATABASE=build/flow/results/asap7/sabang_rsd/base/6_final.odb openroad -no_init -no_splash -exit tests/faults/stage_slow.tcl"
+command = "DATABASE=build/flow/results/asap7/sabang_rsd/base/6_final.odb openroad -no_init -no_splash -exit checks/stage_balance.tcl"
+says    = "STAGE BALANCE FAIL"
+needs   = ["build/flow/results/asap7/sabang_rsd/base/6_final.odb"]
+
+[[fault]]
+name    = "clone_overload"
+build   = "DATABASE=build/flow/results/asap7/sabang_rsd/base/3_place.odb openroad -no_init -no_splash -exit tests/faults/clone_overload.tcl"
+command = "DATABASE=build/flow/results/asap7/sabang_rsd/base/3_place.odb openroad -no_init -no_splash -exit checks/clone_loads.tcl"
+says    = "CLONE LOADS FAIL"
+needs   = ["build/flow/results/asap7/sabang_rsd/base/3_place.odb"]
+
+# make -o place keeps the stage stamps from starting the flow again in the copy.
+[[fault]]
+name    = "pin_side"
+build   = "DATABASE=build/flow/results/asap7/sabang_rsd/base/3_place.odb openroad -no_init -no_splash -exit tests/faults/pin_side.tcl"
+command = "PLACED_ODB=build/flow/results/asap7/sabang_rsd/base/3_place.odb make -o place check"
+says    = "FLOORPLAN CHECK FAIL"
+needs   = ["build/flow/results/asap7/sabang_rsd/base/3_place.odb",
+           "build/flow/results/asap7/sabang_rsd/base/2_1_floorplan.odb"]
+
+# Each run of the scan shift simulation takes about 15 minutes, and the fault
+# takes two of them, so it is left to release runs.
+[[fault]]
+name    = "scan_link"
+build   = "DATABASE=build/flow/results/asap7/sabang_rsd/base/3_place.odb openroad -no_init -no_splash -exit tests/faults/scan_link.tcl"
+command = "bash checks/scan_shift.sh build/flow/results/asap7/sabang_rsd/base/3_place.odb"
+says    = "SCAN SHIFT FAIL"
+needs   = ["build/flow/results/asap7/sabang_rsd/base/3_place.odb"]
+release = true
