@@ -109,7 +109,7 @@ FINAL       = $(RESULTS)/6_final.odb
 OWN         = build/own_checks
 OWN_CHECKS  = xprop scan_shift slvt_share stage_balance clone_loads floorplan
 
-.PHONY: signoff signoff-run own-checks sources $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff-run own-checks sources picture $(addprefix own-,$(OWN_CHECKS))
 
 signoff: gds
 	@status=0; \
@@ -155,6 +155,12 @@ own-floorplan:
 	$(ORFS) $(addprefix print-,$(SETTINGS)) > $(WORK)/flow_settings.txt
 	RESULTS_DIR=$(abspath $(RESULTS)) PLACED_ODB=$(abspath $(FINAL)) FLOW_SETTINGS=$(abspath $(WORK)/flow_settings.txt) \
 	  openroad -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
+
+# Layout picture of the final database for the README
+picture: final
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(abspath $(FINAL)) PICTURE_PNG=$(abspath build/layout_final.png) \
+	  openroad -no_init -no_splash -exit flow/scripts/layout_picture.tcl
+	convert build/layout_final.png -resize 70% -colors 24 runs/layout_final.png
 
 # Bump feed points for the static drop analysis, from the floorplan's grid
 sources: floorplan
