@@ -87,6 +87,7 @@ export SKIP_REPORT_METRICS    = 1
 # Routing
 # ----------------------------------------------------------------------------
 export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_layers.tcl
 
 # ----------------------------------------------------------------------------
 # Final

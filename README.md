@@ -15,27 +15,35 @@ The picture is the placed database of the CI run at commit 444c011 (`runs/place_
 
 ## Status
 
-The block is **not signed off**. It has been placed, not yet routed, and no whole sign-off run has been made. The placement figures come from commit 444c011, on which `bash .ci/run` (`make ci`) passed from a clean clone with `5 passed, 0 failed`. Clones and scan chains joined placement afterwards: on commit b7bdb34 every CI step passed but the floorplan check, whose chain tracing did not follow the scan_out port buffers; with that fixed (531f1c9) the check passed on the same database. Each figure names the run or record that gave it.
+The block is **not signed off**. It has been placed, clock-tree built and globally routed, but detailed routing has not yet finished, so there is no GDS and no whole sign-off run. The figures below name the run or record that gave them. The flow figures of the clock tree and global route come from the build of commit 8bd9832 (`runs/cts.rst`, `runs/route_first.rst`), the CI figures from the last landed CI run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Function | bit-exact against the reference model, failures included | 12 of 12 bench runs pass, every beat checked | `signoff run --only bench`; `make ci` |
 | Decode interval | at most 3,600 cycles | 2,102 cycles (`FIGURE decode_interval 2102`) | bench run `workload` |
 | Latency | 10,950 cycles, fixed | checked on every codeword of every run | bench |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | `signoff run --only mutants` |
-| Gate simulation, synthesized netlist | every run passes | 12 of 12 (final netlist not yet built) | `signoff run --only gatesim` |
-| Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | no negative slack at placement, ideal clocks (worst +106.0 ps at 444c011; none negative with clones at b7bdb34, hold +10.6 ps); -243.8 ps on a clock-gate enable in a first clock-tree probe | `runs/place_ci.rst`, `runs/cts_probe.rst` |
-| Hold at SS and FF | 8 ps uncertainty | +12.7 ps at SS with ideal clocks; FF and the built tree not yet measured | `runs/place_ci.rst` |
-| Outline | 1.25:1, 53% starting utilization | die 189.000 x 151.200 um, core 183.600 x 146.880 um, 53.28% | `runs/place_ci.rst` |
-| Keep-out | 25 x 25 um, no cells, no M1 to M4 | clean (floorplan check) | `make check` |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | `signoff run --only coverage` in `make ci` |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | `signoff run --only mutants` in `make ci` |
+| Gate simulation | every run passes | 12 of 12 on the synthesized netlist; final netlist not yet built | `signoff run --only gatesim` |
+| Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | +4.0 ps after the clock tree (estimated wires), +0.1 ps after global route (global-route parasitics); not yet extracted | `runs/cts.rst`, `runs/route_first.rst` |
+| Hold at SS and FF | 8 ps uncertainty | +10.0 ps after repair at global route (4,981 hold buffers after the tree, 151 more at global route) | `runs/route_first.rst` |
+| Clock tree | built on M5 and above, SRAM clocks hung on the register tree | 658 leaf clock gates, 17 delay buffers, registers at 308 to 361 ps, SRAM clocks at about 460 ps | `runs/cts.rst` |
+| Routing | no overflow before detailed route | no overflow; detailed route stopped in its second pass with 21,317 violations after the first | `runs/route_first.rst` |
+| Outline | 1.25:1, 53% starting utilization | die 189.000 x 151.200 um (28,576.8 um2), core 183.600 x 146.880 um (26,967.2 um2), 53.28% | `runs/place_ci.rst` |
+| Keep-out | 25 x 25 um, no cells, no M1 to M4 | clean (floorplan check at placement) | `make check` |
 | Layers | signals M1 to M7, supply M8 and M9 | held by the flow settings and the floorplan check | `make check` |
-| SLVT share | at most 28% of cells | 15.69% at placement | `checks/slvt_share.tcl` on `runs/place_ci.rst` |
-| Stage-slack spread | at most 140.6 ps after route | 220.4 ps at placement (estimated wires); after route not measured | `checks/stage_balance.tcl` on `runs/place_ci.rst` |
-| Clones | at most 24 loads each | 188 clones, at most 23 loads on any driver, at placement | `checks/clone_loads.tcl` in the CI run of b7bdb34 |
-| Scan | full scan, eight chains | 12,022 SDFH plus clones; chains of 1,737 or 1,738 flops (0 to 6) and 49 (7, `clk_reg`), stitched at placement; shift simulation passed on a trial database, not yet on the final netlist | `make check` in the CI run of b7bdb34; `checks/scan_shift.sh` |
-| Static IR drop | at most 2.5% per rail | not yet measured | |
-| Cell count | about 48,000 planned, at most 96,000 | 71,977 at `LANES` = 6 | `runs/place_ci.rst`, `runs/synth_lanes.rst` |
+| SLVT share | at most 28% of cells | 15.69% at placement | `checks/slvt_share.tcl`, `runs/place_ci.rst` |
+| Stage-slack spread | at most 140.6 ps after route | 220.4 ps at placement, 324.1 ps after the clock tree; after route not measured | `checks/stage_balance.tcl`, `runs/place_ci.rst`, `runs/check_faults.rst` |
+| Clones | at most 24 loads each | 188 clones, at most 23 loads on any driver, at placement | `checks/clone_loads.tcl` in `make ci` |
+| Scan | full scan, eight chains | 12,022 SDFH plus clones; chains of 1,737 or 1,738 flops (0 to 6) and 49 (7, `clk_reg`); shift simulation not yet run on a final netlist | `make check`; `checks/scan_shift.sh` |
+| Crossings | every crossing listed with its scheme | 6 of 6 items pass on the globally routed netlist | `runs/route_first.rst` |
+| Equivalence | final netlist equal to the synthesized one | failed on the two EVU memory clock gates at global route; script fixed in 15d0813, not yet rerun | `runs/route_first.rst` |
+| Static IR drop | at most 2.5% per rail | not yet measured; the bump feed model is in `signoff/power_sources.toml` | |
+| Cell count | about 48,000 planned, at most 96,000 | 71,977 after synthesis at `LANES` = 6, 77,323 after the clock tree | `runs/synth_lanes.rst`, `runs/cts.rst` |
+
+### RTL freeze
+
+The RTL is frozen at commit 19af122, the last commit that changed `rtl/`. The frozen outline is the one placed by the CI run at 444c011 (`runs/place_ci.rst`): die 189.000 um wide and 151.200 um high (28,576.8 um2), core 183.600 um wide and 146.880 um high (26,967.2 um2). From here an RTL change needs a reason from a report, a review finding or a failing test.
 
 ### Closed
 
@@ -43,13 +51,16 @@ The block is **not signed off**. It has been placed, not yet routed, and no whol
 - Full-size RTL of every unit, with `LANES` = 6 chosen from the first synthesis count.
 - Self-checking testbench with twelve runs, coverage and mutants in CI.
 - Constraints for both modes, floorplan, macro and pin placement, power grid, placement with register clones and eight scan chains, with the early sign-off on the placed database, the floorplan check and the clone-load check in CI.
+- Clock tree with leaf clock gates and SRAM gates hung on the register tree, meeting setup after repair; global route without overflow, meeting setup and hold with global-route parasitics.
+- Crossing entries, the bump feed model for the static drop, and faults that show the project's own checks failing on bad inputs (`runs/check_faults.rst`).
 
 ### Open
 
-- Clock tree, routing, GDS and the whole sign-off run (`signoff/pending` lists the project check that misses so far).
-- Stage-slack spread of 220.4 ps at placement against 140.6 ps: the recovery unit's operand stage and the re-encoder's buffer-read stage are about 740 ps long.
-- A first clock tree (`runs/cts_probe.rst`) showed the stage clock-gate enables 244 ps short, because the ungated flip-flops are delayed to match the gated subtrees while the gates sit early on the tree.
-- RTL freeze has not been declared.
+- Detailed routing, GDS, the whole sign-off run and one `make signoff` from a clean checkout. The first detailed route left 21,317 violations, mostly on M2, and was too slow to finish (`runs/route_first.rst`). Global-route capacity is now held back on M2 to M4; its effect on detailed routing is not yet known.
+- Equivalence of the corrected clock hookup of the EVU memories has not been shown on a routed database.
+- Stage-slack spread of 220.4 ps at placement and 324.1 ps after the clock tree, against 140.6 ps: the re-encoder's buffer-read stage and the recovery unit's operand stage are long, and EVU stage 2 is short (`signoff/pending`).
+- The stage-balance fault cannot be shown to turn a pass into a failure while the clean database fails the bar, and the scan-link fault is left to release runs (`runs/check_faults.rst`).
+- The SRAM clocks arrive about 100 ps after the registers, because the nearest ungated register of a codeword buffer is about 50 um away.
 - A second mutant draw (`--seed 2`) caught 24 of 30, below the 85% bar; the default draw that CI runs passes.
 - The register block's two wait-for-low guards around a one-sided reset are not reached by any test at these clock rates, so a fault in either would go unseen.
 - The EVU's 6-cycle assertion measures with a 3-bit stamp, so a recurrence of 8 cycles or more would wrap unseen (`runs/assertions.rst`).
@@ -62,7 +73,7 @@ The block is **not signed off**. It has been placed, not yet routed, and no whol
 | `model/` | bit-exact Python reference model, its cross-check against a plain decoder, and the SRAM macro models |
 | `tb/`, `tests/cases/` | self-checking top testbench and its model-generated cases with their generator |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS settings and the project's Tcl hooks (floorplan, pins, macros, power grid, scan, clones) |
+| `flow/` | ORFS settings and the project's Tcl hooks (floorplan, pins, macros, power grid, scan, clones, clock gates and tree, routing layers, ECO, layout picture) |
 | `checks/` | the project's own checks (four-state reset simulation, scan shift, floorplan and layout targets) |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface, design review |
@@ -77,7 +88,10 @@ Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used, read in place.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the model cross-check, the flow through placement, the early sign-off on the placed database and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | flow stages, each redone only when its inputs' content changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | flow stages, each redone only when its inputs' content changes; times go to `build/flow/stage_times.txt` |
+| `make signoff` | the flow to GDS, then `signoff run signoff/sabang_rsd.toml` and the project's own checks on the final database (`make own-checks`) |
+| `make sources` | writes the bump feed points of `signoff/power_sources.toml` from the floorplan's grid |
+| `make picture` | the layout picture of the final database |
 | `make bench`, `make mutants`, `make crosscheck`, `make xprop`, `make early`, `make check` | the steps of `make ci` one at a time |
 
-The flow stops at placement for now: there is no clock-tree, routing or GDS stage yet, and so no `make signoff`.
+`make signoff` has not yet run to its end: detailed routing is open.
