@@ -280,16 +280,16 @@ Evaluation values   ``fakeram7_64x28``   2      14.63 x 6.0   ``rsd_sram_64x28``
 
 The table gives the layout of one codeword buffer.
 
-=========  ==========================================================================
-Words      Content
-=========  ==========================================================================
-0 to 228   beat b as received, symbol 0 at [25:0], symbol 1 at [51:26], [63:52] zero.
-           S3 rewrites the hard-decision fields [9:0] and [35:26] in place.
-229 to 236 S_1 to S_48, six per word, S_{6q+1} of word 229+q at [9:0]
-237 to 240 test positions k = 2w at [28:0] and k = 2w+1 at [60:32] of word 237+w,
-           each {delta[28:19], X[18:9], position[8:0]}
-241 to 255 unused
-=========  ==========================================================================
+==========  ==========================================================================
+Words       Content
+==========  ==========================================================================
+0 to 228    beat b as received, symbol 0 at [25:0], symbol 1 at [51:26], [63:52] zero.
+            S3 rewrites the hard-decision fields [9:0] and [35:26] in place.
+229 to 236  S_1 to S_48, six per word, S_{6q+1} of word 229+q at [9:0]
+237 to 240  test positions k = 2w at [28:0] and k = 2w+1 at [60:32] of word 237+w,
+            each {delta[28:19], X[18:9], position[8:0]}
+241 to 255  unused
+==========  ==========================================================================
 
 5.3 Re-encoded values
 ---------------------
@@ -331,12 +331,12 @@ passing vector, and EVU 1 after its second or as soon as EVU 0 has two.
 
 The two clocks are asynchronous to each other and enter on the south edge.
 
-===========  ==============  =============  ====================================
-Clock        Func period     Shift period   Domain
-===========  ==============  =============  ====================================
-``clk_core`` 0.9375 ns       10 ns          decoding logic and the eight SRAMs
-``clk_reg``  5.0 ns          10 ns          register port and its crossing side
-===========  ==============  =============  ====================================
+============  ==============  =============  ====================================
+Clock         Func period     Shift period   Domain
+============  ==============  =============  ====================================
+``clk_core``  0.9375 ns       10 ns          decoding logic and the eight SRAMs
+``clk_reg``   5.0 ns          10 ns          register port and its crossing side
+============  ==============  =============  ====================================
 
 The core clock is eight times the 133.33 Msymbol/s symbol clock. Every stage
 unit is clock-gated outside its window by ``rsd_clock_gate``, an integrated
@@ -470,8 +470,9 @@ would put its clock pin several buffer levels ahead of its registers, and the
 enable would lose that difference. The SRAM access gates are placed at their
 macros' clock pins, sized to x4 for the 25 fF pin, and taken off the clock
 before the tree is built. Each is then hung on the leaf net of the nearest
-ungated register, so that its macro is clocked one gate delay after the
-registers. Scan flip-flops are swapped in after the floorplan and
+register with the same clock source (the ungated tree, or for the EVU memories
+the S2 leaf gates), so that its macro is clocked one gate delay after the
+registers and gated as before. Scan flip-flops are swapped in after the floorplan and
 stitched by location after cloning, in eight chains: seven balanced chains of
 core flip-flops, each a vertical strip walked up and back down so that it
 starts and ends near the scan pins, and chain 7 with every ``clk_reg``

@@ -33,7 +33,9 @@ places each leaf gate at the centre of its registers. The SRAM access gates
 move to their macros' clock pins, are sized from x1 to x4 (the pin alone is
 25 fF) and are taken off the clock net. ``clock_attach.tcl`` hangs each access
 gate on the leaf net of the nearest register of the ungated core tree once the
-tree is built. The tree is built with BUFx12, BUFx8 and BUFx4 at M5's wire
+tree is built. This run did so for the two EVU memories too, which sit behind
+the S2 gate, and equivalence failed on them (``route_first.rst``). From
+15d0813 each gate returns to the registers of its own clock source. The tree is built with BUFx12, BUFx8 and BUFx4 at M5's wire
 resistance, and routed on M5 to M7.
 
 The following table gives the leaf gates per stage gate.
@@ -64,18 +66,18 @@ Gate                           Registers  Leaf gates
 The following table compares the probe with this stage, both before repair
 unless stated.
 
-=======================================  ============  ============
-Figure                                   Probe         This run
-=======================================  ============  ============
-Delay buffers ahead of ungated registers 5 a register  17 in all
-Register latency                         about 650     308 to 361
-SRAM clock latency                       669           460 (x4 gate)
-Stage-gate enable slack                  -243.8        +4.0 (after
-                                                       repair)
-Setup WNS after repair                   \-            +4.0
-Hold buffers                             8,598 (trial) 4,981
-Cells after the stage                    \-            77,323
-=======================================  ============  ============
+=======================================  ==============  ============
+Figure                                   Probe           This run
+=======================================  ==============  ============
+Delay buffers before ungated registers   5 a register    17 in all
+Register latency                         about 650       308 to 361
+SRAM clock latency                       669             460 (x4 gate)
+Stage-gate enable slack                  -243.8          +4.0 (after
+                                                         repair)
+Setup WNS after repair                   \-              +4.0
+Hold buffers                             8,598 (trial)   4,981
+Cells after the stage                    \-              77,323
+=======================================  ==============  ============
 
 The leaf gates' enables fan out to up to 256 gates, so repair_design buffers
 them after the tree (84 buffers on 10 nets). The SRAM clocks still arrive about

@@ -2,9 +2,9 @@
 .. cts_probe.rst  A first clock tree on the placed design
 .. ----------------------------------------------------------------------------
 
-###########################################
+############################################
 Run: clock-tree probe on the first placement
-###########################################
+############################################
 
 1 Run
 =====

@@ -76,7 +76,30 @@ The second pass reached 20% in 25 minutes, so the route would have needed
 several more hours, and it was stopped. Wire length after the first pass was
 413,000 um with 802,000 vias, 31% of it on M2 and only 8% on M5 to M7.
 
-4 Next
+4 Second global route
+=====================
+
+The clock tree was built again with the corrected hookup (15d0813) and
+globally routed with ``grt_layers.tcl`` (2c48a28). The tree step gave the same
+figures as before but 4,850 hold buffers in place of 4,981. Global routing
+again found no overflow, and M2's demand fell by 37% while M4 to M6 took the
+difference:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              283506        163611           57.71%             0 /  0 /  0
+   M3              578373        240707           41.62%             0 /  0 /  0
+   M4              558757        185527           33.20%             0 /  0 /  0
+   M5              784928         60182            7.67%             0 /  0 /  0
+   M6              587566         54777            9.32%             0 /  0 /  0
+   M7              587810          1221            0.21%             0 /  0 /  0
+   Total          3380940        706025           20.88%             0 /  0 /  0
+
+Repair ended at +8.5 ps setup and +10.0 ps hold at SS, with 6 buffers for
+setup and 186 for hold, in 995 s.
+
+5 Next
 ======
 
 ``grt_layers.tcl`` now holds back 60% of M2, 45% of M3, 30% of M4 and 15% of

@@ -12,16 +12,22 @@ slow and fast corners. Overflow is from global routing. Area is the standard
 cell area reported by the stage, without macros. A dash means the stage did
 not produce the figure.
 
-==============================  ==============  =======  =======  ============  ==========  ====  ==========  ============================
-Run                             Stage reached   WNS      TNS      Hold          Overflow    DRC   Area (um2)  Record
-==============================  ==============  =======  =======  ============  ==========  ====  ==========  ============================
-synthesis, LANES 8              synthesis       \-       \-       \-            \-          \-    9,696.6     ``synth_lanes.rst``
-synthesis, LANES 6              synthesis       \-       \-       \-            \-          \-    9,322.9     ``synth_lanes.rst``
-first placement, LANES 6        placement       -7.8     -18.4    -4.2 (ideal   0 (trial)   \-    10,197      ``place_first.rst``
+==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================
+Run                             Stage reached   WNS      TNS      Hold            Overflow    DRC     Area (um2)  Record
+==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================
+synthesis, LANES 8              synthesis       \-       \-       \-              \-          \-      9,696.6     ``synth_lanes.rst``
+synthesis, LANES 6              synthesis       \-       \-       \-              \-          \-      9,322.9     ``synth_lanes.rst``
+first placement, LANES 6        placement       -7.8     -18.4    -4.2 (ideal     0 (trial)   \-      10,197      ``place_first.rst``
                                                                   clocks, no
                                                                   repair)
-placement in CI, 444c011        placement       0.0      0.0      +12.7 (SS,    \-          \-    10,181      ``place_ci.rst``
+placement in CI, 444c011        placement       0.0      0.0      +12.7 (SS,      \-          \-      10,181      ``place_ci.rst``
                                                                   ideal clocks)
-CI b7bdb34, clones, chains      placement       0.0      0.0      +10.6 (SS,    \-          \-    \-          ``README.md``
+CI b7bdb34, clones, chains      placement       0.0      0.0      +10.6 (SS,      \-          \-      \-          ``README.md``
                                                                   ideal clocks)
-==============================  ==============  =======  =======  ============  ==========  ====  ==========  ============================
+clock tree, 8bd9832             clock tree      +4.0     0.0      +10.0 (SS,      \-          \-      \-          ``cts.rst``
+                                                                  estimated)
+first route, 8bd9832            detailed route  +0.1     0.0      +10.0 (SS,      0           21,317  \-          ``route_first.rst``
+                                (stopped)       (grt)             grt)
+second global route, 2c48a28    global route    +8.5     0.0      +10.0 (SS,      0           \-      \-          ``route_first.rst``
+                                                (grt)             grt)
+==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================

@@ -9,13 +9,13 @@ reliable positions, and writes the corrected codeword out at a fixed latency of
 10,950 cycles. The specification is `doc/specification.rst`, and the ports,
 registers and reset behaviour are in `doc/interface.rst`.
 
-![Placed layout: five codeword buffers on the north edge, the 128x64 and the two 64x28 on the south edge, the keep-out in the north-east corner](runs/layout_place.png)
+![Globally routed layout: five codeword buffers on the north edge, the 128x64 and the two 64x28 on the south edge, the keep-out in the north-east corner](runs/layout_grt.png)
 
-The picture is the placed database of the CI run at commit 444c011 (`runs/place_ci.rst`). The block has not been routed yet.
+The picture is the globally routed database of the build at commit 2c48a28 (`runs/route_first.rst`), with cells and macros shown and no wires. Detailed routing has not finished yet.
 
 ## Status
 
-The block is **not signed off**. It has been placed, clock-tree built and globally routed, but detailed routing has not yet finished, so there is no GDS and no whole sign-off run. The figures below name the run or record that gave them. The flow figures of the clock tree and global route come from the build of commit 8bd9832 (`runs/cts.rst`, `runs/route_first.rst`), the CI figures from the last landed CI run.
+The block is **not signed off**. It has been placed, clock-tree built and globally routed, but detailed routing has not yet finished, so there is no GDS and no whole sign-off run. The figures below name the run or record that gave them. The clock-tree figures and the first route come from the build of commit 8bd9832 (`runs/cts.rst`, `runs/route_first.rst`), the second global route from the build of 2c48a28, and the function figures from the CI run of this commit.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -25,10 +25,10 @@ The block is **not signed off**. It has been placed, clock-tree built and global
 | Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | `signoff run --only coverage` in `make ci` |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | `signoff run --only mutants` in `make ci` |
 | Gate simulation | every run passes | 12 of 12 on the synthesized netlist; final netlist not yet built | `signoff run --only gatesim` |
-| Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | +4.0 ps after the clock tree (estimated wires), +0.1 ps after global route (global-route parasitics); not yet extracted | `runs/cts.rst`, `runs/route_first.rst` |
-| Hold at SS and FF | 8 ps uncertainty | +10.0 ps after repair at global route (4,981 hold buffers after the tree, 151 more at global route) | `runs/route_first.rst` |
+| Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | +4.0 ps after the clock tree (estimated wires), +8.5 ps after the second global route (global-route parasitics); not yet extracted | `runs/cts.rst`, `runs/route_first.rst` |
+| Hold at SS and FF | 8 ps uncertainty | +10.0 ps at SS after repair at the second global route (4,850 hold buffers after the tree, 186 more at global route); FF and extracted wires not yet timed | `runs/route_first.rst` |
 | Clock tree | built on M5 and above, SRAM clocks hung on the register tree | 658 leaf clock gates, 17 delay buffers, registers at 308 to 361 ps, SRAM clocks at about 460 ps | `runs/cts.rst` |
-| Routing | no overflow before detailed route | no overflow; detailed route stopped in its second pass with 21,317 violations after the first | `runs/route_first.rst` |
+| Routing | no overflow before detailed route | no overflow in either global route; the first detailed route was stopped in its second pass with 21,317 violations after the first | `runs/route_first.rst` |
 | Outline | 1.25:1, 53% starting utilization | die 189.000 x 151.200 um (28,576.8 um2), core 183.600 x 146.880 um (26,967.2 um2), 53.28% | `runs/place_ci.rst` |
 | Keep-out | 25 x 25 um, no cells, no M1 to M4 | clean (floorplan check at placement) | `make check` |
 | Layers | signals M1 to M7, supply M8 and M9 | held by the flow settings and the floorplan check | `make check` |
