@@ -43,10 +43,11 @@ list of its placement, as ``checks/scan_shift.sh``.
 
 Equivalence with the synthesized netlist now passes with the leaf clock gates,
 the clones and the EVU memories back behind the S2 gate. The comparison with
-the RTL fails because synthesis gives 2,568 flip-flops generated names, so the
-proof cannot pair them with their RTL registers, and the registers fed by them
-differ in turn. The synthesized netlist passes the bench (12 of 12 in gate
-simulation) and is proved equal to this one, so the miss is in the naming,
-not in the function. Synthesis must keep register names to close it
-(``signoff/pending``). Every chain shifted its pattern through, 1,737 or 1,738
+the RTL fails because the proof pairs only part of the registers. Part of the
+netlist's flip-flops carry generated names (``_128542_``, clocked by
+``s2_clk``), but some RTL registers whose names the netlist keeps, such as
+``input_stage.X_run_q``, were not paired either, and the cause has not been
+found. The synthesized netlist passes the bench (12 of 12 in gate simulation)
+and is proved equal to this one, so the miss does not show a functional
+difference, but it stays open (``signoff/pending``). Every chain shifted its pattern through, 1,737 or 1,738
 flip-flops on chains 0 to 6 and 49 on chain 7.

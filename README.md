@@ -38,7 +38,7 @@ The block is **not signed off**. It has been placed, clock-tree built and global
 | Scan | full scan, eight chains | 12,022 SDFH plus clones; chains of 1,737 or 1,738 flops (0 to 6) and 49 (7, `clk_reg`); shift simulation passes on every chain of the globally routed netlist of 2c48a28 | `make check`; `checks/scan_shift.sh`, `runs/logic_grt.rst` |
 | Crossings | every crossing listed with its scheme | 6 of 6 items pass on the globally routed netlist | `runs/logic_grt.rst` |
 | Equivalence | final netlist equal to the synthesized one | 6 of 6 items pass on the globally routed netlist of 2c48a28 (the first global route failed on the two EVU memory clock gates, fixed in 15d0813) | `runs/logic_grt.rst` |
-| Netlist against RTL | every register matched | 3,207 of 9,776 registers unmatched, because synthesis gives 2,568 flip-flops generated names | `runs/logic_grt.rst` |
+| Netlist against RTL | every register matched | fails: 3,207 of 9,776 registers' next states differ, with 2,400 RTL registers unpaired; the cause is not yet found, and equivalence with the synthesized netlist passes | `runs/logic_grt.rst` |
 | Static IR drop | at most 2.5% per rail | not yet measured; the bump feed model is in `signoff/power_sources.toml` | |
 | Cell count | about 48,000 planned, at most 96,000 | 71,977 after synthesis at `LANES` = 6, 77,323 after the clock tree | `runs/synth_lanes.rst`, `runs/cts.rst` |
 
@@ -58,7 +58,7 @@ The RTL is frozen at commit 19af122, the last commit that changed `rtl/`. The fr
 ### Open
 
 - Detailed routing, GDS, the whole sign-off run and one `make signoff` from a clean checkout. The first detailed route left 21,317 violations, mostly on M2, and was too slow to finish (`runs/route_first.rst`). Global-route capacity is now held back on M2 to M4; its effect on detailed routing is not yet known.
-- The netlist-against-RTL proof cannot pair 2,568 flip-flops that synthesis names generically (`signoff/pending`); synthesis must keep register names.
+- The netlist-against-RTL proof leaves 2,400 RTL registers unpaired and 3,207 next states different on the globally routed netlist; the cause is not yet found (`signoff/pending`).
 - Stage-slack spread of 220.4 ps at placement and 324.1 ps after the clock tree, against 140.6 ps: the re-encoder's buffer-read stage and the recovery unit's operand stage are long, and EVU stage 2 is short (`signoff/pending`).
 - The stage-balance fault cannot be shown to turn a pass into a failure while the clean database fails the bar, and the scan-link fault is left to release runs (`runs/check_faults.rst`).
 - The SRAM clocks arrive about 100 ps after the registers, because the nearest ungated register of a codeword buffer is about 50 um away.
