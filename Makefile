@@ -109,7 +109,7 @@ FINAL       = $(RESULTS)/6_final.odb
 OWN         = build/own_checks
 OWN_CHECKS  = xprop scan_shift slvt_share stage_balance clone_loads floorplan
 
-.PHONY: signoff signoff-run own-checks sources picture $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff-run own-checks sources picture views $(addprefix own-,$(OWN_CHECKS))
 
 signoff: gds
 	@status=0; \
@@ -155,6 +155,19 @@ own-floorplan:
 	$(ORFS) $(addprefix print-,$(SETTINGS)) > $(WORK)/flow_settings.txt
 	RESULTS_DIR=$(abspath $(RESULTS)) PLACED_ODB=$(abspath $(FINAL)) FLOW_SETTINGS=$(abspath $(WORK)/flow_settings.txt) \
 	  openroad -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
+
+# Hand-off views. Each corner's timing model is written in a session of its
+# own, since with both corners loaded the fast view takes slow delays.
+VIEWS = build/views
+
+views: gds
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner && \
+	  cp $(RESULTS)/sabang_rsd_$$corner.lib $(VIEWS)/ || exit 1; \
+	done
+	cp $(RESULTS)/sabang_rsd.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
+	  $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(VIEWS)/
 
 # Layout picture of the final database for the README
 picture: final

@@ -93,6 +93,7 @@ Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used, read in place.
 | `make signoff` | the flow to GDS, then `signoff run signoff/sabang_rsd.toml` and the project's own checks on the final database (`make own-checks`) |
 | `make sources` | writes the bump feed points of `signoff/power_sources.toml` from the floorplan's grid |
 | `make picture` | the layout picture of the final database |
+| `make views` | the hand-off views in `build/views`: GDS, abstract LEF, a Liberty model per corner, netlist, SPEF and SDC (not yet run, since there is no final database) |
 | `make bench`, `make mutants`, `make crosscheck`, `make xprop`, `make early`, `make check` | the steps of `make ci` one at a time |
 
 `make signoff` has not yet run to its end: detailed routing is open.
