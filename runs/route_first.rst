@@ -99,7 +99,31 @@ difference:
 Repair ended at +8.5 ps setup and +10.0 ps hold at SS, with 6 buffers for
 setup and 186 for hold, in 995 s.
 
-5 Next
+5 Second detailed route
+=======================
+
+``make route`` on the second global route, started at reduced priority beside
+the CI run, was stopped by the end of the session in its second pass. Its
+first pass took 1 h 18 min against 1 h 37 min and left 18,127 violations
+against 21,317. M2 lost about a fifth of its markers, while metal spacing on M6,
+where the routes moved and where the supply stacks' landing pads sit, rose
+from 798 to 1,283:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    141      0     65      0      1      0
+   EOL                  0    683      0     45      0     37      0      6      0      1
+   Metal Spacing       29    409      0    171      0    199      0     43      0   1283
+   Recheck             21   4492      0   2668      0    490      0     41      0      6
+   Short                0   1119     43    124      0    118      1     24      6     62
+   eolKeepOut           0   5346      0    220      0    165      0     39      0     29
+
+The pass is still too slow to finish the route within a working session, so
+the next run starts with it. The M6 markers near the supply stacks are to be
+read from the router's report before that run.
+
+6 Next
 ======
 
 ``grt_layers.tcl`` now holds back 60% of M2, 45% of M3, 30% of M4 and 15% of

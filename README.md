@@ -28,7 +28,7 @@ The block is **not signed off**. It has been placed, clock-tree built and global
 | Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | +4.0 ps after the clock tree (estimated wires), +8.5 ps after the second global route (global-route parasitics); not yet extracted | `runs/cts.rst`, `runs/route_first.rst` |
 | Hold at SS and FF | 8 ps uncertainty | +10.0 ps at SS after repair at the second global route (4,850 hold buffers after the tree, 186 more at global route); FF and extracted wires not yet timed | `runs/route_first.rst` |
 | Clock tree | built on M5 and above, SRAM clocks hung on the register tree | 658 leaf clock gates, 17 delay buffers, registers at 308 to 361 ps, SRAM clocks at about 460 ps | `runs/cts.rst` |
-| Routing | no overflow before detailed route | no overflow in either global route; the first detailed route was stopped in its second pass with 21,317 violations after the first | `runs/route_first.rst` |
+| Routing | no overflow before detailed route | no overflow in either global route; both detailed routes were stopped in their second pass, with 21,317 and 18,127 violations after the first | `runs/route_first.rst` |
 | Outline | 1.25:1, 53% starting utilization | die 189.000 x 151.200 um (28,576.8 um2), core 183.600 x 146.880 um (26,967.2 um2), 53.28% | `runs/place_ci.rst` |
 | Keep-out | 25 x 25 um, no cells, no M1 to M4 | clean (floorplan check at placement) | `make check` |
 | Layers | signals M1 to M7, supply M8 and M9 | held by the flow settings and the floorplan check | `make check` |
@@ -57,7 +57,7 @@ The RTL is frozen at commit 19af122, the last commit that changed `rtl/`. The fr
 
 ### Open
 
-- Detailed routing, GDS, the whole sign-off run and one `make signoff` from a clean checkout. The first detailed route left 21,317 violations, mostly on M2, and was too slow to finish (`runs/route_first.rst`). Global-route capacity is now held back on M2 to M4; its effect on detailed routing is not yet known.
+- Detailed routing, GDS, the whole sign-off run and one `make signoff` from a clean checkout. The first pass of the detailed router takes 1 h 18 min and leaves 18,127 violations with global-route capacity held back on M2 to M4 (21,317 in 1 h 37 min without), and no route has finished (`runs/route_first.rst`).
 - The netlist-against-RTL proof leaves 2,400 RTL registers unpaired and 3,207 next states different on the globally routed netlist; the cause is not yet found (`signoff/pending`).
 - Stage-slack spread of 220.4 ps at placement and 324.1 ps after the clock tree, against 140.6 ps: the re-encoder's buffer-read stage and the recovery unit's operand stage are long, and EVU stage 2 is short (`signoff/pending`).
 - The stage-balance fault cannot be shown to turn a pass into a failure while the clean database fails the bar, and the scan-link fault is left to release runs (`runs/check_faults.rst`).
