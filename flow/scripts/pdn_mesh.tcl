@@ -194,3 +194,6 @@ for {set k 0} {$k < $count} {incr k} {
 }
 
 puts "M8 mesh: $count straps, $cuts cuts to M9"
+
+# Minimum-width pads in the stacks' M5-M6 cuts
+source $::env(FLOW_SCRIPTS)/pdn_vias.tcl
