@@ -451,7 +451,10 @@ Signals route on M1 to M7. The supply mesh is on M8 (horizontal) and M9
 at each crossing, and the macro pins on M4 join the mesh the same way. Each
 stack's cut array is capped so that its landing pads block two or three tracks,
 because full-width stacks every 0.54 um would take over a fifth of the vertical
-tracks under the straps. The grid is fed as the chip's bumps land on M9, one
+tracks under the straps. Every pad in a stack has the minimum width of its
+layer and runs in the layer's routing direction. A wider pad counts as wide
+metal, whose spacing of 0.072 um on M5 and M6 would close three to five tracks
+round each of the 16,539 stacks. The grid is fed as the chip's bumps land on M9, one
 VDD and one VSS bump every 50 um in each direction, each a set of points on the
 straps under a 16 um pad. Static drop must stay within 2.5% per rail. The
 analysis adds the specified macro powers (1.5 mW for each 256x64 and 128x64,
