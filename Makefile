@@ -20,9 +20,10 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan_size.tcl scan_swap.tcl p
 PLACE_SCRIPTS     = flow/scripts/clone.tcl flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl
 CTS_SCRIPTS       = flow/scripts/clock_prepare.tcl flow/scripts/clock_attach.tcl flow/scripts/post_cts.tcl
 ROUTE_SCRIPTS     = flow/scripts/fastroute.tcl flow/scripts/grt_layers.tcl
+ECO_SCRIPTS       = flow/scripts/eco.tcl flow/scripts/layer_rc.tcl
 FINAL_SCRIPTS     = flow/scripts/layer_rc.tcl
 
-.PHONY: all synth floorplan place cts grt route final gds check clean
+.PHONY: all synth floorplan place cts grt route eco final gds check clean
 all: place
 
 # ----------------------------------------------------------------------------
@@ -83,8 +84,12 @@ route: private NUM_CORES := 12
 route: grt
 	$(call run_stage,route,grt,Routing,$(ROUTE_SCRIPTS),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,sh:rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb)
 
-final: route
-	$(call run_stage,final,route,Final,$(FINAL_SCRIPTS),6_final.odb,do-finish,clean_finish)
+# The ECO stage writes 6_1_fill.odb, so the final stage starts from its report.
+eco: route
+	$(call run_stage,eco,route,ECO,$(ECO_SCRIPTS),6_1_fill.odb,run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,sh:rm -f $(RESULTS)/6_1_fill.odb)
+
+final: eco
+	$(call run_stage,final,eco,Final,$(FINAL_SCRIPTS),6_final.odb,do-6_1_fill.sdc do-6_final.sdc do-6_report,sh:rm -f $(RESULTS)/6_final.odb)
 
 gds: final
 	$(call run_stage,gds,final,Final,,6_final.gds,do-gds,sh:rm -f $(RESULTS)/6_final.gds)

@@ -90,6 +90,14 @@ export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_layers.tcl
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Margins in ps for the repair on the extracted routed database, which runs
+# only if setup or hold misses there.
+export ECO_SETUP_MARGIN       = 5
+export ECO_HOLD_MARGIN        = 5
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/layer_rc.tcl

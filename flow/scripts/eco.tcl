@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------------
 # eco.tcl  Timing repair on the routed database
 # ----------------------------------------------------------------------------
-# Run by make eco through ORFS's run target, so the flow's settings and
-# helpers are loaded. Reads 5_route.odb, extracts it, repairs hold and setup
-# at both corners with the extracted wires, reroutes only the changed nets
-# and writes 5_4_eco.odb.
+# Run through ORFS's run target, so that the flow's settings and helpers are
+# loaded. The routed database is extracted and timed at both corners. Only if
+# setup or hold misses does the repair run, and then only the nets of new and
+# resized cells are routed again. The result is written as 6_1_fill.odb, which
+# the final report reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -23,12 +24,24 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_start.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_start.spef
+
+# Read for each corner: read once, the fast corner's hold is timed off.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_start.spef
+}
 
 puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+set setup_slack [worst_slack -max]
+set hold_slack  [worst_slack -min]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -89,5 +102,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+puts "eco: after"
+report_worst_slack -max
+report_worst_slack -min
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
