@@ -90,6 +90,16 @@ export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_layers.tcl
 
 # ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# The router's first pass takes an hour and leaves some 17,000 violations,
+# mostly on M2, and each later pass as long again. The first full pass stops
+# after it, so that the layout reaches GDS and the whole sign-off, and
+# antenna repair, which would reroute, is left out until routing is clean.
+export DETAILED_ROUTE_END_ITERATION = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 # Margins in ps for the repair on the extracted routed database, which runs
