@@ -94,7 +94,13 @@ foreach net [dict values $nets] {
 puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets rerouted"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Same pass limit as the main route
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
 
 # ----------------------------------------------------------------------------
 # Fill and supply
