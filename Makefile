@@ -171,7 +171,7 @@ VIEWS = build/views
 views: gds
 	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner && \
 	  cp $(RESULTS)/sabang_rsd_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
 	cp $(RESULTS)/sabang_rsd.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
