@@ -92,11 +92,12 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_layers.tcl
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# The router's first pass takes an hour and leaves some 17,000 violations,
-# mostly on M2, and each later pass as long again. The first full pass stops
-# after it, so that the layout reaches GDS and the whole sign-off, and
-# antenna repair, which would reroute, is left out until routing is clean.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The router's first pass (iteration 0) takes 50 to 60 minutes and leaves some
+# 17,000 violations, mostly on M2, and the second takes longer still. The
+# first full pass stops after iteration 0, so that the layout reaches GDS and
+# the whole sign-off, and antenna repair, which would reroute, is left out
+# until routing is clean.
+export DETAILED_ROUTE_END_ITERATION = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------
