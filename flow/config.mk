@@ -104,7 +104,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # ECO
 # ----------------------------------------------------------------------------
 # Margins in ps for the repair on the extracted routed database, which runs
-# only if setup or hold misses there.
+# only if setup or hold misses there. The repair is held off while detailed
+# routing stops after its first pass, because rerouting around thousands of
+# shorts would give no trustworthy slack.
+export ECO_REPAIR             = 0
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 5
 

@@ -37,8 +37,14 @@ report_tns
 
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
+puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
 if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, nothing to repair"
+  puts "eco: nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+if {!$::env(ECO_REPAIR)} {
+  puts "eco: repair held off (ECO_REPAIR = 0)"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
 }
