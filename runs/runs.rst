@@ -30,4 +30,8 @@ first route, 8bd9832            detailed route  +0.1     0.0      +10.0 (SS,    
                                 (stopped)       (grt)             grt)
 second global route, 2c48a28    global route    +8.5     0.0      +10.0 (SS,      0           \-      \-          ``route_first.rst``
                                                 (grt)             grt)
+first pass to GDS, 6234ef8      GDS, sign-off   met      0.0      -11.6 (FF,      0           16,857  11,426.8    ``route.rst``,
+                                (route stopped  (extr.)           extracted)                                      ``signoff.rst``
+                                after one
+                                pass)
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================

@@ -9,42 +9,49 @@ reliable positions, and writes the corrected codeword out at a fixed latency of
 10,950 cycles. The specification is `doc/specification.rst`, and the ports,
 registers and reset behaviour are in `doc/interface.rst`.
 
-![Globally routed layout: five codeword buffers on the north edge, the 128x64 and the two 64x28 on the south edge, the keep-out in the north-east corner](runs/layout_grt.png)
+![Routed layout: five codeword buffers on the north edge, the 128x64 and the two 64x28 on the south edge, the keep-out in the north-east corner](runs/layout_final.png)
 
-The picture is the globally routed database of the build at commit 2c48a28 (`runs/route_first.rst`), with cells and macros shown and no wires. Detailed routing has not finished yet.
+The picture is the final database of the build at commit 6234ef8 (`runs/route.rst`), whose detailed route stopped after its first pass with 16,857 violations.
 
 ## Status
 
-The block is **not signed off**. It has been placed, clock-tree built and globally routed, but detailed routing has not yet finished, so there is no GDS and no whole sign-off run. The figures below name the run or record that gave them. The clock-tree figures and the first route come from the build of commit 8bd9832 (`runs/cts.rst`, `runs/route_first.rst`), the second global route from the build of 2c48a28, and the function figures from the CI run of this commit.
+The block is **not signed off**. The first full pass reached GDS and the whole sign-off run, but its detailed route stopped after the router's first pass with 16,857 violations, so DRC, LVS and the routing rules fail, and static drop, one hold path group at FF, one clock pin's slew and the stage balance miss too. The run ended in SIGNOFF FAIL with 21 checks passed; every miss now stands in `signoff/pending`, written from its results (`runs/signoff.rst`). The layout figures come from the build of commit 6234ef8 (`runs/route.rst`, `runs/signoff.rst`), run by `make gds` with the content-hashed stages and then `signoff run signoff/sabang_rsd.toml -j 11 --record` and `make own-checks`. The function figures come from the same run. Commits after 6234ef8 change synthesis naming and three datapath units' pipelining (section RTL freeze), which CI checked through placement but which have not been built to layout.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact against the reference model, failures included | 12 of 12 bench runs pass, every beat checked | `signoff run --only bench`; `make ci` |
+| Function | bit-exact against the reference model, failures included | 12 of 12 bench runs pass, every beat checked | whole sign-off run, `make ci` |
 | Decode interval | at most 3,600 cycles | 2,102 cycles (`FIGURE decode_interval 2102`) | bench run `workload` |
 | Latency | 10,950 cycles, fixed | checked on every codeword of every run | bench |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | `signoff run --only coverage` in `make ci` |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | `signoff run --only mutants` in `make ci` |
-| Gate simulation | every run passes | 12 of 12 on the synthesized netlist; final netlist not yet built | `signoff run --only gatesim` |
-| Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | +4.0 ps after the clock tree (estimated wires), +8.5 ps after the second global route (global-route parasitics); not yet extracted | `runs/cts.rst`, `runs/route_first.rst` |
-| Hold at SS and FF | 8 ps uncertainty | +10.0 ps at SS after repair at the second global route (4,850 hold buffers after the tree, 186 more at global route); FF and extracted wires not yet timed | `runs/route_first.rst` |
-| Clock tree | built on M5 and above, SRAM clocks hung on the register tree | 658 leaf clock gates, 17 delay buffers, registers at 308 to 361 ps, SRAM clocks at about 460 ps | `runs/cts.rst` |
-| Routing | no overflow before detailed route | no overflow in either global route; both detailed routes were stopped in their second pass, with 21,317 and 18,127 violations after the first | `runs/route_first.rst` |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | whole sign-off run |
+| Gate simulation | every run passes | 24 of 24 items, synthesized and final netlists, from three random starts and from all ones | whole sign-off run |
+| Equivalence | final netlist equal to the synthesized one | 6 of 6 items | whole sign-off run |
+| Netlist against RTL | every register matched | open: 3,207 of 9,776 next states differ on the netlist of 6234ef8, because synthesis named array flip-flops after merged rows; with the word-flop mapping committed since, a scratch floorplan passed 7 of 7 | whole sign-off run, `runs/rtl_pairing.rst` |
+| Crossings | every crossing listed with its scheme | 6 of 6 items | whole sign-off run |
+| Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | +12.4 ps, both modes, extracted | whole sign-off run |
+| Hold at SS and FF | 8 ps uncertainty | SS met; FF misses by 11.6 ps on 8 of 25,572 endpoints (recovery codeword-buffer write data into `g_buffer[2]`), both modes; the ECO repair is held off while routing is dirty | whole sign-off run |
+| Clocks | built tree, slew at most 60 ps | 14 of 16 items; one pin at 61.5 ps at TT (`reencoded_values.slot_q`) | whole sign-off run |
+| Electrical, SDC, exceptions | limits of Liberty and the specification | pass (13, 23 and 3 items) | whole sign-off run |
+| Routing | no overflow before detailed route; clean route | no overflow; detailed route stopped after iteration 0 with 16,857 violations (12,196 on M2) | `runs/route.rst` |
+| DRC | no class of error beyond a stock block's | fails: 15 rule classes that stock blocks do not break, most of all V1 enclosure by M2 (19,517 markers in 61 of 304 windows), and 24 database wires missing from the GDS | whole sign-off run |
+| LVS | every pin on its net | fails: 815 shorts (from the unfinished route) and the 24 missing wires | whole sign-off run |
+| Static IR drop | at most 2.5% per rail | VDD 4.99% and VSS 2.72%, worst at the codeword-buffer SRAMs, whose M4 pins reach M9 through single-cut stacks | whole sign-off run |
+| Power | on the workload | 31.4 mW | whole sign-off run |
 | Outline | 1.25:1, 53% starting utilization | die 189.000 x 151.200 um (28,576.8 um2), core 183.600 x 146.880 um (26,967.2 um2), 53.28% | `runs/place_ci.rst` |
-| Keep-out | 25 x 25 um, no cells, no M1 to M4 | clean (floorplan check at placement) | `make check` |
-| Layers | signals M1 to M7, supply M8 and M9 | held by the flow settings and the floorplan check | `make check` |
-| SLVT share | at most 28% of cells | 15.69% at placement | `checks/slvt_share.tcl`, `runs/place_ci.rst` |
-| Stage-slack spread | at most 140.6 ps after route | 220.4 ps at placement, 324.1 ps after the clock tree; after route not measured | `checks/stage_balance.tcl`, `runs/place_ci.rst`, `runs/check_faults.rst` |
-| Clones | at most 24 loads each | 188 clones, at most 23 loads on any driver, at placement | `checks/clone_loads.tcl` in `make ci` |
-| Scan | full scan, eight chains | 12,022 SDFH plus clones; chains of 1,737 or 1,738 flops (0 to 6) and 49 (7, `clk_reg`); shift simulation passes on every chain of the globally routed netlist of 2c48a28 | `make check`; `checks/scan_shift.sh`, `runs/logic_grt.rst` |
-| Crossings | every crossing listed with its scheme | 6 of 6 items pass on the globally routed netlist | `runs/logic_grt.rst` |
-| Equivalence | final netlist equal to the synthesized one | 6 of 6 items pass on the globally routed netlist of 2c48a28 (the first global route failed on the two EVU memory clock gates, fixed in 15d0813) | `runs/logic_grt.rst` |
-| Netlist against RTL | every register matched | fails: 3,207 of 9,776 registers' next states differ, with 2,400 RTL registers unpaired; the cause is not yet found, and equivalence with the synthesized netlist passes | `runs/logic_grt.rst` |
-| Static IR drop | at most 2.5% per rail | not yet measured; the bump feed model is in `signoff/power_sources.toml` | |
-| Cell count | about 48,000 planned, at most 96,000 | 71,977 after synthesis at `LANES` = 6, 77,323 after the clock tree | `runs/synth_lanes.rst`, `runs/cts.rst` |
+| Keep-out, layers, pins, macros | as planned | floorplan check passes on the final database | `make own-checks` |
+| SLVT share | at most 28% of cells | 14.12% (10,928 of 77,382) | `make own-checks` |
+| Stage-slack spread | at most 140.6 ps after route | 305.2 ps (reencoder:2 at 12.4 ps, EVU 1 stage 2 at 317.6 ps) | `make own-checks` |
+| Clones | at most 24 loads each | 188 clones, at most 23 loads | `make own-checks` |
+| Scan | full scan, eight chains | shift simulation passes on all eight chains of the final netlist | `make own-checks` |
+| Reset | no control output unknown after reset | passes | `make own-checks` |
+| Cell count | about 48,000 planned, at most 96,000 | 71,977 after synthesis, 77,382 in the final database | `runs/synth_lanes.rst`, `make own-checks` |
+
+The stage times of the build were 215 s for the floorplan, 830 s for placement, 346 s for the clock tree, 886 s for global route, 3,717 s for detailed route (12 threads), 187 s for the ECO stage, 482 s for the final report and 23 s for the GDS. Synthesis was reused from an earlier build with the same inputs (366 s in the clean clone of 7bfd68e). `make signoff` has not yet been run from a clean checkout.
 
 ### RTL freeze
 
-The RTL is frozen at commit 19af122, the last commit that changed `rtl/`. The frozen outline is the one placed by the CI run at 444c011 (`runs/place_ci.rst`): die 189.000 um wide and 151.200 um high (28,576.8 um2), core 183.600 um wide and 146.880 um high (26,967.2 um2). From here an RTL change needs a reason from a report, a review finding or a failing test.
+The RTL was frozen at commit 19af122. The frozen outline is the one placed by the CI run at 444c011 (`runs/place_ci.rst`): die 189.000 um wide and 151.200 um high (28,576.8 um2), core 183.600 um wide and 146.880 um high (26,967.2 um2). An RTL change after the freeze needs a reason from a report, a review finding or a failing test.
+
+One such change follows the build of 6234ef8. The stage-balance check failed after route at 305.2 ps against 140.6 ps, so the re-encoder, recovery and EVU datapaths move logic across their existing stage registers without adding a stage or changing any unit's cycle behaviour (`runs/stage_rebalance.rst`). In scratch placements with estimated wires the spread fell from 201.7 ps to 111.0 ps, and the bench passes. Synthesis now maps register arrays to word flip-flops before the memory passes can merge them, which gives the netlist-against-RTL proof its register names (`runs/rtl_pairing.rst`). Neither change has yet been built beyond placement; CI passed 6 of 6 on both.
 
 ### Closed
 
@@ -52,16 +59,22 @@ The RTL is frozen at commit 19af122, the last commit that changed `rtl/`. The fr
 - Full-size RTL of every unit, with `LANES` = 6 chosen from the first synthesis count.
 - Self-checking testbench with twelve runs, coverage and mutants in CI.
 - Constraints for both modes, floorplan, macro and pin placement, power grid, placement with register clones and eight scan chains, with the early sign-off on the placed database, the floorplan check and the clone-load check in CI.
-- Clock tree with leaf clock gates and SRAM gates hung on the register tree, meeting setup after repair; global route without overflow, meeting setup and hold with global-route parasitics.
-- Crossing entries, the bump feed model for the static drop, and faults that show the project's own checks failing on bad inputs (`runs/check_faults.rst`).
+- Clock tree with leaf clock gates and SRAM gates hung on the register tree; global route without overflow.
+- Supply stack pads at minimum width, which took M6 spacing violations of the router's first pass from 1,283 to 146 (`runs/route.rst`).
+- First full pass to GDS (`make gds`) and the whole sign-off run on it, with setup met at both corners, equivalence, gate simulation, crossings, power, electrical and constraint checks passing, and the scan shift, reset, SLVT, clone and floorplan checks passing on the final database.
+- ECO stage (extraction and timing of the routed database, repair only on a miss) and hand-off views written one corner per session (`make views`, not yet run).
 
 ### Open
 
-- Detailed routing, GDS, the whole sign-off run and one `make signoff` from a clean checkout. The first pass of the detailed router takes 1 h 18 min and leaves 18,127 violations with global-route capacity held back on M2 to M4 (21,317 in 1 h 37 min without), and no route has finished (`runs/route_first.rst`).
-- The netlist-against-RTL proof leaves 2,400 RTL registers unpaired and 3,207 next states different on the globally routed netlist; the cause is not yet found (`signoff/pending`).
-- Stage-slack spread of 220.4 ps at placement and 324.1 ps after the clock tree, against 140.6 ps: the re-encoder's buffer-read stage and the recovery unit's operand stage are long, and EVU stage 2 is short (`signoff/pending`).
+- Detailed routing does not converge in time. Its first pass takes 50 to 60 minutes on 12 threads and leaves 16,857 violations, two thirds of them M2 end-of-line keep-out, recheck and shorts spread evenly over the logic, and the second pass runs at half that speed. The first full pass stops after the first pass, so DRC (V1 enclosure by M2 above all) and LVS (815 shorts) fail. The cause on M2 is not yet found.
+- 24 database wires on M2 are missing from the GDS (drc and lvs item `gds/wires`); not yet looked at.
+- Static drop of 4.99% (VDD) and 2.72% (VSS) against 2.5%, worst at the codeword-buffer SRAMs. Their M4 supply pins reach the M9 straps through single-cut stacks, which the SRAM grid could widen since no signal track under the straps is at stake there.
+- Hold at FF misses by 11.6 ps on 8 SRAM write-data endpoints, and one clock pin's slew is 61.5 ps at TT against 60 ps. The ECO repair, held off while the route is dirty, is meant to take both.
+- Stage-slack spread 305.2 ps after route against 140.6 ps; the rebalanced RTL is not yet built to layout (`signoff/pending`).
+- The netlist-against-RTL proof fails on the build of 6234ef8 because synthesis merged register arrays into wide rows and named their flip-flops after the rows. The word-flop mapping and a `[[retimed]]` entry for five tied-off bits passed the check on a scratch floorplan; the layout has not been rebuilt with them (`runs/rtl_pairing.rst`).
+- `make signoff` has not yet run from a clean checkout, and `make views` has not run.
 - The stage-balance fault cannot be shown to turn a pass into a failure while the clean database fails the bar, and the scan-link fault is left to release runs (`runs/check_faults.rst`).
-- The SRAM clocks arrive about 100 ps after the registers, because the nearest ungated register of a codeword buffer is about 50 um away.
+- The SRAM clocks arrive about 100 ps after the registers, because the nearest ungated register of a codeword buffer is about 50 um away; the FF hold misses lie on such SRAM inputs.
 - A second mutant draw (`--seed 2`) caught 24 of 30, below the 85% bar; the default draw that CI runs passes.
 - The register block's two wait-for-low guards around a one-sided reset are not reached by any test at these clock rates, so a fault in either would go unseen.
 - The EVU's 6-cycle assertion measures with a 3-bit stamp, so a recurrence of 8 cycles or more would wrap unseen (`runs/assertions.rst`).
