@@ -64,7 +64,7 @@ endef
 # Flow stages
 # ----------------------------------------------------------------------------
 synth:
-	$(call run_stage,synth,,Design|Synthesis,$(RTL) constraints/func.sdc,1_synth.odb,synth)
+	$(call run_stage,synth,,Design|Synthesis,$(RTL) constraints/func.sdc flow/scripts/synth_memories.tcl,1_synth.odb,synth)
 
 floorplan: synth
 	$(call run_stage,floorplan,synth,Floorplan,$(FLOORPLAN_SCRIPTS),2_floorplan.odb,do-floorplan)

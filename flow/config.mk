@@ -35,6 +35,9 @@ export SYNTH_ARGS        = -noabc
 export ADDER_MAP_FILE    =
 export ABC_AREA          = 0
 
+# Register arrays become word flops before synth can widen them
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_memories.tcl
+
 # DFFHQx4 has no scan twin. Barring it leaves DFFHQN flops, which the
 # floorplan swaps for SDFH. The platform sets this list with a plain
 # assignment, so only an override reaches it.

@@ -148,3 +148,13 @@ command = "bash checks/scan_shift.sh build/flow/results/asap7/sabang_rsd/base/3_
 says    = "SCAN SHIFT FAIL"
 needs   = ["build/flow/results/asap7/sabang_rsd/base/3_place.odb"]
 release = true
+
+# ============================================================================
+# Registers that synthesis ties off
+# ============================================================================
+
+[[retimed]]
+registers = ["stage2.evu0.flush_address_q[4]", "stage2.evu0.flush_address_q[5]",
+             "stage2.evu1.flush_address_q[4]", "stage2.evu1.flush_address_q[5]",
+             "input_stage.entry_valid[0]"]
+reason    = "each bit is loaded with a one and never read before that load, and has no reset, so synthesis replaces it by a constant"
