@@ -204,7 +204,10 @@ module rsd_evu #(
   logic [19:0]      disc_s1;
   logic [9:0]       factor_s1;
   logic             choice_s1;
-  logic             output_s1;
+  logic             no_change_s1;
+  logic             balance_positive_s1;
+  logic             balance_above_one_s1;
+  logic             balance_negative_s1;
   target_t          target_s1;
   logic [5:0]       address_s1;
   logic [4:0]       register_s1;
@@ -213,9 +216,7 @@ module rsd_evu #(
 
   // Stage 2 registers
   logic             valid_s2;
-  logic [9:0]       other_s2;
-  logic [9:0]       shift_s2;
-  logic             choice_s2;
+  logic [19:0]      result_s2;
   logic             output_s2;
   target_t          target_s2;
   logic [5:0]       address_s2;
@@ -457,7 +458,6 @@ module rsd_evu #(
   logic              balance_above_one;
   logic              no_change;
   logic              choice;
-  logic              output_index;
   logic signed [6:0] child;
   logic [9:0]        point_x;
   logic [9:0]        branch_x;
@@ -486,16 +486,12 @@ module rsd_evu #(
 
   assign no_change    = read_job_q.hold | (disc_pair[20] & disc_pair[21]);
   assign choice       = ~(~disc_pair[20] & (disc_pair[21] | ~balance_positive));
-  assign output_index = no_change ? balance_positive
-                      : choice ? balance_above_one : ~balance_negative;
   assign child        = no_change ? balance : choice ? balance - 7'sd1 : balance + 7'sd1;
 
   assign branch_point = 3'd7 - read_job_q.level;
   assign point_x      = read_job_q.point[3] ? 10'd0 : test_x[read_job_q.point[2:0] * 10 +: 10];
   assign branch_x     = read_job_q.common ? common_xp_q : test_x[branch_point * 10 +: 10];
 
-  // A pair with no change runs as d0 = 1, d1 = 0, factor 1, choice 0, which
-  // returns it unchanged from the same multipliers.
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_s1 <= 1'b0;
@@ -505,16 +501,19 @@ module rsd_evu #(
   end
 
   always_ff @(posedge clk) begin
-    value_s1    <= source_value;
-    disc_s1     <= no_change ? 20'd1 : disc_pair[19:0];
-    factor_s1   <= no_change ? 10'd1 : point_x ^ branch_x;
-    choice_s1   <= no_change ? 1'b0 : choice;
-    output_s1   <= output_index;
-    target_s1   <= read_job_q.target;
-    address_s1  <= read_job_q.target_address;
-    register_s1 <= read_job_q.target_register;
-    leaf_s1     <= read_job_q.leaf;
-    stamp_s1    <= read_job_q.stamp;
+    value_s1             <= source_value;
+    disc_s1              <= disc_pair[19:0];
+    factor_s1            <= point_x ^ branch_x;
+    choice_s1            <= no_change ? 1'b0 : choice;
+    no_change_s1         <= no_change;
+    balance_positive_s1  <= balance_positive;
+    balance_above_one_s1 <= balance_above_one;
+    balance_negative_s1  <= balance_negative;
+    target_s1            <= read_job_q.target;
+    address_s1           <= read_job_q.target_address;
+    register_s1          <= read_job_q.target_register;
+    leaf_s1              <= read_job_q.leaf;
+    stamp_s1             <= read_job_q.stamp;
   end
 
   always_ff @(posedge clk) begin
@@ -539,55 +538,68 @@ module rsd_evu #(
     end
   end
 
+  logic [9:0] keep_disc;
+  logic [9:0] other_disc;
+  logic [9:0] factor;
   logic [9:0] keep_product;
   logic [9:0] other_product;
   logic [9:0] shift_product;
+  logic [9:0] other_sum;
+
+  // A pair with no change runs as d0 = 1, d1 = 0, factor 1, choice 0, which
+  // returns it unchanged from the same multipliers. The operands are
+  // substituted here rather than in stage 1, which ends in the wide pair
+  // select.
+  assign keep_disc  = no_change_s1 ? 10'd1 : disc_s1[9:0];
+  assign other_disc = no_change_s1 ? 10'd0 : disc_s1[19:10];
+  assign factor     = no_change_s1 ? 10'd1 : factor_s1;
 
   rsd_gf_mul keep_multiplier (
-    .a (disc_s1[9:0]),
+    .a (keep_disc),
     .b (value_s1[19:10]),
     .p (keep_product)
   );
 
   rsd_gf_mul other_multiplier (
-    .a (disc_s1[19:10]),
+    .a (other_disc),
     .b (value_s1[9:0]),
     .p (other_product)
   );
 
   rsd_gf_mul shift_multiplier (
-    .a (factor_s1),
+    .a (factor),
     .b (choice_s1 ? value_s1[19:10] : value_s1[9:0]),
     .p (shift_product)
   );
 
+  assign other_sum = keep_product ^ other_product;
+
+  // Values in Q0, Q1 order. The output index of a leaf is selected here,
+  // which keeps it off the pair select of stage 1.
   always_ff @(posedge clk) begin
-    other_s2    <= keep_product ^ other_product;
-    shift_s2    <= shift_product;
-    choice_s2   <= choice_s1;
-    output_s2   <= output_s1;
-    target_s2   <= target_s1;
-    address_s2  <= address_s1;
-    register_s2 <= register_s1;
-    leaf_s2     <= leaf_s1;
-    stamp_s2    <= stamp_s1;
+    result_s2[9:0]   <= choice_s1 ? other_sum : shift_product;
+    result_s2[19:10] <= choice_s1 ? shift_product : other_sum;
+    output_s2        <= no_change_s1 ? balance_positive_s1
+                      : choice_s1 ? balance_above_one_s1 : ~balance_negative_s1;
+    target_s2        <= target_s1;
+    address_s2       <= address_s1;
+    register_s2      <= register_s1;
+    leaf_s2          <= leaf_s1;
+    stamp_s2         <= stamp_s1;
   end
 
   // ==========================================================================
   // Write-back
   // ==========================================================================
 
-  logic [19:0] result;
   logic        leaf_pass;
 
-  assign result[9:0]   = choice_s2 ? other_s2 : shift_s2;
-  assign result[19:10] = choice_s2 ? shift_s2 : other_s2;
-  assign leaf_pass     = valid_s2 & (target_s2 == TARGET_LEAF)
-                       & ((output_s2 ? result[19:10] : result[9:0]) == 10'd0);
+  assign leaf_pass = valid_s2 & (target_s2 == TARGET_LEAF)
+                   & ((output_s2 ? result_s2[19:10] : result_s2[9:0]) == 10'd0);
 
   always_ff @(posedge clk) begin
     if (valid_s2 & (target_s2 == TARGET_DISC)) begin
-      disc_q[register_s2] <= {result[19:10] == 10'd0, result[9:0] == 10'd0, result};
+      disc_q[register_s2] <= {result_s2[19:10] == 10'd0, result_s2[9:0] == 10'd0, result_s2};
     end else if (b1_valid & b1_ready) begin
       disc_q[DISC_ROOT] <= {b1_d1 == 10'd0, b1_d0 == 10'd0, b1_d1, b1_d0};
     end
@@ -595,7 +607,7 @@ module rsd_evu #(
 
   always_ff @(posedge clk) begin
     if (valid_s2 & (target_s2 == TARGET_SOURCE)) begin
-      source_q[register_s2[2:0]] <= result;
+      source_q[register_s2[2:0]] <= result_s2;
     end
   end
 
@@ -808,7 +820,7 @@ module rsd_evu #(
     memory_enable       = 1'b1;
     memory_write_enable = 1'b0;
     memory_address      = job_address;
-    memory_wdata        = {8'd0, result};
+    memory_wdata        = {8'd0, result_s2};
     if (memory_write) begin
       memory_write_enable = 1'b1;
       memory_address      = address_s2;

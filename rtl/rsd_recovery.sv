@@ -72,8 +72,7 @@ module rsd_recovery (
   endfunction
 
   localparam logic [99:0] SQUARE    = alpha_matrix(0, 2);
-  localparam logic [99:0] FOURTH    = alpha_matrix(0, 4);
-  localparam logic [99:0] SIXTEENTH = alpha_matrix(0, 16);
+  localparam logic [99:0] EIGHTH    = alpha_matrix(0, 8);
 
   // ==========================================================================
   // Declarations
@@ -178,6 +177,7 @@ module rsd_recovery (
   logic [9:0]  syndrome_term_s1;
   logic [9:0]  opa_s2;
   logic [9:0]  opb_s2;
+  logic        square_s2;
   logic        feedback_s2;
   target_t     target_s2;
   logic [4:0]  index_s2;
@@ -199,8 +199,8 @@ module rsd_recovery (
   logic        cb_we_q;
   logic [7:0]  cb_addr_q;
   logic [63:0] write_word_s4;
-  logic        raise_s4;
-  logic        lower_s4;
+  logic        flip_write_s4;
+  logic [9:0]  difference_s4;
   logic        merge_symbol;
   logic [9:0]  merge_value;
   logic [63:0] merged_word;
@@ -510,7 +510,9 @@ module rsd_recovery (
 
   // The value is x^49 H(x) / odd(Lambda)(x) with odd(Lambda)(x) = x Lambda'(x).
   // The divisor a is inverted as a^1022 through a^3, a^15, a^255 and a^511,
-  // and the last squaring is taken into the product with the numerator.
+  // and the last squaring is taken into the product with the numerator. The
+  // operand's final squaring is done in the multiply stage, to keep the
+  // operand stage short.
   always_ff @(posedge clk) begin
     if (rst) begin
       job_step_q <= 4'd0;
@@ -652,32 +654,41 @@ module rsd_recovery (
     index_s2 <= fetch_valid_s1 ? fetch_index_s1 : 5'(flip_count_q - FIRST_KEPT);
     if (arithmetic_q == AU_FLIP) begin
       if (flip_count_q == FIRST_POWER) begin
-        opa_s2 <= test_entry[28:19];
-        opb_s2 <= test_entry[18:9];
+        opa_s2    <= test_entry[28:19];
+        opb_s2    <= test_entry[18:9];
+        square_s2 <= 1'b0;
       end
     end else if (fetch_valid_s1) begin
-      opa_s2 <= locator_term_s1;
-      opb_s2 <= syndrome_term_s1;
+      opa_s2    <= locator_term_s1;
+      opb_s2    <= syndrome_term_s1;
+      square_s2 <= 1'b0;
     end else if (job_start) begin
-      opa_s2 <= apply_matrix(SQUARE, odd_s1);
-      opb_s2 <= odd_s1;
+      opa_s2    <= odd_s1;
+      opb_s2    <= odd_s1;
+      square_s2 <= 1'b1;
     end else if (job_step_q == 4'd2) begin
-      opa_s2 <= apply_matrix(FOURTH, prod_s3);
-      opb_s2 <= prod_s3;
+      opa_s2    <= apply_matrix(SQUARE, prod_s3);
+      opb_s2    <= prod_s3;
+      square_s2 <= 1'b1;
     end else if (job_step_q == 4'd4) begin
-      opa_s2 <= apply_matrix(SIXTEENTH, prod_s3);
-      opb_s2 <= prod_s3;
+      opa_s2    <= apply_matrix(EIGHTH, prod_s3);
+      opb_s2    <= prod_s3;
+      square_s2 <= 1'b1;
     end else if (job_step_q == 4'd6) begin
-      opa_s2 <= apply_matrix(SQUARE, prod_s3);
-      opb_s2 <= root_odd_q;
+      opa_s2    <= prod_s3;
+      opb_s2    <= root_odd_q;
+      square_s2 <= 1'b1;
     end else begin
-      opa_s2 <= apply_matrix(SQUARE, prod_s3);
-      opb_s2 <= root_numerator_q;
+      opa_s2    <= prod_s3;
+      opb_s2    <= root_numerator_q;
+      square_s2 <= 1'b1;
     end
   end
 
   // Multiply stage, with the product fed back for powers of X_k
-  assign multiplier_a = feedback_s2 ? prod_s3 : opa_s2;
+  assign multiplier_a = feedback_s2 ? prod_s3
+                      : square_s2   ? apply_matrix(SQUARE, opa_s2)
+                      : opa_s2;
 
   rsd_gf_mul multiplier (
     .a (multiplier_a),
@@ -794,8 +805,8 @@ module rsd_recovery (
 
   always_ff @(posedge clk) begin
     write_word_s4 <= merged_word;
-    raise_s4      <= control_q == FLIP && flip_step_q == 3'd4 && read_hard != read_second;
-    lower_s4      <= control_q == FLIP && flip_step_q == 3'd4 && read_hard != (read_second ^ merge_value);
+    flip_write_s4 <= control_q == FLIP && flip_step_q == 3'd4;
+    difference_s4 <= read_hard ^ read_second;
   end
 
   assign cb_en    = cb_en_q;
@@ -809,15 +820,22 @@ module rsd_recovery (
   // ==========================================================================
 
   // A flip changes the count by the difference it makes against the hard
-  // decision, which the word still holds as second choice XOR delta.
+  // decision, which the word still holds as second choice XOR delta. The
+  // compares follow the write stage, where flip_delta_q still holds the delta.
+  logic raise;
+  logic lower;
+
+  assign raise = flip_write_s4 && difference_s4 != 10'd0;
+  assign lower = flip_write_s4 && difference_s4 != flip_delta_q;
+
   always_ff @(posedge clk) begin
     if (control_q == IDLE) begin
       count_q <= 6'd0;
     end else if (job_step_q == ROOT_LAST_STEP && prod_s3 != 10'd0) begin
       count_q <= count_q + 6'd1;
-    end else if (raise_s4 && !lower_s4) begin
+    end else if (raise && !lower) begin
       count_q <= count_q + 6'd1;
-    end else if (lower_s4 && !raise_s4) begin
+    end else if (lower && !raise) begin
       count_q <= count_q - 6'd1;
     end
   end

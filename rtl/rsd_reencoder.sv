@@ -443,7 +443,6 @@ module rsd_reencoder (
   logic [9:0]  read_second;
   logic [9:0]  read_delta;
   logic [9:0]  delta_s2;
-  logic [18:0] product_s2;
   logic [9:0]  second_value;
   logic [9:0]  test_y_hard;
 
@@ -466,20 +465,20 @@ module rsd_reencoder (
     end
   end
 
-  // The buffer read stage also forms the unreduced product delta * g
   assign read_hard   = parity_q ? rb_rdata[35:26] : rb_rdata[9:0];
   assign read_second = parity_q ? rb_rdata[45:36] : rb_rdata[19:10];
   assign read_delta  = read_hard ^ read_second;
 
   always_ff @(posedge clk) begin
     if (phase_q == PHASE_TEST_DATA) begin
-      delta_s2   <= read_delta;
-      product_s2 <= carry_free_product(read_delta, g_select_q);
+      delta_s2 <= read_delta;
     end
   end
 
+  // The product delta * g is formed in the assemble cycle, because the
+  // buffer read stage already carries the long wires of the buffer row.
   assign test_y_hard  = test_y_hard_q[test_q];
-  assign second_value = reduce(product_s2) ^ test_y_hard;
+  assign second_value = reduce(carry_free_product(delta_s2, g_select_q)) ^ test_y_hard;
 
   // ==========================================================================
   // Bank lookups
