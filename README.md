@@ -51,7 +51,7 @@ The stage times of the build were 215 s for the floorplan, 830 s for placement, 
 
 The RTL was frozen at commit 19af122. The frozen outline is the one placed by the CI run at 444c011 (`runs/place_ci.rst`): die 189.000 um wide and 151.200 um high (28,576.8 um2), core 183.600 um wide and 146.880 um high (26,967.2 um2). An RTL change after the freeze needs a reason from a report, a review finding or a failing test.
 
-One such change follows the build of 6234ef8. The stage-balance check failed after route at 305.2 ps against 140.6 ps, so the re-encoder, recovery and EVU datapaths move logic across their existing stage registers without adding a stage or changing any unit's cycle behaviour (`runs/stage_rebalance.rst`). In scratch placements with estimated wires the spread fell from 201.7 ps to 111.0 ps, and the bench passes. Synthesis now maps register arrays to word flip-flops before the memory passes can merge them, which gives the netlist-against-RTL proof its register names (`runs/rtl_pairing.rst`). Neither change has yet been built beyond placement; CI passed 6 of 6 on both.
+One such change follows the build of 6234ef8. The stage-balance check failed after route at 305.2 ps against 140.6 ps, so the re-encoder, recovery and EVU datapaths move logic across their existing stage registers without adding a stage or changing any unit's cycle behaviour (`runs/stage_rebalance.rst`). In scratch placements with estimated wires the spread fell from 201.7 ps to 111.0 ps, and the bench passes. Synthesis now maps register arrays to word flip-flops before the memory passes can merge them, which gives the netlist-against-RTL proof its register names (`runs/rtl_pairing.rst`). Neither change has yet been built beyond placement. `.ci/run` on a clean clone with both passed 6 of 6.
 
 ### Closed
 
@@ -102,11 +102,11 @@ Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used, read in place.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the model cross-check, the flow through placement, the early sign-off on the placed database and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | flow stages, each redone only when its inputs' content changes; times go to `build/flow/stage_times.txt` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | flow stages, each redone only when its inputs' content changes; times go to `build/flow/stage_times.txt`. `make eco` extracts and times the routed database and repairs it only on a miss (held off by `ECO_REPAIR` = 0 while the route stops after its first pass) |
 | `make signoff` | the flow to GDS, then `signoff run signoff/sabang_rsd.toml` and the project's own checks on the final database (`make own-checks`) |
 | `make sources` | writes the bump feed points of `signoff/power_sources.toml` from the floorplan's grid |
 | `make picture` | the layout picture of the final database |
-| `make views` | the hand-off views in `build/views`: GDS, abstract LEF, a Liberty model per corner, netlist, SPEF and SDC (not yet run, since there is no final database) |
+| `make views` | the hand-off views in `build/views`: GDS, abstract LEF, a Liberty model per corner written in a session of its own from the SDC without input driving cells, netlist, SPEF and SDC (not yet run) |
 | `make bench`, `make mutants`, `make crosscheck`, `make xprop`, `make early`, `make check` | the steps of `make ci` one at a time |
 
-`make signoff` has not yet run to its end: detailed routing is open.
+`make signoff` has not yet run from a clean checkout. Its stages ran in place on the build of 6234ef8, with synthesis reused from an earlier build of the same inputs.
