@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # eco.tcl  Timing repair on the routed database
 # ----------------------------------------------------------------------------
-# Run through ORFS's run target, so that the flow's settings and helpers are
+# Run through ORFS's run target, so that the flow's settings and procedures are
 # loaded. The routed database is extracted and timed at both corners. Only if
 # setup or hold misses does the repair run, and then only the nets of new and
 # resized cells are routed again. The result is written as 6_1_fill.odb, which
