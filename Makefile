@@ -126,8 +126,11 @@ signoff: gds
 	cat $(WORK)/stage_times.txt; \
 	exit $$status
 
+# The whole run writes its figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 11
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sabang_rsd
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/sabang_rsd
 
 own-checks:
 	@mkdir -p $(OWN); passed=0; open=0; failed=0; \

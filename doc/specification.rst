@@ -454,7 +454,11 @@ because full-width stacks every 0.54 um would take over a fifth of the vertical
 tracks under the straps. Every pad in a stack has the minimum width of its
 layer and runs in the layer's routing direction. A wider pad counts as wide
 metal, whose spacing of 0.072 um on M5 and M6 would close three to five tracks
-round each of the 16,539 stacks. The grid is fed as the chip's bumps land on M9, one
+round each of the 16,539 stacks. The M8 straps also run over the macros, one on
+every third supply pin, centred on it so that the pin's stacks land in the
+strap, with the nets alternating 1.152 um apart. Without them a macro's
+current can leave only along the M9 straps above it, and the drop at the
+codeword-buffer SRAMs, which lie between the bump columns, was 5%. The grid is fed as the chip's bumps land on M9, one
 VDD and one VSS bump every 50 um in each direction, each a set of points on the
 straps under a 16 um pad. Static drop must stay within 2.5% per rail. The
 analysis adds the specified macro powers (1.5 mW for each 256x64 and 128x64,

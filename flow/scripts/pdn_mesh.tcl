@@ -5,8 +5,9 @@
 # pdngen builds no stacked via from the rails to M9 through a grid layer, so
 # the M8 straps are drawn here, after the grid. Each strap lies centred on a
 # rail of its own net and is narrow enough to clear the stacks on the rails of
-# the other net, 0.27 um either side. The SRAM pins follow no rail, so the
-# straps stop short of the macros, whose stacks keep every pin on M9.
+# the other net, 0.27 um either side. The SRAM pins follow no rail, so these
+# straps stop short of the macros, and straps of their own, centred on the
+# macros' supply pins, cross the macros.
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
@@ -157,17 +158,16 @@ proc cut_is_clear {x y} {
 }
 
 set cuts 0
-for {set k 0} {$k < $count} {incr k} {
-  set net    [strap_net $k]
-  set centre [expr {$first + $k * $pitch / 2}]
+# One strap on M8 over a span list, with its cuts to the M9 straps of its net
+# that the spans cover
+proc add_strap {net centre spans} {
+  upvar m8 m8 width width m9_straps m9_straps cut_pitch cut_pitch cut_half cut_half cut cut cuts cuts
   set swire  [lindex [$net getSWires] 0]
   set bottom [expr {$centre - $width / 2}]
   set top    [expr {$centre + $width / 2}]
-  set spans  [strap_spans $bottom $top]
   foreach span $spans {
     odb::dbSBox_create $swire $m8 [lindex $span 0] $bottom [lindex $span 1] $top STRIPE
   }
-
   foreach m9 [dict get $m9_straps $net] {
     lassign $m9 left m9_bottom right m9_top
     if {$m9_bottom > $centre - $cut_pitch - $cut_half || $m9_top < $centre + $cut_pitch + $cut_half} {
@@ -184,7 +184,7 @@ for {set k 0} {$k < $count} {incr k} {
     }
     for {set x [expr {$left + $cut_pitch / 2}]} {$x + $cut_pitch / 2 <= $right} {incr x $cut_pitch} {
       foreach y [list [expr {$centre - $cut_pitch}] [expr {$centre + $cut_pitch}]] {
-        if {[cut_is_clear $x $y]} {
+        if {[uplevel 1 [list cut_is_clear $x $y]]} {
           odb::dbSBox_create $swire $cut $x $y STRIPE
           incr cuts
         }
@@ -193,7 +193,85 @@ for {set k 0} {$k < $count} {incr k} {
   }
 }
 
-puts "M8 mesh: $count straps, $cuts cuts to M9"
+for {set k 0} {$k < $count} {incr k} {
+  set centre [expr {$first + $k * $pitch / 2}]
+  add_strap [strap_net $k] $centre [strap_spans [expr {$centre - $width / 2}] [expr {$centre + $width / 2}]]
+}
+puts "M8 mesh: $count straps between the macros"
+
+# ----------------------------------------------------------------------------
+# Straps over the macros
+# ----------------------------------------------------------------------------
+# Without M8 over a macro, its current can only leave along the M9 straps
+# above it, and the static drop at the codeword-buffer SRAMs, which lie
+# between the bump columns, was 5% on VDD (build of 6234ef8). Over each macro
+# an M8 strap lies on every third supply pin counted from the bottom, so that
+# the nets alternate 1.152 um apart for these pins, centred on the pin, whose
+# stacks then land in the strap. A strap is left out where a pin of the other
+# net, with its stack pads, lies within spacing of its edge, or where it would
+# come within spacing of the strap below it.
+set m8_spacing [expr {round(0.08 * $dbu)}]
+set pad_half   [expr {round(0.05 * $dbu)}]
+set macro_straps 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    error "pdn_mesh: macro [$inst getName] has orientation [$inst getOrient]"
+  }
+  set box [$inst getBBox]
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    set type [$mterm getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [expr {$type eq "POWER" ? $vdd : $vss}]
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        set centre [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+        lappend pins [list $centre $net [expr {[$shape yMax] - [$shape yMin]}]]
+      }
+    }
+  }
+  set pins [lsort -integer -index 0 $pins]
+  if {[llength $pins] == 0} {
+    error "pdn_mesh: macro [$inst getName] has no M4 supply pins"
+  }
+  set span [list [list [$box xMin] [$box xMax]]]
+  set last ""
+  for {set i 1} {$i < [llength $pins]} {incr i 3} {
+    lassign [lindex $pins $i] centre net
+    set clear 1
+    foreach other $pins {
+      lassign $other other_centre other_net other_height
+      if {$other_net ne $net && abs($other_centre - $centre) < $width / 2 + $m8_spacing + max($pad_half, $other_height / 2)} {
+        set clear 0
+      }
+    }
+    if {$last ne "" && $centre - $last < $width + $m8_spacing} {
+      set clear 0
+    }
+    if {$centre - $width / 2 < [$box yMin] || $centre + $width / 2 > [$box yMax]} {
+      set clear 0
+    }
+    if {!$clear} {
+      continue
+    }
+    add_strap $net $centre $span
+    set last $centre
+    incr macro_straps
+  }
+}
+if {$macro_straps == 0} {
+  error "pdn_mesh: no M8 strap fits over the macros"
+}
+puts "M8 mesh: $macro_straps straps over the macros, $cuts cuts to M9"
 
 # Minimum-width pads in the stacks' M5-M6 cuts
 source $::env(FLOW_SCRIPTS)/pdn_vias.tcl
