@@ -20,7 +20,7 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan_size.tcl scan_swap.tcl p
 PLACE_SCRIPTS     = flow/scripts/clone.tcl flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl
 CTS_SCRIPTS       = flow/scripts/clock_prepare.tcl flow/scripts/clock_attach.tcl flow/scripts/post_cts.tcl
 ROUTE_SCRIPTS     = flow/scripts/fastroute.tcl flow/scripts/grt_layers.tcl
-ECO_SCRIPTS       = flow/scripts/eco.tcl flow/scripts/layer_rc.tcl
+ECO_SCRIPTS       = flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/layer_rc.tcl
 FINAL_SCRIPTS     = flow/scripts/layer_rc.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final gds check clean

@@ -21,9 +21,12 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_start.spef
+# The extraction runs in a session of its own (eco_extract.tcl), because
+# extract_parasitics drops the router's patches from the database in memory,
+# and this session writes its database. On the build of 6234ef8, whose ECO
+# stage extracted in place, sign-off found no patch on any wire and 21,470
+# minimum-area markers on M2.
+exec [info nameofexecutable] -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/eco_extract.tcl >@ stdout 2>@ stderr
 
 # Read for each corner: read once, the fast corner's hold is timed off.
 foreach corner {slow fast} {
