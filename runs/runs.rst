@@ -34,4 +34,8 @@ first pass to GDS, 6234ef8      GDS, sign-off   met      0.0      -11.6 (FF,    
                                 (route stopped  (extr.)           extracted)                                      ``signoff.rst``
                                 after one
                                 pass)
+clean checkout, 014d0ff         GDS, sign-off   +34.3    0.0      -2.2 (FF,       0           15,036  11,253.3    ``clean_signoff.rst``
+(make signoff)                  (route stopped  (extr.)           extracted)
+                                after one
+                                pass)
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================
