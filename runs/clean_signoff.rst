@@ -110,15 +110,32 @@ loads), FLOORPLAN CHECK PASS. Stage balance fails at 227.7 ps against
 
 The check listed 31 RTL registers and 181 netlist registers without a partner:
 ``stage2.state_q[0]`` to ``[2]`` on the RTL side against ``state_q[0]`` to
-``[4]`` in the netlist (synthesis re-encoded the state machine one-hot), 23
-more RTL flip-flops absent from the netlist (bits of the evaluator's
-``power_q``, ``lane_on_q`` bits of both interpolators, ``next_job_q[18]`` of
-both EVUs, ``first_unit_q``, ``step0_q``, ``close0_q``) and, in the netlist,
-the clones and the two leaf copies of the stage-2 clock gate that clock the
-EVU SRAM gates. A trial with those RTL registers listed under ``[[retimed]]``
-(a scratch copy of the configuration, ``--only rtl``) still left 3,723
-registers differing. The scratch check on b6b2bde that passed (``rtl_pairing.rst``)
-predates the datapath rebalance.
+``[4]`` in the netlist, 23 more RTL flip-flops absent from the netlist (bits of
+the evaluator's ``power_q``, ``lane_on_q`` bits of both interpolators,
+``next_job_q[18]`` of both EVUs, ``first_unit_q``, ``step0_q``, ``close0_q``),
+and in the netlist the 174 register clones and the two leaf copies of the
+stage-2 clock gate that clock the EVU SRAM gates. To find the stage that
+breaks the pairing, the same check (``signoff run ... --only rtl``) was run
+on earlier databases of this build, each copied in place of the final one:
+
+==========================  ======================================  =========
+Database of 014d0ff         Result                                  Time (s)
+==========================  ======================================  =========
+floorplan (scan swapped)    every item passes; only the pending     1,231
+                            row fails, having nothing under it
+placement (clones, chains)  3,607 registers and 4 macro inputs      741
+                            differ; 31 RTL and 179 netlist
+                            registers unpaired
+final                       3,609 registers and 6 macro inputs      whole run
+                            differ; 31 and 181 unpaired
+==========================  ======================================  =========
+
+So synthesis keeps what the check needs, and the pairing breaks at placement,
+where ``clone.tcl`` clones the stage-2 control and discrepancy registers; the
+two further macro inputs (the EVU SRAM clocks) differ from the clock tree on.
+A trial that listed the 23 absent RTL registers and the state register under
+``[[retimed]]`` left 3,723 registers differing, and was dropped. ``equiv``,
+which compares the final netlist with the synthesized one, passes.
 
 6 Hand-off views
 ================

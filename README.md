@@ -25,7 +25,7 @@ The block is **not signed off**. `make signoff` from a clean checkout of 014d0ff
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | whole sign-off run, `make ci` |
 | Gate simulation | every run passes | 24 of 24 items, synthesized and final netlists | whole sign-off run |
 | Equivalence | final netlist equal to the synthesized one | 6 of 6 items | whole sign-off run |
-| Netlist against RTL | every register matched | open: 3,609 of 12,129 next states differ; synthesis re-encodes the stage-2 state machine and merges or ties off 23 more flip-flops of the rebalanced RTL | whole sign-off run |
+| Netlist against RTL | every register matched | open: 3,609 of 12,129 next states differ on the final netlist; the check passes on the floorplanned netlist and fails from placement on, where the register clones are made | whole sign-off run |
 | Crossings | every crossing listed with its scheme | 6 of 6 items | whole sign-off run |
 | Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | +34.3 ps, both modes, extracted | whole sign-off run |
 | Hold at SS and FF | 8 ps uncertainty | SS and TT met; FF misses by 2.2 ps on 1 of 25,515 endpoints (`recovery.cb_wdata[46]` into `g_buffer[1]`), both modes; the ECO repair is held off while the route stops after one pass | whole sign-off run |
@@ -51,7 +51,7 @@ Stage times of that run: synthesis 330 s, floorplan 201 s, placement 723 s, cloc
 
 The RTL was frozen at commit 19af122. The frozen outline is the one placed by the CI run at 444c011 (`runs/place_ci.rst`): die 189.000 um wide and 151.200 um high (28,576.8 um2), core 183.600 um wide and 146.880 um high (26,967.2 um2). An RTL change after the freeze needs a reason from a report, a review finding or a failing test.
 
-One such change follows the build of 6234ef8. The stage-balance check failed after route at 305.2 ps against 140.6 ps, so the re-encoder, recovery and EVU datapaths move logic across their existing stage registers without adding a stage or changing any unit's cycle behaviour (`runs/stage_rebalance.rst`). Built to layout in the clean-checkout run of 014d0ff, the spread is 227.7 ps: narrower, but recovery stage 2 is still the long one. Synthesis also maps register arrays to word flip-flops before the memory passes can merge them (`runs/rtl_pairing.rst`); on the rebalanced RTL the netlist-against-RTL check still fails, now through a re-encoded state machine and merged flip-flops (`runs/clean_signoff.rst`).
+One such change follows the build of 6234ef8. The stage-balance check failed after route at 305.2 ps against 140.6 ps, so the re-encoder, recovery and EVU datapaths move logic across their existing stage registers without adding a stage or changing any unit's cycle behaviour (`runs/stage_rebalance.rst`). Built to layout in the clean-checkout run of 014d0ff, the spread is 227.7 ps: narrower, but recovery stage 2 is still the long one. Synthesis also maps register arrays to word flip-flops before the memory passes can merge them (`runs/rtl_pairing.rst`); the netlist-against-RTL check passes on the floorplanned netlist of the rebalanced RTL but fails from placement on (`runs/clean_signoff.rst`).
 
 ### Closed
 
@@ -70,7 +70,7 @@ One such change follows the build of 6234ef8. The stage-balance check failed aft
 - Detailed routing stops after the router's first pass (38 min 51 s on 12 threads, 15,036 violations, most of them M2 end-of-line keep-out and shorts between signal nets). The second pass reroutes every net again and runs at about half the speed of the first, and the router, run on a routed database, started over from its first pass in a trial, so a clean route needs one uninterrupted run of several hours. Routing rules, DRC (9 small classes) and LVS (777 shorts) fail until then.
 - Hold at FF misses by 2.2 ps on one codeword-buffer write-data input. The ECO repair, which would route again, is held off while the route stops after one pass. The codeword-buffer SRAM clocks arrive about 165 ps after the registers, because their access gates hang on the nearest ungated register's leaf net, about 50 um away.
 - Stage-slack spread 227.7 ps against 140.6 ps: recovery stage 2 holds too much logic against stage 3.
-- The netlist-against-RTL check fails on 3,609 registers: synthesis re-encodes the stage-2 state machine and merges or ties off 23 further flip-flops of the rebalanced RTL. Listing them under `[[retimed]]` did not close it in a trial, so synthesis should keep register names and encodings.
+- The netlist-against-RTL check fails on 3,609 registers of the final netlist. It passes on the floorplanned netlist of the same build and fails on the placed one, so the register clones (174, none paired with its original, among them clones of the stage-2 state register) break the pairing; the EVU SRAM clock inputs differ from the clock tree on, where leaf copies of the stage-2 clock gate drive them. Equivalence with the synthesized netlist passes.
 - The stage-balance fault of the faults check cannot be judged while the clean project fails that check, and the scan-link fault is left to release runs (`runs/check_faults.rst`).
 - A second mutant draw (`--seed 2`) caught 24 of 30, below the 85% bar; the default draw that CI runs passes.
 - The register block's two wait-for-low guards around a one-sided reset are not reached by any test at these clock rates, so a fault in either would go unseen.
