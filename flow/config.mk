@@ -95,12 +95,11 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_layers.tcl
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# The router's first pass (iteration 0) takes 50 to 60 minutes and leaves some
-# 17,000 violations, mostly on M2, and the second takes longer still. The
-# first full pass stops after iteration 0, so that the layout reaches GDS and
-# the whole sign-off, and antenna repair, which would reroute, is left out
-# until routing is clean.
-export DETAILED_ROUTE_END_ITERATION = 0
+# The router runs to the end of its own schedule: on the build of 014d0ff it
+# reached no violation after 2 h 28 min on 12 threads, with other runs on the
+# machine (runs/route_full.rst). Antenna repair after the route is left out:
+# each round calls the router again, which in a trial started over from its
+# first pass on the routed database.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------
