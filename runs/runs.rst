@@ -38,4 +38,7 @@ clean checkout, 014d0ff         GDS, sign-off   +34.3    0.0      -2.2 (FF,     
 (make signoff)                  (route stopped  (extr.)           extracted)
                                 after one
                                 pass)
+full route, 014d0ff build       GDS, routing,   +38.8    0.0      -4.2 (FF,       0           0       \-          ``route_full.rst``
+(trial)                         DRC, LVS        (extr.)           extracted)
+                                checks
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================

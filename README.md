@@ -15,7 +15,7 @@ The picture is the final database of `make signoff` run from a clean checkout of
 
 ## Status
 
-The block is **not signed off**. `make signoff` from a clean checkout of 014d0ff reached GDS, the whole sign-off run and the project's own checks in 9,568 s. Setup, static drop, clocks, power, equivalence, gate simulation and the other logic checks pass. Detailed routing still stops after the router's first pass, so the routing rules, DRC and LVS fail on its leftovers; hold at FF misses by 2.2 ps on one SRAM input; the netlist-against-RTL check and the stage balance miss. The run ended in SIGNOFF FAIL with 21 checks passed: `ir` and `clocks` failed only because their pending rows had nothing left under them, and those rows are now removed; every other miss stands in `signoff/pending` with its figure and cause. All figures below come from that run (`runs/clean_signoff.rst`) unless the table says otherwise.
+The block is **not signed off**. `make signoff` from a clean checkout of 014d0ff reached GDS, the whole sign-off run and the project's own checks in 9,568 s, with detailed routing stopped after the router's first pass. The same build, routed afterwards to the end of the router's schedule (no violation after 2 h 28 min, `runs/route_full.rst`), passes the routing, DRC and LVS checks; that route setting is now committed, and `make signoff` has not yet run with it from a clean checkout. Setup, static drop, clocks, power, equivalence, gate simulation and the other logic checks pass. In the clean-checkout run the routing rules, DRC and LVS fail on the first pass's leftovers; hold at FF misses by a few ps on codeword-buffer SRAM inputs; the netlist-against-RTL check and the stage balance miss. The run ended in SIGNOFF FAIL with 21 checks passed: `ir` and `clocks` failed only because their pending rows had nothing left under them, and those rows are now removed; the routing, DRC and LVS rows were removed after the full route passed them; every other miss stands in `signoff/pending` with its figure and cause. Figures below come from the clean-checkout run (`runs/clean_signoff.rst`) unless the table names the full-route trial (`runs/route_full.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -28,12 +28,12 @@ The block is **not signed off**. `make signoff` from a clean checkout of 014d0ff
 | Netlist against RTL | every register matched | open: 3,609 of 12,129 next states differ on the final netlist; the check passes on the floorplanned netlist and fails from placement on, where the register clones are made | whole sign-off run |
 | Crossings | every crossing listed with its scheme | 6 of 6 items | whole sign-off run |
 | Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | +34.3 ps, both modes, extracted | whole sign-off run |
-| Hold at SS and FF | 8 ps uncertainty | SS and TT met; FF misses by 2.2 ps on 1 of 25,515 endpoints (`recovery.cb_wdata[46]` into `g_buffer[1]`), both modes; the ECO repair is held off while the route stops after one pass | whole sign-off run |
+| Hold at SS and FF | 8 ps uncertainty | SS and TT met; FF misses by 2.2 ps on 1 of 25,515 endpoints (`recovery.cb_wdata[46]` into `g_buffer[1]`), both modes; on the full route by 4.2 ps on 3 endpoints; the ECO repair is held off, since a repair calls the router again | whole sign-off run; full-route trial |
 | Clocks | built tree, slew at most 60 ps, port skew | pass; worst slew 28.9 ps at TT | whole sign-off run |
 | Electrical, SDC, exceptions | limits of Liberty and the specification | pass (13, 23 and 3 items) | whole sign-off run |
-| Routing | no overflow before detailed route; clean route | no overflow; detailed route stopped after its first pass with 15,036 violations; 35 of 39 rule items fail (M2 end-of-line keep-out 4,617, M2 shorts 858) | whole sign-off run |
-| DRC | no class of error beyond a stock block's | fails: 9 rule classes, none with more than 24 markers, where the unfinished route left wires against each other or the supply stacks | whole sign-off run |
-| LVS | every pin on its net | fails: 777 shorts from the unfinished route | whole sign-off run |
+| Routing | no overflow before detailed route; clean route | no overflow. Full route: 0 violations after 2 h 28 min (12 threads), and the routing check passes (no open, short or rule violation). Clean-checkout run, first pass only: 15,036 violations, 35 of 39 rule items fail | full-route trial; whole sign-off run |
+| DRC | no class of error beyond a stock block's | full route: passes in the 61 windows drawn, no GDS wire missing. First pass only: 9 rule classes, none with more than 24 markers | full-route trial; whole sign-off run |
+| LVS | every pin on its net | full route: passes, no short and no open over 77,078 nets. First pass only: 777 shorts | full-route trial; whole sign-off run |
 | Static IR drop | at most 2.5% per rail | VDD 1.79%, VSS 2.27% | whole sign-off run |
 | Power | on the workload | 31.3 mW at SS | whole sign-off run |
 | Outline | 1.25:1, 53% starting utilization | die 189.000 x 151.200 um (28,576.8 um2), core 183.600 x 146.880 um (26,967.2 um2) | whole sign-off run, `runs/place_ci.rst` |
@@ -62,13 +62,14 @@ One such change follows the build of 6234ef8. The stage-balance check failed aft
 - Clock tree with leaf clock gates and SRAM gates hung on the register tree; global route without overflow.
 - Supply stack pads at minimum width (`runs/route.rst`), and M8 straps over the macros, which took the static drop from 4.99% to 1.79% on VDD and from 2.72% to 2.27% on VSS (`runs/clean_signoff.rst`).
 - The ECO stage extracts in a session of its own, so that the database it writes keeps the router's patches; this removed every minimum-area item, the V1-by-M2 enclosure markers and the 24 wires missing from the GDS (`runs/eco_patches.rst`).
+- Detailed routing to the end of the router's schedule: 0 violations, and the routing, DRC and LVS checks pass on that route (`runs/route_full.rst`).
 - `make signoff` from a clean checkout (014d0ff) to GDS, the whole sign-off verdict and the own checks, with its stage times (`runs/clean_signoff.rst`); `make views` wrote the hand-off views, one Liberty model per corner, each in a session of its own.
 - Setup at both corners, static drop, clock slew and port skew, power, equivalence, gate simulation, crossings and the electrical and constraint checks pass; the scan shift, reset, SLVT, clone and floorplan checks pass on the final database.
 
 ### Open
 
-- Detailed routing stops after the router's first pass (38 min 51 s on 12 threads, 15,036 violations, most of them M2 end-of-line keep-out and shorts between signal nets). The second pass reroutes every net again and runs at about half the speed of the first, and the router, run on a routed database, started over from its first pass in a trial, so a clean route needs one uninterrupted run of several hours. Routing rules, DRC (9 small classes) and LVS (777 shorts) fail until then.
-- Hold at FF misses by 2.2 ps on one codeword-buffer write-data input. The ECO repair, which would route again, is held off while the route stops after one pass. The codeword-buffer SRAM clocks arrive about 165 ps after the registers, because their access gates hang on the nearest ungated register's leaf net, about 50 um away.
+- `make signoff` has not yet run from a clean checkout with the full route now committed; the full route passed routing, DRC and LVS as a trial on the build of 014d0ff, where the other checks, the own checks and the views were not run again. The route needs one uninterrupted run of about two and a half hours; a routed database cannot be resumed, since the router then starts over from its first pass.
+- Hold at FF misses by 2.2 ps (first pass) and 4.2 ps on 3 endpoints (full route) on codeword-buffer write-data inputs. The ECO repair is held off, since a repair calls the router again; a larger hold margin at those SRAM inputs before routing is the next step. The codeword-buffer SRAM clocks arrive about 165 ps after the registers, because their access gates hang on the nearest ungated register's leaf net, about 50 um away.
 - Stage-slack spread 227.7 ps against 140.6 ps: recovery stage 2 holds too much logic against stage 3.
 - The netlist-against-RTL check fails on 3,609 registers of the final netlist. It passes on the floorplanned netlist of the same build and fails on the placed one, so the register clones (174, none paired with its original, among them clones of the stage-2 state register) break the pairing; the EVU SRAM clock inputs differ from the clock tree on, where leaf copies of the stage-2 clock gate drive them. Equivalence with the synthesized netlist passes.
 - The stage-balance fault of the faults check cannot be judged while the clean project fails that check, and the scan-link fault is left to release runs (`runs/check_faults.rst`).
@@ -106,4 +107,4 @@ Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used, read in place.
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, a Liberty model per corner written in a session of its own from the SDC without input driving cells, netlist, SPEF and SDC |
 | `make bench`, `make mutants`, `make crosscheck`, `make xprop`, `make early`, `make check` | the steps of `make ci` one at a time |
 
-`make signoff` ran from a clean checkout of 014d0ff in 9,568 s (`runs/clean_signoff.rst`). At that commit, as now, detailed routing stops after the router's first pass (`DETAILED_ROUTE_END_ITERATION` = 0 in `flow/config.mk`).
+`make signoff` ran from a clean checkout of 014d0ff in 9,568 s (`runs/clean_signoff.rst`), with detailed routing stopped after the router's first pass (`DETAILED_ROUTE_END_ITERATION` = 0 at that commit). Since 0d3cc17 the router runs to the end of its schedule, which adds about two hours.
