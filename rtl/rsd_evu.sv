@@ -100,7 +100,7 @@ module rsd_evu #(
     logic [3:0]  child_balance;
     logic        balance_write;
     logic [6:0]  leaf;
-    logic [2:0]  stamp;
+    logic [7:0]  stamp;
   } job_t;
 
   // ==========================================================================
@@ -168,7 +168,7 @@ module rsd_evu #(
   logic             common_busy_q;
   logic [3:0]       common_point_q;
   logic [9:0]       common_xp_q;
-  logic [2:0]       cycle_q;
+  logic [7:0]       cycle_q;
   logic             next_ready_q;
   logic             next_last_q;
   logic [5:0]       next_address_q;
@@ -212,7 +212,7 @@ module rsd_evu #(
   logic [5:0]       address_s1;
   logic [4:0]       register_s1;
   logic [6:0]       leaf_s1;
-  logic [2:0]       stamp_s1;
+  logic [7:0]       stamp_s1;
 
   // Stage 2 registers
   logic             valid_s2;
@@ -222,7 +222,7 @@ module rsd_evu #(
   logic [5:0]       address_s2;
   logic [4:0]       register_s2;
   logic [6:0]       leaf_s2;
-  logic [2:0]       stamp_s2;
+  logic [7:0]       stamp_s2;
 
   // ==========================================================================
   // Job generation
@@ -855,16 +855,16 @@ module rsd_evu #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cycle_q <= 3'd0;
+      cycle_q <= 8'd0;
     end else begin
-      cycle_q <= cycle_q + 3'd1;
+      cycle_q <= cycle_q + 8'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
       // Read of a value to the write of its update: at most 6 cycles
-      assert (!memory_write || (3'(cycle_q - stamp_s2) <= 3'd6));
+      assert (!memory_write || (8'(cycle_q - stamp_s2) <= 8'd6));
       // Spare bits of every word stay zero
       assert (!read_job_q.valid || (read_job_q.source != SOURCE_OWN) || (rdata[27:20] == 8'd0));
       assert (!read_job_q.valid || (read_job_q.source != SOURCE_PARTNER)

@@ -129,7 +129,6 @@ module rsd_recovery (
   logic [1:0]  capture_word_q;
   logic        capture_data_q;
   logic [1:0]  capture_data_word_q;
-  logic        test_half;
   logic [28:0] test_entry;
 
   // Chien search
@@ -179,12 +178,17 @@ module rsd_recovery (
   logic [9:0]  opb_s2;
   logic        square_s2;
   logic        feedback_s2;
+  logic        flip_s2;
+  logic        test_high_s2;
+  logic [19:0] test_delta_s2;
+  logic [19:0] test_point_s2;
   target_t     target_s2;
   logic [4:0]  index_s2;
   logic [9:0]  prod_s3;
   target_t     target_s3;
   logic [4:0]  index_s3;
   logic [9:0]  multiplier_a;
+  logic [9:0]  multiplier_b;
   logic [9:0]  product;
 
   // Flip pass
@@ -398,9 +402,8 @@ module rsd_recovery (
     end
   end
 
-  // Test positions are read again wherever they are used: {delta, X, pos}
-  assign test_half  = (control_q == FLIP) ? flip_pass_k_q[0] : flip_k_q[0];
-  assign test_entry = test_half ? cb_rdata[60:32] : cb_rdata[28:0];
+  // Test position of the flip pass: {delta, X, pos}
+  assign test_entry = flip_pass_k_q[0] ? cb_rdata[60:32] : cb_rdata[28:0];
 
   // ==========================================================================
   // Chien search
@@ -636,10 +639,13 @@ module rsd_recovery (
     if (rst) begin
       target_s2   <= TARGET_NONE;
       feedback_s2 <= 1'b0;
+      flip_s2     <= 1'b0;
     end else begin
       target_s2   <= TARGET_NONE;
       feedback_s2 <= 1'b0;
+      flip_s2     <= 1'b0;
       if (arithmetic_q == AU_FLIP && flips_q[flip_k_q] && flip_count_q >= FIRST_POWER) begin
+        flip_s2     <= 1'b1;
         feedback_s2 <= flip_count_q != FIRST_POWER;
         if (flip_count_q >= FIRST_KEPT) begin
           target_s2 <= TARGET_SYNDROME;
@@ -650,15 +656,20 @@ module rsd_recovery (
     end
   end
 
+  // Both test entries of the word are registered straight from the buffer,
+  // and the half and the operand are chosen at the multiplier, to keep the
+  // read stage short. They hold through the power series of the position.
+  always_ff @(posedge clk) begin
+    if (arithmetic_q == AU_FLIP && flip_count_q == FIRST_POWER) begin
+      test_high_s2  <= flip_k_q[0];
+      test_delta_s2 <= {cb_rdata[60:51], cb_rdata[28:19]};
+      test_point_s2 <= {cb_rdata[50:41], cb_rdata[18:9]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     index_s2 <= fetch_valid_s1 ? fetch_index_s1 : 5'(flip_count_q - FIRST_KEPT);
-    if (arithmetic_q == AU_FLIP) begin
-      if (flip_count_q == FIRST_POWER) begin
-        opa_s2    <= test_entry[28:19];
-        opb_s2    <= test_entry[18:9];
-        square_s2 <= 1'b0;
-      end
-    end else if (fetch_valid_s1) begin
+    if (fetch_valid_s1) begin
       opa_s2    <= locator_term_s1;
       opb_s2    <= syndrome_term_s1;
       square_s2 <= 1'b0;
@@ -687,12 +698,14 @@ module rsd_recovery (
 
   // Multiply stage, with the product fed back for powers of X_k
   assign multiplier_a = feedback_s2 ? prod_s3
+                      : flip_s2     ? test_delta_s2[test_high_s2*10 +: 10]
                       : square_s2   ? apply_matrix(SQUARE, opa_s2)
                       : opa_s2;
+  assign multiplier_b = flip_s2 ? test_point_s2[test_high_s2*10 +: 10] : opb_s2;
 
   rsd_gf_mul multiplier (
     .a (multiplier_a),
-    .b (opb_s2),
+    .b (multiplier_b),
     .p (product)
   );
 
