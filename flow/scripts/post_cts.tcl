@@ -2,14 +2,14 @@
 # post_cts.tcl  SRAM clocks onto the tree, port budgets, then repair
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_SCRIPTS)/clock_attach.tcl
-
 # Port delays count from the mean clock arrival at the registers, which exists
 # only once the tree is built, so the constraints are read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+source $::env(FLOW_SCRIPTS)/clock_attach.tcl
 report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min
