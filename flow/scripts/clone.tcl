@@ -173,9 +173,14 @@ proc slack_text {slack} {
 # ----------------------------------------------------------------------------
 # Selection
 # ----------------------------------------------------------------------------
-# Discrepancy registers of both interpolators, the select and point registers
-# that drive every lane, and the stage-control registers of S2
-set register_pattern {(^|\.)(disc_keep_q|disc_other_q|interpolator[0-9]*\.select_q|interpolator[0-9]*\.xp_q|stage2\.state_q|stage2\.phase_q)(\\\[|\$|$)}
+# Discrepancy registers of both interpolators, and the select and point
+# registers that drive every lane
+set register_pattern {(^|\.)(disc_keep_q|disc_other_q|interpolator[0-9]*\.select_q|interpolator[0-9]*\.xp_q)(\\\[|\$|$)}
+
+# The state registers of S2 (state_q, phase_q) are left to the repair's
+# buffers. The netlist-against-RTL check pairs no clone of a state bit, even
+# one equal to its original pin for pin, and then no clone of any other
+# register either.
 
 set registers {}
 foreach inst [$block getInsts] {
