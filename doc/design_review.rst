@@ -150,3 +150,73 @@ named by their ``+test`` argument.
      - A table gives the holding domain and the value after each reset alone.
      - ``core_reset``, ``core_reset_access``, ``reg_reset`` and ``spacing``
        (register values after each reset alone)
+
+2 Closure findings
+==================
+
+The closure work was reviewed against the build of 014d0ff and its full
+route. The following table gives each finding with its state at commit
+e3f9b98. Figures come from the run given in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - F1
+     - SRAM clocks arrived about 100 ps after the registers that talk to
+       them, which cost hold at every SRAM input (4.2 ps short at FF) and
+       setup on every read.
+     - serious
+     - Each access gate is clocked from the tree net that meets the mean
+       arrival of its macro's registers. The SRAM clocks now sit -0.2 to
+       +19.2 ps from that mean. Open until measured on an extracted route.
+     - ``closure_trial.rst`` (clock tree and global route)
+   * - F2
+     - The ECO stage was off, and a buffer repair reroutes the whole die.
+     - serious
+     - The stage is on and swaps short-path cells to regular Vt before it
+       adds any buffer. Open, not yet run.
+     - none yet
+   * - F3
+     - Recovery stage 2 was 227.7 ps longer than stage 3 after route.
+     - moderate
+     - Operand selection of the flip pass moved to the multiply stage.
+       Spread 101.5 ps at placement and 148.3 ps at global route. Open.
+     - ``closure_trial.rst``
+   * - F4
+     - The netlist-against-RTL check paired none of the register clones.
+     - serious
+     - Clones of the stage-2 state bits are never paired by the check, and
+       then no other clone is. The state registers are no longer cloned, and
+       the check passes on the placed and clock-tree netlists.
+     - ``closure_trial.rst``
+   * - F5
+     - Scan enable is held by case analysis in both modes, so it is never
+       timed.
+     - moderate
+     - Open.
+     - none yet
+   * - F6
+     - The first route pass left 15,036 violations and a clean route took
+       2 h 28 min.
+     - moderate
+     - M4 and M6 are derated for the supply-stack pads. The first pass now
+       leaves 1,075. Open until a full route is timed.
+     - ``closure_trial.rst``
+   * - F7
+     - Survivors of the second mutant draw, the unreached reset guards and
+       the 3-bit EVU stamp.
+     - moderate
+     - The stamp is 8 bits wide. The rest is open.
+     - none yet
+   * - F8
+     - The layout picture shows a route with violations.
+     - minor
+     - Open until a clean route is finished.
+     - none yet
+

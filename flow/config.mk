@@ -106,12 +106,12 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # ECO
 # ----------------------------------------------------------------------------
 # Margins in ps for the repair on the extracted routed database, which runs
-# only if setup or hold misses there. The repair is held off while detailed
-# routing stops after its first pass, because rerouting around thousands of
-# shorts would give no trustworthy slack.
-export ECO_REPAIR             = 0
+# only if setup or hold misses there. Only the nets of new and resized cells
+# lose their wires, and the router keeps the rest.
+export ECO_REPAIR             = 1
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 5
+export ECO_SWAP_SETUP_RESERVE = 30
 
 # ----------------------------------------------------------------------------
 # Final

@@ -41,4 +41,7 @@ clean checkout, 014d0ff         GDS, sign-off   +34.3    0.0      -2.2 (FF,     
 full route, 014d0ff build       GDS, routing,   +38.8    0.0      -4.2 (FF,       0           0       \-          ``route_full.rst``
 (trial)                         DRC, LVS        (extr.)           extracted)
                                 checks
+closure trial (4801190 RTL,     global route,   +4.6     0.0      +9.4 (FF,       0           1,075   \-          ``closure_trial.rst``
+e3f9b98 flow)                   first route                       estimated)                  (first
+                                pass                                                          pass)
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================

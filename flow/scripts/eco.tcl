@@ -53,6 +53,60 @@ if {!$::env(ECO_REPAIR)} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold by threshold swap
+# ----------------------------------------------------------------------------
+# A cell on a short path is swapped for its regular-Vt twin, which has the same
+# footprint and pins, so the routed wires stay as they are. Only a cell whose
+# output has setup slack to spare is swapped. Buffers are added further down
+# only for what this leaves, since every added cell costs a detailed route.
+set hold_margin   $::env(ECO_HOLD_MARGIN)
+set setup_reserve $::env(ECO_SWAP_SETUP_RESERVE)
+set swapped       {}
+for {set round 0} {$round < 20} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set count [llength $swapped]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst    [sta::sta_to_db_inst [$pin instance]]
+      set master  [[$inst getMaster] getName]
+      set regular [regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R}]
+      if {$regular eq $master || [dict exists $swapped [$inst getName]]} {
+        continue
+      }
+      set twin [[ord::get_db] findMaster $regular]
+      if {$twin eq "NULL" || [get_property $pin slack_max] < $setup_reserve} {
+        continue
+      }
+      $inst swapMaster $twin
+      dict set swapped [$inst getName] "$master $regular"
+      break
+    }
+  }
+  if {[llength $swapped] == $count} {
+    break
+  }
+}
+puts "eco: [dict size $swapped] cells swapped to regular Vt"
+dict for {name masters} $swapped {
+  puts "eco: swap $name [lindex $masters 0] -> [lindex $masters 1]"
+}
+report_worst_slack -max
+report_worst_slack -min
+set setup_slack [worst_slack -max]
+set hold_slack  [worst_slack -min]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "eco: met by threshold swaps, no wire changed"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Every instance and its master before the repair, so that the nets of new and
@@ -104,12 +158,9 @@ puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets rerou
 
 global_route -end_incremental
 
-# Same pass limit as the main route
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
+# The router keeps every untouched wire and routes the destroyed nets to the
+# end of its own schedule.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
 # ----------------------------------------------------------------------------
 # Fill and supply
@@ -117,7 +168,7 @@ detailed_route {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-puts "eco: after"
+puts "eco: after, rerouted nets without extracted parasitics"
 report_worst_slack -max
 report_worst_slack -min
 

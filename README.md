@@ -69,13 +69,16 @@ One such change follows the build of 6234ef8. The stage-balance check failed aft
 ### Open
 
 - `make signoff` has not yet run from a clean checkout with the full route now committed; the full route passed routing, DRC and LVS as a trial on the build of 014d0ff, where the other checks, the own checks and the views were not run again. The route needs one uninterrupted run of about two and a half hours; a routed database cannot be resumed, since the router then starts over from its first pass.
-- Hold at FF misses by 2.2 ps (first pass) and 4.2 ps on 3 endpoints (full route) on codeword-buffer write-data inputs. The ECO repair is held off, since a repair calls the router again; a larger hold margin at those SRAM inputs before routing is the next step. The codeword-buffer SRAM clocks arrive about 165 ps after the registers, because their access gates hang on the nearest ungated register's leaf net, about 50 um away.
-- Stage-slack spread 227.7 ps against 140.6 ps: recovery stage 2 holds too much logic against stage 3.
-- The netlist-against-RTL check fails on 3,609 registers of the final netlist. It passes on the floorplanned netlist of the same build and fails on the placed one, so the register clones (174, none paired with its original, among them clones of the stage-2 state register) break the pairing; the EVU SRAM clock inputs differ from the clock tree on, where leaf copies of the stage-2 clock gate drive them. Equivalence with the synthesized netlist passes.
+- Hold at FF misses by 2.2 ps (first pass) and 4.2 ps on 3 endpoints (full route) on codeword-buffer write-data inputs, in the build of 014d0ff. Since 45e80b3 each SRAM access gate is clocked from the tree point that meets the mean arrival of the registers that talk to its macro: the eight SRAM clocks now sit -0.2 to +19.2 ps from that mean at the clock tree (+92.8 to +127.6 ps before), and hold at FF on SRAM inputs is +9.4 ps at global route (`runs/closure_trial.rst`). Not yet measured on an extracted full route.
+- The ECO stage is switched on (`ECO_REPAIR` = 1) and first swaps cells on short paths to regular Vt, which changes no wire, before it adds buffers. It has not been run yet.
+- Stage-slack spread 227.7 ps against 140.6 ps after route of 014d0ff. With the flip pass's operand selection moved into the multiply stage (4801190) and the SRAM clocks moved, the spread is 101.5 ps at placement and 148.3 ps at global route (recovery:2 at 137.8 ps), still 7.7 ps over the limit there (`runs/closure_trial.rst`).
+- The netlist-against-RTL check failed on the final netlist of 014d0ff because the check pairs no clone of the stage-2 state register and then no other clone. Since 1b53e52 those registers are not cloned, and the check passes on the placed and clock-tree netlists with all 180 clones paired (`runs/closure_trial.rst`). The final netlist has not been checked, so the pending row stays.
+- With the M4 and M6 derates of e3f9b98 the first detailed-route pass leaves 1,075 violations against 15,036 (29 minutes on 12 threads). The time of a clean route with it is not yet known.
+- Scan enable is held by case analysis in both sign-off modes, so its edge is not timed in either mode.
 - The stage-balance fault of the faults check cannot be judged while the clean project fails that check, and the scan-link fault is left to release runs (`runs/check_faults.rst`).
 - A second mutant draw (`--seed 2`) caught 24 of 30, below the 85% bar; the default draw that CI runs passes.
 - The register block's two wait-for-low guards around a one-sided reset are not reached by any test at these clock rates, so a fault in either would go unseen.
-- The EVU's 6-cycle assertion measures with a 3-bit stamp, so a recurrence of 8 cycles or more would wrap unseen (`runs/assertions.rst`).
+- The EVU's 6-cycle assertion now measures with an 8-bit stamp (4801190). It has not yet been seen to fire on a recurrence of 8 cycles or more.
 
 ## Repository
 
