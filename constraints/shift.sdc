@@ -19,13 +19,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # ----------------------------------------------------------------------------
-# Mode
-# ----------------------------------------------------------------------------
-# Shift holds scan enable high, which selects the scan input of every flop and
-# opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
 set_timing_derate -early 0.95 -cell_delay
@@ -73,6 +66,19 @@ set_output_delay {*}$reg_edge -max 4000 $reg_outputs
 set_output_delay {*}$reg_edge -min 0    $reg_outputs
 
 # ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# Scan enable is not held by case analysis here, so that its edge is timed to
+# every scan flop and clock-gate test enable within one shift period, and the
+# capture through each flop's data input is timed at the shift clock as well.
+# The tester moves it in phase with both clocks, so it carries a delay on each
+# and every enable's hold is checked against its own clock.
+set_input_delay  {*}$core_edge -max 4000 [get_ports scan_en]
+set_input_delay  {*}$core_edge -min 0    [get_ports scan_en]
+set_input_delay  {*}$reg_edge  -max 4000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$reg_edge  -min 0    -add_delay [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 # Each reset is asserted without regard to either clock and enters only its own
@@ -84,11 +90,13 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # ----------------------------------------------------------------------------
 # Crossings between clk_core and clk_reg
 # ----------------------------------------------------------------------------
-# The clocks stay asynchronous in shift and no chain crosses between them. The
-# functional bound of one core period is kept on the handshake paths.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# No chain crosses between the clocks, and the functional bound of one core
+# period is kept on the handshake paths, which start at registers. Scan enable
+# is left out of the bound, so that its edge is timed into the other domain
+# over the shift period, as the tester runs both clocks in phase.
+set_max_delay 937.5 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_reg]
 # Same bound for the requests and held data going into the core domain.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 937.5 -ignore_clock_latency -from [all_registers -clock clk_reg] -to [get_clocks clk_core]
 # The handshake, not the clock edges, orders the capture, so hold is not checked.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Same for the crossings into the core domain.

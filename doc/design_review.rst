@@ -198,9 +198,11 @@ e3f9b98. Figures come from the run given in the last column.
    * - F5
      - Scan enable is held by case analysis in both modes, so it is never
        timed.
-     - moderate
-     - Open.
-     - none yet
+     - serious
+     - Shift mode times it as an input at 4 ns on both clocks, and the
+       crossing bound starts at registers. At placement 12,240 enables are
+       timed (none before). A 9.9 ns input delay fails setup by 1,973 ps.
+     - early sign-off and shift-mode timing on the placed database
    * - F6
      - The first route pass left 15,036 violations and a clean route took
        2 h 28 min.

@@ -388,9 +388,13 @@ of a codeword is accepted, so a codeword is never processed in two modes.
 ---------
 
 The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1,
-every clock gate is open, and both clocks run at 100 MHz. Eight scan chains run
-from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain 7 holds the ``clk_reg``
-domain, and no chain ends on the first stage of a synchronizer.
+every stage clock gate is open, and both clocks run at 100 MHz in phase. The
+SRAM access gates have their test enable tied low and follow the access
+enable in every mode, so ``scan_en`` does not reach them. Eight scan
+chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain 7 holds the
+``clk_reg`` domain, and no chain ends on the first stage of a synchronizer.
+Capture cycles also run at the shift clock, with ``scan_en`` low for one cycle.
+No at-speed capture is supported.
 
 7 Floorplan
 ===========
@@ -516,3 +520,21 @@ and their registers sit within 30 ps of the mean clock arrival. The register
 port budget is 45% of 5 ns each way. Crossings and reset inputs are bounded by
 a maximum delay of one core period with the hold check cut. SLVT cells stay at
 or below 28% of the cell count.
+
+In shift mode ``scan_en`` is timed like any other input instead of being held
+at 1 by case analysis, so that its rise and fall are checked at the scan
+enable of every flip-flop and the test enable of every stage clock gate. Its
+input delay is 4 ns (40% of the shift period) from the mean clock arrival.
+Once uncertainty and the enable's setup are taken off, about 5.9 ns at SS
+remain for its buffer tree, less the skew between the mean arrival and the
+clock pin of an early clock gate. The tester drives it in phase with both
+clocks, so it carries an input delay on each clock. Its setup is checked at
+every enable from both, and its hold against the enable's own clock. In shift
+mode the crossing bound of one core period starts at registers, so it covers
+the handshake paths as in functional mode and leaves the enable to the shift
+period. With the enable free, the data input of every flip-flop is also timed
+at 10 ns, which is the capture cycle. Functional mode holds ``scan_en`` at 0,
+so its edge is never timed against the core period. The flow's own
+constraints leave it free with only its setup cut, so that the flow buffers
+its fanout and repairs its hold at the ``clk_core`` enables. Its setup, and
+its hold at the ``clk_reg`` enables, are judged in shift mode.

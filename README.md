@@ -74,7 +74,7 @@ One such change follows the build of 6234ef8. The stage-balance check failed aft
 - Stage-slack spread 227.7 ps against 140.6 ps after route of 014d0ff. With the flip pass's operand selection moved into the multiply stage (4801190) and the SRAM clocks moved, the spread is 101.5 ps at placement and 148.3 ps at global route (recovery:2 at 137.8 ps), still 7.7 ps over the limit there (`runs/closure_trial.rst`).
 - The netlist-against-RTL check failed on the final netlist of 014d0ff because the check pairs no clone of the stage-2 state register and then no other clone. Since 1b53e52 those registers are not cloned, and the check passes on the placed and clock-tree netlists with all 180 clones paired (`runs/closure_trial.rst`). The final netlist has not been checked, so the pending row stays.
 - With the M4 and M6 derates of e3f9b98 the first detailed-route pass leaves 1,075 violations against 15,036 (29 minutes on 12 threads). The time of a clean route with it is not yet known.
-- Scan enable is held by case analysis in both sign-off modes, so its edge is not timed in either mode.
+- Scan enable is now timed in shift mode as an input at 4 ns on both clocks: at placement it reaches all 12,235 scan enables and the 5 stage clock-gate test enables (worst setup +3,926.7 ps at SS, hold +26.6 ps at FF, ideal clocks), and the early sign-off's constraint checks pass. The flow's own constraints still give it a delay on `clk_core` only, so its hold into the 49 `clk_reg` flops is judged only in shift mode. Not yet run through the whole sign-off.
 - The stage-balance fault of the faults check cannot be judged while the clean project fails that check, and the scan-link fault is left to release runs (`runs/check_faults.rst`).
 - A second mutant draw (`--seed 2`) caught 24 of 30, below the 85% bar; the default draw that CI runs passes.
 - The register block's two wait-for-low guards around a one-sided reset are not reached by any test at these clock rates, so a fault in either would go unseen.
