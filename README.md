@@ -76,9 +76,9 @@ One such change follows the build of 6234ef8. The stage-balance check failed aft
 - With the M4 and M6 derates of e3f9b98 the first detailed-route pass leaves 1,075 violations against 15,036 (29 minutes on 12 threads). The time of a clean route with it is not yet known.
 - Scan enable is now timed in shift mode as an input at 4 ns on both clocks: at placement it reaches all 12,235 scan enables and the 5 stage clock-gate test enables (worst setup +3,926.7 ps at SS, hold +26.6 ps at FF, ideal clocks), and the early sign-off's constraint checks pass. The flow's own constraints still give it a delay on `clk_core` only, so its hold into the 49 `clk_reg` flops is judged only in shift mode. Not yet run through the whole sign-off.
 - The stage-balance fault of the faults check cannot be judged while the clean project fails that check, and the scan-link fault is left to release runs (`runs/check_faults.rst`).
-- A second mutant draw (`--seed 2`) caught 24 of 30, below the 85% bar; the default draw that CI runs passes.
+- A second mutant draw (`--seed 2`) on the RTL of 4801190 caught 25 of 30 (83.3%, one proved equivalent), below the 85% bar, and 17 of 20 in control logic; the default draw that CI runs passes. The survivors (EVU `flush_record` stuck at 0, bit 46 of the re-encoder preset word inverted, the S2 stage-gate enable stuck at 1, the 64x28 access gate ignoring reset, an input-stage `entry_valid` write, and three control mutants in the sequencer, S2 and the re-encoder) have no new test yet. The bench already has the maximum of twelve runs, so new checks must go into existing runs.
 - The register block's two wait-for-low guards around a one-sided reset are not reached by any test at these clock rates, so a fault in either would go unseen.
-- The EVU's 6-cycle assertion now measures with an 8-bit stamp (4801190). It has not yet been seen to fire on a recurrence of 8 cycles or more.
+- The EVU's 6-cycle assertion now measures with an 8-bit stamp (4801190). On a scratch copy of the RTL that delays the memory write to an 8-cycle recurrence, the `workload` run stops on that assertion, and it passes on the real RTL. The copy is not committed.
 
 ## Repository
 
