@@ -117,6 +117,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -159,8 +160,47 @@ puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets rerou
 global_route -end_incremental
 
 # The router keeps every untouched wire and routes the destroyed nets to the
-# end of its own schedule.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# end of its own schedule. It can stop with DRT-1231 on a pin of a net that
+# was not touched, whose old wire blocks the pin's access points: that net's
+# wire is destroyed too and the route is run again.
+proc eco_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+}
+
+set block [ord::get_db_block]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch eco_route message]} {
+    break
+  }
+  puts "eco: route attempt $attempt stopped: $message"
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+    error "eco: detailed route failed: $message"
+  }
+  set blocked {}
+  foreach word [regexp -all -inline {[^\s(){}]+} $message] {
+    set iterm [$block findITerm $word]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend blocked [$iterm getNet]
+    }
+    set net [$block findNet $word]
+    if {$net ne "NULL"} {
+      lappend blocked $net
+    }
+  }
+  if {[llength $blocked] == 0} {
+    error "eco: no net found in the DRT-1231 message"
+  }
+  foreach net [lsort -unique $blocked] {
+    puts "eco: wire of [$net getName] destroyed for pin access"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Fill and supply
