@@ -117,9 +117,9 @@ FINAL       = $(RESULTS)/6_final.odb
 OWN         = build/own_checks
 OWN_CHECKS  = xprop scan_shift slvt_share stage_balance clone_loads floorplan
 
-.PHONY: signoff signoff-run own-checks sources picture views $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff-run own-checks sources picture views views-check release-views $(addprefix own-,$(OWN_CHECKS))
 
-signoff: gds
+signoff: views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -127,10 +127,12 @@ signoff: gds
 	exit $$status
 
 # The whole run writes its figures to runs/signoff.csv.
-SIGNOFF_JOBS ?= 11
+# A release run passes SIGNOFF_FLAGS=--release.
+SIGNOFF_JOBS  ?= 11
+SIGNOFF_FLAGS ?=
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/sabang_rsd
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --record --out build/signoff/sabang_rsd
 
 own-checks:
 	@mkdir -p $(OWN); passed=0; open=0; failed=0; \
@@ -168,17 +170,39 @@ own-floorplan:
 	  openroad -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
 
 # Hand-off views. Each corner's timing model is written in a session of its
-# own, since with both corners loaded the fast view takes slow delays.
-VIEWS = build/views
+# own, since with both corners loaded the fast view takes slow delays. ASAP7
+# has one set of extraction rules, so one SPEF serves both corners.
+VIEWS      = build/views
+VIEW_MODES = func shift
+HANDOFF    = handoff
 
 views: gds
 	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner && \
-	  cp $(RESULTS)/sabang_rsd_$$corner.lib $(VIEWS)/ || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
 	done
-	cp $(RESULTS)/sabang_rsd.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
-	  $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(VIEWS)/
+	for mode in $(VIEW_MODES); do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/views_sdc.tcl) RUN_LOG_NAME_STEM=views_$$mode VIEWS_MODE=$$mode || exit 1; \
+	done
+	cp $(addprefix $(RESULTS)/sabang_rsd,.lef _slow.lib _fast.lib $(VIEW_MODES:%=_%.sdc)) $(VIEWS)/
+	cp $(RESULTS)/6_final.gds  $(VIEWS)/sabang_rsd.gds
+	cp $(RESULTS)/6_final.v    $(VIEWS)/sabang_rsd.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/sabang_rsd.spef
+
+# The views against the layout, the pin plan and the port budgets, then the
+# clock insertion delay at each corner and the hand-off report's tables
+views-check: views
+	python3 checks/views_check.py --views $(VIEWS)
+	for corner in slow fast; do \
+	  CORNER=$$corner openroad -no_init -no_splash -exit checks/clock_insertion.tcl || exit 1; \
+	done
+	python3 checks/handoff_tables.py --output build/checks/handoff_tables.rst
+
+# The abstract, the timing models and the mode constraints are committed for
+# the chip. Sign-off's rebuilt check holds them equal to the views just built.
+release-views: views
+	@mkdir -p $(HANDOFF)
+	cp $(addprefix $(VIEWS)/sabang_rsd,.lef _slow.lib _fast.lib $(VIEW_MODES:%=_%.sdc)) $(HANDOFF)/
 
 # Layout picture of the final database for the README
 picture: final

@@ -1,0 +1,562 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# views_check.py  Hand-off LEF and Liberty against the layout
+# ----------------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+RESULTS = "build/flow/results/asap7/sabang_rsd/base"
+LOGS = "build/flow/logs/asap7/sabang_rsd/base"
+
+# Pin plan of flow/scripts/pins.tcl: pattern, edge, layer, clock, budget.
+# A budget is (direction, ps) or a share of the clock period.
+PLAN = [
+    ("clk_core",     "south", "M5", None,       None),
+    ("clk_reg",      "south", "M5", None,       None),
+    ("in_*",         "west",  "M4", "clk_core", ("input", 375.0)),
+    ("out_*",        "east",  "M4", "clk_core", ("output", 470.0)),
+    ("reg_req",      "south", "M5", "clk_reg",  ("input", "45%")),
+    ("reg_write",    "south", "M5", "clk_reg",  ("input", "45%")),
+    ("reg_addr*",    "south", "M5", "clk_reg",  ("input", "45%")),
+    ("reg_wdata*",   "south", "M5", "clk_reg",  ("input", "45%")),
+    ("reg_ack",      "south", "M5", "clk_reg",  ("output", "45%")),
+    ("reg_rdata*",   "south", "M5", "clk_reg",  ("output", "45%")),
+    ("rst_*",        "south", "M5", None,       None),
+    ("scan_*",       "south", "M5", None,       None),
+]
+
+# Specification: uncertainty, keep-out, supply layers, pin loads of the SDC
+SETUP_UNCERTAINTY = 28.0
+HOLD_UNCERTAINTY = 8.0
+KEEPOUT_UM = 25.0
+KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4")
+SUPPLY_LAYERS = ("M8", "M9")
+LOADS_FF = {"out_*": 10.0, "reg_*": 5.0}
+
+# The model and the scratch session time the same database with the same
+# tool, so they differ only by table interpolation and rounding.
+TOLERANCE_PS = 2.0
+
+failures = []
+
+
+def item(ok, name, detail=""):
+    print(f"{'PASS' if ok else 'FAIL'}  {name:<46} {detail}")
+    if not ok:
+        failures.append(name)
+
+
+def stop(reason):
+    print(f"VIEWS CHECK FAIL: {reason}")
+    sys.exit(1)
+
+
+def plan_of(port):
+    for entry in PLAN:
+        if fnmatch.fnmatchcase(port, entry[0]):
+            return entry
+    return None
+
+
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+def read_lef(path):
+    macro = {"size": None, "pins": {}, "obs": []}
+    pin = None
+    layer = None
+    section = None
+    for raw in open(path):
+        words = raw.replace(";", " ").split()
+        if not words:
+            continue
+        key = words[0]
+        if key == "SIZE":
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif key == "PIN":
+            pin = {"use": "SIGNAL", "direction": None, "shapes": []}
+            macro["pins"][words[1]] = pin
+            section = "pin"
+        elif key == "OBS":
+            section = "obs"
+        elif key == "USE" and section == "pin":
+            pin["use"] = words[1]
+        elif key == "DIRECTION" and section == "pin":
+            pin["direction"] = words[1]
+        elif key == "LAYER":
+            layer = words[1]
+        elif key == "RECT":
+            box = tuple(float(value) for value in words[-4:])
+            if section == "pin":
+                pin["shapes"].append((layer, box))
+            elif section == "obs":
+                macro["obs"].append((layer, box))
+        elif key == "END" and len(words) > 1 and section == "pin" and words[1] in macro["pins"]:
+            section = None
+    if macro["size"] is None or not macro["pins"]:
+        stop(f"{path} holds no macro with pins")
+    return macro
+
+
+def overlaps(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
+
+
+def pin_edge(box, width, height):
+    edges = []
+    if abs(box[0]) < 1e-6:
+        edges.append("west")
+    if abs(box[2] - width) < 1e-6:
+        edges.append("east")
+    if abs(box[1]) < 1e-6:
+        edges.append("south")
+    if abs(box[3] - height) < 1e-6:
+        edges.append("north")
+    return edges
+
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+TOKEN = re.compile(r'"[^"]*"|[(){}:;,]|[^\s(){}:;,"]+')
+
+
+def parse_liberty(path):
+    text = re.sub(r"/\*.*?\*/", " ", open(path).read(), flags=re.S).replace("\\\n", " ")
+    tokens = TOKEN.findall(text)
+    position = 0
+
+    def group():
+        nonlocal position
+        entries = []
+        while position < len(tokens) and tokens[position] != "}":
+            name = tokens[position]
+            position += 1
+            if tokens[position] == ":":
+                position += 1
+                value = []
+                while tokens[position] != ";" and tokens[position + 1] not in (":", "("):
+                    value.append(tokens[position])
+                    position += 1
+                if tokens[position] == ";":
+                    position += 1
+                entries.append((name, " ".join(value).strip('"'), None))
+            elif tokens[position] == "(":
+                position += 1
+                arguments = []
+                while tokens[position] != ")":
+                    if tokens[position] != ",":
+                        arguments.append(tokens[position].strip('"'))
+                    position += 1
+                position += 1
+                if position < len(tokens) and tokens[position] == "{":
+                    position += 1
+                    body = group()
+                    position += 1
+                    entries.append((name, arguments, body))
+                else:
+                    if position < len(tokens) and tokens[position] == ";":
+                        position += 1
+                    entries.append((name, arguments, None))
+            else:
+                raise ValueError(f"unexpected '{tokens[position]}' after '{name}'")
+        return entries
+
+    try:
+        top = group()
+    except (IndexError, ValueError) as error:
+        stop(f"{path} not parsed: {error}")
+    return top
+
+
+def children(entries, name):
+    return [entry for entry in entries if entry[0] == name and entry[2] is not None]
+
+
+def attribute(entries, name):
+    for entry in entries:
+        if entry[0] == name and entry[2] is None:
+            return entry[1]
+    return None
+
+
+def numbers(arguments):
+    return [float(value) for value in ",".join(arguments).replace(" ", "").split(",") if value]
+
+
+def read_model(path):
+    library = children(parse_liberty(path), "library")
+    if len(library) != 1:
+        stop(f"{path} holds no library group")
+    library = library[0][2]
+    cells = children(library, "cell")
+    if len(cells) != 1:
+        stop(f"{path} holds {len(cells)} cells, not one")
+    model = {"voltage": attribute(library, "nom_voltage"),
+             "temperature": attribute(library, "nom_temperature"),
+             "time_unit": attribute(library, "time_unit"),
+             "cell": cells[0][1][0], "pins": {}}
+
+    def collect(entries):
+        for name, arguments, body in entries:
+            if name == "pin":
+                arcs = []
+                for _, _, timing in children(body, "timing"):
+                    arc = {"related": attribute(timing, "related_pin"),
+                           "type": attribute(timing, "timing_type"), "tables": {}}
+                    for table_name, _, table in timing:
+                        if table is None:
+                            continue
+                        index = [numbers(entry[1]) for entry in table if entry[0] == "index_1"]
+                        values = [numbers(entry[1]) for entry in table if entry[0] == "values"]
+                        arc["tables"][table_name] = (index[0] if index else None, values[0])
+                    arcs.append(arc)
+                model["pins"][arguments[0]] = {"direction": attribute(body, "direction"), "arcs": arcs}
+            elif name == "bus":
+                collect(body)
+
+    collect(cells[0][2])
+    return model
+
+
+def at_load(table, load):
+    index, values = table
+    if index is None:
+        return values[0]
+    for low in range(len(index) - 1):
+        if index[low] <= load <= index[low + 1] or low == len(index) - 2:
+            share = (load - index[low]) / (index[low + 1] - index[low])
+            return values[low] + share * (values[low + 1] - values[low])
+    return values[0]
+
+
+def arcs_of(model, port, kind):
+    pin = model["pins"].get(port)
+    return [] if pin is None else [arc for arc in pin["arcs"] if arc["type"] == kind]
+
+
+# ----------------------------------------------------------------------------
+# Scratch timing sessions
+# ----------------------------------------------------------------------------
+def run_sessions(arguments, ports):
+    os.makedirs(arguments.work, exist_ok=True)
+    port_file = os.path.join(arguments.work, "ports.txt")
+    with open(port_file, "w") as handle:
+        for port, clock in ports:
+            handle.write(f"{port} {clock}\n")
+    running = {}
+    for corner in arguments.corners:
+        output = os.path.join(arguments.work, f"session_{corner}.txt")
+        if os.path.exists(output):
+            os.remove(output)
+        environment = dict(os.environ, DATABASE=arguments.database, SPEF=arguments.spef,
+                           CORNER=corner, PORTS=port_file, OUTPUT=output)
+        log = open(os.path.join(arguments.work, f"session_{corner}.log"), "w")
+        process = subprocess.Popen(["openroad", "-no_init", "-no_splash", "-exit",
+                                    os.path.join(ROOT, "checks", "views_check.tcl")],
+                                   env=environment, stdout=log, stderr=subprocess.STDOUT)
+        running[corner] = (process, output, log)
+    sessions = {}
+    for corner, (process, output, log) in running.items():
+        try:
+            status = process.wait(timeout=arguments.timeout)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            stop(f"{corner} session timed out after {arguments.timeout} s")
+        log.close()
+        if status != 0 or not os.path.exists(output):
+            stop(f"{corner} session failed (exit {status}), see {log.name}")
+        sessions[corner] = read_session(output)
+    return sessions
+
+
+def read_session(path):
+    session = {"clocks": {}, "ports": {}}
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "clock":
+            session["clocks"][words[1]] = {"period": float(words[2]), "mean": float(words[3])}
+        elif words[0] == "port":
+            figures = [None if value == "-" else float(value) for value in words[4:12]]
+            if len(figures) != 8:
+                stop(f"{path}: port line '{line.strip()}' has not eight figures")
+            session["ports"][words[1]] = {"clock": words[2], "direction": words[3],
+                                          "derated": figures[:4], "nominal": figures[4:]}
+        elif words[0] == "signals":
+            session["signals"] = set(words[1:])
+        elif words[0] in ("die", "core"):
+            session[words[0]] = tuple(float(value) for value in words[1:5])
+    for key in ("die", "core", "signals"):
+        if key not in session:
+            stop(f"{path} has no {key} line")
+    return session
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+def check_lef(lef, session):
+    die = session["die"]
+    core = session["core"]
+    width, height = lef["size"]
+    item(abs(width - (die[2] - die[0])) < 1e-3 and abs(height - (die[3] - die[1])) < 1e-3,
+         "LEF size equals the die", f"{width} x {height} um")
+
+    signals = {name for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    item(signals == session["signals"], "LEF signal pins equal the database ports",
+         f"{len(signals)} pins, {len(session['signals'])} ports")
+
+    keepout = (core[2] - KEEPOUT_UM, core[3] - KEEPOUT_UM, die[2], die[3])
+    misplaced = []
+    edges = {}
+    for name in sorted(signals):
+        plan = plan_of(name)
+        shapes = lef["pins"][name]["shapes"]
+        if plan is None or not shapes:
+            misplaced.append(f"{name} (no plan or no shape)")
+            continue
+        for layer, box in shapes:
+            sides = pin_edge(box, width, height)
+            if sides != [plan[1]] or layer != plan[2]:
+                misplaced.append(f"{name} {layer} {'/'.join(sides) or 'inside'}")
+            elif plan[1] == "east" and box[3] > keepout[1]:
+                misplaced.append(f"{name} east beside the keep-out")
+            edges.setdefault((plan[1], layer), 0)
+            edges[(plan[1], layer)] += 1
+    summary = ", ".join(f"{count} {edge} {layer}" for (edge, layer), count in sorted(edges.items()))
+    item(not misplaced, "pins on their planned edge and layer", summary)
+    for entry in misplaced[:20]:
+        print(f"      {entry}")
+
+    clock = lef["pins"].get("clk_core", {"shapes": []})["shapes"]
+    centre = (clock[0][1][0] + clock[0][1][2]) / 2 if clock else None
+    item(centre is not None and abs(centre - width / 2) <= 0.5, "clk_core at the south centre",
+         f"x {centre} um of {width / 2}")
+
+    blocked = [(layer, box) for layer, box in lef["obs"] if layer in KEEPOUT_LAYERS and overlaps(box, keepout)]
+    blocked += [(layer, box) for pin in lef["pins"].values() for layer, box in pin["shapes"]
+                if layer in KEEPOUT_LAYERS and overlaps(box, keepout)]
+    keepout_text = f"({keepout[0]:.2f}, {keepout[1]:.2f}) to ({keepout[2]:.2f}, {keepout[3]:.2f})"
+    item(not blocked, "keep-out free of M1 to M4 obstructions", keepout_text)
+    for layer, box in blocked[:8]:
+        print(f"      {layer} {box}")
+
+    for use, net in (("POWER", "VDD"), ("GROUND", "VSS")):
+        shapes = [shape for pin in lef["pins"].values() if pin["use"] == use for shape in pin["shapes"]]
+        layers = sorted({layer for layer, _ in shapes})
+        item(shapes and all(layer in SUPPLY_LAYERS for layer in layers),
+             f"{net} supply pins on M8 and M9 only", f"{len(shapes)} shapes on {', '.join(layers) or 'none'}")
+
+
+def check_model(corner, model, session, figures, margins):
+    label = "SS" if corner == "slow" else "FF"
+    pins = set(model["pins"]) - {"VDD", "VSS"}
+    item(pins == session["signals"], f"{label} model pins equal the database ports",
+         f"{len(pins)} pins, cell {model['cell']}")
+    item(model["time_unit"] == "1ps", f"{label} model time unit", model["time_unit"] or "none")
+
+    for port, measured in sorted(session["ports"].items()):
+        plan = plan_of(port)
+        clock = plan[3]
+        direction, budget = plan[4]
+        period = session["clocks"][clock]["period"]
+        mean = session["clocks"][clock]["mean"]
+        if budget == "45%":
+            budget = 0.45 * period
+        derated = measured["derated"]
+        nominal = measured["nominal"]
+        if direction == "input":
+            setup = arcs_of(model, port, "setup_rising")
+            hold = arcs_of(model, port, "hold_rising")
+            if derated[0] is None:
+                item(not setup and not hold, f"{label} {port} unread, no model arc",
+                     f"{len(setup) + len(hold)} arcs")
+                continue
+            if len(setup) != 1 or len(hold) != 1 or setup[0]["related"] != clock or hold[0]["related"] != clock:
+                item(False, f"{label} {port} setup and hold arcs to {clock}",
+                     f"{len(setup)} setup, {len(hold)} hold")
+                continue
+            built = {"setup rise": setup[0]["tables"]["rise_constraint"][1][0],
+                     "setup fall": setup[0]["tables"]["fall_constraint"][1][0],
+                     "hold rise": hold[0]["tables"]["rise_constraint"][1][0],
+                     "hold fall": hold[0]["tables"]["fall_constraint"][1][0]}
+            layout = {}
+            for name, slacks in (("nominal", nominal), ("derated", derated)):
+                layout[name] = {"setup rise": period - slacks[0], "setup fall": period - slacks[1],
+                                "hold rise": -slacks[2], "hold fall": -slacks[3]}
+
+            def input_margins(values):
+                return {"setup margin": period - SETUP_UNCERTAINTY - budget - mean
+                        - max(values["setup rise"], values["setup fall"]),
+                        "hold margin": mean - HOLD_UNCERTAINTY - max(values["hold rise"], values["hold fall"])}
+            found = {"model": input_margins(built), "derated": input_margins(layout["derated"])}
+        else:
+            delay = arcs_of(model, port, "rising_edge")
+            if derated[0] is None:
+                item(not delay, f"{label} {port} undriven, no model arc", f"{len(delay)} arcs")
+                continue
+            if len(delay) != 1 or delay[0]["related"] != clock:
+                item(False, f"{label} {port} clock-to-output arc from {clock}", f"{len(delay)} arcs")
+                continue
+            load = next(value for pattern, value in LOADS_FF.items() if fnmatch.fnmatchcase(port, pattern))
+            built = {"delay rise": at_load(delay[0]["tables"]["cell_rise"], load),
+                     "delay fall": at_load(delay[0]["tables"]["cell_fall"], load)}
+            layout = {name: {"delay rise": period - slacks[0], "delay fall": period - slacks[1]}
+                      for name, slacks in (("nominal", nominal), ("derated", derated))}
+
+            def output_margins(values):
+                return {"setup margin": period - SETUP_UNCERTAINTY - budget - (max(values.values()) - mean)}
+            found = {"model": output_margins(built), "derated": output_margins(layout["derated"])}
+        for figure in built:
+            figures.append({"corner": label, "port": port, "figure": figure, "model": built[figure],
+                            "nominal": layout["nominal"][figure], "derated": layout["derated"][figure]})
+        for figure in found["model"]:
+            margins.append({"corner": label, "port": port, "figure": figure, "budget": budget,
+                            "model": found["model"][figure], "derated": found["derated"][figure]})
+
+
+# Port groups of the record: in_*, out_*, reg_* inputs and outputs
+def group_of(port):
+    if port.startswith("reg_"):
+        return "reg_* in" if plan_of(port)[4][0] == "input" else "reg_* out"
+    return port.split("_")[0] + "_*"
+
+
+def report_figures(figures, margins):
+    if not figures:
+        item(False, "model figures compared", "none")
+        return
+    worst = max(figures, key=lambda row: abs(row["model"] - row["nominal"]))
+    off = [row for row in figures if abs(row["model"] - row["nominal"]) > TOLERANCE_PS]
+    item(not off, f"model within {TOLERANCE_PS} ps of the layout without derates",
+         f"{len(figures)} figures, largest difference {worst['model'] - worst['nominal']:+.1f} ps "
+         f"({worst['corner']} {worst['port']} {worst['figure']})")
+    for row in off[:10]:
+        print(f"      {row['corner']} {row['port']} {row['figure']}: model {row['model']:.1f}, "
+              f"layout {row['nominal']:.1f}")
+
+    for source, name in (("derated", "layout with 5% derates"), ("model", "model")):
+        short = [row for row in margins if row[source] < 0]
+        least = min(margins, key=lambda row: row[source])
+        item(not short, f"{name} within the port budgets",
+             f"{len(margins)} margins, least {least[source]:+.1f} ps ({least['corner']} {least['port']} "
+             f"{least['figure']})")
+        for row in short[:10]:
+            print(f"      {row['corner']} {row['port']} {row['figure']} {row[source]:+.1f} ps")
+
+    # Worst port of each group: the largest requirement or delay, the least margin
+    print("")
+    print(f"{'corner':<6} {'group':<10} {'figure':<13} {'ports':>5} {'model':>8} {'nominal':>8} "
+          f"{'derated':>8} {'|diff|':>7}  worst port")
+    groups = {}
+    for row in figures:
+        groups.setdefault((row["corner"], group_of(row["port"]), row["figure"]), []).append(row)
+    for (corner, group, figure), rows in sorted(groups.items()):
+        worst = max(rows, key=lambda row: row["model"])
+        largest = max(abs(row["model"] - row["nominal"]) for row in rows)
+        print(f"{corner:<6} {group:<10} {figure:<13} {len(rows):>5} {worst['model']:>8.1f} {worst['nominal']:>8.1f} "
+              f"{worst['derated']:>8.1f} {largest:>7.1f}  {worst['port']}")
+    print("")
+    print(f"{'corner':<6} {'group':<10} {'margin':<13} {'budget':>7} {'model':>8} {'derated':>8}  least port")
+    groups = {}
+    for row in margins:
+        groups.setdefault((row["corner"], group_of(row["port"]), row["figure"]), []).append(row)
+    for (corner, group, figure), rows in sorted(groups.items()):
+        least = min(rows, key=lambda row: row["derated"])
+        print(f"{corner:<6} {group:<10} {figure:<13} {least['budget']:>7.1f} "
+              f"{min(row['model'] for row in rows):>8.1f} {least['derated']:>8.1f}  {least['port']}")
+    print("")
+
+
+def check_writer(arguments):
+    """Each view's log reads one corner's libraries and an SDC without set_driving_cell."""
+    for corner in arguments.corners:
+        log = os.path.join(arguments.logs, f"views_{corner}.log")
+        if not os.path.exists(log):
+            item(False, f"{corner} view written in a session of its own", f"no {log}")
+            continue
+        text = open(log).read()
+        reads = re.findall(r"^read_liberty -corner (\S+) ", text, re.M)
+        others = sorted(set(reads) - {corner})
+        item(reads and not others, f"{corner} view written in a session of its own",
+             f"{len(reads)} libraries read, other corners: {', '.join(others) or 'none'}")
+        sdc = re.findall(r"^read_sdc (\S+)", text, re.M)
+        if len(sdc) != 1 or not os.path.exists(sdc[0]):
+            item(False, f"{corner} view SDC", f"read_sdc lines: {sdc}")
+            continue
+        drivers = [line for line in open(sdc[0]) if line.lstrip().startswith("set_driving_cell")]
+        item(not drivers, f"{corner} view SDC without set_driving_cell",
+             f"{os.path.basename(sdc[0])}, {len(drivers)} set_driving_cell lines")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hand-off LEF and Liberty against the final database")
+    parser.add_argument("--views", default="build/views")
+    parser.add_argument("--lef")
+    parser.add_argument("--lib-slow")
+    parser.add_argument("--lib-fast")
+    parser.add_argument("--database", default=f"{RESULTS}/6_final.odb")
+    parser.add_argument("--spef", default=f"{RESULTS}/6_final.spef")
+    parser.add_argument("--logs", default=LOGS)
+    parser.add_argument("--work", default="build/checks/views")
+    parser.add_argument("--timeout", type=int, default=3600)
+    arguments = parser.parse_args()
+    arguments.corners = ["slow", "fast"]
+    arguments.lef = arguments.lef or os.path.join(arguments.views, "sabang_rsd.lef")
+    libraries = {"slow": arguments.lib_slow or os.path.join(arguments.views, "sabang_rsd_slow.lib"),
+                 "fast": arguments.lib_fast or os.path.join(arguments.views, "sabang_rsd_fast.lib")}
+    for name in ("database", "spef", "work", "logs", "lef"):
+        setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
+    for path in [arguments.lef, arguments.database, arguments.spef, *libraries.values()]:
+        if not os.path.isfile(path):
+            stop(f"no file {path}")
+
+    lef = read_lef(arguments.lef)
+    models = {corner: read_model(path) for corner, path in libraries.items()}
+    for corner, path in libraries.items():
+        print(f"      {corner} model {path}")
+    print(f"      LEF {arguments.lef}")
+
+    ports = []
+    for name in sorted(lef["pins"]):
+        plan = plan_of(name)
+        if plan is not None and plan[4] is not None:
+            ports.append((name, plan[3]))
+    sessions = run_sessions(arguments, ports)
+
+    check_lef(lef, sessions["slow"])
+    check_writer(arguments)
+    figures = []
+    margins = []
+    for corner in arguments.corners:
+        label = "SS" if corner == "slow" else "FF"
+        clock = sessions[corner]["clocks"]["clk_core"]
+        print(f"      {label} session: clk_core period {clock['period']:.1f} ps, "
+              f"mean arrival at the registers {clock['mean']:.1f} ps")
+        check_model(corner, models[corner], sessions[corner], figures, margins)
+    item(models["slow"]["voltage"] == "0.63" and models["slow"]["temperature"] in ("100", "100.0"),
+         "SS model at 0.63 V and 100 C", f"{models['slow']['voltage']} V, {models['slow']['temperature']} C")
+    item(models["fast"]["voltage"] != models["slow"]["voltage"], "FF model at its own voltage",
+         f"{models['fast']['voltage']} V, {models['fast']['temperature']} C")
+    report_figures(figures, margins)
+
+    unchecked = sorted(name for name in lef["pins"] if plan_of(name) and plan_of(name)[4] is None
+                       and not name.startswith("clk_"))
+    print(f"      not timed here (shift-mode or asynchronous): {len(unchecked)} ports")
+    if failures:
+        print(f"VIEWS CHECK FAIL: {len(failures)} items failed: {', '.join(failures[:6])}")
+        return 1
+    print("VIEWS CHECK PASS: LEF, both Liberty models and the view sessions agree with the layout and the plan")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

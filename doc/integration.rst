@@ -1,0 +1,260 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Integration notes for the decoder block
+.. ----------------------------------------------------------------------------
+
+######################################
+Sabang-RSD integration notes
+######################################
+
+1 Design
+========
+
+Sabang-RSD is a hardened ASAP7 block (``sabang_rsd``) of 189.000 x 151.200 um
+that decodes the RS(458,410) soft-decision stream of one read-channel group. It
+runs from two clocks, ``clk_core`` at 1,066.7 MHz and ``clk_reg`` at 200 MHz,
+and holds eight SRAM macros. Signals are routed on M1 to M7 and the supply
+mesh is on M8 and M9. The ports, registers and reset behaviour are specified
+in ``doc/interface.rst``, and the hand-off report (``doc/handoff.rst``) gives
+the sign-off status.
+
+Each figure in these notes is either a design value of the floorplan and
+constraints, or is named with the run and the script that measured it.
+Figures that only the release run can give are left out, and the text says
+which script gives them.
+
+2 Pins
+======
+
+2.1 Placement
+-------------
+
+Every signal pin is a 0.024 x 0.2 um rectangle on the die edge, placed by
+``flow/scripts/pins.tcl``. The table gives the pins by edge and layer.
+
+=====  =====  ==================================================  =====
+Edge   Layer  Ports                                               Pins
+=====  =====  ==================================================  =====
+West   M4     ``in_valid``, ``in_data[51:0]``                     53
+East   M4     ``out_valid``, ``out_fail``, ``out_count[5:0]``,    28
+              ``out_data[19:0]``
+South  M5     ``reg_wdata``, ``reg_addr``, ``reg_write``,         52
+              ``reg_req``, ``rst_reg_n``, ``clk_reg``
+South  M5     ``clk_core``                                        1
+South  M5     ``rst_core_n``, ``scan_en``, ``reg_ack``,           51
+              ``reg_rdata``, ``scan_in[7:0]``, ``scan_out[7:0]``
+=====  =====  ==================================================  =====
+
+The west and east buses are centred on the logic band below the codeword
+buffer row, so the west pins face the read channel, which abuts the block, and
+the east pins lie below the monitor keep-out (section 8). ``clk_core`` is at
+the centre of the south edge, under the root of the core clock tree. The
+register port and its clock lie west of it, and scan and the core reset east.
+Pins are 0.192 um apart on the west and east edges and 0.096 um apart on the
+south edge. ``checks/views_check.py`` holds every pin of the LEF to this plan.
+
+2.2 Port timing budgets
+-----------------------
+
+The specification's budgets are counted from the mean clock arrival at the
+block's registers, so the chip sees them relative to its clock at the block's
+pin plus that mean arrival (section 3). The table gives the budgets.
+
+==========================  ========  ===========  ===========
+Ports                       Clock     Max (ps)     Min (ps)
+==========================  ========  ===========  ===========
+``in_*`` inputs             clk_core  375          0
+``out_*`` outputs           clk_core  470          0
+``reg_*`` inputs            clk_reg   2,250        0
+``reg_*`` outputs           clk_reg   2,250        0
+==========================  ========  ===========  ===========
+
+The budgets leave the specification's uncertainty of 28 ps for setup and 8 ps
+for hold to the block. ``checks/views_check.py`` gives, for each port group and
+corner, the least setup and hold margin left by the block against these
+budgets, once from each Liberty model and once from the layout with its 5%
+derates. Those margins are figures of the release run's final database. The
+output hold margin against the minimum budget is not checked, because the
+models give no minimum clock-to-output. ``reg_wdata[31:1]`` are not read (MODE
+holds one bit, and a counter write clears whatever the data), so they have no
+timing arc. The scan and reset ports are timed in the sign-off modes only
+(section 5 and section 6).
+
+3 Clocks
+========
+
+Both clocks enter on the south edge and are asynchronous to each other. Every
+crossing between them is a handshake behind two-flop synchronizers, so the
+chip needs no phase relation between them. The insertion delay is the arrival
+of the rising edge at each sink, from an ideal edge at the block's clock pin,
+on the extracted final database. Each sink counts at the midpoint of its early
+and late arrival under the 5% derates, which is the arrival that the port
+budgets count from. ``checks/clock_insertion.tcl`` measures it in one session
+a corner and prints, for ``clk_core`` and ``clk_reg``, the count, least, mean
+and largest arrival at the registers, and for ``clk_core`` also at the eight
+SRAM clock pins. The figures are those of the release run's final database.
+
+The chip balances its clock to the mean arrival at the registers, because the
+port budgets of section 2.2 count from it. Every SRAM clock is gated at its
+macro and hung on a leaf of the register tree, so each macro is clocked one
+gate delay after its registers. Their timing lies inside the block and is
+signed off there. Figures through the SRAM clock gates rest on the
+typical-only SRAM views and are estimates.
+
+4 Resets
+========
+
+Each domain has its own active-low reset port, asserted asynchronously and
+released through a synchronizer in its own domain. The logic resets
+synchronously, so the clock of a domain must run while its reset is low. The
+minimum widths and the release latency are given in ``doc/interface.rst``
+(section 6). The sequence for each domain is as follows.
+
+==============  ==================================================================
+Domain          Sequence
+==============  ==================================================================
+``clk_core``    Start ``clk_core`` and ``clk_reg``, hold ``rst_core_n`` low for
+                its minimum width in both clocks, then release it. Keep
+                ``in_valid`` low for 32 cycles after the release, because
+                framing starts only after such a gap.
+``clk_reg``     Start ``clk_reg``, hold ``rst_reg_n`` low for its minimum width,
+                then release it. Start register accesses after the release
+                latency.
+==============  ==================================================================
+
+The two resets need no order between them, and either domain can be reset
+while the other runs. At power-up both are held low until both clocks run.
+``scan_en`` must be 0 in functional use. What each register holds after a reset
+of one domain alone is given in ``doc/interface.rst`` (section 4.3).
+
+5 Scan
+======
+
+Full scan is stitched in the layout in eight chains. In shift mode
+``scan_en`` is 1, every clock gate is open, and both clocks run at 100 MHz.
+The scan flip-flop of the kit has only an inverted output, so the chains are
+stitched from QN to the next scan input and each flip-flop holds the
+inversion of its predecessor. A chain of an even length passes data through
+uninverted. Chains 0 to 6 are balanced strips of core flip-flops. The chain
+lengths and the order of every flip-flop are in the flow's chain report
+(``scan_chains.rpt``) of the release run.
+
+Chains 0 to 6 hold the ``clk_core`` domain and chain 7 the ``clk_reg`` domain,
+so a shift needs both clocks. No chain ends on the first stage of a
+synchronizer. ``scan_en`` also drives the test enable of every stage clock
+gate. The shift simulation of the final netlist (``checks/scan_shift.sh``)
+passed on all eight chains in the clean build of 014d0ff
+(``runs/clean_signoff.rst``).
+
+6 Register port
+===============
+
+The register port is a request and acknowledge port on ``clk_reg`` with a
+16-bit byte address and 32-bit data. Its protocol, register map and the
+outcome of accesses that meet a reset are specified in ``doc/interface.rst``
+(sections 4 and 5). Its budget is 45% of the 5 ns period in each direction
+(section 2.2).
+
+7 Supplies and static drop
+==========================
+
+The block has one supply pair, ``VDD`` and ``VSS``, with pins on M9 only. Each
+net has vertical straps of 1.2 um at a pitch of 5.4 um over the whole core
+(``flow/scripts/pdn.tcl``), and the two nets alternate 2.7 um apart. M8 straps inside the block
+join them, so the chip connects only on M9.
+
+The block's static drop was analysed with the chip's bumps landing on M9, one
+VDD and one VSS bump every 50 um in each direction (VDD at (25 + 50i,
+25 + 50j) um, VSS offset by 25 um in both directions), each fed as a set of
+points on the straps under its 16 um pad (``signoff/power_sources.toml``). The
+SRAMs were counted at the specification's macro power on top of their own
+Liberty power. The table gives the result of the whole sign-off run of the
+clean build of 014d0ff, at SS with the workload's power of 31.3 mW.
+
+=====  ==============  ==============  ==========  ==============================
+Rail   Block drop      Limit           Left        Worst point
+=====  ==============  ==============  ==========  ==============================
+VDD    1.79% (11.3 mV)  2.5%           0.71%       codeword buffer ``g_buffer[2]``
+VSS    2.27% (14.3 mV)  2.5%           0.23%       codeword buffer ``g_buffer[0]``
+=====  ==============  ==============  ==========  ==============================
+
+In a hierarchy the drops of the levels add, so the limit of 2.5% per rail is
+shared between the block and the chip. The chip's grid, from its supply to the
+bumps over the block, may therefore drop no more than 0.71% on VDD (4.5 mV)
+and 0.23% on VSS (1.4 mV) at 0.63 V, unless the chip's analysis is run flat. The
+block's figures hold only for bumps at the assumed pitch and positions.
+
+8 Monitor keep-out
+==================
+
+The north-east corner of the block is kept free for the chip's process and
+voltage monitor. The keep-out runs from (161.30, 124.04) um to the die corner
+at (189.00, 151.20) um, which is 25 x 25 um of the core plus the margins out
+to the die edge. The block has no cells, no rows and no wiring on M1 to M4
+there. The chip may place its monitor cells there and route them on M1 to M4.
+The block's own wiring may pass over the keep-out on M5 to M7, and its supply
+straps on M8 and M9 cross it, so the abstract keeps those layers obstructed.
+The monitor's supply is the chip's to route. ``checks/views_check.py`` checks
+that no obstruction or pin of the LEF on M1 to M4 enters the square.
+
+9 Views
+=======
+
+``make views`` writes the hand-off views into ``build/views`` from the final
+database of the run. Each timing model is written in a session of its own,
+with that corner's libraries alone, from the final constraints without input
+driving cells. ``make release-views`` copies the abstract, both models and
+both mode constraints into ``handoff/``, where each file's first line names the
+script that wrote it. The table gives the views and their use.
+
+==========================  ==============================================================
+View                        Use
+==========================  ==============================================================
+``sabang_rsd.gds``          layout, merged into the chip's GDS
+``sabang_rsd.lef``          abstract for the chip's placement and routing, with the
+                            keep-out open on M1 to M4
+``sabang_rsd_slow.lib``     timing model at SS (0.63 V, 100 C) for chip-level setup
+``sabang_rsd_fast.lib``     timing model at FF (0.77 V, 0 C) for chip-level hold
+``sabang_rsd.v``            netlist for gate-level simulation, LVS and flat timing
+``sabang_rsd.spef``         parasitics for flat timing, at both corners (the kit has
+                            one set of extraction rules)
+``sabang_rsd_func.sdc``     functional constraints as signed off, with each port
+                            budget's reference pin resolved
+``sabang_rsd_shift.sdc``    shift-mode constraints, written the same way
+==========================  ==============================================================
+
+The timing models are nominal at their corner. ``write_timing_model`` leaves
+the derates out of setup and hold but counts them into clock-to-output once
+timing has been updated, so ``flow/scripts/views.tcl`` removes them before it
+writes a model. The chip must apply its own on-chip variation to the block's
+arcs or time the block flat. ``write_timing_model`` also drops the wire from
+the last output driver to each output pin, so ``views.tcl`` shifts each
+output's delay tables to the arrival at the pin at the SDC's port load (10 fF
+on ``out_*``, 5 fF on ``reg_*``). At other loads the shift is an
+approximation, and the output transition tables are those of the driver.
+
+``checks/views_check.py`` compares each model with a timing session of its
+own on the final database and its SPEF at the same corner, and holds the LEF to
+the pin plan, the keep-out and the supply layers.
+
+10 What was not checked
+=======================
+
+The following were not checked at the block's level, and the chip must cover
+them.
+
+- Flat timing of the chip with the block's netlist and SPEF. The models stand
+  in for it at the chip level, with the limits given in section 9.
+- The SRAM views are typical-only, so every timing figure that passes through
+  an SRAM (its clock arrival included) carries a 10% derate and is an
+  estimate.
+- The output hold margin against the minimum output budget, and the output
+  transition at the pin, which the models give without the last wire.
+- Clock-to-output at loads other than the SDC's port load. The check matches
+  the model to the layout at that load only, which is where ``views.tcl``
+  shifts the tables.
+- The scan and reset ports against chip-level budgets, which the specification
+  does not give. The block times them in its own sign-off modes.
+- Antenna rules on nets that cross the block's edge, because the abstract
+  carries no antenna values.
+- The static drop of the chip's own grid, and the block's drop with any bump
+  pattern other than the one in section 7.

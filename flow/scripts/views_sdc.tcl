@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# views_sdc.tcl  Constraints of one sign-off mode for hand-off
+# ----------------------------------------------------------------------------
+# Run with VIEWS_MODE set to func or shift and both corners loaded, so that
+# each port budget's reference pin is the register nearest the mean clock
+# arrival at both corners. The written SDC needs no helper from sign-off.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set mode $::env(VIEWS_MODE)
+set constraints $::env(PROJECT_ROOT)/constraints/$mode.sdc
+if {![file exists $constraints]} {
+  error "views: no constraints for mode '$mode'"
+}
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $constraints
+
+set sdc $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$mode.sdc
+write_sdc -no_timestamp $sdc
+
+set channel [open $sdc]
+set text    [read $channel]
+close $channel
+set channel [open $sdc w]
+puts $channel "# Written by flow/scripts/views_sdc.tcl from constraints/$mode.sdc on 6_final.odb and 6_final.spef"
+puts -nonewline $channel $text
+close $channel

@@ -107,7 +107,9 @@ Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used, read in place.
 | `make signoff` | the flow to GDS, then `signoff run signoff/sabang_rsd.toml -j 11 --record` (figures to `runs/signoff.csv`) and the project's own checks on the final database (`make own-checks`); the stage times follow |
 | `make sources` | writes the bump feed points of `signoff/power_sources.toml` from the floorplan's grid |
 | `make picture` | the layout picture of the final database |
-| `make views` | the hand-off views in `build/views`: GDS, abstract LEF, a Liberty model per corner written in a session of its own from the SDC without input driving cells, netlist, SPEF and SDC |
+| `make views` | the hand-off views in `build/views`: GDS, abstract LEF, a Liberty model per corner written in a session of its own from the SDC without input driving cells, netlist, SPEF and the SDC of each mode |
+| `make views-check` | the views against the layout (`checks/views_check.py`: pin plan, keep-out, supply layers, each model's setup, hold and clock-to-output against its own timing session and the port budgets), the clock insertion delay at SS and FF (`checks/clock_insertion.tcl`) and the hand-off report's tables (`checks/handoff_tables.py`) |
+| `make release-views` | copies the abstract, both Liberty models and both mode constraints into `handoff/`, which sign-off holds equal to the views just built |
 | `make bench`, `make mutants`, `make crosscheck`, `make xprop`, `make early`, `make check` | the steps of `make ci` one at a time |
 
 `make signoff` ran from a clean checkout of 014d0ff in 9,568 s (`runs/clean_signoff.rst`), with detailed routing stopped after the router's first pass (`DETAILED_ROUTE_END_ITERATION` = 0 at that commit). Since 0d3cc17 the router runs to the end of its schedule, which adds about two hours.
