@@ -22,6 +22,7 @@ import rsd_model as model  # noqa: E402
 N = model.N_SYMBOLS
 BEATS = model.N_BEATS
 TEST = model.N_TEST
+ROOT_SPLIT = model.N_VECTORS // 2
 UNRELIABLE = model.N_UNRELIABLE
 T_CORRECT = 24
 
@@ -256,6 +257,14 @@ def flips(rng):
     case.expect(corrected=True, count=6, kept=0)
     assert case.candidates == [0, 1] and case.degrees == [6, 6]
     cases.append(case)
+    # Both candidates below the root split come from EVU 0, so the kept one is
+    # the unit's second discrepancy record.
+    cases.append(search(
+        rng, "EVU 0 gives both candidates, second kept",
+        lambda: make(rng, "", soft=tuple(range(TEST - 1)), reliable=24),
+        lambda case: (case.corrected() and len(case.candidates) == 2 and case.candidates[1] < ROOT_SPLIT
+                      and case.kept == case.candidates[1]),
+        400))
     return cases
 
 
