@@ -67,29 +67,48 @@ for {set round 0} {$round < 20} {incr round} {
   if {[llength $ends] == 0} {
     break
   }
-  set count [llength $swapped]
+
+  # The paths are read to their output pins before any cell changes, since a
+  # swap invalidates every path found.
+  set outputs {}
   foreach end $ends {
+    set pins {}
     foreach pin [[$end path] pins] {
-      if {[get_property $pin direction] ne "output"} {
-        continue
+      if {[get_property $pin direction] eq "output"} {
+        lappend pins $pin
       }
+    }
+    lappend outputs $pins
+  }
+
+  set candidates {}
+  foreach pins $outputs {
+    foreach pin $pins {
       set inst    [sta::sta_to_db_inst [$pin instance]]
       set master  [[$inst getMaster] getName]
       set regular [regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R}]
-      if {$regular eq $master || [dict exists $swapped [$inst getName]]} {
+      set cell    [$inst getName]
+      if {$regular eq $master || [dict exists $swapped $cell]} {
         continue
+      }
+      if {[dict exists $candidates $cell]} {
+        break
       }
       set twin [[ord::get_db] findMaster $regular]
       if {$twin eq "NULL" || [get_property $pin slack_max] < $setup_reserve} {
         continue
       }
-      $inst swapMaster $twin
-      dict set swapped [$inst getName] "$master $regular"
+      dict set candidates $cell [list $inst $twin $master $regular]
       break
     }
   }
-  if {[llength $swapped] == $count} {
+  if {[dict size $candidates] == 0} {
     break
+  }
+  dict for {cell swap} $candidates {
+    lassign $swap inst twin master regular
+    $inst swapMaster $twin
+    dict set swapped $cell "$master $regular"
   }
 }
 puts "eco: [dict size $swapped] cells swapped to regular Vt"
