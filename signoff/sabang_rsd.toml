@@ -14,6 +14,19 @@ synth = "build/flow/results/asap7/sabang_rsd/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/sabang_rsd/base/6_final.odb"
 gds   = "build/flow/results/asap7/sabang_rsd/base/6_final.gds"
 
+# Released abstract, timing models and mode constraints (make release-views)
+[[rebuilt]]
+committed = "handoff/sabang_rsd.lef"
+built     = "build/views/sabang_rsd.lef"
+
+[[rebuilt]]
+committed = "handoff/sabang_rsd_*.lib"
+built     = "build/views/sabang_rsd_*.lib"
+
+[[rebuilt]]
+committed = "handoff/sabang_rsd_*.sdc"
+built     = "build/views/sabang_rsd_*.sdc"
+
 # ============================================================================
 # Macros: the kit's fakeram views with the project's own models
 # ============================================================================
