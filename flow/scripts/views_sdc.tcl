@@ -28,10 +28,23 @@ read_sdc $constraints
 set sdc $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$mode.sdc
 write_sdc -no_timestamp $sdc
 
+# Macro derates come once for each corner's library, in no fixed order: keep
+# one of each, sorted, where the first stood.
 set channel [open $sdc]
-set text    [read $channel]
+set lines   [split [string trimright [read $channel] \n] \n]
 close $channel
+set derates [lsearch -all -inline -glob $lines {set_timing_derate *get_lib_cells*}]
+set first   [lsearch -glob $lines {set_timing_derate *get_lib_cells*}]
+set kept    {}
+foreach line $lines {
+  if {![string match {set_timing_derate *get_lib_cells*} $line]} {
+    lappend kept $line
+  } elseif {[llength $kept] == $first} {
+    lappend kept {*}[lsort -unique $derates]
+  }
+}
+
 set channel [open $sdc w]
 puts $channel "# Written by flow/scripts/views_sdc.tcl from constraints/$mode.sdc on 6_final.odb and 6_final.spef"
-puts -nonewline $channel $text
+puts $channel [join $kept \n]
 close $channel
