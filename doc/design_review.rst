@@ -155,12 +155,14 @@ named by their ``+test`` argument.
 ==================
 
 The closure work was reviewed against the build of 014d0ff and its full
-route. The following table gives each finding with its state at commit
-e3f9b98. Figures come from the run given in the last column.
+route. The following table gives each finding with its outcome in the clean
+build of b553d07 (``runs/clean_release.rst``), which ran from an empty build
+folder through a full detailed route and the ECO stage to GDS, the whole
+sign-off run and the own checks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 9 28 24
+   :widths: 5 30 9 32 24
 
    * - ID
      - Failing case
@@ -173,52 +175,68 @@ e3f9b98. Figures come from the run given in the last column.
        setup on every read.
      - serious
      - Each access gate is clocked from the tree net that meets the mean
-       arrival of its macro's registers. The SRAM clocks now sit -0.2 to
-       +19.2 ps from that mean. Open until measured on an extracted route.
-     - ``closure_trial.rst`` (clock tree and global route)
+       arrival of its macro's registers. On the final database the SRAM
+       clock pins average 290.2 ps at SS against 277.4 ps for the registers
+       (168.1 against 165.7 ps at FF). Closed: setup and hold pass in both
+       modes at SS and FF on the extracted route.
+     - ``clean_release.rst``, sign-off ``slack``
    * - F2
      - The ECO stage was off, and a buffer repair reroutes the whole die.
      - serious
-     - The stage is on and swaps short-path cells to regular Vt before it
-       adds any buffer. Open, not yet run.
-     - none yet
+     - The stage repairs hold first by regular-Vt swaps, which change no
+       wire. On the routed database it took extracted hold from -8.2 ps to
+       +5.4 ps with 13 swaps in 169 s, setup unchanged at +23.6 ps. Its first
+       run crashed on stale timing paths and was fixed (4569b62). The buffer
+       and reroute branch has not been needed or run. Closed.
+     - ``clean_release.rst``
    * - F3
      - Recovery stage 2 was 227.7 ps longer than stage 3 after route.
      - moderate
-     - Operand selection of the flip pass moved to the multiply stage.
-       Spread 101.5 ps at placement and 148.3 ps at global route. Open.
-     - ``closure_trial.rst``
+     - Operand selection of the flip pass moved to the multiply stage. The
+       spread after route is 172.2 ps against 140.6 ps. Recovery stages 4
+       and 2 are the long ones. Both are launched by ``cb_last_q[1]``,
+       whose loads (about 100) are reached through two buffers, and that register
+       is clocked 52 ps later than the gated capture registers. Open.
+     - ``clean_release.rst``, own check ``stage_balance``
    * - F4
      - The netlist-against-RTL check paired none of the register clones.
      - serious
      - Clones of the stage-2 state bits are never paired by the check, and
-       then no other clone is. The state registers are no longer cloned, and
-       the check passes on the placed and clock-tree netlists.
-     - ``closure_trial.rst``
+       then no other clone is. Those registers are no longer cloned.
+     - ``clean_release.rst``, sign-off ``rtl``
    * - F5
      - Scan enable is held by case analysis in both modes, so it is never
        timed.
      - serious
      - Shift mode times it as an input at 4 ns on both clocks, and the
-       crossing bound starts at registers. At placement 12,240 enables are
-       timed (none before). A 9.9 ns input delay fails setup by 1,973 ps.
-     - early sign-off and shift-mode timing on the placed database
+       crossing bound starts at registers. Setup and hold pass in shift mode
+       on the final database. The flow's own constraints still give it a
+       delay on ``clk_core`` only.
+     - ``clean_release.rst``, sign-off ``slack``
    * - F6
      - The first route pass left 15,036 violations and a clean route took
        2 h 28 min.
      - moderate
-     - M4 and M6 are derated for the supply-stack pads. The first pass now
-       leaves 1,075. Open until a full route is timed.
-     - ``closure_trial.rst``
+     - M4 and M6 are derated for the supply-stack pads. The clean build
+       routed to 0 violations in 1 h 40 min on 12 threads, but its
+       iterations left 15,518, 1,075, 376 and 2 violations against 15,036,
+       1,054, 374 and 3 before, so the derates did not change the router's
+       work. The shorter time is a less loaded machine. Open.
+     - ``clean_release.rst``
    * - F7
      - Survivors of the second mutant draw, the unreached reset guards and
        the 3-bit EVU stamp.
      - moderate
-     - The stamp is 8 bits wide. The rest is open.
-     - none yet
+     - The stamp is 8 bits wide and was seen to fire on an 8-cycle
+       recurrence. ``flips`` kills the EVU ``flush_record`` mutant (25 of 30
+       in the second draw, below 85%). ``reg_reset`` reaches the
+       register-side guard on a 40 times slower core, and a copy without it
+       fails. The core-side guard is reached but has no effect at the ports.
+       Open for the second draw.
+     - ``flips``, ``reg_reset``, ``core_reset_access``
    * - F8
      - The layout picture shows a route with violations.
      - minor
-     - Open until a clean route is finished.
-     - none yet
-
+     - The README shows the final database of the clean build, and its
+       record gives the worst setup path at SS and hold path at FF. Closed.
+     - ``clean_release.rst``

@@ -9,7 +9,17 @@ set database $::env(DATABASE)
 read_db $database
 set block [ord::get_db_block]
 
-set clone  [$block findInst {stage2.state_q\[1\]_clone1}]
+# First register clone of the placement
+set clone ""
+foreach inst [$block getInsts] {
+  if {[string match *_clone1 [$inst getName]]} {
+    set clone $inst
+    break
+  }
+}
+if {$clone eq ""} {
+  error "no register clone in $database"
+}
 set output [[$clone findITerm QN] getNet]
 
 proc input_loads {net} {
