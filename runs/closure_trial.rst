@@ -128,6 +128,10 @@ this build                      1,075            28 min 51 s
 
 The later passes were not run, so the time of a clean route is not known yet.
 
+The clean build of b553d07 later showed that ``DETAILED_ROUTE_END_ITERATION
+= 1`` runs iterations 0 and 1, so 1,075 is the count after iteration 1 and
+compares with 1,054 on 014d0ff, not with 15,036 (``clean_release.rst``).
+
 6 Not run
 =========
 
