@@ -46,15 +46,15 @@ total.
 Global routing ended with no overflow (M2 62.7%, M3 42.8%, M4 44.3%, M6
 16.5%). The router reported these counts at the end of each iteration:
 
-=========  ==========  ===========  =========================
-Iteration  Elapsed     Violations   014d0ff (full route)
-=========  ==========  ===========  =========================
-0          32 min 9 s  15,518       15,036 in 56 min 24 s
-1          50 min 26 s 1,075        1,054 in 61 min 59 s
-2          13 min 5 s  376          374 in 21 min 45 s
-3          4 min 27 s  2            3 in 6 min 25 s
-end        12 s        0            0
-=========  ==========  ===========  =========================
+=========  ===========  ==========  ========================
+Iteration  Elapsed      Violations  014d0ff (full route)
+=========  ===========  ==========  ========================
+0          32 min 9 s   15,518      15,036 in 56 min 24 s
+1          50 min 26 s  1,075       1,054 in 61 min 59 s
+2          13 min 5 s   376         374 in 21 min 45 s
+3          4 min 27 s   2           3 in 6 min 25 s
+end        12 s         0           0
+=========  ===========  ==========  ========================
 
 Detailed routing took 1 h 40 min 23 s (18 h 14 min of CPU, 27.1 GB peak). The
 M4 and M6 derates of e3f9b98 did not change the router's work, since every
@@ -70,16 +70,16 @@ was less loaded than in the run of 014d0ff.
 The clock-tree stage inserted 3,614 hold buffers. The project's clock
 insertion script (``checks/clock_insertion.tcl``) reads on the final database:
 
-=====  ==============  =====  ========  =========  ========
-Corner Sinks           Count  Min (ps)  Mean (ps)  Max (ps)
-=====  ==============  =====  ========  =========  ========
-SS     clk_core regs   12186  252.6     277.4      306.8
-SS     SRAM clock pins 8      276.9     290.2      307.4
-SS     clk_reg regs    49     49.9      50.6       51.4
-FF     clk_core regs   12186  151.9     165.7      186.4
-FF     SRAM clock pins 8      159.0     168.1      183.6
-FF     clk_reg regs    49     30.5      31.2       32.0
-=====  ==============  =====  ========  =========  ========
+======  ===============  =====  ========  =========  ========
+Corner  Sinks            Count  Min (ps)  Mean (ps)  Max (ps)
+======  ===============  =====  ========  =========  ========
+SS      clk_core regs    12186  252.6     277.4      306.8
+SS      SRAM clock pins  8      276.9     290.2      307.4
+SS      clk_reg regs     49     49.9      50.6       51.4
+FF      clk_core regs    12186  151.9     165.7      186.4
+FF      SRAM clock pins  8      159.0     168.1      183.6
+FF      clk_reg regs     49     30.5      31.2       32.0
+======  ===============  =====  ========  =========  ========
 
 The SRAM clocks sit 12.8 ps (SS) and 2.4 ps (FF) above the register mean, where
 the build of 014d0ff had them about 165 ps late.
@@ -125,22 +125,22 @@ because the clone-overload fault named a stage-2 state clone that no longer
 exists, and that fault was fixed. The stage-slow fault stays open with the
 stage balance.
 
-===========================  ===============================================
-Check                        Figure
-===========================  ===============================================
-setup, SS                    +23.6 ps func, +474.9 ps shift
-hold, FF                     +1.6 ps in both modes
-hold, SS                     +13.2 ps in both modes
-netlist against RTL          passes (7 of 8 items; pending row stale)
-equivalence, gate simulation 6 of 6, 24 of 24
-routing, DRC, LVS            0 violations, 0 opens, 0 shorts, deck passes
-static drop                  VDD 1.77%, VSS 2.28% (at most 2.5%)
-power (workload, SS)         31.65 mW
-clocks                       slew 37.9 ps, worst port skew 29.4 ps (shift)
-mutants                      27 of 30, 18 of 20 (default draw)
-coverage                     99.7% lines, 98.8% branches
-rebuilt                      5 of 5 views equal
-===========================  ===============================================
+============================  ===============================================
+Check                         Figure
+============================  ===============================================
+setup, SS                     +23.6 ps func, +474.9 ps shift
+hold, FF                      +1.6 ps in both modes
+hold, SS                      +13.2 ps in both modes
+netlist against RTL           passes (7 of 8 items; pending row stale)
+equivalence, gate simulation  6 of 6, 24 of 24
+routing, DRC, LVS             0 violations, 0 opens, 0 shorts, deck passes
+static drop                   VDD 1.77%, VSS 2.28% (at most 2.5%)
+power (workload, SS)          31.65 mW
+clocks                        slew 37.9 ps, worst port skew 29.4 ps (shift)
+mutants                       27 of 30, 18 of 20 (default draw)
+coverage                      99.7% lines, 98.8% branches
+rebuilt                       5 of 5 views equal
+============================  ===============================================
 
 The worst setup path at SS runs from ``input_stage.bw_en`` to the write
 enable of codeword buffer 1:

@@ -42,8 +42,8 @@ full route, 014d0ff build       GDS, routing,   +38.8    0.0      -4.2 (FF,     
 (trial)                         DRC, LVS        (extr.)           extracted)
                                 checks
 closure trial (4801190 RTL,     global route,   +4.6     0.0      +9.4 (FF,       0           1,075   \-          ``closure_trial.rst``
-e3f9b98 flow)                   first route                       estimated)                  (after
-                                pass                                                          iter. 1)
+e3f9b98 flow)                   first route                       estimated)                  (2nd
+                                pass                                                          iter.)
 clean build, b553d07            GDS, whole      +23.6    0.0      +1.6 (FF,       0           0       11,238.2    ``clean_release.rst``
 (full route, ECO)               sign-off run,   (extr.)           extracted)
                                 own checks
