@@ -46,9 +46,10 @@ figures come from the release run (``runs/clean_release.rst``).
 The block is not signed off. Release 1.0 was built from an empty build
 folder through a full detailed route and the ECO stage, and its final
 database was signed off by the whole sign-off run and the project's own
-checks (``runs/clean_release.rst``). Every check of the sign-off command
-passes on the design. The one miss is the stage-slack spread, and with it the
-stage-slow fault that cannot be judged while the spread fails. Both stand in
+checks (``runs/clean_release.rst``). The release run ended in SIGNOFF FAIL
+with 30 checks passed, and its only failure is the stage-slow item of the
+faults check. The one miss of the design is the stage-slack spread, and the
+stage-slow fault cannot be judged while the spread fails. Both stand in
 ``signoff/pending`` with their figures.
 
 The table gives the targets of the specification with the figures of the

@@ -15,7 +15,7 @@ The picture is the final database of the release build (`runs/clean_release.rst`
 
 ## Status
 
-The block is **not signed off**. Release 1.0 is commit b2a4eb2. Its database was built from an empty build folder through a full detailed route and the ECO stage to GDS. The flow's stages are content-hashed, and no flow input has changed since 4569b62. The whole sign-off run and the project's own checks ran on that final database (`runs/clean_release.rst`). Setup and hold pass in both modes at SS and FF, and so do routing, DRC, LVS, static drop, clocks, electrical limits, equivalence, netlist against RTL, gate simulation, coverage and mutants. One target of the specification is missed: the stage-slack spread is 172.2 ps against 140.6 ps. The stage-slow fault of the faults check cannot be judged while that miss stands. Both are listed in `signoff/pending`. Figures below come from the recorded sign-off run and `make own-checks` of that build, and the release run's verdict is in `runs/clean_release.rst`.
+The block is **not signed off**. Release 1.0 is commit b2a4eb2. Its database was built from an empty build folder through a full detailed route and the ECO stage to GDS. The flow's stages are content-hashed, and no flow input has changed since 4569b62. The whole sign-off run and the project's own checks ran on that final database (`runs/clean_release.rst`). Setup and hold pass in both modes at SS and FF, and so do routing, DRC, LVS, static drop, clocks, electrical limits, equivalence, netlist against RTL, gate simulation, coverage and mutants. One target of the specification is missed: the stage-slack spread is 172.2 ps against 140.6 ps. The stage-slow fault of the faults check cannot be judged while that miss stands. Both are listed in `signoff/pending`. The release run (`signoff run signoff/sabang_rsd.toml --release`) on that database ended in SIGNOFF FAIL with 30 checks passed. Its only failure is the stage-slow item of the faults check. Every planted fault was caught, the release fault `scan_link` among them. Figures below come from the recorded sign-off run and `make own-checks` of that build. The release run matched them within the record's 2% (`runs/clean_release.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
