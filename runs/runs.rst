@@ -47,4 +47,6 @@ e3f9b98 flow)                   first route                       estimated)    
 clean build, b553d07            GDS, whole      +23.6    0.0      +1.6 (FF,       0           0       11,238.2    ``clean_release.rst``
 (full route, ECO)               sign-off run,   (extr.)           extracted)
                                 own checks
+release 1.0, b2a4eb2            signoff         +23.6    0.0      +1.6 (FF,       0           0       11,238.2    ``clean_release.rst``
+(same database)                 --release                         extracted)
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================
