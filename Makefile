@@ -117,7 +117,7 @@ FINAL       = $(RESULTS)/6_final.odb
 OWN         = build/own_checks
 OWN_CHECKS  = xprop scan_shift slvt_share stage_balance clone_loads floorplan
 
-.PHONY: signoff signoff-run own-checks sources picture views views-check release-views $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff-run signoff-release own-checks sources picture views views-check release-views $(addprefix own-,$(OWN_CHECKS))
 
 signoff: views
 	@status=0; \
@@ -127,12 +127,15 @@ signoff: views
 	exit $$status
 
 # The whole run writes its figures to runs/signoff.csv.
-# A release run passes SIGNOFF_FLAGS=--release.
-SIGNOFF_JOBS  ?= 11
-SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 11
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --record --out build/signoff/sabang_rsd
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/sabang_rsd
+
+# A release run compares its figures with the record, so it follows a
+# recorded run and cannot record itself.
+signoff-release:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 
 own-checks:
 	@mkdir -p $(OWN); passed=0; open=0; failed=0; \
