@@ -77,6 +77,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # and flop enables that sit early on the tree, a case that functional mode
   # never has, so only their hold is kept.
   set_false_path -setup -from [get_ports scan_en]
+  # Chain 7 is clocked by clk_reg, so scan enable also gets a hold relation to
+  # that clock, as it has in shift mode.
+  set_input_delay {*}$reg_edge -min 0 -add_delay [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -173,9 +173,12 @@ proc slack_text {slack} {
 # ----------------------------------------------------------------------------
 # Selection
 # ----------------------------------------------------------------------------
-# Discrepancy registers of both interpolators, and the select and point
-# registers that drive every lane
-set register_pattern {(^|\.)(disc_keep_q|disc_other_q|interpolator[0-9]*\.select_q|interpolator[0-9]*\.xp_q)(\\\[|\$|$)}
+# Discrepancy registers of both interpolators, the select and point
+# registers that drive every lane, and the recovery client's read-buffer
+# number, which selects the 64 bits of read data returned to recovery
+# stages 2 and 4 (about 100 loads a bit, reached through two repair buffers
+# that made those the two longest stage groups).
+set register_pattern {(^|\.)(disc_keep_q|disc_other_q|interpolator[0-9]*\.select_q|interpolator[0-9]*\.xp_q|codeword_buffers\.cb_last_q)(\\\[|\$|$)}
 
 # The state registers of S2 (state_q, phase_q) are left to the repair's
 # buffers. The netlist-against-RTL check pairs no clone of a state bit, even
