@@ -382,12 +382,34 @@ def mode(rng):
 
 
 def core_reset(rng):
-    return [
+    cases = [
         make(rng, "in flight at the reset", reliable=10).expect(corrected=True),
         make(rng, "arriving at the reset", reliable=10).expect(corrected=True),
         make(rng, "stream without a gap", reliable=10).expect(corrected=True),
         make(rng, "first codeword after the gap", soft=(3,), reliable=21).expect(corrected=True, count=22),
+        make(rng, "output cut by the stage-2 reset", soft=(2,), reliable=12).expect(corrected=True, count=13),
     ]
+    # Stage 3 works on both candidates (the first fails its root count),
+    # which keeps it busy for most of its window
+    cases.append(search(
+        rng, "in stage 3 at the stage-2 reset",
+        lambda: make(rng, "", soft=tuple(range(TEST)), reliable=24),
+        lambda case: case.kept == 0xFF and len(case.candidates) == 2, 400))
+    # No vector below the root split passes, so EVU 0 walks its whole half and
+    # stage 2 is at its longest
+    longest = make(rng, "in stage 2 at both stage-2 resets", soft=tuple(range(TEST)), reliable=24)
+    longest.expect(corrected=True, count=32, kept=0xFF)
+    assert min(longest.passing) >= ROOT_SPLIT
+    cases.append(longest)
+    cases += [
+        make(rng, "in stage 1 at the first stage-2 reset", reliable=10).expect(corrected=True),
+        make(rng, "arriving at the first stage-2 reset", reliable=10).expect(corrected=True),
+        make(rng, "in stage 1 at the second stage-2 reset", reliable=14).expect(corrected=True),
+        make(rng, "first codeword after the stage-2 resets", soft=(1, 5), hard_test=(0,), reliable=23)
+        .expect(corrected=True, count=26, kept=0x22),
+        make(rng, "failing codeword after the stage-2 resets", reliable=30).expect(corrected=False),
+    ]
+    return cases
 
 
 def core_reset_access(rng):
