@@ -491,9 +491,12 @@ flip-flop. A synchronizer's first stage sits directly ahead of its second, so
 no chain ends on one. After global placement the registers broadcast to every
 coefficient lane of the interpolators (the discrepancy registers
 ``disc_keep_q`` and ``disc_other_q``, and with them the selection and point
-registers ``select_q`` and ``xp_q``) and the stage-control registers of S2
-(``state_q``, ``phase_q``) are cloned from placed timing, so that no register
-or clone drives more than 24 loads. Each clone takes a group of at most 22
+registers ``select_q`` and ``xp_q``) and the number of the buffer that the
+recovery unit read last (``cb_last_q``, which selects the read data of recovery
+stages 2 and 4) are cloned from placed timing, so that no register or clone
+drives more than 24 loads. The stage-control registers of S2 (``state_q``,
+``phase_q``) are not cloned, because the netlist-against-RTL check pairs no
+clone of them. Each clone takes a group of at most 22
 loads by location, leaving room for its scan successor and one inverter, is
 placed at the centre of its loads, is named ``<register>_clone<n>``, joins the
 scan chains and is listed in the run's clone report.
