@@ -110,6 +110,11 @@ for {set round 0} {$round < 20} {incr round} {
     $inst swapMaster $twin
     dict set swapped $cell "$master $regular"
   }
+
+  # Incremental timing after several rounds of swaps reported -769 ps of setup
+  # slack where a fresh session with the same swaps found +19.2 ps, so every
+  # round's delays are computed again in full.
+  sta::delays_invalid
 }
 puts "eco: [dict size $swapped] cells swapped to regular Vt"
 dict for {name masters} $swapped {
@@ -182,10 +187,10 @@ global_route -end_incremental
 # end of its own schedule. It can stop with DRT-1231 on a pin of a net that
 # was not touched, whose old wire blocks the pin's access points: that net's
 # wire is destroyed too and the route is run again.
+# The layer range comes from set_routing_layers in FASTROUTE_TCL, since this
+# router refuses its own layer options (DRT-0509).
 proc eco_route {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 }
 
 set block [ord::get_db_block]
