@@ -156,9 +156,10 @@ named by their ``+test`` argument.
 
 The closure work was reviewed against the build of 014d0ff and its full
 route. The following table gives each finding with its outcome in the clean
-build of b553d07 (``runs/clean_release.rst``), which ran from an empty build
-folder through a full detailed route and the ECO stage to GDS, the whole
-sign-off run and the own checks.
+builds of b553d07 (``runs/clean_release.rst``) and 0ac30c2
+(``runs/stage_clone.rst``). Each ran from an empty build folder through a full
+detailed route and the ECO stage to GDS, the whole sign-off run and the own
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -186,18 +187,25 @@ sign-off run and the own checks.
      - The stage repairs hold first by regular-Vt swaps, which change no
        wire. On the routed database it took extracted hold from -8.2 ps to
        +5.4 ps with 13 swaps in 169 s, setup unchanged at +23.6 ps. Its first
-       run crashed on stale timing paths and was fixed (4569b62). The buffer
-       and reroute branch has not been needed or run. Closed.
-     - ``clean_release.rst``
+       run crashed on stale timing paths and was fixed (4569b62). On the
+       build of 0ac30c2 its incremental timing read -769 ps of setup after
+       12 swaps where a fresh session read +19.2 ps, and its reroute used a
+       refused layer option. With the delays recomputed after each round
+       (f881413), the same 12 swaps took hold from -0.65 ps to +2.3 ps, no
+       wire changed. The buffer and reroute branch has not run to its end.
+       Closed.
+     - ``clean_release.rst``, ``stage_clone.rst``
    * - F3
      - Recovery stage 2 was 227.7 ps longer than stage 3 after route.
      - moderate
-     - Operand selection of the flip pass moved to the multiply stage. The
-       spread after route is 172.2 ps against 140.6 ps. Recovery stages 4
-       and 2 are the long ones. Both are launched by ``cb_last_q[1]``,
-       whose loads (about 100) are reached through two buffers, and that register
-       is clocked 52 ps later than the gated capture registers. Open.
-     - ``clean_release.rst``, own check ``stage_balance``
+     - Operand selection of the flip pass moved to the multiply stage, which
+       left 172.2 ps after route, with recovery stages 4 and 2 launched by
+       ``cb_last_q[1]`` through two buffers to about 100 loads. That
+       register is now cloned by load location (22 clones of its three
+       bits). The spread is 105.1 ps after the tree and 77.7 ps after route,
+       from EVU 0 stage 1 (183.7 ps) to recovery stage 1 (261.4 ps). The
+       stage-slow fault is judged again. Closed.
+     - ``stage_clone.rst``, own check ``stage_balance``
    * - F4
      - The netlist-against-RTL check paired none of the register clones.
      - serious
@@ -210,9 +218,10 @@ sign-off run and the own checks.
      - serious
      - Shift mode times it as an input at 4 ns on both clocks, and the
        crossing bound starts at registers. Setup and hold pass in shift mode
-       on the final database. The flow's own constraints still give it a
-       delay on ``clk_core`` only.
-     - ``clean_release.rst``, sign-off ``slack``
+       on the final database. The flow's own constraints also give it a
+       hold relation to ``clk_reg`` (0ac30c2), so that the flow repairs hold
+       into chain 7 as well. Closed.
+     - ``clean_release.rst``, ``stage_clone.rst``, sign-off ``slack``
    * - F6
      - The first route pass left 15,036 violations and a clean route took
        2 h 28 min.
@@ -221,8 +230,11 @@ sign-off run and the own checks.
        routed to 0 violations in 1 h 40 min on 12 threads, but its
        iterations left 15,518, 1,075, 376 and 2 violations against 15,036,
        1,054, 374 and 3 before, so the derates did not change the router's
-       work. The shorter time is a less loaded machine. Open.
-     - ``clean_release.rst``
+       work. The shorter time is a less loaded machine. The build of 0ac30c2
+       took 1 h 41 min in the router (15,685 after the first pass, three
+       quarters of them end-of-line keep-out markers on M2 and recheck
+       markers on M2 and M3). The markers were counted by kind only, not by region. Open.
+     - ``clean_release.rst``, ``stage_clone.rst``
    * - F7
      - Survivors of the second mutant draw, the unreached reset guards and
        the 3-bit EVU stamp.
@@ -232,8 +244,12 @@ sign-off run and the own checks.
        in the second draw, below 85%). ``reg_reset`` reaches the
        register-side guard on a 40 times slower core, and a copy without it
        fails. The core-side guard is reached but has no effect at the ports.
-       Open for the second draw.
-     - ``flips``, ``reg_reset``, ``core_reset_access``
+       ``core_reset`` now also resets the core twice inside stage 2. The
+       second draw, run again, caught 25 of 30 and 15 of 20 in control
+       logic, one proof of equivalence left undecided. Open for the second
+       draw.
+     - ``flips``, ``reg_reset``, ``core_reset_access``, ``core_reset``,
+       ``bench_reset.rst``
    * - F8
      - The layout picture shows a route with violations.
      - minor

@@ -35,39 +35,36 @@ Layers                     signals M1 to M7, supply M8 and M9
 Scan                       eight chains, chain 7 on ``clk_reg``
 =========================  ====================================================
 
-The release build has 72,178 cells after synthesis and 76,275 placed cells
-with 11,238.2 um2 of cell area, 180 register clones of 53 registers, and
-scan chains of 1,741 flip-flops (chain 3 has 1,740) and 49 (chain 7). These
-figures come from the release run (``runs/clean_release.rst``).
+The signed-off build has 72,178 cells after synthesis and 76,006 placed
+cells with 11,223.3 um2 of cell area, 202 register clones of 56 registers,
+and scan chains of 1,744 flip-flops (chains 0 to 6) and 49 (chain 7). These
+figures come from its sign-off run and own checks (``runs/stage_clone.rst``).
 
 2 Sign-off status
 =================
 
-The block is not signed off. Release 1.0 was built from an empty build
-folder through a full detailed route and the ECO stage, and its final
-database was signed off by the whole sign-off run and the project's own
-checks (``runs/clean_release.rst``). The release run ended in SIGNOFF FAIL
-with 30 checks passed, and its only failure is the stage-slow item of the
-faults check. The one miss of the design is the stage-slack spread, and the
-stage-slow fault cannot be judged while the spread fails. Both stand in
-``signoff/pending`` with their figures.
+The block is signed off. Its database was built from an empty build folder
+through a full detailed route and the ECO stage, and the whole sign-off run
+ended in SIGNOFF PASS with 30 checks passed. The project's own checks pass on
+the same final database, and ``signoff/pending`` is empty. Release 1.0 was an
+earlier build that missed the stage-slack spread (``runs/clean_release.rst``).
 
 The table gives the targets of the specification with the figures of the
-release run.
+recorded sign-off run.
 
 =========================  ===========================  ==================================
-Target                     Required                     Release run
+Target                     Required                     Sign-off run
 =========================  ===========================  ==================================
 Function                   bit-exact against the model  12 of 12 bench runs pass
 Decode interval            at most 3,600 cycles         2,102 cycles
-Setup at SS                0 ps or more                 +23.6 ps
-Hold at SS and FF          0 ps or more                 +13.2 ps at SS, +1.6 ps at FF
+Setup at SS                0 ps or more                 +19.2 ps
+Hold at SS and FF          0 ps or more                 +24.8 ps at SS, +5.4 ps at FF
 Routing, DRC, LVS          clean                        pass
 Netlist against RTL        every register matched       pass
-Static drop                at most 2.5% per rail        VDD 1.77%, VSS 2.28%
-Power at SS (workload)     figure only                  31.65 mW
-SLVT share                 at most 28% of cells         10.76%
-Stage-slack spread         at most 140.6 ps             172.2 ps
+Static drop                at most 2.5% per rail        VDD 1.78%, VSS 2.27%
+Power at SS (workload)     figure only                  31.64 mW
+SLVT share                 at most 28% of cells         10.79%
+Stage-slack spread         at most 140.6 ps             77.7 ps
 Clone loads                at most 24 on any copy       23
 Scan shift                 every chain                  eight chains pass
 Views check                pass                         pass
@@ -81,331 +78,360 @@ register suffix ``_s<n>``, and each group of endpoints with one unit and one
 stage is a row. The spread is the difference between the largest and the
 smallest worst slack of the groups, and it must stay within 15% of the core
 period (140.6 ps). The table gives each group's worst setup slack at SS on the
-extracted final database of the release run, and how far it lies above the
+extracted final database of the signed-off build, and how far it lies above the
 least of them. It was written by ``checks/handoff_tables.py`` (``make
 views-check``).
 
 ==========  =====  =========  ================  ================  ===============
 Unit        Stage  Endpoints  Worst slack (ps)  Above least (ps)  Within 140.6 ps
 ==========  =====  =========  ================  ================  ===============
-Re-encoder  _s1           80             257.7             172.1  no
-Re-encoder  _s2           10             217.0             131.4  yes
-Recovery    _s1           57             239.2             153.6  no
-Recovery    _s2           71             111.5              25.9  yes
-Recovery    _s3           17             241.8             156.2  no
-Recovery    _s4           11              85.6               0.0  yes
-EVU 0       _s1           76             160.7              75.1  yes
-EVU 0       _s2           42             251.2             165.6  no
-EVU 1       _s1           76             208.2             122.6  yes
-EVU 1       _s2           42             235.8             150.2  no
+Re-encoder  _s1           80             245.4              61.7  yes
+Re-encoder  _s2           10             216.8              33.1  yes
+Recovery    _s1           57             261.4              77.7  yes
+Recovery    _s2           71             222.2              38.5  yes
+Recovery    _s3           17             245.7              62.0  yes
+Recovery    _s4           11             190.7               7.0  yes
+EVU 0       _s1           76             183.7               0.0  yes
+EVU 0       _s2           42             245.5              61.8  yes
+EVU 1       _s1           76             214.3              30.6  yes
+EVU 1       _s2           42             241.7              58.0  yes
 ==========  =====  =========  ================  ================  ===============
 
-Spread 172.2 ps against 140.6 ps (15% of 937.5 ps): FAIL. Source: final database.
+Spread 77.7 ps against 140.6 ps (15% of 937.5 ps): PASS. Source: final database.
 
-Recovery stages 4 and 2 are the long ones. Both start at
-``codeword_buffers.cb_last_q[1]``, which drives about 100 loads through two
-buffers and is clocked about 52 ps after the gated capture registers.
+The spread runs from EVU 0 stage 1 to recovery stage 1. Recovery stages 2 and
+4 gained 110.7 ps and 105.1 ps against the build of b553d07 once the buffer
+number that selects the recovery read data (``cb_last_q``) was cloned next to
+its loads (``runs/stage_clone.rst``).
 
 4 Register clones
 =================
 
-The discrepancy registers of both interpolators and their selection and point
-registers are cloned from placed timing so that no copy drives more than 24
+The discrepancy registers of both interpolators, their selection and point
+registers, and the recovery read-buffer number ``cb_last_q`` are cloned from placed timing so that no copy drives more than 24
 loads. Each clone is placed at the centre of its loads, named
 ``<register>_clone<n>``, and joins the scan chains. The table lists every
 cloned register with its original and its clones, the loads of each in the
-final database of the release run (counted through buffers and inverters) and
+final database of the signed-off build (counted through buffers and inverters) and
 the centre of each copy in die coordinates. It was written by
 ``checks/handoff_tables.py`` from that database and the flow's clone report.
 
 +----------------------------------------+------------+-------+----------+----------+
 | Register                               | Copy       | Loads | x (um)   | y (um)   |
 +========================================+============+=======+==========+==========+
-| | stage2.interpolator1.disc_keep_q[0]  | | original | | 21  | | 116.02 | | 39.28  |
+| | codeword_buffers.cb_last_q[0]        | | original | | 23  | | 113.59 | | 105.97 |
+|                                        | | clone1   | | 23  | | 79.30  | | 103.55 |
+|                                        | | clone2   | | 23  | | 66.99  | | 104.89 |
+|                                        | | clone3   | | 23  | | 84.32  | | 103.00 |
+|                                        | | clone4   | | 22  | | 88.48  | | 104.62 |
+|                                        | | clone5   | | 23  | | 68.72  | | 101.39 |
++----------------------------------------+------------+-------+----------+----------+
+| | codeword_buffers.cb_last_q[1]        | | original | | 22  | | 111.97 | | 103.28 |
+|                                        | | clone1   | | 23  | | 106.41 | | 103.28 |
+|                                        | | clone2   | | 23  | | 54.03  | | 104.36 |
+|                                        | | clone3   | | 23  | | 80.22  | | 103.28 |
+|                                        | | clone4   | | 22  | | 113.43 | | 119.47 |
+|                                        | | clone5   | | 17  | | 71.31  | | 100.31 |
+|                                        | | clone6   | | 23  | | 99.55  | | 103.00 |
+|                                        | | clone7   | | 23  | | 68.82  | | 105.44 |
+|                                        | | clone8   | | 23  | | 83.40  | | 102.47 |
+|                                        | | clone9   | | 21  | | 58.94  | | 102.73 |
+|                                        | | clone10  | | 21  | | 94.26  | | 103.28 |
+|                                        | | clone11  | | 23  | | 85.45  | | 103.55 |
+|                                        | | clone12  | | 23  | | 75.90  | | 104.08 |
+|                                        | | clone13  | | 23  | | 65.58  | | 101.92 |
+|                                        | | clone14  | | 23  | | 90.42  | | 103.00 |
++----------------------------------------+------------+-------+----------+----------+
+| | codeword_buffers.cb_last_q[2]        | | original | | 22  | | 114.18 | | 108.94 |
+|                                        | | clone1   | | 23  | | 92.10  | | 103.28 |
+|                                        | | clone2   | | 10  | | 113.59 | | 118.94 |
+|                                        | | clone3   | | 17  | | 98.74  | | 103.28 |
++----------------------------------------+------------+-------+----------+----------+
+| | stage2.interpolator1.disc_keep_q[0]  | | original | | 21  | | 117.31 | | 39.55  |
 |                                        | | clone1   | | 23  | | 72.50  | | 45.49  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[1]  | | original | | 19  | | 124.23 | | 39.02  |
-|                                        | | clone1   | | 23  | | 80.22  | | 45.49  |
+| | stage2.interpolator1.disc_keep_q[1]  | | original | | 19  | | 124.61 | | 39.02  |
+|                                        | | clone1   | | 23  | | 80.59  | | 45.49  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[2]  | | original | | 16  | | 117.42 | | 39.83  |
+| | stage2.interpolator1.disc_keep_q[2]  | | original | | 16  | | 118.07 | | 40.09  |
 |                                        | | clone1   | | 23  | | 85.19  | | 46.03  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator1.disc_keep_q[3]  | | original | | 23  | | 117.75 | | 38.48  |
-|                                        | | clone1   | | 20  | | 72.60  | | 44.69  |
+|                                        | | clone1   | | 20  | | 72.77  | | 44.69  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator1.disc_keep_q[4]  | | original | | 17  | | 121.69 | | 38.20  |
-|                                        | | clone1   | | 23  | | 75.52  | | 44.69  |
+|                                        | | clone1   | | 23  | | 75.47  | | 44.69  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[5]  | | original | | 17  | | 119.20 | | 38.74  |
-|                                        | | clone1   | | 23  | | 74.17  | | 44.69  |
+| | stage2.interpolator1.disc_keep_q[5]  | | original | | 17  | | 119.69 | | 38.48  |
+|                                        | | clone1   | | 23  | | 74.55  | | 44.95  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[6]  | | original | | 23  | | 118.72 | | 40.09  |
-|                                        | | clone1   | | 23  | | 73.03  | | 44.95  |
+| | stage2.interpolator1.disc_keep_q[6]  | | original | | 23  | | 119.58 | | 40.09  |
+|                                        | | clone1   | | 23  | | 72.98  | | 44.95  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[7]  | | original | | 22  | | 124.28 | | 40.09  |
+| | stage2.interpolator1.disc_keep_q[7]  | | original | | 22  | | 123.90 | | 40.09  |
 |                                        | | clone1   | | 23  | | 72.39  | | 44.15  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator1.disc_keep_q[8]  | | original | | 19  | | 121.04 | | 39.83  |
-|                                        | | clone1   | | 23  | | 72.12  | | 44.41  |
+|                                        | | clone1   | | 23  | | 71.79  | | 44.41  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator1.disc_keep_q[9]  | | original | | 20  | | 114.18 | | 41.98  |
 |                                        | | clone1   | | 12  | | 61.21  | | 43.34  |
-|                                        | | clone2   | | 19  | | 89.45  | | 46.03  |
+|                                        | | clone2   | | 19  | | 88.10  | | 46.03  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_other_q[2] | | original | | 16  | | 116.99 | | 39.55  |
-|                                        | | clone1   | | 10  | | 81.73  | | 51.16  |
+| | stage2.interpolator1.disc_other_q[2] | | original | | 16  | | 116.50 | | 39.28  |
+|                                        | | clone1   | | 10  | | 81.78  | | 50.90  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator1.select_q        | | original | | 23  | | 118.02 | | 44.69  |
-|                                        | | clone1   | | 23  | | 57.97  | | 50.09  |
+|                                        | | clone1   | | 23  | | 58.56  | | 49.81  |
 |                                        | | clone2   | | 23  | | 87.67  | | 60.34  |
 |                                        | | clone3   | | 23  | | 69.09  | | 60.88  |
 |                                        | | clone4   | | 23  | | 106.19 | | 49.27  |
 |                                        | | clone5   | | 23  | | 63.10  | | 46.84  |
 |                                        | | clone6   | | 23  | | 81.30  | | 55.48  |
 |                                        | | clone7   | | 23  | | 89.40  | | 50.62  |
-|                                        | | clone8   | | 23  | | 123.58 | | 53.33  |
-|                                        | | clone9   | | 23  | | 110.83 | | 41.98  |
+|                                        | | clone8   | | 23  | | 123.90 | | 53.05  |
+|                                        | | clone9   | | 23  | | 110.62 | | 41.72  |
 |                                        | | clone10  | | 17  | | 103.06 | | 55.76  |
 |                                        | | clone11  | | 23  | | 126.17 | | 44.95  |
-|                                        | | clone12  | | 23  | | 58.78  | | 55.76  |
-|                                        | | clone13  | | 23  | | 92.26  | | 60.34  |
+|                                        | | clone12  | | 23  | | 59.05  | | 55.76  |
+|                                        | | clone13  | | 23  | | 92.20  | | 60.34  |
 |                                        | | clone14  | | 23  | | 82.92  | | 61.70  |
-|                                        | | clone15  | | 23  | | 84.81  | | 55.22  |
+|                                        | | clone15  | | 23  | | 85.19  | | 55.22  |
 |                                        | | clone16  | | 23  | | 91.77  | | 51.98  |
-|                                        | | clone17  | | 22  | | 54.73  | | 47.92  |
-|                                        | | clone18  | | 19  | | 118.29 | | 50.90  |
-|                                        | | clone19  | | 23  | | 110.56 | | 51.16  |
-|                                        | | clone20  | | 23  | | 62.99  | | 54.41  |
+|                                        | | clone17  | | 22  | | 54.78  | | 47.92  |
+|                                        | | clone18  | | 19  | | 118.45 | | 51.16  |
+|                                        | | clone19  | | 23  | | 109.81 | | 50.90  |
+|                                        | | clone20  | | 23  | | 63.80  | | 54.67  |
 |                                        | | clone21  | | 23  | | 73.03  | | 60.88  |
 |                                        | | clone22  | | 23  | | 122.50 | | 48.73  |
-|                                        | | clone23  | | 23  | | 85.13  | | 52.78  |
+|                                        | | clone23  | | 23  | | 84.86  | | 52.78  |
 |                                        | | clone24  | | 23  | | 107.49 | | 58.19  |
-|                                        | | clone25  | | 23  | | 60.08  | | 52.78  |
-|                                        | | clone26  | | 23  | | 124.88 | | 49.27  |
-|                                        | | clone27  | | 23  | | 110.03 | | 56.84  |
-|                                        | | clone28  | | 21  | | 63.80  | | 60.34  |
-|                                        | | clone29  | | 23  | | 62.56  | | 49.55  |
-|                                        | | clone30  | | 23  | | 65.58  | | 61.16  |
-|                                        | | clone31  | | 23  | | 124.23 | | 44.41  |
-|                                        | | clone32  | | 23  | | 109.16 | | 43.88  |
+|                                        | | clone25  | | 23  | | 60.40  | | 52.52  |
+|                                        | | clone26  | | 23  | | 123.74 | | 49.01  |
+|                                        | | clone27  | | 23  | | 108.94 | | 56.84  |
+|                                        | | clone28  | | 21  | | 63.53  | | 60.08  |
+|                                        | | clone29  | | 23  | | 61.59  | | 49.81  |
+|                                        | | clone30  | | 23  | | 66.61  | | 61.16  |
+|                                        | | clone31  | | 23  | | 123.15 | | 44.41  |
+|                                        | | clone32  | | 23  | | 108.84 | | 43.88  |
 |                                        | | clone33  | | 23  | | 90.91  | | 54.67  |
-|                                        | | clone34  | | 22  | | 54.62  | | 54.95  |
-|                                        | | clone35  | | 23  | | 97.55  | | 60.62  |
-|                                        | | clone36  | | 23  | | 87.13  | | 52.78  |
+|                                        | | clone34  | | 22  | | 55.76  | | 54.95  |
+|                                        | | clone35  | | 23  | | 98.31  | | 60.34  |
+|                                        | | clone36  | | 23  | | 86.05  | | 52.52  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator1.xp_q[0]         | | original | | 23  | | 110.35 | | 46.58  |
-|                                        | | clone1   | | 19  | | 59.80  | | 57.38  |
-|                                        | | clone2   | | 23  | | 96.42  | | 56.56  |
+|                                        | | clone1   | | 19  | | 61.16  | | 57.38  |
+|                                        | | clone2   | | 23  | | 96.31  | | 56.30  |
 |                                        | | clone3   | | 23  | | 75.03  | | 57.65  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[1]         | | original | | 18  | | 109.75 | | 45.49  |
-|                                        | | clone1   | | 23  | | 100.52 | | 55.22  |
-|                                        | | clone2   | | 22  | | 61.16  | | 57.38  |
-|                                        | | clone3   | | 12  | | 88.91  | | 58.45  |
+| | stage2.interpolator1.xp_q[1]         | | original | | 18  | | 109.48 | | 45.49  |
+|                                        | | clone1   | | 23  | | 99.17  | | 55.22  |
+|                                        | | clone2   | | 22  | | 59.80  | | 56.84  |
+|                                        | | clone3   | | 12  | | 87.56  | | 58.45  |
 |                                        | | clone4   | | 23  | | 74.22  | | 56.84  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[2]         | | original | | 17  | | 107.76 | | 45.77  |
+| | stage2.interpolator1.xp_q[2]         | | original | | 17  | | 107.49 | | 45.77  |
 |                                        | | clone1   | | 14  | | 89.34  | | 57.65  |
 |                                        | | clone2   | | 22  | | 60.18  | | 57.10  |
 |                                        | | clone3   | | 23  | | 72.82  | | 56.30  |
-|                                        | | clone4   | | 18  | | 101.06 | | 54.13  |
+|                                        | | clone4   | | 18  | | 100.74 | | 54.13  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator1.xp_q[3]         | | original | | 23  | | 99.06  | | 46.30  |
 |                                        | | clone1   | | 18  | | 57.38  | | 57.10  |
-|                                        | | clone2   | | 19  | | 84.81  | | 57.10  |
-|                                        | | clone3   | | 17  | | 111.81 | | 51.70  |
-|                                        | | clone4   | | 23  | | 70.33  | | 56.30  |
+|                                        | | clone2   | | 19  | | 83.46  | | 57.10  |
+|                                        | | clone3   | | 17  | | 111.11 | | 51.98  |
+|                                        | | clone4   | | 23  | | 69.36  | | 56.02  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator1.xp_q[4]         | | original | | 22  | | 109.54 | | 46.84  |
-|                                        | | clone1   | | 17  | | 55.97  | | 57.65  |
-|                                        | | clone2   | | 20  | | 78.44  | | 57.65  |
-|                                        | | clone3   | | 22  | | 66.28  | | 56.02  |
-|                                        | | clone4   | | 23  | | 98.85  | | 55.22  |
+|                                        | | clone1   | | 17  | | 55.16  | | 57.38  |
+|                                        | | clone2   | | 20  | | 78.92  | | 57.65  |
+|                                        | | clone3   | | 22  | | 66.93  | | 55.76  |
+|                                        | | clone4   | | 23  | | 97.82  | | 55.22  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator1.xp_q[5]         | | original | | 23  | | 98.47  | | 47.38  |
-|                                        | | clone1   | | 19  | | 57.10  | | 57.38  |
-|                                        | | clone2   | | 13  | | 87.89  | | 55.76  |
-|                                        | | clone3   | | 23  | | 108.73 | | 51.98  |
-|                                        | | clone4   | | 21  | | 70.93  | | 56.56  |
+|                                        | | clone1   | | 19  | | 57.21  | | 57.38  |
+|                                        | | clone2   | | 13  | | 87.83  | | 55.48  |
+|                                        | | clone3   | | 23  | | 108.35 | | 52.24  |
+|                                        | | clone4   | | 21  | | 70.93  | | 56.84  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[6]         | | original | | 23  | | 93.93  | | 46.58  |
+| | stage2.interpolator1.xp_q[6]         | | original | | 23  | | 93.83  | | 46.58  |
 |                                        | | clone1   | | 23  | | 104.08 | | 53.59  |
-|                                        | | clone2   | | 20  | | 55.70  | | 58.45  |
+|                                        | | clone2   | | 20  | | 55.86  | | 58.45  |
 |                                        | | clone3   | | 13  | | 111.54 | | 50.90  |
-|                                        | | clone4   | | 23  | | 69.80  | | 56.02  |
+|                                        | | clone4   | | 23  | | 69.85  | | 56.30  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[7]         | | original | | 23  | | 98.47  | | 50.90  |
-|                                        | | clone1   | | 21  | | 54.62  | | 57.65  |
+| | stage2.interpolator1.xp_q[7]         | | original | | 23  | | 97.98  | | 50.35  |
+|                                        | | clone1   | | 21  | | 53.76  | | 57.65  |
 |                                        | | clone2   | | 19  | | 83.56  | | 57.65  |
 |                                        | | clone3   | | 21  | | 68.01  | | 56.84  |
-|                                        | | clone4   | | 23  | | 110.62 | | 52.52  |
+|                                        | | clone4   | | 23  | | 109.75 | | 52.78  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator1.xp_q[8]         | | original | | 23  | | 97.66  | | 49.27  |
-|                                        | | clone1   | | 19  | | 54.46  | | 57.38  |
+|                                        | | clone1   | | 19  | | 55.11  | | 57.65  |
 |                                        | | clone2   | | 23  | | 84.92  | | 57.65  |
 |                                        | | clone3   | | 20  | | 111.97 | | 52.52  |
-|                                        | | clone4   | | 17  | | 66.34  | | 56.84  |
+|                                        | | clone4   | | 17  | | 67.36  | | 57.10  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[9]         | | original | | 23  | | 104.14 | | 46.58  |
-|                                        | | clone1   | | 18  | | 54.35  | | 58.45  |
-|                                        | | clone2   | | 23  | | 86.53  | | 57.38  |
+| | stage2.interpolator1.xp_q[9]         | | original | | 23  | | 104.57 | | 46.58  |
+|                                        | | clone1   | | 18  | | 54.51  | | 58.45  |
+|                                        | | clone2   | | 23  | | 85.78  | | 57.38  |
 |                                        | | clone3   | | 22  | | 109.75 | | 53.05  |
-|                                        | | clone4   | | 17  | | 68.44  | | 56.02  |
+|                                        | | clone4   | | 17  | | 66.18  | | 56.02  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator2.disc_keep_q[0]  | | original | | 22  | | 171.26 | | 38.74  |
 |                                        | | clone1   | | 21  | | 178.34 | | 93.02  |
-|                                        | | clone2   | | 21  | | 180.17 | | 69.25  |
+|                                        | | clone2   | | 21  | | 181.31 | | 69.53  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[1]  | | original | | 22  | | 176.88 | | 37.12  |
+| | stage2.interpolator2.disc_keep_q[1]  | | original | | 22  | | 175.58 | | 37.40  |
 |                                        | | clone1   | | 21  | | 176.66 | | 93.56  |
-|                                        | | clone2   | | 21  | | 178.98 | | 68.98  |
+|                                        | | clone2   | | 21  | | 179.15 | | 68.98  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[2]  | | original | | 22  | | 173.15 | | 40.63  |
-|                                        | | clone1   | | 23  | | 179.09 | | 94.91  |
-|                                        | | clone2   | | 22  | | 181.31 | | 69.80  |
+| | stage2.interpolator2.disc_keep_q[2]  | | original | | 22  | | 173.15 | | 40.09  |
+|                                        | | clone1   | | 23  | | 178.93 | | 94.91  |
+|                                        | | clone2   | | 22  | | 180.01 | | 69.80  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator2.disc_keep_q[3]  | | original | | 22  | | 176.55 | | 36.59  |
-|                                        | | clone1   | | 22  | | 176.66 | | 93.28  |
+|                                        | | clone1   | | 22  | | 176.66 | | 92.75  |
 |                                        | | clone2   | | 20  | | 181.31 | | 68.17  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator2.disc_keep_q[4]  | | original | | 22  | | 178.77 | | 37.12  |
-|                                        | | clone1   | | 21  | | 178.88 | | 94.36  |
-|                                        | | clone2   | | 21  | | 180.82 | | 70.33  |
+|                                        | | clone1   | | 21  | | 176.93 | | 94.36  |
+|                                        | | clone2   | | 21  | | 181.03 | | 70.33  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[5]  | | original | | 22  | | 174.61 | | 40.09  |
-|                                        | | clone1   | | 21  | | 178.12 | | 95.17  |
-|                                        | | clone2   | | 21  | | 179.96 | | 69.80  |
+| | stage2.interpolator2.disc_keep_q[5]  | | original | | 22  | | 174.39 | | 39.83  |
+|                                        | | clone1   | | 21  | | 177.90 | | 95.44  |
+|                                        | | clone2   | | 21  | | 180.17 | | 69.25  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[6]  | | original | | 22  | | 174.39 | | 39.28  |
-|                                        | | clone1   | | 22  | | 176.66 | | 94.09  |
-|                                        | | clone2   | | 20  | | 181.74 | | 69.25  |
+| | stage2.interpolator2.disc_keep_q[6]  | | original | | 22  | | 174.23 | | 39.28  |
+|                                        | | clone1   | | 22  | | 178.23 | | 94.09  |
+|                                        | | clone2   | | 20  | | 180.71 | | 68.98  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[7]  | | original | | 22  | | 176.34 | | 39.28  |
-|                                        | | clone1   | | 21  | | 178.60 | | 93.83  |
+| | stage2.interpolator2.disc_keep_q[7]  | | original | | 22  | | 175.63 | | 39.02  |
+|                                        | | clone1   | | 21  | | 178.12 | | 93.56  |
 |                                        | | clone2   | | 21  | | 181.20 | | 68.72  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[8]  | | original | | 22  | | 170.34 | | 39.02  |
-|                                        | | clone1   | | 21  | | 177.15 | | 94.91  |
-|                                        | | clone2   | | 21  | | 179.31 | | 68.72  |
+| | stage2.interpolator2.disc_keep_q[8]  | | original | | 22  | | 170.78 | | 39.02  |
+|                                        | | clone1   | | 21  | | 176.66 | | 94.91  |
+|                                        | | clone2   | | 21  | | 179.85 | | 68.72  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator2.disc_keep_q[9]  | | original | | 23  | | 176.66 | | 36.85  |
-|                                        | | clone1   | | 19  | | 177.25 | | 97.06  |
-|                                        | | clone2   | | 20  | | 181.63 | | 66.83  |
+|                                        | | clone1   | | 19  | | 177.85 | | 97.06  |
+|                                        | | clone2   | | 20  | | 180.82 | | 67.36  |
 |                                        | | clone3   | | 12  | | 180.33 | | 87.08  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[0] | | original | | 22  | | 172.23 | | 37.12  |
-|                                        | | clone1   | | 21  | | 177.25 | | 92.75  |
-|                                        | | clone2   | | 21  | | 180.82 | | 67.36  |
+| | stage2.interpolator2.disc_other_q[0] | | original | | 22  | | 172.12 | | 36.85  |
+|                                        | | clone1   | | 21  | | 176.66 | | 93.02  |
+|                                        | | clone2   | | 21  | | 180.71 | | 67.09  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[1] | | original | | 22  | | 176.66 | | 37.40  |
+| | stage2.interpolator2.disc_other_q[1] | | original | | 22  | | 178.50 | | 37.40  |
 |                                        | | clone1   | | 21  | | 177.15 | | 92.20  |
 |                                        | | clone2   | | 21  | | 181.25 | | 68.44  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[2] | | original | | 23  | | 174.28 | | 40.37  |
-|                                        | | clone1   | | 21  | | 178.17 | | 94.09  |
+| | stage2.interpolator2.disc_other_q[2] | | original | | 23  | | 174.50 | | 40.09  |
+|                                        | | clone1   | | 21  | | 178.12 | | 94.64  |
 |                                        | | clone2   | | 21  | | 179.90 | | 68.44  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[3] | | original | | 22  | | 175.53 | | 37.12  |
+| | stage2.interpolator2.disc_other_q[3] | | original | | 22  | | 176.07 | | 37.12  |
 |                                        | | clone1   | | 22  | | 178.12 | | 92.47  |
-|                                        | | clone2   | | 20  | | 180.71 | | 68.98  |
+|                                        | | clone2   | | 20  | | 181.74 | | 69.25  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[4] | | original | | 22  | | 176.44 | | 38.20  |
-|                                        | | clone1   | | 21  | | 178.12 | | 94.64  |
-|                                        | | clone2   | | 21  | | 179.47 | | 70.33  |
+| | stage2.interpolator2.disc_other_q[4] | | original | | 22  | | 175.69 | | 38.20  |
+|                                        | | clone1   | | 21  | | 178.88 | | 94.36  |
+|                                        | | clone2   | | 21  | | 179.85 | | 70.06  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[5] | | original | | 22  | | 177.31 | | 37.66  |
-|                                        | | clone1   | | 21  | | 176.93 | | 94.36  |
-|                                        | | clone2   | | 21  | | 179.96 | | 70.06  |
+| | stage2.interpolator2.disc_other_q[5] | | original | | 22  | | 176.77 | | 37.66  |
+|                                        | | clone1   | | 21  | | 176.66 | | 94.09  |
+|                                        | | clone2   | | 21  | | 179.69 | | 70.33  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[6] | | original | | 22  | | 173.21 | | 36.85  |
-|                                        | | clone1   | | 21  | | 178.12 | | 93.56  |
-|                                        | | clone2   | | 21  | | 181.31 | | 69.53  |
+| | stage2.interpolator2.disc_other_q[6] | | original | | 22  | | 172.88 | | 36.59  |
+|                                        | | clone1   | | 21  | | 179.47 | | 93.56  |
+|                                        | | clone2   | | 21  | | 181.47 | | 69.80  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[7] | | original | | 22  | | 175.74 | | 38.74  |
+| | stage2.interpolator2.disc_other_q[7] | | original | | 22  | | 176.18 | | 38.48  |
 |                                        | | clone1   | | 22  | | 176.93 | | 93.83  |
 |                                        | | clone2   | | 20  | | 179.90 | | 68.17  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[8] | | original | | 19  | | 172.72 | | 39.02  |
-|                                        | | clone1   | | 22  | | 176.66 | | 93.02  |
-|                                        | | clone2   | | 23  | | 180.44 | | 67.09  |
+| | stage2.interpolator2.disc_other_q[8] | | original | | 19  | | 172.94 | | 39.02  |
+|                                        | | clone1   | | 22  | | 176.66 | | 93.28  |
+|                                        | | clone2   | | 23  | | 181.63 | | 66.83  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[9] | | original | | 21  | | 173.37 | | 39.55  |
-|                                        | | clone1   | | 21  | | 177.90 | | 95.44  |
+| | stage2.interpolator2.disc_other_q[9] | | original | | 21  | | 173.80 | | 39.55  |
+|                                        | | clone1   | | 21  | | 178.12 | | 95.17  |
 |                                        | | clone2   | | 23  | | 180.71 | | 63.85  |
 |                                        | | clone3   | | 7   | | 178.01 | | 82.48  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator2.select_q        | | original | | 23  | | 169.37 | | 40.09  |
-|                                        | | clone1   | | 23  | | 175.63 | | 100.84 |
+|                                        | | clone1   | | 23  | | 175.42 | | 100.84 |
 |                                        | | clone2   | | 23  | | 178.82 | | 66.56  |
-|                                        | | clone3   | | 21  | | 171.59 | | 80.86  |
+|                                        | | clone3   | | 21  | | 170.40 | | 81.14  |
 |                                        | | clone4   | | 23  | | 167.21 | | 56.84  |
-|                                        | | clone5   | | 22  | | 176.44 | | 80.33  |
-|                                        | | clone6   | | 23  | | 169.53 | | 65.75  |
+|                                        | | clone5   | | 22  | | 177.25 | | 80.33  |
+|                                        | | clone6   | | 23  | | 169.64 | | 65.75  |
 |                                        | | clone7   | | 23  | | 168.72 | | 94.64  |
-|                                        | | clone8   | | 23  | | 171.15 | | 63.05  |
-|                                        | | clone9   | | 23  | | 166.89 | | 49.55  |
-|                                        | | clone10  | | 23  | | 169.64 | | 89.23  |
+|                                        | | clone8   | | 23  | | 170.61 | | 62.77  |
+|                                        | | clone9   | | 23  | | 167.53 | | 49.55  |
+|                                        | | clone10  | | 23  | | 169.37 | | 89.23  |
 |                                        | | clone11  | | 23  | | 179.15 | | 80.86  |
 |                                        | | clone12  | | 23  | | 173.10 | | 94.36  |
 |                                        | | clone13  | | 23  | | 170.45 | | 99.50  |
 |                                        | | clone14  | | 23  | | 177.09 | | 76.00  |
-|                                        | | clone15  | | 23  | | 173.10 | | 66.02  |
+|                                        | | clone15  | | 23  | | 172.88 | | 66.02  |
 |                                        | | clone16  | | 23  | | 168.72 | | 73.58  |
 |                                        | | clone17  | | 23  | | 166.35 | | 46.58  |
 |                                        | | clone18  | | 23  | | 176.01 | | 66.56  |
 |                                        | | clone19  | | 23  | | 168.56 | | 58.99  |
 |                                        | | clone20  | | 23  | | 173.26 | | 99.50  |
 |                                        | | clone21  | | 20  | | 174.56 | | 77.89  |
-|                                        | | clone22  | | 23  | | 170.50 | | 41.72  |
+|                                        | | clone22  | | 23  | | 170.45 | | 41.72  |
 |                                        | | clone23  | | 18  | | 168.94 | | 43.34  |
 |                                        | | clone24  | | 23  | | 166.24 | | 88.97  |
 |                                        | | clone25  | | 23  | | 165.81 | | 95.72  |
 |                                        | | clone26  | | 23  | | 172.34 | | 64.94  |
 |                                        | | clone27  | | 23  | | 165.70 | | 84.92  |
-|                                        | | clone28  | | 23  | | 166.51 | | 53.05  |
+|                                        | | clone28  | | 23  | | 166.67 | | 53.33  |
 |                                        | | clone29  | | 23  | | 179.36 | | 78.17  |
-|                                        | | clone30  | | 23  | | 170.94 | | 92.75  |
-|                                        | | clone31  | | 23  | | 171.21 | | 97.06  |
+|                                        | | clone30  | | 23  | | 170.29 | | 92.47  |
+|                                        | | clone31  | | 23  | | 171.10 | | 97.06  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[0]         | | original | | 23  | | 170.40 | | 46.58  |
+| | stage2.interpolator2.xp_q[0]         | | original | | 23  | | 170.45 | | 46.58  |
 |                                        | | clone1   | | 23  | | 171.59 | | 79.78  |
-|                                        | | clone2   | | 18  | | 180.28 | | 66.83  |
+|                                        | | clone2   | | 18  | | 179.85 | | 66.83  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[1]         | | original | | 23  | | 169.05 | | 44.95  |
+| | stage2.interpolator2.xp_q[1]         | | original | | 23  | | 168.72 | | 44.95  |
 |                                        | | clone1   | | 23  | | 173.58 | | 81.94  |
 |                                        | | clone2   | | 18  | | 178.34 | | 63.05  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator2.xp_q[2]         | | original | | 23  | | 167.91 | | 46.03  |
-|                                        | | clone1   | | 23  | | 174.88 | | 80.59  |
+|                                        | | clone1   | | 23  | | 174.01 | | 80.33  |
 |                                        | | clone2   | | 15  | | 181.14 | | 64.39  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[3]         | | original | | 22  | | 169.05 | | 46.58  |
-|                                        | | clone1   | | 23  | | 175.69 | | 81.41  |
+| | stage2.interpolator2.xp_q[3]         | | original | | 22  | | 169.53 | | 46.30  |
+|                                        | | clone1   | | 23  | | 175.63 | | 81.41  |
 |                                        | | clone2   | | 19  | | 179.09 | | 66.28  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator2.xp_q[4]         | | original | | 20  | | 161.22 | | 46.30  |
-|                                        | | clone1   | | 21  | | 178.12 | | 63.31  |
-|                                        | | clone2   | | 23  | | 175.91 | | 83.30  |
+|                                        | | clone1   | | 21  | | 177.74 | | 63.59  |
+|                                        | | clone2   | | 23  | | 175.58 | | 83.03  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[5]         | | original | | 21  | | 165.00 | | 45.77  |
-|                                        | | clone1   | | 23  | | 175.80 | | 83.56  |
-|                                        | | clone2   | | 20  | | 177.74 | | 63.59  |
+| | stage2.interpolator2.xp_q[5]         | | original | | 21  | | 165.10 | | 46.03  |
+|                                        | | clone1   | | 23  | | 175.42 | | 83.56  |
+|                                        | | clone2   | | 20  | | 178.12 | | 63.31  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[6]         | | original | | 23  | | 168.45 | | 46.84  |
-|                                        | | clone1   | | 23  | | 179.25 | | 73.58  |
+| | stage2.interpolator2.xp_q[6]         | | original | | 23  | | 168.51 | | 46.84  |
+|                                        | | clone1   | | 23  | | 179.31 | | 73.31  |
 |                                        | | clone2   | | 18  | | 172.12 | | 78.70  |
 +----------------------------------------+------------+-------+----------+----------+
 | | stage2.interpolator2.xp_q[7]         | | original | | 22  | | 167.81 | | 47.66  |
-|                                        | | clone1   | | 22  | | 176.66 | | 84.92  |
+|                                        | | clone1   | | 22  | | 176.77 | | 84.64  |
 |                                        | | clone2   | | 20  | | 176.23 | | 65.20  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[8]         | | original | | 23  | | 169.53 | | 45.49  |
-|                                        | | clone1   | | 21  | | 176.77 | | 84.64  |
-|                                        | | clone2   | | 20  | | 174.56 | | 66.02  |
+| | stage2.interpolator2.xp_q[8]         | | original | | 23  | | 169.21 | | 45.49  |
+|                                        | | clone1   | | 21  | | 176.66 | | 84.92  |
+|                                        | | clone2   | | 20  | | 174.82 | | 65.47  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[9]         | | original | | 23  | | 163.05 | | 45.49  |
+| | stage2.interpolator2.xp_q[9]         | | original | | 23  | | 162.94 | | 45.49  |
 |                                        | | clone1   | | 23  | | 176.12 | | 83.83  |
-|                                        | | clone2   | | 21  | | 175.20 | | 62.23  |
+|                                        | | clone2   | | 21  | | 174.93 | | 62.23  |
 +----------------------------------------+------------+-------+----------+----------+
 
-53 registers with 180 clones, at most 23 loads on a copy (limit 24): PASS. Source: final database.
+56 registers with 202 clones, at most 23 loads on a copy (limit 24): PASS. Source: final database.

@@ -19,7 +19,7 @@ the sign-off status.
 
 Each figure in these notes is either a design value of the floorplan and
 constraints, or is named with the run and the script that measured it. The
-release run is the clean build of release 1.0 (``runs/clean_release.rst``).
+signed-off build is the clean build of 0ac30c2 (``runs/stage_clone.rst``).
 
 2 Pins
 ======
@@ -71,20 +71,20 @@ The budgets leave the specification's uncertainty of 28 ps for setup and 8 ps
 for hold to the block. ``checks/views_check.py`` gives, for each port group and
 corner, the least setup and hold margin left by the block against these
 budgets, once from each Liberty model and once from the layout with its 5%
-derates. The table gives the least margin of each group on the release run's
+derates. The table gives the least margin of each group on the signed-off build's
 final database, from the models and from the layout with derates.
 
 ======  ==================  =========  ==========  ==========  ================
 Corner  Group               Budget     Model (ps)  Layout      Least port
                             (ps)                   (ps)
 ======  ==================  =========  ==========  ==========  ================
-SS      ``in_*`` setup      375        361.4       339.5       ``in_data[19]``
-SS      ``in_*`` hold       375        82.6        63.1        ``in_data[45]``
-SS      ``out_*`` setup     470        226.6       202.1       ``out_data[1]``
-SS      ``reg_*`` in hold   2,250      41.8        36.4        ``reg_write``
-FF      ``in_*`` hold       375        29.3        18.2        ``in_data[45]``
-FF      ``out_*`` setup     470        324.0       309.9       ``out_data[1]``
-FF      ``reg_*`` in hold   2,250      15.2        12.1        ``reg_addr[2]``
+SS      ``in_*`` setup      375        380.5       360.3       ``in_data[13]``
+SS      ``in_*`` hold       375        79.7        61.5        ``in_valid``
+SS      ``out_*`` setup     470        243.4       220.6       ``out_data[2]``
+SS      ``reg_*`` in hold   2,250      41.1        35.8        ``reg_write``
+FF      ``in_*`` hold       375        31.1        20.4        ``in_data[42]``
+FF      ``out_*`` setup     470        334.2       321.0       ``out_data[2]``
+FF      ``reg_*`` in hold   2,250      15.8        12.7        ``reg_addr[2]``
 ======  ==================  =========  ==========  ==========  ================
 
 Every setup margin of the ``reg_*`` ports exceeds 2,400 ps. The
@@ -106,18 +106,18 @@ and late arrival under the 5% derates, which is the arrival that the port
 budgets count from. ``checks/clock_insertion.tcl`` measures it in one session
 a corner and prints, for ``clk_core`` and ``clk_reg``, the count, least, mean
 and largest arrival at the registers, and for ``clk_core`` also at the eight
-SRAM clock pins. The table gives its figures on the release run's final
+SRAM clock pins. The table gives its figures on the signed-off build's final
 database.
 
 ======  ====================  =====  ========  =========  ========
 Corner  Sinks                 Count  Min (ps)  Mean (ps)  Max (ps)
 ======  ====================  =====  ========  =========  ========
-SS      ``clk_core`` regs     12186  252.6     277.4      306.8
-SS      SRAM clock pins       8      276.9     290.2      307.4
-SS      ``clk_reg`` regs      49     49.9      50.6       51.4
-FF      ``clk_core`` regs     12186  151.9     165.7      186.4
-FF      SRAM clock pins       8      159.0     168.1      183.6
-FF      ``clk_reg`` regs      49     30.5      31.2       32.0
+SS      ``clk_core`` regs     12208  247.4     260.4      279.7
+SS      SRAM clock pins       8      262.4     275.1      291.3
+SS      ``clk_reg`` regs      49     50.0      50.6       51.8
+FF      ``clk_core`` regs     12208  148.8     157.0      169.7
+FF      SRAM clock pins       8      152.0     160.0      167.5
+FF      ``clk_reg`` regs      49     30.6      31.2       32.3
 ======  ====================  =====  ========  =========  ========
 
 The chip balances its clock to the mean arrival at the registers, because the
@@ -162,15 +162,15 @@ Full scan is stitched in the layout in eight chains. In shift mode
 The scan flip-flop of the kit has only an inverted output, so the chains are
 stitched from QN to the next scan input and each flip-flop holds the
 inversion of its predecessor. A chain of an even length passes data through
-uninverted. Chains 0 to 6 are balanced strips of core flip-flops, with 1,741
-flip-flops each except chain 3 (1,740), and chain 7 holds 49. The order of
+uninverted. Chains 0 to 6 are balanced strips of core flip-flops, with 1,744
+flip-flops each, and chain 7 holds 49. The order of
 every flip-flop is in the flow's chain report (``scan_chains.rpt``).
 
 Chains 0 to 6 hold the ``clk_core`` domain and chain 7 the ``clk_reg`` domain,
 so a shift needs both clocks. No chain ends on the first stage of a
 synchronizer. ``scan_en`` also drives the test enable of every stage clock
 gate. The shift simulation of the final netlist (``checks/scan_shift.sh``)
-passes on all eight chains of the release run's final netlist.
+passes on all eight chains of the signed-off build's final netlist.
 
 6 Register port
 ===============
@@ -195,19 +195,19 @@ VDD and one VSS bump every 50 um in each direction (VDD at (25 + 50i,
 points on the straps under its 16 um pad (``signoff/power_sources.toml``). The
 SRAMs were counted at the specification's macro power on top of their own
 Liberty power. The table gives the result of the whole sign-off run of the
-release build, at SS with the workload's power of 31.65 mW.
+signed-off build, at SS with the workload's power of 31.64 mW.
 
 =====  ================  ======  ======  ==============================
 Rail   Block drop        Limit   Left    Worst point
 =====  ================  ======  ======  ==============================
-VDD    1.77% (11.2 mV)   2.5%    0.73%   codeword buffer ``g_buffer[2]``
-VSS    2.28% (14.3 mV)   2.5%    0.22%   codeword buffer ``g_buffer[0]``
+VDD    1.78% (11.2 mV)   2.5%    0.72%   codeword buffer ``g_buffer[2]``
+VSS    2.27% (14.3 mV)   2.5%    0.23%   codeword buffer ``g_buffer[0]``
 =====  ================  ======  ======  ==============================
 
 In a hierarchy the drops of the levels add, so the limit of 2.5% per rail is
 shared between the block and the chip. The chip's grid, from its supply to the
-bumps over the block, may therefore drop no more than 0.73% on VDD (4.6 mV)
-and 0.22% on VSS (1.4 mV) at 0.63 V, unless the chip's analysis is run flat. The
+bumps over the block, may therefore drop no more than 0.72% on VDD (4.5 mV)
+and 0.23% on VSS (1.4 mV) at 0.63 V, unless the chip's analysis is run flat. The
 block's figures hold only for bumps at the assumed pitch and positions.
 
 8 Monitor keep-out

@@ -49,4 +49,8 @@ clean build, b553d07            GDS, whole      +23.6    0.0      +1.6 (FF,     
                                 own checks
 release 1.0, b2a4eb2            signoff         +23.6    0.0      +1.6 (FF,       0           0       11,238.2    ``clean_release.rst``
 (same database)                 --release                         extracted)
+cb_last_q cloned, 0ac30c2       GDS, whole      +19.2    0.0      +5.4 (FF,       0           0       11,223.3    ``stage_clone.rst``
+(full route, ECO)               sign-off run,   (extr.)           extracted)
+                                own checks;
+                                SIGNOFF PASS
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================

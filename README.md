@@ -11,11 +11,11 @@ registers and reset behaviour are in `doc/interface.rst`.
 
 ![Routed layout: five codeword buffers on the north edge, the 128x64 and the two 64x28 on the south edge, the keep-out in the north-east corner](runs/layout_final.png)
 
-The picture is the final database of the release build (`runs/clean_release.rst`), routed to the end of the router's schedule with no violation.
+The picture is the final database of the signed-off build (`runs/stage_clone.rst`), routed to the end of the router's schedule with no violation.
 
 ## Status
 
-The block is **not signed off**. Release 1.0 is commit b2a4eb2. Its database was built from an empty build folder through a full detailed route and the ECO stage to GDS. The flow's stages are content-hashed, and no flow input has changed since 4569b62. The whole sign-off run and the project's own checks ran on that final database (`runs/clean_release.rst`). Setup and hold pass in both modes at SS and FF, and so do routing, DRC, LVS, static drop, clocks, electrical limits, equivalence, netlist against RTL, gate simulation, coverage and mutants. One target of the specification is missed: the stage-slack spread is 172.2 ps against 140.6 ps. The stage-slow fault of the faults check cannot be judged while that miss stands. Both are listed in `signoff/pending`. The release run (`signoff run signoff/sabang_rsd.toml --release`) on that database ended in SIGNOFF FAIL with 30 checks passed. Its only failure is the stage-slow item of the faults check. Every planted fault was caught, the release fault `scan_link` among them. Figures below come from the recorded sign-off run and `make own-checks` of that build. The release run matched them within the record's 2% (`runs/clean_release.rst`).
+The block is **signed off**: the whole sign-off run ended in SIGNOFF PASS with 30 checks passed (frozen, antenna, levels and record not applicable), and the project's own checks pass on the same final database. `signoff/pending` is empty. The database was built from an empty build folder, starting at commit 0ac30c2, through a full detailed route and the ECO stage to GDS (`runs/stage_clone.rst`). The ECO stage stopped on its first run and was fixed in f881413, and the flow went on from the routed database. `make signoff` at 7a70dc7 found every flow stage's inputs unchanged, then wrote the views and ran the recorded sign-off run and the own checks. Release 1.0 (b2a4eb2) was the earlier build, which missed the stage-slack spread (`runs/clean_release.rst`). The figures below come from the recorded run and `make own-checks` of the new build.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -23,31 +23,31 @@ The block is **not signed off**. Release 1.0 is commit b2a4eb2. Its database was
 | Decode interval | at most 3,600 cycles | 2,102 cycles (`FIGURE decode_interval 2102`) | bench run `workload` |
 | Latency | 10,950 cycles, fixed | checked on every codeword of every run | bench |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | sign-off run |
-| Mutants | 85% caught, 70% in control logic | 27 of 30 (90%), 18 of 20 (90%), default draw | sign-off run |
+| Mutants | 85% caught, 70% in control logic | 26 of 30 (86.7%, one more proved equivalent), 18 of 20 (90%), default draw | sign-off run |
 | Gate simulation | every run passes | 24 of 24 items, synthesized and final netlists | sign-off run |
 | Equivalence | final netlist equal to the synthesized one | 6 of 6 items | sign-off run |
-| Netlist against RTL | every register matched | passes, with all 180 clones paired | sign-off run |
+| Netlist against RTL | every register matched | 7 of 7 items, with 202 register clones | sign-off run |
 | Crossings | every crossing listed with its scheme | 8 of 8 items | sign-off run |
-| Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | +23.6 ps in `func`, +474.9 ps in `shift`, extracted | sign-off run |
-| Hold at SS and FF | 8 ps uncertainty | +1.6 ps at FF and +13.2 ps at SS, both modes | sign-off run |
-| Clocks | built tree, slew at most 60 ps, port skew | pass; slew 37.9 ps, port skew at most 29.4 ps | sign-off run |
+| Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | +19.2 ps in `func`, +473.7 ps in `shift`, extracted | sign-off run |
+| Hold at SS and FF | 8 ps uncertainty | +5.4 ps at FF and +24.8 ps at SS, both modes | sign-off run |
+| Clocks | built tree, slew at most 60 ps, port skew | pass; slew 23.2 ps, port skew at most 19.2 ps | sign-off run |
 | Electrical, SDC, exceptions | limits of Liberty and the specification | pass (13, 23 and 3 items) | sign-off run |
 | Routing | no overflow before detailed route; clean route | no overflow; 0 violations, opens or shorts | sign-off run |
 | DRC | no class of error beyond a stock block's | passes (258 rules, 61 windows drawn) | sign-off run |
-| LVS | every pin on its net | passes, no short and no open over 76,225 nets | sign-off run |
-| Static IR drop | at most 2.5% per rail | VDD 1.77%, VSS 2.28% | sign-off run |
-| Power | on the workload | 31.65 mW at SS | sign-off run |
+| LVS | every pin on its net | passes, no short and no open over 75,966 nets | sign-off run |
+| Static IR drop | at most 2.5% per rail | VDD 1.78%, VSS 2.27% | sign-off run |
+| Power | on the workload | 31.64 mW at SS | sign-off run |
 | Outline | 1.25:1, 53% starting utilization | die 189.000 x 151.200 um (28,576.8 um2), core 183.600 x 146.880 um (26,967.2 um2) | sign-off run |
 | Keep-out, layers, pins, macros | as planned | floorplan check passes on the final database | `make own-checks` |
-| SLVT share | at most 28% of cells | 10.76% (8,208 of 76,275) | `make own-checks` |
-| Stage-slack spread | at most 140.6 ps after route | **172.2 ps** (recovery stage 4 at 85.6 ps, re-encoder stage 1 at 257.7 ps) | `make own-checks` |
-| Clones | at most 24 loads each | 180 clones, at most 23 loads | `make own-checks` |
-| Scan | full scan, eight chains | shift simulation passes on all eight chains of the final netlist | `make own-checks` |
+| SLVT share | at most 28% of cells | 10.79% (8,200 of 76,006) | `make own-checks` |
+| Stage-slack spread | at most 140.6 ps after route | 77.7 ps (EVU 0 stage 1 at 183.7 ps, recovery stage 1 at 261.4 ps) | `make own-checks` |
+| Clones | at most 24 loads each | 202 clones, at most 23 loads | `make own-checks` |
+| Scan | full scan, eight chains | shift simulation passes on all eight chains of the final netlist (7 x 1,744 and 49 flip-flops) | `make own-checks` |
 | Reset | no control output unknown after reset | passes | `make own-checks` |
-| Hand-off views | LEF, Liberty at SS and FF, SDC of each mode | views check passes; committed views equal the rebuilt ones | `make views-check`, sign-off run |
-| Cell count | about 48,000 planned, at most 96,000 | 72,178 after synthesis, 76,275 placed | sign-off run |
+| Hand-off views | LEF, Liberty at SS and FF, SDC of each mode | views check passes; committed views equal the rebuilt ones | views check, sign-off run |
+| Cell count | about 48,000 planned, at most 96,000 | 72,178 after synthesis, 76,006 placed | sign-off run |
 
-Stage times of that build: synthesis 317 s, floorplan 201 s, placement 615 s, clock tree 1,054 s, global route 605 s, detailed route 6,417 s (12 threads), ECO 169 s, final report 391 s, GDS 18 s, sign-off run 2,130 s.
+Stage times of that build: synthesis 304 s, floorplan 210 s, placement 544 s, clock tree 1,286 s, global route 807 s, detailed route 6,535 s (12 threads), ECO 278 s, final report 534 s, GDS 23 s, sign-off run 2,336 s.
 
 ### RTL freeze
 
@@ -57,23 +57,22 @@ The RTL was frozen at commit 19af122. The frozen outline is the one placed by th
 
 - Specification, interface, design review with the closure findings F1 to F8, and the reference model with its cross-check against a plain decoder.
 - Full-size RTL of every unit, with `LANES` = 6 chosen from the first synthesis count.
-- Self-checking testbench with twelve runs, coverage and mutants in CI.
-- Constraints for both modes, with scan enable timed as an input on both clocks in shift mode, floorplan, macro and pin placement, power grid, placement with register clones and eight scan chains.
-- Clock tree with leaf clock gates, and SRAM access gates clocked from the tree point that meets the mean arrival of their macro's registers. On the final database the SRAM clocks average 290.2 ps against 277.4 ps for the registers at SS.
-- Detailed routing to the end of the router's schedule in 1 h 40 min on 12 threads, with no violation.
-- ECO stage on the routed database: 13 regular-Vt swaps took extracted hold from -8.2 ps to +5.4 ps without changing a wire.
-- `make signoff` from an empty build folder through GDS, the whole sign-off run and the own checks, and the hand-off views (`handoff/`), with their checks, the hand-off report (`doc/handoff.rst`) and integration notes (`doc/integration.rst`).
+- Self-checking testbench with twelve runs, coverage and mutants in CI. The `core_reset` run also resets the core twice inside stage 2 of a codeword (`runs/bench_reset.rst`).
+- Constraints for both modes, with scan enable timed as an input on both clocks in shift mode and given a hold relation to both clocks in the flow, floorplan, macro and pin placement, power grid, placement with register clones and eight scan chains.
+- Clock tree with leaf clock gates, and SRAM access gates clocked from the tree point that meets the mean arrival of their macro's registers. On the final database the SRAM clocks average 275.1 ps against 260.4 ps for the registers at SS, and 160.0 against 157.0 ps at FF (`checks/clock_insertion.tcl`).
+- Stage balance: the recovery read-buffer number `cb_last_q`, which reached about 100 loads through two buffers, is cloned by load location. The spread fell from 172.2 ps to 77.7 ps after route (`runs/stage_clone.rst`), and the stage-slow fault is judged again.
+- Detailed routing to the end of the router's schedule in 1 h 41 min on 12 threads, with no violation.
+- ECO stage on the routed database: 12 regular-Vt swaps took extracted hold from -0.65 ps to +2.3 ps without changing a wire.
+- `make signoff` through GDS, the whole sign-off run and the own checks, and the hand-off views (`handoff/`), with their checks, the hand-off report (`doc/handoff.rst`) and integration notes (`doc/integration.rst`).
 
 ### Open
 
-- Stage-slack spread 172.2 ps against 140.6 ps after route. Recovery stages 4 and 2 start at `codeword_buffers.cb_last_q[1]`, which drives about 100 loads through two buffers from the ungated register tree, about 52 ps after the gated capture registers' clock. Cloning that register, or balancing the two trees, has not been tried (`runs/clean_release.rst`).
-- The stage-slow fault cannot be judged while the clean project fails the stage-balance check.
-- The ECO's buffer-and-reroute branch has not been needed or run. Its threshold swaps may take a clock-tree buffer, as one did here.
-- The M4 and M6 derates of e3f9b98 did not lower the router's violation counts. The earlier reading of 1,075 against 15,036 compared counts after different iterations.
-- The flow's own constraints give `scan_en` an input delay on `clk_core` only, so the flow repairs its hold into the 49 `clk_reg` flops only as sign-off's shift mode finds it. Shift mode passes.
-- A second mutant draw (`--seed 2`) catches 25 of 30 (83.3%), below the 85% bar, and 16 of 20 in control logic. The `flips` run now catches EVU `flush_record` stuck at 0. The remaining five survivors (an unread bit of the preset word, the S2 stage gate held open, the 64x28 access gate during reset, a step compare shadowed by a later step, and the validity of sorted entry 46) are argued from the RTL to change no output at the ports, but the command's proofs did not finish within their time, and the count of proved equivalents varied with machine load between runs.
-- No bench run resets the core during a stage-2 window.
+- No release run (`make signoff-release`) has finished on this database yet. Release 1.0 is the earlier build.
+- The ECO's buffer-and-reroute branch has not run to its end. Its first use stopped on a layer option, since fixed, and on incremental timing that read -769 ps where a fresh session read +19.2 ps, since replaced by a full update after each round of swaps.
+- Route time is 1 h 41 min in the router, and the first pass still leaves about 15,700 violations, three quarters of them end-of-line keep-out markers on M2 and recheck markers on M2 and M3. They were counted by kind, not by region, and the M4 and M6 derates did not lower them.
+- A second mutant draw (`--seed 2`) catches 25 of 30 (83.3%), below the 85% bar, and 15 of 20 in control logic (`runs/bench_reset.rst`). The five survivors of the whole draw (an unread bit of the preset word, the S2 stage gate held open, the 64x28 access gate during reset, a step compare shadowed by a later step, and the validity of sorted entry 46) are argued from the RTL to change no output at the ports, but the command's proofs did not finish within their time. Its proofs depend on machine load: control mutant 98 was proved equivalent in one run and left undecided in the next, and the default draw read 27 of 30 on the release 1.0 build and 26 of 30 on this one with the same RTL and bench reach.
 - The core-side wait-for-low guard (`armed_q`) is reached by the minimum-width core resets of `core_reset_access`, but removing it changes nothing at the ports in that run. The register-side guard is reached in `reg_reset` on a 40 times slower core, and a copy of the RTL without it fails that run.
+- An EVU walk-mode register without reset is caught by no bench run, since the next stage-2 start loads it before use.
 - Figures that rest on the SRAM models are estimates, since the kit gives those macros typical timing only.
 
 ## Repository
@@ -109,4 +108,4 @@ Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used, read in place.
 | `make release-views` | copies the abstract, both Liberty models and both mode constraints into `handoff/`, which sign-off holds equal to the views just built |
 | `make bench`, `make mutants`, `make crosscheck`, `make xprop`, `make early`, `make check` | the steps of `make ci` one at a time |
 
-`make signoff` ran from an empty build folder at b553d07 (`runs/clean_release.rst`), with the full route, in 11,917 s including the sign-off run.
+The build of the signed-off database started from an empty build folder at 0ac30c2 (`runs/stage_clone.rst`). Its flow stages took 10,521 s to GDS (the stopped first ECO run aside), and the sign-off run 2,336 s.
