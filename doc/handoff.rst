@@ -46,8 +46,10 @@ figures come from its sign-off run and own checks (``runs/stage_clone.rst``).
 The block is signed off. Its database was built from an empty build folder
 through a full detailed route and the ECO stage, and the whole sign-off run
 ended in SIGNOFF PASS with 30 checks passed. The project's own checks pass on
-the same final database, and ``signoff/pending`` is empty. Release 1.0 was an
-earlier build that missed the stage-slack spread (``runs/clean_release.rst``).
+the same final database, and ``signoff/pending`` is empty. The release run on
+this database (release 1.1) also passed, with every planted fault caught and
+the record matched. Release 1.0 was an earlier build that missed the
+stage-slack spread (``runs/clean_release.rst``).
 
 The table gives the targets of the specification with the figures of the
 recorded sign-off run.

@@ -53,4 +53,7 @@ cb_last_q cloned, 0ac30c2       GDS, whole      +19.2    0.0      +5.4 (FF,     
 (full route, ECO)               sign-off run,   (extr.)           extracted)
                                 own checks;
                                 SIGNOFF PASS
+release 1.1, 73a3170            signoff         +19.2    0.0      +5.4 (FF,       0           0       11,223.3    ``stage_clone.rst``
+(same database)                 --release;                        extracted)
+                                SIGNOFF PASS
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================

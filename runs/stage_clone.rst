@@ -168,6 +168,11 @@ Result                        SIGNOFF FAIL, stage      SIGNOFF PASS
                               balance pending
 ============================  =======================  =======================
 
+The release run (``make signoff-release``) on the same database at 73a3170
+took 3,625 s and ended in SIGNOFF PASS with 31 checks passed. Its faults check
+caught all 6 planted faults, the release fault among them, and its record
+check matched 16 of 16 figures.
+
 The RTL and the bench's reach into it are the same for both mutant figures.
 The default draw's survivors differ between the two runs because the command's
 equivalence proofs depend on machine load.
@@ -223,7 +228,6 @@ again first. The clock insertion at SS is 260.4 ps mean at the registers and
 7 Not run or open
 =================
 
-* The release run (``make signoff-release``) on this database.
 * The ECO's buffer and reroute branch to its end.
 * The build is not one uninterrupted ``make signoff``: placement to global route
   ran in a side build folder that was then moved into place, and the ECO stage

@@ -15,7 +15,7 @@ The picture is the final database of the signed-off build (`runs/stage_clone.rst
 
 ## Status
 
-The block is **signed off**: the whole sign-off run ended in SIGNOFF PASS with 30 checks passed (frozen, antenna, levels and record not applicable), and the project's own checks pass on the same final database. `signoff/pending` is empty. The database was built from an empty build folder, starting at commit 0ac30c2, through a full detailed route and the ECO stage to GDS (`runs/stage_clone.rst`). The ECO stage stopped on its first run and was fixed in f881413, and the flow went on from the routed database. `make signoff` at 7a70dc7 found every flow stage's inputs unchanged, then wrote the views and ran the recorded sign-off run and the own checks. Release 1.0 (b2a4eb2) was the earlier build, which missed the stage-slack spread (`runs/clean_release.rst`). The figures below come from the recorded run and `make own-checks` of the new build.
+The block is **signed off**: the whole sign-off run ended in SIGNOFF PASS with 30 checks passed (frozen, antenna, levels and record not applicable), and the project's own checks pass on the same final database. `signoff/pending` is empty. The database was built from an empty build folder, starting at commit 0ac30c2, through a full detailed route and the ECO stage to GDS (`runs/stage_clone.rst`). The ECO stage stopped on its first run and was fixed in f881413, and the flow went on from the routed database. `make signoff` at 7a70dc7 found every flow stage's inputs unchanged, then wrote the views and ran the recorded sign-off run and the own checks. The release run (`make signoff-release`, `signoff run signoff/sabang_rsd.toml --release`) on the same database at 73a3170 also ended in SIGNOFF PASS, with 31 checks passed, every planted fault caught (6 of 6, the release fault among them) and the record matched on 16 of 16 figures. That commit is release 1.1. Release 1.0 (b2a4eb2) was the earlier build, which missed the stage-slack spread (`runs/clean_release.rst`). The figures below come from the recorded run and `make own-checks` of the new build.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -67,7 +67,6 @@ The RTL was frozen at commit 19af122. The frozen outline is the one placed by th
 
 ### Open
 
-- No release run (`make signoff-release`) has finished on this database yet. Release 1.0 is the earlier build.
 - The ECO's buffer-and-reroute branch has not run to its end. Its first use stopped on a layer option, since fixed, and on incremental timing that read -769 ps where a fresh session read +19.2 ps, since replaced by a full update after each round of swaps.
 - Route time is 1 h 41 min in the router, and the first pass still leaves about 15,700 violations, three quarters of them end-of-line keep-out markers on M2 and recheck markers on M2 and M3. They were counted by kind, not by region, and the M4 and M6 derates did not lower them.
 - A second mutant draw (`--seed 2`) catches 25 of 30 (83.3%), below the 85% bar, and 15 of 20 in control logic (`runs/bench_reset.rst`). The five survivors of the whole draw (an unread bit of the preset word, the S2 stage gate held open, the 64x28 access gate during reset, a step compare shadowed by a later step, and the validity of sorted entry 46) are argued from the RTL to change no output at the ports, but the command's proofs did not finish within their time. Its proofs depend on machine load: control mutant 98 was proved equivalent in one run and left undecided in the next, and the default draw read 27 of 30 on the release 1.0 build and 26 of 30 on this one with the same RTL and bench reach.
