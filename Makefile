@@ -114,16 +114,20 @@ clean:
 # own checks run on the same database. A check that fails counts as open when
 # signoff/pending lists its key, and as failed otherwise.
 FINAL       = $(RESULTS)/6_final.odb
+FINAL_SPEF  = $(RESULTS)/6_final.spef
+XPROP       = checks/xprop.sh
 OWN         = build/own_checks
 OWN_CHECKS  = xprop scan_shift slvt_share stage_balance clone_loads floorplan
 
 .PHONY: signoff signoff-run signoff-release own-checks sources picture views views-check release-views $(addprefix own-,$(OWN_CHECKS))
 
-signoff: views
+# Both configurations' recorded runs go side by side, with the jobs shared.
+signoff: views eco1-views eco1-synth
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=7 signoff-run eco1-signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	cat $(WORK)/stage_times.txt; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	cat $(WORK)/stage_times.txt $(ECO1_WORK)/stage_times.txt; \
 	exit $$status
 
 # The whole run writes its figures to runs/signoff.csv.
@@ -152,7 +156,7 @@ own-checks:
 	test $$failed -eq 0
 
 own-xprop:
-	bash checks/xprop.sh
+	bash $(XPROP)
 
 own-scan_shift:
 	bash checks/scan_shift.sh $(FINAL) $(WORK)/reports/asap7/sabang_rsd/base/scan_chains.rpt
@@ -161,7 +165,7 @@ own-slvt_share:
 	DATABASE=$(abspath $(FINAL)) openroad -no_init -no_splash -exit checks/slvt_share.tcl
 
 own-stage_balance:
-	DATABASE=$(abspath $(FINAL)) SPEF=$(abspath $(RESULTS)/6_final.spef) \
+	DATABASE=$(abspath $(FINAL)) SPEF=$(abspath $(FINAL_SPEF)) \
 	  openroad -no_init -no_splash -exit checks/stage_balance.tcl
 
 own-clone_loads:
@@ -179,18 +183,23 @@ VIEWS      = build/views
 VIEW_MODES = func shift
 HANDOFF    = handoff
 
-views: gds
-	@mkdir -p $(VIEWS)
+# $(1) ORFS command of the build, $(2) its results, $(3) the views folder
+define write_views
+	@mkdir -p $(3)
 	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
+	  $(1) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
 	done
 	for mode in $(VIEW_MODES); do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/views_sdc.tcl) RUN_LOG_NAME_STEM=views_$$mode VIEWS_MODE=$$mode || exit 1; \
+	  $(1) run RUN_SCRIPT=$(abspath flow/scripts/views_sdc.tcl) RUN_LOG_NAME_STEM=views_$$mode VIEWS_MODE=$$mode || exit 1; \
 	done
-	cp $(addprefix $(RESULTS)/sabang_rsd,.lef _slow.lib _fast.lib $(VIEW_MODES:%=_%.sdc)) $(VIEWS)/
-	cp $(RESULTS)/6_final.gds  $(VIEWS)/sabang_rsd.gds
-	cp $(RESULTS)/6_final.v    $(VIEWS)/sabang_rsd.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/sabang_rsd.spef
+	cp $(addprefix $(2)/sabang_rsd,.lef _slow.lib _fast.lib $(VIEW_MODES:%=_%.sdc)) $(3)/
+	cp $(2)/6_final.gds  $(3)/sabang_rsd.gds
+	cp $(2)/6_final.v    $(3)/sabang_rsd.v
+	cp $(2)/6_final.spef $(3)/sabang_rsd.spef
+endef
+
+views: gds
+	$(call write_views,$(ORFS),$(RESULTS),$(VIEWS))
 
 # The views against the layout, the pin plan and the port budgets, then the
 # clock insertion delay at each corner and the hand-off report's tables
@@ -255,3 +264,101 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# ECO 1: counters restarted by their read (release 1.2)
+# ----------------------------------------------------------------------------
+# The release 1.1 sources stay as they are. The patches in eco/ are applied
+# to a copy under build/, whose synthesis is the equivalence reference, and
+# the ECO stage changes a copy of the 1.1 final database by script.
+ECO1          = build/eco1
+ECO1_SOURCE   = $(ECO1)/src
+ECO1_WORK     = $(ECO1)/flow
+ECO1_RESULTS  = $(ECO1_WORK)/results/asap7/sabang_rsd/base
+ECO1_FINAL    = $(ECO1_RESULTS)/6_final.odb
+ECO1_VIEWS    = $(ECO1)/views
+ECO1_CONFIG   = signoff/sabang_rsd_eco1.toml
+ECO1_PATCHES  = eco/rtl.patch eco/bench.patch eco/doc.patch
+ECO1_COPIED   = rtl tb tests model doc flow constraints checks design.json Makefile
+ECO1_SCRIPTS  = eco/counter_read.tcl eco/extract.tcl flow/scripts/fastroute.tcl flow/scripts/layer_rc.tcl
+ECO1_HANDOFF  = handoff/eco1
+
+# The ECO stage's route runs on 12 threads, like the block's, pinned so that
+# it repeats exactly.
+ORFS_ECO1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(CONFIG)) \
+            WORK_HOME=$(abspath $(ECO1_WORK)) NUM_CORES=12
+
+.PHONY: eco1-source eco1-synth eco1 eco1-views eco1-views-check eco1-release-views \
+        eco1-signoff-run eco1-signoff-release eco1-own-checks eco1-bench own-counter_read
+
+# Patched copy, made again when a patch or a copied file changes
+eco1-source:
+	@mkdir -p $(ECO1)
+	@hash=$$({ for file in $(ECO1_PATCHES) eco/design.py $$(find $(ECO1_COPIED) -type f | sort); do \
+	           echo "$$file"; cat "$$file"; done; } | sha256sum | cut -c1-16); \
+	if [ "$$hash" = "$$(cat $(ECO1)/source.stamp 2>/dev/null)" ] && [ -f $(ECO1)/design.json ]; then \
+	  echo "eco1-source: inputs unchanged ($$hash)"; \
+	else \
+	  rm -rf $(ECO1_SOURCE) $(ECO1)/source.stamp && mkdir -p $(ECO1_SOURCE) && \
+	  cp -r $(ECO1_COPIED) $(ECO1_SOURCE)/ && \
+	  for patch in $(ECO1_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$patch || exit 1; done && \
+	  python3 eco/design.py $(ECO1_SOURCE) > $(ECO1)/design.json && \
+	  echo "$$hash" > $(ECO1)/source.stamp; \
+	fi
+
+# Equivalence reference: the copy's own synthesis stage, in a folder of its own
+eco1-synth: eco1-source
+	$(MAKE) --no-print-directory -C $(ECO1_SOURCE) WORK=$(abspath $(ECO1)/synth) synth
+
+# ECO stage on the release 1.1 final database, then the final report and GDS
+eco1: gds
+	@mkdir -p $(ECO1_RESULTS)
+	@hash=$$({ cat $(STAMPS)/gds; awk -v want='ECO' '$(SECTION_AWK)' flow/config.mk; \
+	           for file in $(ECO1_SCRIPTS); do echo "$$file"; cat "$$file"; done; } | sha256sum | cut -c1-16); \
+	if [ "$$hash" = "$$(cat $(ECO1)/stage.stamp 2>/dev/null)" ] && [ -f $(ECO1_RESULTS)/6_final.gds ]; then \
+	  echo "eco1: inputs unchanged ($$hash)"; \
+	else \
+	  rm -f $(ECO1)/stage.stamp $(ECO1_RESULTS)/6_* && \
+	  cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/6_0_start.odb && \
+	  cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_0_start.sdc && \
+	  cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc && \
+	  start=$$(date +%s) && \
+	  ECO1_DIR=$(abspath eco) $(ORFS_ECO1) run RUN_SCRIPT=$(abspath eco/counter_read.tcl) RUN_LOG_NAME_STEM=6_0_eco1 && \
+	  echo "eco1: $$(( $$(date +%s) - start )) s" >> $(ECO1_WORK)/stage_times.txt && \
+	  start=$$(date +%s) && $(ORFS_ECO1) do-6_final.sdc do-6_report do-gds && \
+	  echo "eco1 final and gds: $$(( $$(date +%s) - start )) s" >> $(ECO1_WORK)/stage_times.txt && \
+	  echo "$$hash" > $(ECO1)/stage.stamp; \
+	fi
+
+eco1-views: eco1
+	$(call write_views,$(ORFS_ECO1),$(ECO1_RESULTS),$(ECO1_VIEWS))
+
+eco1-views-check: eco1-views
+	python3 checks/views_check.py --views $(ECO1_VIEWS) --database $(ECO1_FINAL) \
+	  --spef $(ECO1_RESULTS)/6_final.spef --work $(ECO1)/checks/views
+	cmp $(ECO1_VIEWS)/sabang_rsd.lef $(HANDOFF)/sabang_rsd.lef && echo "eco1: LEF equal to release 1.1's"
+
+eco1-release-views: eco1-views
+	@mkdir -p $(ECO1_HANDOFF)
+	cp $(addprefix $(ECO1_VIEWS)/sabang_rsd,.lef _slow.lib _fast.lib $(VIEW_MODES:%=_%.sdc)) $(ECO1_HANDOFF)/
+
+eco1-signoff-run:
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/sabang_rsd_eco1
+
+eco1-signoff-release:
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco1
+
+# The block's own checks on the ECO database, the copy's reset simulation and
+# the read-restart proof of the patched RTL
+eco1-own-checks: eco1-source
+	$(MAKE) --no-print-directory own-checks OWN=build/own_checks_eco1 FINAL=$(ECO1_FINAL) \
+	  FINAL_SPEF=$(ECO1_RESULTS)/6_final.spef XPROP=$(ECO1_SOURCE)/checks/xprop.sh \
+	  OWN_CHECKS="$(OWN_CHECKS) counter_read"
+
+own-counter_read:
+	bash checks/counter_read.sh $(ECO1_SOURCE)/rtl
+
+# Lock, design and bench of the patched copy, for CI
+eco1-bench: eco1-source
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff_eco1_bench
