@@ -233,7 +233,7 @@ sources: floorplan
 SIGNOFF_CONFIG = signoff/sabang_rsd.toml
 PLACED         = $(RESULTS)/3_place.odb
 
-.PHONY: ci bench mutants crosscheck early clones xprop
+.PHONY: ci ci-eco1 bench mutants crosscheck early clones xprop
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
@@ -254,16 +254,31 @@ clones: place
 	DATABASE=$(abspath $(PLACED)) openroad -no_init -no_splash -exit checks/clone_loads.tcl
 
 # Each step runs even after an earlier one failed; the summary line counts them.
-CI_STEPS = mutants crosscheck xprop early check clones
+# The patched copy's steps run beside the others, in the background.
+CI_STEPS      = mutants crosscheck xprop early check clones
+CI_ECO1_STEPS = eco1-bench own-counter_read
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p build; \
+	$(MAKE) --no-print-directory ci-eco1 > build/ci_eco1.log 2>&1 & eco1=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
+	wait $$eco1; cat build/ci_eco1.log; \
+	passed=$$((passed + $$(grep -c '^=== .* passed$$' build/ci_eco1.log))); \
+	failed=$$((failed + $$(grep -c '^=== .* FAILED$$' build/ci_eco1.log))); \
+	test $$(grep -c '^=== .* \(passed\|FAILED\)$$' build/ci_eco1.log) -eq $(words $(CI_ECO1_STEPS)) || failed=$$((failed + 1)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-eco1: eco1-source
+	@for step in $(CI_ECO1_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "=== $$step passed"; \
+	  else echo "=== $$step FAILED"; fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # ECO 1: counters restarted by their read (release 1.2)
@@ -280,7 +295,8 @@ ECO1_VIEWS    = $(ECO1)/views
 ECO1_CONFIG   = signoff/sabang_rsd_eco1.toml
 ECO1_PATCHES  = eco/rtl.patch eco/bench.patch eco/doc.patch
 ECO1_COPIED   = rtl tb tests model doc flow constraints checks design.json Makefile
-ECO1_SCRIPTS  = eco/counter_read.tcl eco/extract.tcl flow/scripts/fastroute.tcl flow/scripts/layer_rc.tcl
+ECO1_SCRIPTS  = eco/counter_read.tcl eco/def_nets.py eco/route_touched.tcl eco/def_to_db.tcl eco/repair.tcl \
+                eco/extract.tcl flow/scripts/fastroute.tcl flow/scripts/layer_rc.tcl
 ECO1_HANDOFF  = handoff/eco1
 
 # The ECO stage's route runs on 12 threads, like the block's, pinned so that
@@ -311,7 +327,13 @@ eco1-source:
 eco1-synth: eco1-source
 	$(MAKE) --no-print-directory -C $(ECO1_SOURCE) WORK=$(abspath $(ECO1)/synth) synth
 
-# ECO stage on the release 1.1 final database, then the final report and GDS
+# ECO stage on the release 1.1 final database, then the final report and GDS.
+# The change is placed by counter_read.tcl. Its touched nets are routed with
+# every other net held (def_nets.py, route_touched.tcl) and spliced back, and
+# repair.tcl times the result. A repair with buffers sends its nets through
+# the route once more.
+ECO1_STEP = ECO1_DIR=$(abspath eco) $(ORFS_ECO1) run RUN_SCRIPT=$(abspath eco/$(1).tcl) RUN_LOG_NAME_STEM=6_0_$(1)$(2)
+
 eco1: gds
 	@mkdir -p $(ECO1_RESULTS)
 	@hash=$$({ cat $(STAMPS)/gds; awk -v want='ECO' '$(SECTION_AWK)' flow/config.mk; \
@@ -323,8 +345,20 @@ eco1: gds
 	  cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/6_0_start.odb && \
 	  cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_0_start.sdc && \
 	  cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc && \
+	  tech_lef=$$($(ORFS_ECO1) print-TECH_LEF | sed -n 's/^TECH_LEF: //p') && test -f "$$tech_lef" && \
 	  start=$$(date +%s) && \
-	  ECO1_DIR=$(abspath eco) $(ORFS_ECO1) run RUN_SCRIPT=$(abspath eco/counter_read.tcl) RUN_LOG_NAME_STEM=6_0_eco1 && \
+	  $(call ECO1_STEP,counter_read,) && \
+	  for round in 1 2; do \
+	    python3 eco/def_nets.py hold $(ECO1_RESULTS)/6_0_placed.def $(ECO1_RESULTS)/6_0_touched.txt \
+	      $$tech_lef $(ECO1_RESULTS)/6_0_scratch.def && \
+	    $(call ECO1_STEP,route_touched,_$$round) && \
+	    python3 eco/def_nets.py splice $(ECO1_RESULTS)/6_0_placed.def $(ECO1_RESULTS)/6_0_scratch_routed.def \
+	      $(ECO1_RESULTS)/6_0_touched.txt $(ECO1_RESULTS)/6_0_routed.def && \
+	    $(call ECO1_STEP,def_to_db,_$$round) && \
+	    $(call ECO1_STEP,repair,_$$round) || exit 1; \
+	    if [ -f $(ECO1_RESULTS)/6_1_fill.odb ]; then break; fi; \
+	  done && \
+	  test -f $(ECO1_RESULTS)/6_1_fill.odb && \
 	  echo "eco1: $$(( $$(date +%s) - start )) s" >> $(ECO1_WORK)/stage_times.txt && \
 	  start=$$(date +%s) && $(ORFS_ECO1) do-6_final.sdc do-6_report do-gds && \
 	  echo "eco1 final and gds: $$(( $$(date +%s) - start )) s" >> $(ECO1_WORK)/stage_times.txt && \

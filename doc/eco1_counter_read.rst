@@ -150,3 +150,56 @@ Each outcome of section 3 has a directed check in the patched bench, given by
 run and message in the ECO's run record. The run that sums every CORRECTED and
 FAILURES read over a workload and compares the sums with the reference
 model's totals fails on the release 1.1 RTL and passes on the patched RTL.
+
+6 Implementation
+================
+
+6.1 RTL
+-------
+
+The RTL change is a patch of the release 1.1 sources, applied to a copy of the
+project by ``make eco1-source``. In ``rsd_registers`` each counter gets a read
+strobe (``serve``, no write, the counter's select code), and the strobe loads
+the serve cycle's event in place of the sum. ``busy_restart`` carries the
+DECODE_INTERVAL strobe to ``rsd_sequencer``, where it loads the merged busy
+time in place of the maximum. A reset and a write clear keep priority over
+the strobes. The change adds no register, so the scan chains and the clock
+tree are untouched.
+
+6.2 Netlist change
+------------------
+
+The ECO stage finds every register by name in the release 1.1 database and
+puts gates in front of the D pins of the 76 counter flip-flops. The table
+lists the gates that it adds.
+
+============================  =====  ===================================================
+Gates                         Cells  Function
+============================  =====  ===================================================
+Read strobes                  7      ``serve`` without a write or core reset, then one
+                                     inverted strobe per counter; DECODE_INTERVAL's yields
+                                     to the write clear of the cycle before
+CORRECTED bits 0 to 5         12     load ``out_count`` of the serve cycle
+CORRECTED bits 6 to 31        26     load 0
+FAILURES bit 0                2      load ``out_fail`` of the serve cycle
+FAILURES bits 1 to 31         31     load 0
+DECODE_INTERVAL bits 0 to 11  24     load the merged busy time
+Total                         102
+============================  =====  ===================================================
+
+Synthesis recodes the held select of the register port one-hot, and the
+stage uses its bits 2, 1 and 3 for CORRECTED, FAILURES and DECODE_INTERVAL.
+Equivalence against the synthesis of the patched RTL proves that choice.
+The core reset is taken from the reset tree's net of the right polarity that
+lies nearest the counters.
+
+6.3 Placement and route
+-----------------------
+
+Fill and decap cells give way in a window of 2 um along each new gate's row.
+Every start cell is locked while the legalizer places the new gates, and fill
+then closes the gaps. The detailed router routes every regular net of a
+design from its guides, so the touched nets (the new nets, the old
+next-state nets and the sources with new loads) are routed in a scratch
+design in which every other net is a special net with its wiring, and their
+routes are spliced back into the layout.

@@ -2,7 +2,7 @@
 # counter_read.tcl  ECO 1 netlist change, placement and route
 # ----------------------------------------------------------------------------
 # Runs through ORFS's run target on a copy of the release 1.1 final database
-# (6_0_start.odb). Writes 6_1_fill.odb, which the final report then reads.
+# (6_0_start.odb) and writes the placed change as 6_0_placed.odb and .def.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
@@ -15,13 +15,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
-set start_time  [clock seconds]
 set start_cells [llength [$block getInsts]]
 
-# The global router follows every edit from here on, so that only the
-# touched nets get new guides.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 # ============================================================================
 # Registers by name
@@ -171,13 +166,15 @@ proc add_net {name} {
   return $net
 }
 
-# Each cell starts at its target and is legalized further down.
+# Each cell starts at its target and is legalized further down. Cells take
+# the name of their output net with a suffix, since a netlist cannot give a
+# cell and a net one name.
 proc add_cell {name master target pins} {
   set lib_cell [[ord::get_db] findMaster $master]
   if {$lib_cell eq "NULL"} {
     error "eco1: no cell $master"
   }
-  set inst [odb::dbInst_create [ord::get_db_block] $lib_cell $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $lib_cell ${name}_gate]
   dict for {pin net} $pins {
     [$inst findITerm $pin] connect $net
     dict set ::touched [$net getName] $net
@@ -289,8 +286,8 @@ puts "eco1: [llength $new_cells] cells and [llength $new_nets] nets added"
 # other cell is locked, so the legalizer moves only the new cells, onto the
 # freed sites nearest their targets. Fill goes back into the gaps afterwards.
 
-set window_x 3000
-set window_y 600
+set window_x 2000
+set window_y 300
 set cleared 0
 set targets {}
 foreach cell $new_cells {
@@ -335,139 +332,25 @@ puts "eco1: new cells placed at most [format %.2f [expr {$farthest / 1000.0}]] u
 check_placement -verbose
 
 # ============================================================================
-# Route
+# Hand-over to the route
 # ============================================================================
-# Only the nets that the change touched lose their wires: the old next-state
-# nets, whose load moved, the sources with new loads and the new nets.
+# The touched nets are the old next-state nets, whose load moved, the sources
+# with new loads and the new nets. Their old wires go, and route_touched.tcl
+# routes them with every other net held as it is.
 
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-puts "eco1: [dict size $touched] nets routed again"
-
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -verbose 1
-
 filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/6_0_routed.odb
+set channel [open $::env(RESULTS_DIR)/6_0_touched.txt w]
+puts $channel [join [lsort [dict keys $touched]] \n]
+close $channel
+puts "eco1: [dict size $touched] nets to route, [llength [$block getInsts]] instances ([expr {[llength [$block getInsts]] - $start_cells}] more)"
 
-# ============================================================================
-# Extracted timing
-# ============================================================================
-# Extraction drops the router's patches from the database that it works on,
-# so it runs in a session of its own on the written database.
-
-set routed_spef $::env(RESULTS_DIR)/6_0_routed.spef
-exec [info nameofexecutable] -no_init -no_splash -exit $::env(ECO1_DIR)/extract.tcl >@ stdout 2>@ stderr
-foreach corner {slow fast} {
-  read_spef -corner $corner $routed_spef
-}
-
-proc report_slack {when} {
-  set setup [worst_slack -max]
-  set hold  [worst_slack -min]
-  puts "eco1: $when, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
-  report_tns
-  return [list $setup $hold]
-}
-lassign [report_slack "after route"] setup_slack hold_slack
-
-# ============================================================================
-# Repair
-# ============================================================================
-# Threshold swaps first, since a twin of the same footprint keeps every wire.
-# The rounds follow the block's own ECO stage, with a full delay update after
-# each round because incremental timing drifted there.
-
-set swapped {}
-if {$hold_slack < 0} {
-  for {set round 0} {$round < 20} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1]
-    set candidates {}
-    foreach end $ends {
-      foreach pin [[$end path] pins] {
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        set inst    [sta::sta_to_db_inst [$pin instance]]
-        set master  [[$inst getMaster] getName]
-        set regular [regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R}]
-        if {$regular eq $master || [dict exists $swapped [$inst getName]] || [dict exists $candidates [$inst getName]]} {
-          continue
-        }
-        if {[get_property $pin slack_max] < $::env(ECO_SWAP_SETUP_RESERVE)} {
-          continue
-        }
-        dict set candidates [$inst getName] [list $inst $master $regular]
-        break
-      }
-    }
-    if {[dict size $candidates] == 0} {
-      break
-    }
-    dict for {name swap} $candidates {
-      lassign $swap inst master regular
-      $inst swapMaster [$db findMaster $regular]
-      dict set swapped $name "$master -> $regular"
-      puts "eco1: swap $name $master -> $regular"
-    }
-    sta::delays_invalid
-  }
-  lassign [report_slack "after [dict size $swapped] threshold swaps"] setup_slack hold_slack
-}
-
-# Buffers and sizing, then a route of only the nets they touch
-if {$setup_slack < 0 || $hold_slack < 0} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-
-  set changed {}
-  set locked  {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  set repaired {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
-        dict set repaired [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $repaired] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  puts "eco1: repair changed [llength $changed] cells, [dict size $repaired] nets routed again"
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco1_repair_drc.rpt -verbose 1
-  filler_placement -prefix ECO1_REPAIR_FILL_ $::env(FILL_CELLS)
-  global_connect
-  report_slack "after repair, repaired nets without extracted parasitics"
-}
-
-puts "eco1: [llength [$block getInsts]] instances ([expr {[llength [$block getInsts]] - $start_cells]} more), stage time [expr {[clock seconds] - $start_time}] s"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_0_placed.odb
+write_def $::env(RESULTS_DIR)/6_0_placed.def

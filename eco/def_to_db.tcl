@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------------
+# def_to_db.tcl  Database of the ECO's spliced layout
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/6_0_routed.def
+write_db $::env(RESULTS_DIR)/6_0_routed.odb

@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# route_touched.tcl  Route of the ECO's touched nets alone
+# ----------------------------------------------------------------------------
+# Reads the scratch design of def_nets.py, in which every net that the change
+# did not touch is a special net with its wiring, and writes the routed
+# scratch design. Only the regular nets get guides and wires.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/6_0_scratch.def
+
+source $::env(FASTROUTE_TCL)
+global_route -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -verbose 1
+
+write_def $::env(RESULTS_DIR)/6_0_scratch_routed.def
