@@ -345,6 +345,7 @@ eco1: gds
 	  cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/6_0_start.odb && \
 	  cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_0_start.sdc && \
 	  cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc && \
+	  cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc && \
 	  tech_lef=$$($(ORFS_ECO1) print-TECH_LEF | sed -n 's/^TECH_LEF: //p') && test -f "$$tech_lef" && \
 	  start=$$(date +%s) && \
 	  $(call ECO1_STEP,counter_read,) && \

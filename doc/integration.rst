@@ -285,3 +285,25 @@ them.
   carries no antenna values.
 - The static drop of the chip's own grid, and the block's drop with any bump
   pattern other than the one in section 7.
+
+11 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with one functional change, made as an ECO on the
+routed database. A read of CORRECTED, FAILURES or DECODE_INTERVAL now returns
+the value and restarts the register in the core cycle that serves it, so that
+a controller can sum the values it reads without losing or doubling an event.
+A write still clears, as before. The change is specified in the ECO's own
+document, and the interface document of the patched copy carries it.
+
+Nothing else changes for the chip. Ports, pins, outline, latency, the output
+beats, the other registers and the reset values are those of release 1.1, and
+the clock tree, the scan chains and every placed cell of release 1.1 are
+where they were. The release 1.2 views are in ``handoff/eco1/``. Their
+abstract equals release 1.1's byte for byte. The timing models and mode
+constraints were written again from the ECO database, and the port budgets
+are referenced to the register whose clock arrival is nearest the mean on
+that database, which can be another register than in release 1.1.
+
+Firmware written for release 1.1, which reads a counter and then writes it to
+clear it, keeps working. The write then clears only the events after the read.

@@ -2,10 +2,10 @@
 # ----------------------------------------------------------------------------
 # def_nets.py  Held and touched nets of the ECO route
 # ----------------------------------------------------------------------------
-# The detailed router routes every regular net again, so the ECO routes its
-# touched nets in a scratch design in which every other routed net is a
-# special net. Its wiring becomes flush special wires and vias of the same
-# shapes, which the router keeps as they are and routes around.
+# The detailed router routes every regular net of a design again, so the ECO
+# routes its touched nets in a scratch design in which every other routed net
+# is a special net. Its wiring becomes flush special wires and vias of the
+# same shapes, which the router keeps as they are and routes around.
 #
 #   def_nets.py hold   PLACED_DEF TOUCHED TECH_LEF SCRATCH_DEF
 #   def_nets.py splice PLACED_DEF SCRATCH_ROUTED_DEF TOUCHED ROUTED_DEF
@@ -218,7 +218,7 @@ def hold(placed_def, touched_file, tech_lef, scratch_def):
     output = (lines[:special_start] + [f"SPECIALNETS {len(specials) + len(held)} ;"] + specials + held
               + lines[special_end:net_start] + [f"NETS {len(regular)} ;"] + regular + lines[net_end:])
     open(scratch_def, "w").write("\n".join(output))
-    print(f"def_nets: {len(regular)} nets to route, {len(held)} held as special nets")
+    print(f"def_nets: {len(found)} nets to route, {len(held)} held as special nets")
 
 
 def splice(placed_def, routed_def, touched_file, output_def):

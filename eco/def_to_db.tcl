@@ -8,4 +8,9 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
 read_def $::env(RESULTS_DIR)/6_0_routed.def
+
+# A DEF holds no routing layer range, and the abstract keeps pins only on
+# layers within it, so the block gets the flow's range again.
+source $::env(FASTROUTE_TCL)
+
 write_db $::env(RESULTS_DIR)/6_0_routed.odb

@@ -17,6 +17,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# One of two sessions at 12 threads stopped with a segmentation fault in the
+# timer's arrival update, so the timing here runs on one thread.
+set_thread_count 1
+
 # ============================================================================
 # Extracted timing
 # ============================================================================
