@@ -372,7 +372,7 @@ eco1-views: eco1
 eco1-views-check: eco1-views
 	python3 checks/views_check.py --views $(ECO1_VIEWS) --database $(ECO1_FINAL) \
 	  --spef $(ECO1_RESULTS)/6_final.spef --work $(ECO1)/checks/views
-	cmp $(ECO1_VIEWS)/sabang_rsd.lef $(HANDOFF)/sabang_rsd.lef && echo "eco1: LEF equal to release 1.1's"
+	python3 checks/lef_compare.py $(HANDOFF)/sabang_rsd.lef $(ECO1_VIEWS)/sabang_rsd.lef
 
 eco1-release-views: eco1-views
 	@mkdir -p $(ECO1_HANDOFF)

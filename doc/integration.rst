@@ -300,7 +300,9 @@ Nothing else changes for the chip. Ports, pins, outline, latency, the output
 beats, the other registers and the reset values are those of release 1.1, and
 the clock tree, the scan chains and every placed cell of release 1.1 are
 where they were. The release 1.2 views are in ``handoff/eco1/``. Their
-abstract equals release 1.1's byte for byte. The timing models and mode
+abstract holds the same pins with the same shapes and the same obstructions
+as release 1.1's (``checks/lef_compare.py``), with the supply pins written
+first instead of last. The timing models and mode
 constraints were written again from the ECO database, and the port budgets
 are referenced to the register whose clock arrival is nearest the mean on
 that database, which can be another register than in release 1.1.

@@ -9,8 +9,8 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(RESULTS_DIR)/6_0_routed.def
 
-# A DEF holds no routing layer range, and the abstract keeps pins only on
-# layers within it, so the block gets the flow's range again.
+# A DEF holds no routing layer range, so the block gets the flow's range
+# again, as the release 1.1 database has it.
 source $::env(FASTROUTE_TCL)
 
 write_db $::env(RESULTS_DIR)/6_0_routed.odb
