@@ -124,3 +124,46 @@ check found and the router did not, since it checks no corner spacing
 against special nets. Those nine held nets are now routed with the change.
 Corner guards around every held shape were tried and left 283 violations
 after three passes, since the guards also block legal wires past line ends.
+
+5 Results
+=========
+
+The ECO stage (``make eco1`` at 9bd69b2, 12 threads) gave the figures below.
+The sign-off run of ``signoff/sabang_rsd_eco1.toml`` was still running when
+this record was written; the table gives its finished checks.
+
+==============================  ======================  ================================
+Figure                          Release 1.1             ECO database
+==============================  ======================  ================================
+Cells (instances)               180,252                 180,367 (102 gates, 763 fill
+                                                        cells replaced by 776)
+Nets routed by the stage        \-                      215, 0 router violations after
+                                                        five passes
+Setup, flow extraction (SS)     +19.2 ps                +19.2 ps
+Hold, flow extraction           +2.3 ps                 +2.3 ps, no repair needed
+Stage time                      route 6,535 s           596 s, final report and GDS 391 s
+Sign-off routing                pass                    fail, 4 corner-spacing
+                                                        violations on M3
+Sign-off DRC, LVS               pass                    pass
+Frozen keep list                \-                      6 of 6, no change
+Equivalence                     6 of 6                  6 of 6 against the patched RTL
+Own checks                      6 of 6                  7 of 7
+==============================  ======================  ================================
+
+::
+
+   FAIL  routing      5 of 6 items passed, 1874 s
+         fail rules/Corner_Spacing/M3: 4 in .../routing/violations.txt: _031663_ and net6357 at 141.867 3.300 um, ...
+   PASS  frozen       6 of 6 items passed, 588 s
+   PASS  equiv        6 of 6 items passed, 933 s
+
+6 What failed or went unchecked
+===============================
+
+- Routing fails on four corner-spacing violations on M3 between rerouted and
+  held nets (``signoff/pending``). The route that holds untouched nets as
+  special nets cannot see corner spacing against them.
+- The nets-rerouted goal (207) was set before the nine held nets were added to
+  the route, which now routes 215.
+- The rtl, goals, faults and record checks had not finished. No release run
+  and no ``make signoff`` from a clean checkout were made for release 1.2.

@@ -56,4 +56,7 @@ cb_last_q cloned, 0ac30c2       GDS, whole      +19.2    0.0      +5.4 (FF,     
 release 1.1, 73a3170            signoff         +19.2    0.0      +5.4 (FF,       0           0       11,223.3    ``stage_clone.rst``
 (same database)                 --release;                        extracted)
                                 SIGNOFF PASS
+ECO 1, 9bd69b2                  ECO stage,      +19.2    0.0      +2.3 (flow,     \-          4       \-          ``eco1.rst``
+(release 1.2 candidate)         sign-off run    (flow)            extracted)
+                                (partial)
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================

@@ -15,7 +15,46 @@ The picture is the final database of the signed-off build (`runs/stage_clone.rst
 
 ## Status
 
-The block is **signed off**: the whole sign-off run ended in SIGNOFF PASS with 30 checks passed (frozen, antenna, levels and record not applicable), and the project's own checks pass on the same final database. `signoff/pending` is empty. The database was built from an empty build folder, starting at commit 0ac30c2, through a full detailed route and the ECO stage to GDS (`runs/stage_clone.rst`). The ECO stage stopped on its first run and was fixed in f881413, and the flow went on from the routed database. `make signoff` at 7a70dc7 found every flow stage's inputs unchanged, then wrote the views and ran the recorded sign-off run and the own checks. The release run (`make signoff-release`, `signoff run signoff/sabang_rsd.toml --release`) on the same database at 73a3170 also ended in SIGNOFF PASS, with 31 checks passed, every planted fault caught (6 of 6, the release fault among them) and the record matched on 16 of 16 figures. That commit is release 1.1. Release 1.0 (b2a4eb2) was the earlier build, which missed the stage-slack spread (`runs/clean_release.rst`). The figures below come from the recorded run and `make own-checks` of the new build.
+Release 1.2 is release 1.1 with one functional change made as an ECO on its
+routed database: a read of CORRECTED, FAILURES or DECODE_INTERVAL returns the
+value and restarts the register in the core cycle that serves it
+(`doc/eco1_counter_read.rst`, run record `runs/eco1.rst`). The RTL, bench and
+interface changes are patches in `eco/`, and the layout change is a script on
+the release 1.1 final database. Release 1.1's sources and scripts are as they
+were, and its database, rebuilt at 4449acb from an empty build folder in a
+clean clone, gave the same final netlist byte for byte.
+
+**Release 1.2 is not signed off.** The recorded sign-off run of `signoff/sabang_rsd_eco1.toml` on the ECO database (built with the ECO scripts of 9bd69b2, views committed at 1946add) was still running when this README was written. Of its finished checks, 24 passed and one failed: routing, with 4 convex corners on M3 closer than the 20 nm corner spacing, which stands in `signoff/pending` with its cause. The rtl, goals, faults and record checks had not finished, so no figure of this run is in `runs/signoff.csv` yet. The own checks pass on the ECO database (7 of 7, the read-restart proof among them), and the views check passes on the ECO views.
+
+Release 1.1 (73a3170) is **signed off**: its whole sign-off run ended in
+SIGNOFF PASS with 30 checks passed, the own checks passed on the same
+database, and its release run passed with 6 of 6 planted faults caught and
+16 of 16 figures on record (`runs/stage_clone.rst`). Release 1.0 (b2a4eb2)
+missed the stage-slack spread (`runs/clean_release.rst`). The table below
+gives release 1.1's figures.
+
+### ECO 1 targets
+
+The ECO database's figures come from that partial sign-off run (`build/signoff/sabang_rsd_eco1`), `make eco1-own-checks` and the ECO stage's log.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Function, patched bench | every run passes | 12 of 12 runs (16 of 16 items); the workload's sums of reads equal the counted totals | sign-off run |
+| Failing case on release 1.1 | the sum of reads fails | CORRECTED reads add up to 2,127 against 97 counted; 4 of 12 runs fail | `runs/eco1.rst` |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass (both checks) | sign-off run |
+| Gate simulation | every run passes | 24 of 24 items | sign-off run |
+| Equivalence with the patched RTL's synthesis | every register | 6 of 6 items (12,270 registers) | sign-off run |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | 6 of 6 items, no change | sign-off run |
+| Setup and hold, both modes, SS and FF | 0 ps or more | slack check passes (36 items); flow extraction +19.2 ps setup, +2.3 ps hold | sign-off run, ECO stage |
+| Routing | no open, short or rule violation | **fails**: 4 corner-spacing violations on M3; no open or short | sign-off run |
+| DRC, LVS | clean | pass (3 and 7 items) | sign-off run |
+| Static drop, power | at most 2.5% per rail | pass (2 and 4 items) | sign-off run |
+| ECO size | goals: 102 cells added, 0 removed, 0 moved, at most 207 nets rerouted | 102 logic cells added, 763 fill cells replaced by 776; 215 nets routed, so the nets goal of 207 (set before the nine held nets were added) will fail | ECO stage |
+| ECO stage time | a small fraction of the route (6,535 s) | 596 s to the routed and timed database, 391 s for the final report and GDS | ECO stage |
+| Own checks on the ECO database | pass | 7 of 7: SLVT 10.77%, stage spread 77.6 ps, 202 clones at most 23 loads, eight chains shift, read-restart proof | `make eco1-own-checks` |
+| Views | check passes, abstract equal to release 1.1's | views check passes; 187 of 187 pins equal, supply pins listed first | views check, `checks/lef_compare.py` |
+
+### Release 1.1 targets
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -64,9 +103,16 @@ The RTL was frozen at commit 19af122. The frozen outline is the one placed by th
 - Detailed routing to the end of the router's schedule in 1 h 41 min on 12 threads, with no violation.
 - ECO stage on the routed database: 12 regular-Vt swaps took extracted hold from -0.65 ps to +2.3 ps without changing a wire.
 - `make signoff` through GDS, the whole sign-off run and the own checks, and the hand-off views (`handoff/`), with their checks, the hand-off report (`doc/handoff.rst`) and integration notes (`doc/integration.rst`).
+- ECO 1 (release 1.2): specification of the change with every case where two events meet on a counter, RTL, bench and interface patches in `eco/`, the failing case shown on the release 1.1 RTL (the workload's sum of CORRECTED reads is 2,127 against 97 counted), directed checks in the existing runs, a proof of the read restart (`checks/counter_read.sh`), the ECO stage (102 gates, 215 nets routed, 596 s to the routed and timed database), its own checks (7 of 7 pass) and the release 1.2 views (`handoff/eco1/`).
 
 ### Open
 
+- Release 1.2 sign-off: the routing check fails on 4 corner-spacing violations on M3 (`signoff/pending`), the nets-rerouted goal of 207 is below the 215 nets that the stage now routes, and the rtl, goals, faults and record checks of the recorded run had not finished at this commit.
+- `make signoff` of the release 1.2 commit from a clean checkout has not been run, nor the release run of `signoff/sabang_rsd_eco1.toml`. The release 1.1 sign-off run was not repeated on the rebuilt release 1.1 database, whose netlist equals the signed-off one.
+- A read at saturation is not reached by the bench (2^32 events); the proof covers it. The read sweeps that put a read's serve cycle on a count cycle were placed with a probe and depend on the crossing latency and codeword spacing. The proof reads some internal names and leaves resets and synchronizer timing out.
+- The ECO route holds every other net as a special net, against which the router checks no corner spacing. The nine held nets that the first route met at a convex corner are now routed with the change; a later change can meet others, which only sign-off's routing check shows.
+- The ECO's buffer branch writes a placed repair for one more route but has not run, since the ECO database met timing without a repair (setup +19.2 ps, hold +2.3 ps in the flow's own extraction).
+- The release 1.2 abstract holds the same pins, shapes and obstructions as release 1.1's but lists the supply pins first, so the files are not byte-equal (`checks/lef_compare.py`).
 - The ECO's buffer-and-reroute branch has not run to its end. Its first use stopped on a layer option, since fixed, and on incremental timing that read -769 ps where a fresh session read +19.2 ps, since replaced by a full update after each round of swaps.
 - Route time is 1 h 41 min in the router, and the first pass still leaves about 15,700 violations, three quarters of them end-of-line keep-out markers on M2 and recheck markers on M2 and M3. They were counted by kind, not by region, and the M4 and M6 derates did not lower them.
 - A second mutant draw (`--seed 2`) catches 25 of 30 (83.3%), below the 85% bar, and 15 of 20 in control logic (`runs/bench_reset.rst`). The five survivors of the whole draw (an unread bit of the preset word, the S2 stage gate held open, the 64x28 access gate during reset, a step compare shadowed by a later step, and the validity of sorted entry 46) are argued from the RTL to change no output at the ports, but the command's proofs did not finish within their time. Its proofs depend on machine load: control mutant 98 was proved equivalent in one run and left undecided in the next, and the default draw read 27 of 30 on the release 1.0 build and 26 of 30 on this one with the same RTL and bench reach.
@@ -86,7 +132,8 @@ The RTL was frozen at commit 19af122. The frozen outline is the one placed by th
 | `checks/` | the project's own checks (four-state reset simulation, scan shift, floorplan and layout targets) |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface, design review, hand-off report, integration notes |
-| `handoff/` | released abstract LEF, SS and FF Liberty models and the SDC of each mode, written by `make release-views` |
+| `handoff/` | released abstract LEF, SS and FF Liberty models and the SDC of each mode, written by `make release-views` (release 1.1) and `make eco1-release-views` (release 1.2, in `handoff/eco1/`) |
+| `eco/` | ECO 1: RTL, bench and interface patches, the ECO stage scripts and the route of its touched nets |
 | `runs/` | run table, run records and report excerpts |
 
 ## Tools and commands
@@ -97,7 +144,7 @@ Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used, read in place.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the model cross-check, the flow through placement, the early sign-off on the placed database and the floorplan check |
+| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the model cross-check, the flow through placement, the early sign-off on the placed database and the floorplan check, and beside them the patched copy's lock, design and bench and the read-restart proof |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | flow stages, each redone only when its inputs' content changes; times go to `build/flow/stage_times.txt`. `make eco` extracts and times the routed database and repairs it only on a miss (regular-Vt swaps first, then buffers and a reroute of the touched nets) |
 | `make signoff` | the flow to GDS and the views, then `signoff run signoff/sabang_rsd.toml -j 11 --record` (figures to `runs/signoff.csv`) and the project's own checks on the final database (`make own-checks`); the stage times follow. `make signoff-release` runs `signoff run signoff/sabang_rsd.toml --release` after a recorded run, since the command refuses both flags together |
 | `make sources` | writes the bump feed points of `signoff/power_sources.toml` from the floorplan's grid |
@@ -105,6 +152,8 @@ Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used, read in place.
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, a Liberty model per corner written in a session of its own from the SDC without input driving cells, netlist, SPEF and the SDC of each mode |
 | `make views-check` | the views against the layout (`checks/views_check.py`: pin plan, keep-out, supply layers, each model's setup, hold and clock-to-output against its own timing session and the port budgets), the clock insertion delay at SS and FF (`checks/clock_insertion.tcl`) and the hand-off report's tables (`checks/handoff_tables.py`) |
 | `make release-views` | copies the abstract, both Liberty models and both mode constraints into `handoff/`, which sign-off holds equal to the views just built |
+| `make eco1-source`, `make eco1-synth`, `make eco1` | the patched copy under `build/eco1/src`, its synthesis (the equivalence reference) and the ECO stage on the release 1.1 final database, each redone only when its inputs' content changes |
+| `make eco1-views`, `make eco1-views-check`, `make eco1-release-views`, `make eco1-signoff-run`, `make eco1-signoff-release`, `make eco1-own-checks`, `make eco1-bench` | the same steps for the ECO database and `signoff/sabang_rsd_eco1.toml`; `make signoff` runs both configurations' recorded runs side by side and both sets of own checks |
 | `make bench`, `make mutants`, `make crosscheck`, `make xprop`, `make early`, `make check` | the steps of `make ci` one at a time |
 
 The build of the signed-off database started from an empty build folder at 0ac30c2 (`runs/stage_clone.rst`). Its flow stages took 10,521 s to GDS (the stopped first ECO run aside), and the sign-off run 2,336 s.
