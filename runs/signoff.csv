@@ -13,3 +13,17 @@ sabang_rsd,setup_slack_ns,0.019174
 sabang_rsd,synth_cells,72178
 sabang_rsd,timed_endpoints,64476
 sabang_rsd,wire_length_um,408131
+sabang_rsd_eco1,bench_decode_interval,2102
+sabang_rsd_eco1,cell_area_um2,11232.8
+sabang_rsd_eco1,core_area_um2,26967.2
+sabang_rsd_eco1,die_area_um2,28576.8
+sabang_rsd_eco1,excepted_endpoints,13536
+sabang_rsd_eco1,exceptions,13
+sabang_rsd_eco1,hold_slack_ns,0.005416
+sabang_rsd_eco1,max_delays_ns,0.9375
+sabang_rsd_eco1,period_ns,0.9375
+sabang_rsd_eco1,power_mw,31.5375
+sabang_rsd_eco1,setup_slack_ns,0.019175
+sabang_rsd_eco1,synth_cells,72223
+sabang_rsd_eco1,timed_endpoints,64476
+sabang_rsd_eco1,wire_length_um,408662

@@ -24,7 +24,7 @@ the release 1.1 final database. Release 1.1's sources and scripts are as they
 were, and its database, rebuilt at 4449acb from an empty build folder in a
 clean clone, gave the same final netlist byte for byte.
 
-**Release 1.2 is not signed off.** The recorded sign-off run of `signoff/sabang_rsd_eco1.toml` on the ECO database (built with the ECO scripts of 9bd69b2, views committed at 1946add) was still running when this README was written. Of its finished checks, 24 passed and one failed: routing, with 4 convex corners on M3 closer than the 20 nm corner spacing, which stands in `signoff/pending` with its cause. The rtl, goals, faults and record checks had not finished, so no figure of this run is in `runs/signoff.csv` yet. The own checks pass on the ECO database (7 of 7, the read-restart proof among them), and the views check passes on the ECO views.
+**Release 1.2 is not signed off.** The recorded sign-off run of `signoff/sabang_rsd_eco1.toml` on the ECO database (built with the ECO scripts of 9bd69b2, views committed at 1946add, run at 8e7a3aa) ended in SIGNOFF FAIL with 29 checks passed and two failed: routing, with 4 convex corners on M3 closer than the 20 nm corner spacing, and the nets-rerouted goal (215 against 207). Both stand in `signoff/pending` with their causes. Setup is +19.2 ps and hold +5.4 ps, netlist against the patched RTL passes 7 of 7, and 3 of 3 planted faults were caught. Its figures are in `runs/signoff.csv`. The own checks pass on the ECO database (7 of 7, the read-restart proof among them), and the views check passes on the ECO views.
 
 Release 1.1 (73a3170) is **signed off**: its whole sign-off run ended in
 SIGNOFF PASS with 30 checks passed, the own checks passed on the same
@@ -35,7 +35,7 @@ gives release 1.1's figures.
 
 ### ECO 1 targets
 
-The ECO database's figures come from that partial sign-off run (`build/signoff/sabang_rsd_eco1`), `make eco1-own-checks` and the ECO stage's log.
+The ECO database's figures come from that sign-off run, `make eco1-own-checks` and the ECO stage's log.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -45,11 +45,11 @@ The ECO database's figures come from that partial sign-off run (`build/signoff/s
 | Gate simulation | every run passes | 24 of 24 items | sign-off run |
 | Equivalence with the patched RTL's synthesis | every register | 6 of 6 items (12,270 registers) | sign-off run |
 | Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | 6 of 6 items, no change | sign-off run |
-| Setup and hold, both modes, SS and FF | 0 ps or more | slack check passes (36 items); flow extraction +19.2 ps setup, +2.3 ps hold | sign-off run, ECO stage |
+| Setup and hold, both modes, SS and FF | 0 ps or more | +19.2 ps setup, +5.4 ps hold (36 items pass) | sign-off run |
 | Routing | no open, short or rule violation | **fails**: 4 corner-spacing violations on M3; no open or short | sign-off run |
 | DRC, LVS | clean | pass (3 and 7 items) | sign-off run |
 | Static drop, power | at most 2.5% per rail | pass (2 and 4 items) | sign-off run |
-| ECO size | goals: 102 cells added, 0 removed, 0 moved, at most 207 nets rerouted | 102 logic cells added, 763 fill cells replaced by 776; 215 nets routed, so the nets goal of 207 (set before the nine held nets were added) will fail | ECO stage |
+| ECO size | goals: 102 cells added, 0 removed, 0 moved, at most 207 nets rerouted | 102 logic cells added, 763 fill cells replaced by 776; 215 nets routed, so the goal of 207 (set before the nine held nets were added) fails | sign-off run, ECO stage |
 | ECO stage time | a small fraction of the route (6,535 s) | 596 s to the routed and timed database, 391 s for the final report and GDS | ECO stage |
 | Own checks on the ECO database | pass | 7 of 7: SLVT 10.77%, stage spread 77.6 ps, 202 clones at most 23 loads, eight chains shift, read-restart proof | `make eco1-own-checks` |
 | Views | check passes, abstract equal to release 1.1's | views check passes; 187 of 187 pins equal, supply pins listed first | views check, `checks/lef_compare.py` |
@@ -107,7 +107,7 @@ The RTL was frozen at commit 19af122. The frozen outline is the one placed by th
 
 ### Open
 
-- Release 1.2 sign-off: the routing check fails on 4 corner-spacing violations on M3 (`signoff/pending`), the nets-rerouted goal of 207 is below the 215 nets that the stage now routes, and the rtl, goals, faults and record checks of the recorded run had not finished at this commit.
+- Release 1.2 sign-off: the routing check fails on 4 corner-spacing violations on M3 (`signoff/pending`), the nets-rerouted goal of 207 is below the 215 nets that the stage now routes, both listed in `signoff/pending`.
 - `make signoff` of the release 1.2 commit from a clean checkout has not been run, nor the release run of `signoff/sabang_rsd_eco1.toml`. The release 1.1 sign-off run was not repeated on the rebuilt release 1.1 database, whose netlist equals the signed-off one.
 - A read at saturation is not reached by the bench (2^32 events); the proof covers it. The read sweeps that put a read's serve cycle on a count cycle were placed with a probe and depend on the crossing latency and codeword spacing. The proof reads some internal names and leaves resets and synchronizer timing out.
 - The ECO route holds every other net as a special net, against which the router checks no corner spacing. The nine held nets that the first route met at a convex corner are now routed with the change; a later change can meet others, which only sign-off's routing check shows.
