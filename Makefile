@@ -295,8 +295,8 @@ ECO1_VIEWS    = $(ECO1)/views
 ECO1_CONFIG   = signoff/sabang_rsd_eco1.toml
 ECO1_PATCHES  = eco/rtl.patch eco/bench.patch eco/doc.patch
 ECO1_COPIED   = rtl tb tests model doc flow constraints checks design.json Makefile
-ECO1_SCRIPTS  = eco/counter_read.tcl eco/def_nets.py eco/route_touched.tcl eco/def_to_db.tcl eco/repair.tcl \
-                eco/extract.tcl flow/scripts/fastroute.tcl flow/scripts/layer_rc.tcl
+ECO1_SCRIPTS  = eco/stage.sh eco/counter_read.tcl eco/def_nets.py eco/route_touched.tcl eco/def_to_db.tcl \
+                eco/route_check.tcl eco/repair.tcl eco/extract.tcl flow/scripts/fastroute.tcl flow/scripts/layer_rc.tcl
 ECO1_HANDOFF  = handoff/eco1
 
 # The ECO stage's route runs on 12 threads, like the block's, pinned so that
@@ -327,12 +327,12 @@ eco1-source:
 eco1-synth: eco1-source
 	$(MAKE) --no-print-directory -C $(ECO1_SOURCE) WORK=$(abspath $(ECO1)/synth) synth
 
-# ECO stage on the release 1.1 final database, then the final report and GDS.
-# The change is placed by counter_read.tcl. Its touched nets are routed with
-# every other net held (def_nets.py, route_touched.tcl) and spliced back, and
+# ECO stage on the release 1.1 final database (eco/stage.sh), then the final
+# report and GDS. The change is placed by counter_read.tcl. Its touched nets
+# are routed with every other net held and spliced back, the router's checker
+# sends the nets of any marker around them through another pass, and
 # repair.tcl times the result. A repair with buffers sends its nets through
 # the route once more.
-ECO1_STEP = ECO1_DIR=$(abspath eco) $(ORFS_ECO1) run RUN_SCRIPT=$(abspath eco/$(1).tcl) RUN_LOG_NAME_STEM=6_0_$(1)$(2)
 
 eco1: gds
 	@mkdir -p $(ECO1_RESULTS)
@@ -348,18 +348,8 @@ eco1: gds
 	  cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc && \
 	  tech_lef=$$($(ORFS_ECO1) print-TECH_LEF | sed -n 's/^TECH_LEF: //p') && test -f "$$tech_lef" && \
 	  start=$$(date +%s) && \
-	  $(call ECO1_STEP,counter_read,) && \
-	  for round in 1 2; do \
-	    python3 eco/def_nets.py hold $(ECO1_RESULTS)/6_0_placed.def $(ECO1_RESULTS)/6_0_touched.txt \
-	      $$tech_lef $(ECO1_RESULTS)/6_0_scratch.def && \
-	    $(call ECO1_STEP,route_touched,_$$round) && \
-	    python3 eco/def_nets.py splice $(ECO1_RESULTS)/6_0_placed.def $(ECO1_RESULTS)/6_0_scratch_routed.def \
-	      $(ECO1_RESULTS)/6_0_touched.txt $(ECO1_RESULTS)/6_0_routed.def && \
-	    $(call ECO1_STEP,def_to_db,_$$round) && \
-	    $(call ECO1_STEP,repair,_$$round) || exit 1; \
-	    if [ -f $(ECO1_RESULTS)/6_1_fill.odb ]; then break; fi; \
-	  done && \
-	  test -f $(ECO1_RESULTS)/6_1_fill.odb && \
+	  ECO1_ORFS="$(ORFS_ECO1)" ECO1_RESULTS=$(abspath $(ECO1_RESULTS)) TECH_LEF=$$tech_lef \
+	    bash eco/stage.sh && \
 	  echo "eco1: $$(( $$(date +%s) - start )) s" >> $(ECO1_WORK)/stage_times.txt && \
 	  start=$$(date +%s) && $(ORFS_ECO1) do-6_final.sdc do-6_report do-gds && \
 	  echo "eco1 final and gds: $$(( $$(date +%s) - start )) s" >> $(ECO1_WORK)/stage_times.txt && \

@@ -335,21 +335,8 @@ check_placement -verbose
 # Hand-over to the route
 # ============================================================================
 # The touched nets are the old next-state nets, whose load moved, the sources
-# with new loads and the new nets. Their old wires go, and route_touched.tcl
-# routes them with every other net held as it is.
-
-# The router checks no corner spacing against special nets. On the first
-# route of this change, sign-off's routing check found nine convex corners of
-# these held nets closer than 20 nm to new wires (M2 and M3), so they are
-# routed again with the change, as regular nets that the router checks.
-foreach name {_008290_ _008713_ _032346_ _008306_ _031740_ net6357 net7942 net7061
-              clknet_1_1__leaf_s2_gate.gate_leaf74_gclk} {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco1: no net $name"
-  }
-  dict set touched $name $net
-}
+# with new loads and the new nets. Their old wires go, and the route passes
+# of stage.sh route them with every other net held as it is.
 
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {

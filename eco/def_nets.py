@@ -7,8 +7,17 @@
 # is a special net. Its wiring becomes flush special wires and vias of the
 # same shapes, which the router keeps as they are and routes around.
 #
-#   def_nets.py hold   PLACED_DEF TOUCHED TECH_LEF SCRATCH_DEF
+#   def_nets.py hold   PLACED_DEF TOUCHED TECH_LEF SCRATCH_DEF [GUARDS]
 #   def_nets.py splice PLACED_DEF SCRATCH_ROUTED_DEF TOUCHED ROUTED_DEF
+#   def_nets.py box    ROUTED_DEF NETS MARGIN_UM
+#
+# TOUCHED lists the nets to route, one a line. PLACED_DEF is the placed
+# change, or a routed design whose listed nets are routed again. box prints
+# the box (database units) around the wiring of the listed nets, widened by
+# the margin, for route_check.tcl. GUARDS (from route_check.tcl) lists boxes,
+# one a line as NET LAYER X1 Y1 X2 Y2, that are added to held nets' special
+# wiring in the scratch design only, where the router checked no corner
+# spacing. Names are compared without DEF escapes.
 
 import re
 import sys
@@ -31,7 +40,11 @@ def read_entries(lines, section):
 
 
 def entry_name(entry):
-    return entry.split()[1]
+    return entry.split()[1].replace("\\", "")
+
+
+def read_names(file):
+    return {name.replace("\\", "") for name in open(file).read().split()}
 
 
 def split_routing(entry):
@@ -100,6 +113,18 @@ def non_default_widths(lines):
     return rules
 
 
+def flush(layer, box):
+    """A flush special wire that covers a box."""
+    x1, y1, x2, y2 = box
+    if x2 - x1 >= y2 - y1:
+        span = y2 - y1 + (y2 - y1) % 2
+        centre = (y1 + y2 + 1) // 2
+        return f"NEW {layer} {span} ( {x1} {centre} ) ( {x2} {centre} )"
+    span = x2 - x1 + (x2 - x1) % 2
+    centre = (x1 + x2 + 1) // 2
+    return f"NEW {layer} {span} ( {centre} {y1} ) ( {centre} {y2} )"
+
+
 def special_wiring(routing, widths, rule_widths, vias):
     """Flush special wires and vias with the shapes of regular wiring."""
     tokens = routing.replace("(", " ( ").replace(")", " ) ").split()
@@ -118,16 +143,6 @@ def special_wiring(routing, widths, rule_widths, vias):
             return (low, y1 - half, high, y1 + half)
         low, high = (y1 - e1, y2 + e2) if y1 <= y2 else (y2 - e2, y1 + e1)
         return (x1 - half, low, x1 + half, high)
-
-    def flush(box):
-        x1, y1, x2, y2 = box
-        if x2 - x1 >= y2 - y1:
-            span = y2 - y1 + (y2 - y1) % 2
-            centre = (y1 + y2 + 1) // 2
-            return f"NEW {layer} {span} ( {x1} {centre} ) ( {x2} {centre} )"
-        span = x2 - x1 + (x2 - x1) % 2
-        centre = (x1 + x2 + 1) // 2
-        return f"NEW {layer} {span} ( {centre} {y1} ) ( {centre} {y2} )"
 
     while index < len(tokens):
         token = tokens[index]
@@ -155,7 +170,7 @@ def special_wiring(routing, widths, rule_widths, vias):
             ext = int(values[2]) if len(values) > 2 else width // 2
             point = (x, y, ext)
             if last is not None:
-                statements.append(flush(rectangle(last, point)))
+                statements.append(flush(layer, rectangle(last, point)))
             last = point
             previous = (x, y)
             index = close + 1
@@ -164,7 +179,7 @@ def special_wiring(routing, widths, rule_widths, vias):
             close = tokens.index(")", index)
             dx1, dy1, dx2, dy2 = (int(value) for value in tokens[index + 2:close])
             x, y = previous
-            statements.append(flush((x + dx1, y + dy1, x + dx2, y + dy2)))
+            statements.append(flush(layer, (x + dx1, y + dy1, x + dx2, y + dy2)))
             index = close + 1
             continue
         if token == "VIRTUAL":
@@ -178,15 +193,35 @@ def special_wiring(routing, widths, rule_widths, vias):
         width = widths[layer] if not rule_widths else rule_widths.get(layer, widths[layer])
         last = (x, y, width // 2)
         index += 1
+    return statements
+
+
+def routed(statements):
+    """The routing statement of a list of NEW statements."""
     if not statements:
         return ""
-    statements[0] = "+ ROUTED" + statements[0][len("NEW"):]
-    return "\n      ".join(statements)
+    return "\n      ".join(["+ ROUTED" + statements[0][len("NEW"):]] + statements[1:])
 
 
-def hold(placed_def, touched_file, tech_lef, scratch_def):
+def read_guards(guards_file):
+    """Guard boxes of held nets: lines of net, layer and box in DEF units."""
+    guards = {}
+    for line in open(guards_file) if guards_file else []:
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 6:
+            raise SystemExit(f"def_nets: unread guard line: {line.strip()}")
+        net, layer = words[0].replace("\\", ""), words[1]
+        guards.setdefault(net, []).append(flush(layer, tuple(int(value) for value in words[2:])))
+    return guards
+
+
+def hold(placed_def, touched_file, tech_lef, scratch_def, guards_file=None):
     lines = open(placed_def).read().split("\n")
-    touched = set(open(touched_file).read().split())
+    touched = read_names(touched_file)
+    guards = read_guards(guards_file)
+    guarded = 0
     units = int(next(line.split()[3] for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
     widths = layer_widths(tech_lef, units)
     vias = via_layers(lines, tech_lef)
@@ -204,13 +239,15 @@ def hold(placed_def, touched_file, tech_lef, scratch_def):
         if name in touched:
             found.add(name)
             regular.append(head + " ;")
-        elif routing:
-            rule = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
-            wiring = special_wiring(routing, widths, rules[rule.group(1)] if rule else {}, vias)
-            head = re.sub(r"\s*\+ NONDEFAULTRULE \S+", "", head)
-            held.append(f"{head}\n      {wiring} ;" if wiring else head + " ;")
         else:
-            held.append(head + " ;")
+            rule = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
+            statements = special_wiring(routing, widths, rules[rule.group(1)] if rule else {}, vias) if routing else []
+            if name in guards:
+                statements += guards[name]
+                guarded += 1
+            head = re.sub(r"\s*\+ NONDEFAULTRULE \S+", "", head)
+            wiring = routed(statements)
+            held.append(f"{head}\n      {wiring} ;" if wiring else head + " ;")
     missing = touched - found
     if missing:
         raise SystemExit(f"def_nets: {len(missing)} touched nets not in the DEF, for example {sorted(missing)[0]}")
@@ -218,12 +255,15 @@ def hold(placed_def, touched_file, tech_lef, scratch_def):
     output = (lines[:special_start] + [f"SPECIALNETS {len(specials) + len(held)} ;"] + specials + held
               + lines[special_end:net_start] + [f"NETS {len(regular)} ;"] + regular + lines[net_end:])
     open(scratch_def, "w").write("\n".join(output))
-    print(f"def_nets: {len(found)} nets to route, {len(held)} held as special nets")
+    unknown = set(guards) - {entry_name(entry) for entry in nets}
+    if unknown:
+        raise SystemExit(f"def_nets: guard on {len(unknown)} nets not in the DEF, for example {sorted(unknown)[0]}")
+    print(f"def_nets: {len(found)} nets to route, {len(held)} held as special nets, {guarded} of them with guards")
 
 
 def splice(placed_def, routed_def, touched_file, output_def):
     lines = open(placed_def).read().split("\n")
-    touched = set(open(touched_file).read().split())
+    touched = read_names(touched_file)
     routed = {entry_name(entry): entry for entry in read_entries(open(routed_def).read().split("\n"), "NETS")[2]}
     net_start, net_end, nets = read_entries(lines, "NETS")
 
@@ -242,10 +282,30 @@ def splice(placed_def, routed_def, touched_file, output_def):
     print(f"def_nets: {len(touched)} routed nets spliced into {output_def}")
 
 
+def box(routed_def, nets_file, margin):
+    lines = open(routed_def).read().split("\n")
+    wanted = read_names(nets_file)
+    units = int(next(line.split()[3] for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
+    xs, ys = [], []
+    for entry in read_entries(lines, "NETS")[2]:
+        if entry_name(entry) not in wanted:
+            continue
+        routing = re.sub(r"RECT\s*\([^)]*\)", "", split_routing(entry)[1])
+        for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", routing):
+            xs.append(int(x))
+            ys.append(int(y))
+    if not xs:
+        raise SystemExit(f"def_nets: no wiring on the nets of {nets_file}")
+    widen = round(float(margin) * units)
+    print(min(xs) - widen, min(ys) - widen, max(xs) + widen, max(ys) + widen)
+
+
 if __name__ == "__main__":
     if sys.argv[1] == "hold":
-        hold(*sys.argv[2:6])
+        hold(*sys.argv[2:7])
     elif sys.argv[1] == "splice":
         splice(*sys.argv[2:6])
+    elif sys.argv[1] == "box":
+        box(*sys.argv[2:5])
     else:
         raise SystemExit(f"def_nets: unknown command {sys.argv[1]}")

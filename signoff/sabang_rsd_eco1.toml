@@ -61,10 +61,15 @@ figure = "cells_moved"
 max    = 0
 
 # The 102 new nets, the 76 old next-state nets whose load moves to a new
-# gate, and the 29 source nets that gain a load: 207 nets.
+# gate, and the 29 source nets that gain a load: 207 nets. The route holds
+# every other net as a special net, against which the router checks no corner
+# spacing, and the router's checker around the new wires (eco/route_check.tcl)
+# sends held nets that meet them at a corner on M2 through the route as well:
+# three on this change (_008290_, _008713_, _032346_; ECO stage log of the
+# commit that set this figure). 207 + 3 = 210 nets.
 [[goal]]
 figure = "nets_rerouted"
-max    = 207
+max    = 210
 
 # ============================================================================
 # Macros: the kit's fakeram views with the project's own models
