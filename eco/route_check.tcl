@@ -27,22 +27,21 @@
 set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/6_0_routed.odb
 set pass $::env(ECO1_PASS)
-set rerouted {}
-set channel [open $::env(RESULTS_DIR)/6_0_rerouted.txt]
-foreach name [split [read $channel] \n] {
-  if {$name ne ""} {
-    dict set rerouted [string map {\\ ""} $name] 1
+
+# Net names of a list file, one a line, without DEF escapes
+proc read_names {file} {
+  set names {}
+  set channel [open $file]
+  foreach name [split [read $channel] \n] {
+    if {$name ne ""} {
+      dict set names [string map {\\ ""} $name] 1
+    }
   }
+  close $channel
+  return $names
 }
-close $channel
-set route_set {}
-set channel [open $::env(RESULTS_DIR)/6_0_route_set.txt]
-foreach name [split [read $channel] \n] {
-  if {$name ne ""} {
-    dict set route_set [string map {\\ ""} $name] 1
-  }
-}
-close $channel
+set rerouted  [read_names $::env(RESULTS_DIR)/6_0_rerouted.txt]
+set route_set [read_names $::env(RESULTS_DIR)/6_0_route_set.txt]
 
 # Markers of a check_drc report: rule, layer, objects and box of each.
 proc read_markers {file} {
