@@ -202,4 +202,8 @@ then closes the gaps. The detailed router routes every regular net of a
 design from its guides, so the touched nets (the new nets, the old
 next-state nets and the sources with new loads) are routed in a scratch
 design in which every other net is a special net with its wiring, and their
-routes are spliced back into the layout.
+routes are spliced back into the layout. The router checks no corner spacing
+against special nets, so its own checker then runs around the new wires, and
+the nets at each convex corner that it marks are routed once more, with the
+held shape guarded, or on M2 with the held net routed too, until no marker is
+left (at most six passes).

@@ -118,12 +118,28 @@ the touched nets there, and their routes are spliced back and read into a new
 database (``eco/def_to_db.tcl``). ``eco/repair.tcl`` extracts it and times
 both corners, and repairs only a miss.
 
-The first such route left nine convex corners of held nets on M2 and M3
-closer than the 20 nm corner spacing to new wires, which sign-off's routing
-check found and the router did not, since it checks no corner spacing
-against special nets. Those nine held nets are now routed with the change.
-Corner guards around every held shape were tried and left 283 violations
-after three passes, since the guards also block legal wires past line ends.
+The router checks no corner spacing against special nets: the first such
+route left nine convex corners of held nets on M2 and M3 closer than the
+20 nm corner spacing to new wires, which sign-off's routing check found and
+the router did not. Two remedies did not serve. Corner guards around every
+held shape left 283 violations after three passes, since they also block
+legal wires past line ends. Routing the nine held nets with the change, by a
+hand-made list, left four new corners on M3 against their own neighbours
+(sign-off run at 8e7a3aa).
+
+The route now goes in passes (``eco/stage.sh``). After each splice,
+``eco/route_check.tcl`` runs the router's own checker (``drt::check_drc``) on
+the spliced database, in the box around every net rerouted so far, and checks
+each marker on a rerouted net once more in a 4 um box centred on it, since the
+checker also marks shapes cut at the edges of its own tiles. A marker found
+again sends the pass's own nets through another pass. Its held net stays where
+it is, with a guard (the marker's box widened by 10 nm) added to its shape in
+the scratch design only; on M2, where a guard shorts the new net's pin access,
+the held net goes through the pass as well. Rerouting the held nets on M3 too
+was tried first and moved the corners to their neighbours (9, 3, 6 and 2
+markers in four passes). The passes stop at six, and the router at 20
+iterations, so that a guard that no iteration can clear leaves its marker to
+the check.
 
 5 Results
 =========
