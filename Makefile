@@ -348,7 +348,8 @@ eco1: gds
 	  cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc && \
 	  tech_lef=$$($(ORFS_ECO1) print-TECH_LEF | sed -n 's/^TECH_LEF: //p') && test -f "$$tech_lef" && \
 	  start=$$(date +%s) && \
-	  ECO1_ORFS="$(ORFS_ECO1)" ECO1_RESULTS=$(abspath $(ECO1_RESULTS)) TECH_LEF=$$tech_lef \
+	  ECO1_ORFS="$(ORFS_ECO1)" ECO1_RESULTS=$(abspath $(ECO1_RESULTS)) \
+	  ECO1_LOGS=$(abspath $(ECO1_WORK))/logs/asap7/sabang_rsd/base TECH_LEF=$$tech_lef \
 	    bash eco/stage.sh && \
 	  echo "eco1: $$(( $$(date +%s) - start )) s" >> $(ECO1_WORK)/stage_times.txt && \
 	  start=$$(date +%s) && $(ORFS_ECO1) do-6_final.sdc do-6_report do-gds && \

@@ -5,6 +5,7 @@
 # Run by make eco1 in the results folder's flow, with
 #   ECO1_ORFS     the flow's make command for the ECO's work folder
 #   ECO1_RESULTS  its results folder, holding 6_0_start.odb and the SDCs
+#   ECO1_LOGS     its logs folder
 #   TECH_LEF      the technology LEF
 #
 # counter_read.tcl places the change and lists its touched nets. Each route
@@ -17,7 +18,7 @@
 # lists its nets for a second round of passes.
 set -euo pipefail
 
-: "${ECO1_ORFS:?}" "${ECO1_RESULTS:?}" "${TECH_LEF:?}"
+: "${ECO1_ORFS:?}" "${ECO1_RESULTS:?}" "${ECO1_LOGS:?}" "${TECH_LEF:?}"
 eco=$(cd "$(dirname "$0")" && pwd)
 results=$ECO1_RESULTS
 passes=6
@@ -26,6 +27,25 @@ step() {  # step SCRIPT LOG_SUFFIX [VAR=VALUE ...]
   local script=$1 suffix=$2
   shift 2
   env ECO1_DIR="$eco" "$@" $ECO1_ORFS run RUN_SCRIPT="$eco/$script.tcl" RUN_LOG_NAME_STEM="6_0_$script$suffix"
+}
+
+# The timer of the repair session has stopped with a segmentation fault in
+# its arrival update, once at 12 threads and once at one thread on a
+# database that another session at one thread had timed. Such a session is
+# started again, three times at most; any other failure stops the stage.
+repair() {  # repair ROUND
+  local attempt log
+  for attempt in 1 2 3; do
+    log="$ECO1_LOGS/6_0_repair_$1_$attempt.log"
+    if step repair "_$1_$attempt"; then
+      return 0
+    fi
+    if ! grep -q "^Signal 11 received" "$log"; then
+      return 1
+    fi
+    echo "eco1: repair session $attempt of round $1 stopped with a segmentation fault ($log)"
+  done
+  return 1
 }
 
 step counter_read ""
@@ -57,7 +77,7 @@ for round in 1 2; do
     cat "$results/6_0_conflicts.txt" >> "$results/6_0_rerouted.txt"
     cp "$results/6_0_routed.def" "$results/6_0_base.def"
   done
-  step repair "_$round"
+  repair "$round"
   if [ -f "$results/6_1_fill.odb" ]; then
     break
   fi
