@@ -437,3 +437,25 @@ the centre of each copy in die coordinates. It was written by
 +----------------------------------------+------------+-------+----------+----------+
 
 56 registers with 202 clones, at most 23 loads on a copy (limit 24): PASS. Source: final database.
+
+5 Release 1.2
+=============
+
+Release 1.2 is release 1.1 with one functional change made as an ECO on its
+routed database: a read of CORRECTED, FAILURES or DECODE_INTERVAL returns the
+value and restarts the register in the core cycle that serves it (the ECO's
+own document, sections 2 and 3). A write still clears, as before. Ports, pins,
+outline, latency, the output beats, the other registers and the reset values
+are those of release 1.1, and every placed cell, the clock tree and the scan
+chains of release 1.1 are where they were (sign-off's frozen check, 6 of 6).
+
+The ECO adds 102 gates in front of the 76 counter flip-flops and reroutes 210
+nets: the 207 that the change touches and three held nets on M2 that the
+router's checker found at a convex corner of new wires. Its views are in
+``handoff/eco1/``: the abstract has the same 187 pins, shapes and obstructions
+as release 1.1's, with the supply pins listed first, and the timing models and
+mode constraints were written again from the ECO database. Section 11 of the
+integration notes says what changes for the chip, and ``runs/eco1.rst`` gives
+the ECO's run and sign-off. One ``make signoff`` of 65370a6 gave SIGNOFF PASS
+on the ECO configuration (31 checks) and on release 1.1's (30 checks), with
+the own checks passing on both databases.

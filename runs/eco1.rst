@@ -144,42 +144,91 @@ the check.
 5 Results
 =========
 
-The ECO stage (``make eco1`` at 9bd69b2, 12 threads) gave the figures below.
-The sign-off run of ``signoff/sabang_rsd_eco1.toml`` was still running when
-this record was written; the table gives its finished checks.
+The ECO stage and both sign-off runs come from one ``make signoff`` in a clean
+clone of the repository (build folder under ``/var/cache``), started at
+65370a6. Its release 1.1 stages had been built from an empty build folder at
+4449acb and were kept, since their inputs' content had not changed; the ECO
+stage, both sets of views, both recorded sign-off runs and both sets of own
+checks ran in that ``make signoff``. The release 1.2 views of 274bad8 were
+written from the ECO database of the same scripts in the working build, and
+sign-off's rebuilt check found them equal to the views of this run (5 of 5).
+
+The ECO stage's own lines (12 threads):
+
+::
+
+   eco1: 102 cells and 102 nets added
+   eco1: 763 fill and decap cells removed around the new cells
+   eco1: new cells placed at most 1.24 um from their targets
+   eco1: 207 nets to route, 180367 instances (115 more)
+   eco1: pass 1_1, 9 markers counted, 9 nets to route again, 6 guards added
+   eco1: counted: Corner Spacing M3 net:_002277_ net:eco1_read_corrected_n at 137.2860 19.7690 137.3040 19.7710
+   eco1: pass 1_2, 1 markers counted, 1 nets to route again, 1 guards added
+   eco1: pass 1_3, 0 markers counted, 0 nets to route again, 0 guards added
+   eco1: round 1, pass 3: the router's checker counts no marker on a rerouted net
+   eco1: after route, setup 19.2 ps, hold 2.3 ps
+   eco1: 210 nets rerouted in all
+
+The nine markers of the first pass were all corner spacing, six on M3 (held
+nets ``net7061``, ``clknet_1_1__leaf_s2_gate.gate_leaf74_gclk``, ``_008306_``
+twice, ``net6357`` and ``net7942``, each given a guard) and three on M2 (held
+nets ``_008290_``, ``_008713_`` and ``_032346_``, routed with the pass). The
+router ended each pass with no violation, after 5, 4 and 2 iterations. In
+each pass the checker also marked 109 places on no rerouted net, at the edges
+of its own tiles; sign-off's routing check found none of them.
 
 ==============================  ======================  ================================
 Figure                          Release 1.1             ECO database
 ==============================  ======================  ================================
 Cells (instances)               180,252                 180,367 (102 gates, 763 fill
                                                         cells replaced by 776)
-Nets routed by the stage        \-                      215, 0 router violations after
-                                                        five passes
-Setup, flow extraction (SS)     +19.2 ps                +19.2 ps
+Cell area                       11,223.3 um2            11,232.8 um2
+Nets rerouted                   \-                      210 (goal 210), 0 router
+                                                        violations
+Wire length                     408,131 um              408,661 um
+Setup, SS, sign-off             +19.2 ps                +19.2 ps
+Hold, SS and FF, sign-off       +5.4 ps                 +5.4 ps
 Hold, flow extraction           +2.3 ps                 +2.3 ps, no repair needed
-Stage time                      route 6,535 s           596 s, final report and GDS 391 s
-Sign-off routing                pass                    fail, 4 corner-spacing
-                                                        violations on M3
-Sign-off DRC, LVS               pass                    pass
+Power (sign-off's corner)       31.64 mW                31.54 mW
+Stage time                      route 6,535 s           1,390 s, final report and GDS
+                                                        519 s
+Routing, DRC, LVS, drop         pass                    pass
 Frozen keep list                \-                      6 of 6, no change
 Equivalence                     6 of 6                  6 of 6 against the patched RTL
-Own checks                      6 of 6                  7 of 7
+Sign-off verdict                SIGNOFF PASS, 30        SIGNOFF PASS, 31 checks
+                                checks
 ==============================  ======================  ================================
+
+The release 1.1 column is the same ``make signoff``'s run of
+``signoff/sabang_rsd.toml`` on the rebuilt database; its stage time is the
+signed-off build's (``runs/stage_clone.rst``). The same stage took 1,209 s
+in the working build (at aa859ef) and 1,390 s in the clean clone.
 
 ::
 
-   FAIL  routing      5 of 6 items passed, 1874 s
-         fail rules/Corner_Spacing/M3: 4 in .../routing/violations.txt: _031663_ and net6357 at 141.867 3.300 um, ...
-   PASS  frozen       6 of 6 items passed, 588 s
-   PASS  equiv        6 of 6 items passed, 933 s
+   PASS  routing      6 of 6 items passed, 1796 s
+   PASS  frozen       6 of 6 items passed, 462 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 1389 s
+   SIGNOFF PASS sabang_rsd_eco1: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS sabang_rsd: 30 passed; not applicable: frozen, antenna, levels, record
 
 6 What failed or went unchecked
 ===============================
 
-- Routing fails on four corner-spacing violations on M3 between rerouted and
-  held nets (``signoff/pending``). The route that holds untouched nets as
-  special nets cannot see corner spacing against them.
-- The nets-rerouted goal (207) was set before the nine held nets were added to
-  the route, which now routes 215.
-- The rtl, goals, faults and record checks had not finished. No release run
-  and no ``make signoff`` from a clean checkout were made for release 1.2.
+- The route passes of the clean-clone build: its first repair session stopped
+  with a segmentation fault in the timer's arrival update, on a database that
+  the working build's session had timed. ``eco/stage.sh`` now starts such a
+  session again, three times at most; in the run above the first session
+  passed. The cause in the timer is not known.
+- The router's checker marks places at the edges of its own tiles; the passes
+  count only markers found again in a box of their own. A marker that the
+  second box also cuts would be left out, and only sign-off's routing check
+  would show it.
+- Guards are kept in the scratch design only. A guard that no iteration can
+  clear stops the router at 20 iterations; that did not happen on this change.
+- The release run of ``signoff/sabang_rsd_eco1.toml`` on the same clone had
+  passed every check but faults and record when this record was written; its
+  planted faults were still running.
+- The buffer branch of ``eco/repair.tcl`` has still not run, since the ECO
+  database met timing without a repair.

@@ -59,4 +59,8 @@ release 1.1, 73a3170            signoff         +19.2    0.0      +5.4 (FF,     
 ECO 1, 9bd69b2                  ECO stage,      +19.2    0.0      +2.3 (flow,     \-          4       \-          ``eco1.rst``
 (release 1.2 candidate)         sign-off run    (flow)            extracted)
                                 (partial)
+ECO 1 route passes, 65370a6     make signoff    +19.2    0.0      +5.4 (FF,       \-          0       11,232.8    ``eco1.rst``
+(release 1.2, clean clone)      in a clean                        extracted)
+                                clone; SIGNOFF
+                                PASS (both)
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================

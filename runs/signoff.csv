@@ -22,8 +22,8 @@ sabang_rsd_eco1,exceptions,13
 sabang_rsd_eco1,hold_slack_ns,0.005416
 sabang_rsd_eco1,max_delays_ns,0.9375
 sabang_rsd_eco1,period_ns,0.9375
-sabang_rsd_eco1,power_mw,31.5375
+sabang_rsd_eco1,power_mw,31.5374
 sabang_rsd_eco1,setup_slack_ns,0.019175
 sabang_rsd_eco1,synth_cells,72223
 sabang_rsd_eco1,timed_endpoints,64476
-sabang_rsd_eco1,wire_length_um,408662
+sabang_rsd_eco1,wire_length_um,408661
