@@ -458,4 +458,5 @@ mode constraints were written again from the ECO database. Section 11 of the
 integration notes says what changes for the chip, and ``runs/eco1.rst`` gives
 the ECO's run and sign-off. One ``make signoff`` of 65370a6 gave SIGNOFF PASS
 on the ECO configuration (31 checks) and on release 1.1's (30 checks), with
-the own checks passing on both databases.
+the own checks passing on both databases, and the release run of the ECO
+configuration passed with every planted fault caught and the record matched.

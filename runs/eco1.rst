@@ -213,6 +213,15 @@ in the working build (at aa859ef) and 1,390 s in the clean clone.
    SIGNOFF PASS sabang_rsd_eco1: 31 passed; not applicable: antenna, levels, record
    SIGNOFF PASS sabang_rsd: 30 passed; not applicable: frozen, antenna, levels, record
 
+The release run (``signoff run signoff/sabang_rsd_eco1.toml --release``, same
+clone and commit) followed:
+
+::
+
+   PASS  faults       4 of 4 items passed, 1993 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS sabang_rsd_eco1: 32 passed; not applicable: antenna, levels
+
 6 What failed or went unchecked
 ===============================
 
@@ -227,8 +236,5 @@ in the working build (at aa859ef) and 1,390 s in the clean clone.
   would show it.
 - Guards are kept in the scratch design only. A guard that no iteration can
   clear stops the router at 20 iterations; that did not happen on this change.
-- The release run of ``signoff/sabang_rsd_eco1.toml`` on the same clone had
-  passed every check but faults and record when this record was written; its
-  planted faults were still running.
 - The buffer branch of ``eco/repair.tcl`` has still not run, since the ECO
   database met timing without a repair.

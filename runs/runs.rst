@@ -62,5 +62,6 @@ ECO 1, 9bd69b2                  ECO stage,      +19.2    0.0      +2.3 (flow,   
 ECO 1 route passes, 65370a6     make signoff    +19.2    0.0      +5.4 (FF,       \-          0       11,232.8    ``eco1.rst``
 (release 1.2, clean clone)      in a clean                        extracted)
                                 clone; SIGNOFF
-                                PASS (both)
+                                PASS (both),
+                                --release PASS
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================

@@ -24,7 +24,7 @@ the release 1.1 final database. Release 1.1's sources and scripts are as they
 were, and its database, rebuilt at 4449acb from an empty build folder in a
 clean clone, gave the same final netlist byte for byte.
 
-**Release 1.2 (65370a6) is signed off.** One `make signoff` of 65370a6 in a clean clone gave SIGNOFF PASS on both configurations: `signoff/sabang_rsd_eco1.toml` on the ECO database with 31 checks passed, and `signoff/sabang_rsd.toml` on the release 1.1 database with 30 checks passed. The clone's release 1.1 stages had been built from an empty build folder at 4449acb and were kept, since their inputs' content had not changed; the ECO stage, the views, both recorded runs and the own checks ran in that `make signoff` (`runs/eco1.rst`, section 5). The release run of `signoff/sabang_rsd_eco1.toml` (`--release`, same clone and commit) had passed every check but faults and record when this README was written, with its planted faults still running; its verdict is not yet recorded here. The own checks pass on both databases: 6 of 6 on release 1.1 and 7 of 7 on the ECO database, the read-restart proof among them. The views check passes on the release 1.2 views (working build at aa859ef, views equal to the clean clone's by sign-off's rebuilt check). Figures are in `runs/signoff.csv`.
+**Release 1.2 (65370a6) is signed off.** One `make signoff` of 65370a6 in a clean clone gave SIGNOFF PASS on both configurations: `signoff/sabang_rsd_eco1.toml` on the ECO database with 31 checks passed, and `signoff/sabang_rsd.toml` on the release 1.1 database with 30 checks passed. The clone's release 1.1 stages had been built from an empty build folder at 4449acb and were kept, since their inputs' content had not changed; the ECO stage, the views, both recorded runs and the own checks ran in that `make signoff` (`runs/eco1.rst`, section 5). The release run of `signoff/sabang_rsd_eco1.toml` (`--release`, same clone and commit) then ended in SIGNOFF PASS with 32 checks passed: 4 of 4 planted faults caught (the release-only scan-link fault among them) and 16 of 16 figures matching the record. The own checks pass on both databases: 6 of 6 on release 1.1 and 7 of 7 on the ECO database, the read-restart proof among them. The views check passes on the release 1.2 views (working build at aa859ef, views equal to the clean clone's by sign-off's rebuilt check). Figures are in `runs/signoff.csv`.
 
 Release 1.1 (73a3170) is **signed off**: its whole sign-off run ended in
 SIGNOFF PASS with 30 checks passed, the own checks passed on the same
@@ -105,7 +105,7 @@ The RTL was frozen at commit 19af122. The frozen outline is the one placed by th
 - `make signoff` through GDS, the whole sign-off run and the own checks, and the hand-off views (`handoff/`), with their checks, the hand-off report (`doc/handoff.rst`) and integration notes (`doc/integration.rst`).
 - ECO 1 (release 1.2): specification of the change with every case where two events meet on a counter, RTL, bench and interface patches in `eco/`, the failing case shown on the release 1.1 RTL (the workload's sum of CORRECTED reads is 2,127 against 97 counted), directed checks in the existing runs, a proof of the read restart (`checks/counter_read.sh`), the ECO stage (102 gates, 210 nets rerouted in three route passes, 1,390 s to the routed and timed database), its own checks and the release 1.2 views (`handoff/eco1/`).
 - ECO route passes: the router's own checker runs around the new wires after each splice and sends the nets of each corner-spacing marker through another pass, since the router checks no corner spacing against the held nets (9 markers, then 1, then none). Sign-off's routing check passes on the ECO database.
-- Release 1.2: `make signoff` of 65370a6 in a clean clone, with SIGNOFF PASS on both configurations, and its recorded figures in `runs/signoff.csv`.
+- Release 1.2: `make signoff` of 65370a6 in a clean clone, with SIGNOFF PASS on both configurations, its recorded figures in `runs/signoff.csv`, and the release run of `signoff/sabang_rsd_eco1.toml` (SIGNOFF PASS, 32 checks, 4 of 4 faults caught, record 16 of 16).
 
 ### Open
 
