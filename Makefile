@@ -10,13 +10,15 @@ NUM_CORES := 8
 
 STAMPS    = $(WORK)/stamps
 RESULTS   = $(WORK)/results/asap7/sabang_rsd/base
+REPORTS   = $(WORK)/reports/asap7/sabang_rsd/base
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(CONFIG)) \
        WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(NUM_CORES)
 
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan_size.tcl scan_swap.tcl pins.tcl \
-                      macro_place.tcl blockages.tcl pdn.tcl pdn_mesh.tcl pdn_vias.tcl)
+                      macro_place.tcl blockages.tcl pdn.tcl post_pdn.tcl pdn_mesh.tcl pdn_vias.tcl \
+                      spare_cells.tcl)
 PLACE_SCRIPTS     = flow/scripts/clone.tcl flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl
 CTS_SCRIPTS       = flow/scripts/clock_prepare.tcl flow/scripts/clock_attach.tcl flow/scripts/post_cts.tcl
 ROUTE_SCRIPTS     = flow/scripts/fastroute.tcl flow/scripts/grt_layers.tcl
@@ -117,17 +119,15 @@ FINAL       = $(RESULTS)/6_final.odb
 FINAL_SPEF  = $(RESULTS)/6_final.spef
 XPROP       = checks/xprop.sh
 OWN         = build/own_checks
-OWN_CHECKS  = xprop scan_shift slvt_share stage_balance clone_loads floorplan
+OWN_CHECKS  = xprop scan_shift slvt_share stage_balance clone_loads floorplan counter_read spare_cells
 
 .PHONY: signoff signoff-run signoff-release own-checks sources picture views views-check release-views $(addprefix own-,$(OWN_CHECKS))
 
-# Both configurations' recorded runs go side by side, with the jobs shared.
-signoff: views eco1-views eco1-synth
+signoff: views
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=7 signoff-run eco1-signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
-	cat $(WORK)/stage_times.txt $(ECO1_WORK)/stage_times.txt; \
+	cat $(WORK)/stage_times.txt; \
 	exit $$status
 
 # The whole run writes its figures to runs/signoff.csv.
@@ -159,7 +159,7 @@ own-xprop:
 	bash $(XPROP)
 
 own-scan_shift:
-	bash checks/scan_shift.sh $(FINAL) $(WORK)/reports/asap7/sabang_rsd/base/scan_chains.rpt
+	bash checks/scan_shift.sh $(FINAL) $(REPORTS)/scan_chains.rpt
 
 own-slvt_share:
 	DATABASE=$(abspath $(FINAL)) openroad -no_init -no_splash -exit checks/slvt_share.tcl
@@ -170,6 +170,14 @@ own-stage_balance:
 
 own-clone_loads:
 	DATABASE=$(abspath $(FINAL)) openroad -no_init -no_splash -exit checks/clone_loads.tcl
+
+own-counter_read:
+	bash checks/counter_read.sh rtl
+
+own-spare_cells:
+	DATABASE=$(abspath $(FINAL)) SPARE_REPORT=$(abspath $(REPORTS)/spare_cells.rpt) \
+	  SCAN_CHAINS=$(abspath $(REPORTS)/scan_chains.rpt) \
+	  openroad -no_init -no_splash -exit checks/spare_cells.tcl
 
 own-floorplan:
 	$(ORFS) $(addprefix print-,$(SETTINGS)) > $(WORK)/flow_settings.txt
@@ -233,7 +241,7 @@ sources: floorplan
 SIGNOFF_CONFIG = signoff/sabang_rsd.toml
 PLACED         = $(RESULTS)/3_place.odb
 
-.PHONY: ci ci-eco1 bench mutants crosscheck early clones xprop
+.PHONY: ci bench mutants crosscheck early clones xprop
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
@@ -254,137 +262,14 @@ clones: place
 	DATABASE=$(abspath $(PLACED)) openroad -no_init -no_splash -exit checks/clone_loads.tcl
 
 # Each step runs even after an earlier one failed; the summary line counts them.
-# The patched copy's steps run beside the others, in the background.
-CI_STEPS      = mutants crosscheck xprop early check clones
-CI_ECO1_STEPS = eco1-bench own-counter_read
+CI_STEPS = mutants crosscheck xprop early check clones own-counter_read
 ci:
-	@mkdir -p build; \
-	$(MAKE) --no-print-directory ci-eco1 > build/ci_eco1.log 2>&1 & eco1=$$!; \
-	passed=0; failed=0; \
+	@mkdir -p build; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
-	wait $$eco1; cat build/ci_eco1.log; \
-	passed=$$((passed + $$(grep -c '^=== .* passed$$' build/ci_eco1.log))); \
-	failed=$$((failed + $$(grep -c '^=== .* FAILED$$' build/ci_eco1.log))); \
-	test $$(grep -c '^=== .* \(passed\|FAILED\)$$' build/ci_eco1.log) -eq $(words $(CI_ECO1_STEPS)) || failed=$$((failed + 1)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-eco1: eco1-source
-	@for step in $(CI_ECO1_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then echo "=== $$step passed"; \
-	  else echo "=== $$step FAILED"; fi; \
-	done
-
-# ----------------------------------------------------------------------------
-# ECO 1: counters restarted by their read (release 1.2)
-# ----------------------------------------------------------------------------
-# The release 1.1 sources stay as they are. The patches in eco/ are applied
-# to a copy under build/, whose synthesis is the equivalence reference, and
-# the ECO stage changes a copy of the 1.1 final database by script.
-ECO1          = build/eco1
-ECO1_SOURCE   = $(ECO1)/src
-ECO1_WORK     = $(ECO1)/flow
-ECO1_RESULTS  = $(ECO1_WORK)/results/asap7/sabang_rsd/base
-ECO1_FINAL    = $(ECO1_RESULTS)/6_final.odb
-ECO1_VIEWS    = $(ECO1)/views
-ECO1_CONFIG   = signoff/sabang_rsd_eco1.toml
-ECO1_PATCHES  = eco/rtl.patch eco/bench.patch eco/doc.patch
-ECO1_COPIED   = rtl tb tests model doc flow constraints checks design.json Makefile
-ECO1_SCRIPTS  = eco/stage.sh eco/counter_read.tcl eco/def_nets.py eco/route_touched.tcl eco/def_to_db.tcl \
-                eco/route_check.tcl eco/repair.tcl eco/extract.tcl flow/scripts/fastroute.tcl flow/scripts/layer_rc.tcl
-ECO1_HANDOFF  = handoff/eco1
-
-# The ECO stage's route runs on 12 threads, like the block's, pinned so that
-# it repeats exactly.
-ORFS_ECO1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(CONFIG)) \
-            WORK_HOME=$(abspath $(ECO1_WORK)) NUM_CORES=12
-
-.PHONY: eco1-source eco1-synth eco1 eco1-views eco1-views-check eco1-release-views \
-        eco1-signoff-run eco1-signoff-release eco1-own-checks eco1-bench own-counter_read
-
-# Patched copy, made again when a patch or a copied file changes
-eco1-source:
-	@mkdir -p $(ECO1)
-	@hash=$$({ for file in $(ECO1_PATCHES) eco/design.py $$(find $(ECO1_COPIED) -type f | sort); do \
-	           echo "$$file"; cat "$$file"; done; } | sha256sum | cut -c1-16); \
-	if [ "$$hash" = "$$(cat $(ECO1)/source.stamp 2>/dev/null)" ] && [ -f $(ECO1)/design.json ]; then \
-	  echo "eco1-source: inputs unchanged ($$hash)"; \
-	else \
-	  rm -rf $(ECO1_SOURCE) $(ECO1)/source.stamp && mkdir -p $(ECO1_SOURCE) && \
-	  cp -r $(ECO1_COPIED) $(ECO1_SOURCE)/ && \
-	  for patch in $(ECO1_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$patch || exit 1; done && \
-	  python3 eco/design.py $(ECO1_SOURCE) > $(ECO1)/design.json && \
-	  echo "$$hash" > $(ECO1)/source.stamp; \
-	fi
-
-# Equivalence reference: the copy's own synthesis stage, in a folder of its own
-eco1-synth: eco1-source
-	$(MAKE) --no-print-directory -C $(ECO1_SOURCE) WORK=$(abspath $(ECO1)/synth) synth
-
-# ECO stage on the release 1.1 final database (eco/stage.sh), then the final
-# report and GDS. The change is placed by counter_read.tcl. Its touched nets
-# are routed with every other net held and spliced back, the router's checker
-# sends the nets of any marker around them through another pass, and
-# repair.tcl times the result. A repair with buffers sends its nets through
-# the route once more.
-
-eco1: gds
-	@mkdir -p $(ECO1_RESULTS)
-	@hash=$$({ cat $(STAMPS)/gds; awk -v want='ECO' '$(SECTION_AWK)' flow/config.mk; \
-	           for file in $(ECO1_SCRIPTS); do echo "$$file"; cat "$$file"; done; } | sha256sum | cut -c1-16); \
-	if [ "$$hash" = "$$(cat $(ECO1)/stage.stamp 2>/dev/null)" ] && [ -f $(ECO1_RESULTS)/6_final.gds ]; then \
-	  echo "eco1: inputs unchanged ($$hash)"; \
-	else \
-	  rm -f $(ECO1)/stage.stamp $(ECO1_RESULTS)/6_* && \
-	  cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/6_0_start.odb && \
-	  cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_0_start.sdc && \
-	  cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc && \
-	  cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc && \
-	  tech_lef=$$($(ORFS_ECO1) print-TECH_LEF | sed -n 's/^TECH_LEF: //p') && test -f "$$tech_lef" && \
-	  start=$$(date +%s) && \
-	  ECO1_ORFS="$(ORFS_ECO1)" ECO1_RESULTS=$(abspath $(ECO1_RESULTS)) \
-	  ECO1_LOGS=$(abspath $(ECO1_WORK))/logs/asap7/sabang_rsd/base TECH_LEF=$$tech_lef \
-	    bash eco/stage.sh && \
-	  echo "eco1: $$(( $$(date +%s) - start )) s" >> $(ECO1_WORK)/stage_times.txt && \
-	  start=$$(date +%s) && $(ORFS_ECO1) do-6_final.sdc do-6_report do-gds && \
-	  echo "eco1 final and gds: $$(( $$(date +%s) - start )) s" >> $(ECO1_WORK)/stage_times.txt && \
-	  echo "$$hash" > $(ECO1)/stage.stamp; \
-	fi
-
-eco1-views: eco1
-	$(call write_views,$(ORFS_ECO1),$(ECO1_RESULTS),$(ECO1_VIEWS))
-
-eco1-views-check: eco1-views
-	python3 checks/views_check.py --views $(ECO1_VIEWS) --database $(ECO1_FINAL) \
-	  --spef $(ECO1_RESULTS)/6_final.spef --work $(ECO1)/checks/views
-	python3 checks/lef_compare.py $(HANDOFF)/sabang_rsd.lef $(ECO1_VIEWS)/sabang_rsd.lef
-
-eco1-release-views: eco1-views
-	@mkdir -p $(ECO1_HANDOFF)
-	cp $(addprefix $(ECO1_VIEWS)/sabang_rsd,.lef _slow.lib _fast.lib $(VIEW_MODES:%=_%.sdc)) $(ECO1_HANDOFF)/
-
-eco1-signoff-run:
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/sabang_rsd_eco1
-
-eco1-signoff-release:
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco1
-
-# The block's own checks on the ECO database, the copy's reset simulation and
-# the read-restart proof of the patched RTL
-eco1-own-checks: eco1-source
-	$(MAKE) --no-print-directory own-checks OWN=build/own_checks_eco1 FINAL=$(ECO1_FINAL) \
-	  FINAL_SPEF=$(ECO1_RESULTS)/6_final.spef XPROP=$(ECO1_SOURCE)/checks/xprop.sh \
-	  OWN_CHECKS="$(OWN_CHECKS) counter_read"
-
-own-counter_read:
-	bash checks/counter_read.sh $(ECO1_SOURCE)/rtl
-
-# Lock, design and bench of the patched copy, for CI
-eco1-bench: eco1-source
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff_eco1_bench

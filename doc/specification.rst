@@ -501,6 +501,106 @@ loads by location, leaving room for its scan successor and one inverter, is
 placed at the centre of its loads, is named ``<register>_clone<n>``, joins the
 scan chains and is listed in the run's clone report.
 
+
+7.5 Spare cells
+---------------
+
+Spare cells let a functional fix after tape-out be made in the metal layers
+alone: the new logic is wired from cells that are already on the die, and the
+base layers keep every cell and its place. They are placed in clusters, each
+the same, on a pattern over the free standard-cell area.
+
+**Content.** A fix on this block has so far looked like ECO 1 (release 1.2):
+102 gates of the kinds NOR2, NOR3, AND2, AND4, OR2, NAND2, AO21 and INV. The
+GF(2^10) arithmetic (syndromes, constant multipliers, the coordinate
+transform) is built from XOR networks, so a fix there needs XOR2 and XNOR2. A
+timing fix on a long net needs a buffer, and a new state bit a scan
+flip-flop. Each cluster holds, in three rows:
+
+.. spare cluster content
+
+=========================  =====  ===  ===========================================
+Cell                       Count  Row  Reason
+=========================  =====  ===  ===========================================
+SDFHx1_ASAP7_75t_L         2      1    a new state bit, or two; the chains' own
+                                       master, so a used spare keeps the scan
+                                       structure
+XOR2x1_ASAP7_75t_L         1      1    GF(2^10) addition and constant multiplies
+TIELOx1_ASAP7_75t_L        1      1    ties the row's inputs
+INVx2_ASAP7_75t_L          2      2    inversion, as in ECO 1
+NAND2x1_ASAP7_75t_L        2      2    general logic, as in ECO 1
+NOR2x1_ASAP7_75t_L         3      2    the kind that ECO 1 used most for events
+NOR3x1_ASAP7_75t_L         1      2    three-input event merge, as in ECO 1
+TIELOx1_ASAP7_75t_L        1      2    ties the row's inputs
+AND2x2_ASAP7_75t_L         1      3    general logic, as in ECO 1
+AND4x1_ASAP7_75t_L         1      3    a decode of four bits, as in ECO 1
+OR2x2_ASAP7_75t_L          1      3    general logic, as in ECO 1
+AO21x1_ASAP7_75t_L         2      3    select-or-hold of a register bit, as in
+                                       ECO 1's counters
+BUFx4_ASAP7_75t_L          2      3    a timing fix: a net split or a long net
+                                       rebuffered
+XNOR2x1_ASAP7_75t_L        1      3    GF(2^10) compare and inverted addition
+TIELOx1_ASAP7_75t_L        1      3    ties the row's inputs
+=========================  =====  ===  ===========================================
+
+That is 22 cells a cluster: 17 gates, 2 flip-flops and 3 tie cells, 8.1 um of
+row (2.6 um2). The gates take the smallest drive that the flow itself uses
+(the ``xp`` sizes are barred in synthesis and repair), since a spare's load is
+a few local pins; the buffers are x4, enough for a net across a cluster's reach
+at the core period. Every spare cell is low-Vt (L), the flavour of the flow's
+flip-flops, taps, ties and clock buffers. A metal-only change cannot change a
+cell's threshold, so the spares carry the flavour that serves a fix on a timed
+path: regular-Vt gates would be slow for a setup fix, and super-low-Vt would add
+leakage on every spare for the rare fix that needs it. A wide change such as
+ECO 1, which rewrote 96 counter bits in one region, is beyond the spares of the
+two or three clusters in reach of any point and stays a change of the base
+layers.
+
+**Pattern.** The free standard-cell area is what the rows cover after the
+floorplan: the flow cuts them at the macros' halos and at the keep-out, and the
+placed taps and the keep-out's hard blockage are taken off. The pin channels
+between the codeword buffers keep their rows, since hold buffers are placed
+there, and get clusters like any other area. Cluster centres start on a
+checkerboard lattice: points 16 um apart in x and y from (8, 8) um off the
+core's south-west corner, of which those with an even sum of indices are kept.
+Its worst point lies exactly one pitch from the nearest centre in Manhattan
+distance (a corner of a lattice square whose other diagonal holds the two
+centres), where a square lattice of the same pitch would need twice the
+clusters for the same distance. Each centre moves to the nearest window, within
+6 um, where the whole cluster (three rows of 3.5 um) fits on free sites; one
+with no such window, under a macro, is dropped. Every third row is then
+sampled every 1 um, and while a sample lies more than 18 um from every centre,
+a cluster is added at the worst sample. The 2 um between that 18 um and the
+requirement's 20 um covers the sampling (at most 0.5 um along a row and
+0.41 um across rows) and the difference between a sample and a cell's centre.
+On this floorplan the lattice gives 44 clusters of its 50 points and the fill
+adds 18, 62 in all (1,364 cells, 160.0 um2, about 1.4% of the cell area
+against the limit of 2%). The figures of a build are in its run record.
+
+**Ties, clock and scan.** One tie cell in each row of a cluster drives every
+input of its row; the outputs are left unconnected. A flip-flop's data input is
+tied the same way, its clock pin joins ``clk_core`` before the tree is built,
+so that the tree builder hangs it on a nearby leaf net, and its scan enable
+joins ``scan_en``, so that the stitcher puts it in the chain of its strip. A
+change that uses a spare flip-flop then rewires only its data input and
+output, and touches neither the tree nor the chains.
+
+**Kept.** The cells are created by ``flow/scripts/spare_cells.tcl`` at the end
+of the floorplan, after the taps and the grid and before global placement, so
+that the placer spreads the logic round them, the stitcher and the tree
+builder take them like any other cell, and they lie on the pattern rather than
+wherever placement leaves room. Put into free sites after placement, they would
+miss the pattern in the dense interpolation region. They are FIXED, so that no
+placement, legalisation or fill moves them, and dont_touch, so that no repair,
+resizing or buffer removal changes them; the flip-flops become dont_touch once
+the tree is built, since the tree builder cannot connect a dont_touch sink, and
+the ECO stage's threshold swap skips dont_touch cells. Their names begin with
+``spare_c<cluster>_``. The own check ``checks/spare_cells.tcl`` holds the final
+database to this section: the count by kind in each cluster against the table,
+every cell of its master at its place, inputs tied within the cluster and
+outputs open, the flip-flops on a leaf net, on ``scan_en`` and in a chain, the
+distance of every placed standard cell to a cluster centre and the area share.
+
 8 Timing
 ========
 

@@ -28,7 +28,7 @@ set_thread_count 1
 # so it runs in a session of its own on the written database.
 
 set routed_spef $::env(RESULTS_DIR)/6_0_routed.spef
-exec [info nameofexecutable] -no_init -no_splash -exit $::env(ECO1_DIR)/extract.tcl >@ stdout 2>@ stderr
+exec [info nameofexecutable] -no_init -no_splash -exit $::env(ECO_DIR)/extract.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
   read_spef -corner $corner $routed_spef
 }
@@ -36,7 +36,7 @@ foreach corner {slow fast} {
 proc report_slack {when} {
   set setup [worst_slack -max]
   set hold  [worst_slack -min]
-  puts "eco1: $when, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+  puts "eco: $when, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
   report_tns
   return [list $setup $hold]
 }
@@ -79,7 +79,7 @@ if {$hold_slack < 0} {
       lassign $swap inst master regular
       $inst swapMaster [$db findMaster $regular]
       dict set swapped $name "$master -> $regular"
-      puts "eco1: swap $name $master -> $regular"
+      puts "eco: swap $name $master -> $regular"
     }
     sta::delays_invalid
   }
@@ -127,13 +127,13 @@ if {$setup_slack < 0 || $hold_slack < 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  filler_placement -prefix ECO1_REPAIR_FILL_ $::env(FILL_CELLS)
+  filler_placement -prefix ECO_REPAIR_FILL_ $::env(FILL_CELLS)
   global_connect
 
   set channel [open $::env(RESULTS_DIR)/6_0_touched.txt w]
   puts $channel [join [lsort [dict keys $repaired]] \n]
   close $channel
-  puts "eco1: repair changed [llength $changed] cells, [dict size $repaired] nets to route again"
+  puts "eco: repair changed [llength $changed] cells, [dict size $repaired] nets to route again"
   orfs_write_db $::env(RESULTS_DIR)/6_0_placed.odb
   write_def $::env(RESULTS_DIR)/6_0_placed.def
   exit

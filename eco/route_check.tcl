@@ -4,7 +4,7 @@
 # route_touched.tcl routes the touched nets with every other net held as a
 # special net, and the router checks no corner spacing against special nets.
 # This session runs the router's own checker (drt::check_drc) on the spliced
-# database, in the box around every net rerouted so far (ECO1_CHECK_BOX, from
+# database, in the box around every net rerouted so far (ECO_CHECK_BOX, from
 # def_nets.py box), and lists the nets of each marker on a rerouted net. The
 # checker also marks shapes cut at the edges of its own tiles, so each such
 # marker is checked once more in a 4 um box centred on it, and only a marker
@@ -26,7 +26,7 @@
 
 set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/6_0_routed.odb
-set pass $::env(ECO1_PASS)
+set pass $::env(ECO_PASS)
 
 # Net names of a list file, one a line, without DEF escapes
 proc read_names {file} {
@@ -59,7 +59,7 @@ proc read_markers {file} {
       dict set marker layer $layer
       lappend markers $marker
     } elseif {[string trim $line] ne ""} {
-      error "eco1: unread line in $file: $line"
+      error "eco: unread line in $file: $line"
     }
   }
   close $channel
@@ -76,10 +76,10 @@ proc same_marker {a b} {
 }
 
 set units [[ord::get_db_block] getDbUnitsPerMicron]
-set report $::env(REPORTS_DIR)/6_0_eco1_check_$pass.rpt
-drt::check_drc -box $::env(ECO1_CHECK_BOX) -output_file $report -marker_name eco1_check_$pass
+set report $::env(REPORTS_DIR)/6_0_eco_check_$pass.rpt
+drt::check_drc -box $::env(ECO_CHECK_BOX) -output_file $report -marker_name eco_check_$pass
 set markers [read_markers $report]
-puts "eco1: pass $pass, the router's checker marks [llength $markers] places in [join $::env(ECO1_CHECK_BOX) { }]"
+puts "eco: pass $pass, the router's checker marks [llength $markers] places in [join $::env(ECO_CHECK_BOX) { }]"
 
 set conflicts {}
 set guards {}
@@ -106,9 +106,9 @@ foreach marker $markers {
   set y [expr {round(($y1 + $y2) / 2.0 * $units)}]
   set half [expr {2 * $units}]
   incr index
-  set again $::env(REPORTS_DIR)/6_0_eco1_check_${pass}_$index.rpt
+  set again $::env(REPORTS_DIR)/6_0_eco_check_${pass}_$index.rpt
   drt::check_drc -box [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] \
-    -output_file $again -marker_name eco1_check_${pass}_$index
+    -output_file $again -marker_name eco_check_${pass}_$index
   set found 0
   foreach other [read_markers $again] {
     if {[same_marker $marker $other]} {
@@ -116,11 +116,11 @@ foreach marker $markers {
     }
   }
   if {!$found} {
-    puts "eco1: not found again in its own box: [dict get $marker rule] [dict get $marker layer] [dict get $marker sources] at [dict get $marker box]"
+    puts "eco: not found again in its own box: [dict get $marker rule] [dict get $marker layer] [dict get $marker sources] at [dict get $marker box]"
     continue
   }
   incr counted
-  puts "eco1: counted: [dict get $marker rule] [dict get $marker layer] [dict get $marker sources] at [dict get $marker box]"
+  puts "eco: counted: [dict get $marker rule] [dict get $marker layer] [dict get $marker sources] at [dict get $marker box]"
   set moving {}
   foreach name $nets {
     if {[dict exists $route_set $name]} {
@@ -151,5 +151,5 @@ close $channel
 set channel [open $::env(RESULTS_DIR)/6_0_conflicts.txt w]
 puts -nonewline $channel [join [lsort [dict keys $conflicts]] \n]
 close $channel
-puts "eco1: pass $pass, $elsewhere markers on no rerouted net left out"
-puts "eco1: pass $pass, $counted markers counted, [dict size $conflicts] nets to route again, [llength $guards] guards added"
+puts "eco: pass $pass, $elsewhere markers on no rerouted net left out"
+puts "eco: pass $pass, $counted markers counted, [dict size $conflicts] nets to route again, [llength $guards] guards added"

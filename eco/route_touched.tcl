@@ -17,6 +17,6 @@ global_route -verbose
 # A guard of route_check.tcl can leave a marker that no iteration clears, so
 # the iterations stop at 20; the first pass of this change ended clean after
 # five, and route_check.tcl judges what is left.
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 20 -verbose 1
 
 write_def $::env(RESULTS_DIR)/6_0_scratch_routed.def

@@ -1,16 +1,21 @@
 #!/bin/bash
 # ----------------------------------------------------------------------------
-# stage.sh  ECO 1 stage on a copy of the release 1.1 final database
+# stage.sh  ECO stage on a copy of a routed final database
 # ----------------------------------------------------------------------------
-# Run by make eco1 in the results folder's flow, with
-#   ECO1_ORFS     the flow's make command for the ECO's work folder
-#   ECO1_RESULTS  its results folder, holding 6_0_start.odb and the SDCs
-#   ECO1_LOGS     its logs folder
-#   TECH_LEF      the technology LEF
+# The stage for a change made on a routed database, run in the results
+# folder's flow with
+#   ECO_CHANGE   the change script: it reads 6_0_start.odb, makes the netlist
+#                change, places it and writes 6_0_placed.odb and
+#                6_0_placed.def with the list of touched nets in
+#                6_0_touched.txt (release 1.2's eco/counter_read.tcl, at
+#                65370a6, is an example)
+#   ECO_ORFS     the flow's make command for the ECO's work folder
+#   ECO_RESULTS  its results folder, holding 6_0_start.odb and the SDCs
+#   ECO_LOGS     its logs folder
+#   TECH_LEF     the technology LEF
 #
-# counter_read.tcl places the change and lists its touched nets. Each route
-# pass holds every other net as it is (def_nets.py hold), routes the listed
-# nets (route_touched.tcl), splices them back (def_nets.py splice,
+# Each route pass holds every other net as it is (def_nets.py hold), routes
+# the listed nets (route_touched.tcl), splices them back (def_nets.py splice,
 # def_to_db.tcl) and runs the router's checker around every net rerouted so
 # far (route_check.tcl). The nets of a marker that the pass routed go through
 # one more pass, with a guard on the held nets' shapes at the marker, at most
@@ -18,15 +23,17 @@
 # lists its nets for a second round of passes.
 set -euo pipefail
 
-: "${ECO1_ORFS:?}" "${ECO1_RESULTS:?}" "${ECO1_LOGS:?}" "${TECH_LEF:?}"
+: "${ECO_CHANGE:?}" "${ECO_ORFS:?}" "${ECO_RESULTS:?}" "${ECO_LOGS:?}" "${TECH_LEF:?}"
 eco=$(cd "$(dirname "$0")" && pwd)
-results=$ECO1_RESULTS
+results=$ECO_RESULTS
 passes=6
 
-step() {  # step SCRIPT LOG_SUFFIX [VAR=VALUE ...]
-  local script=$1 suffix=$2
+step() {  # step SCRIPT LOG_SUFFIX [VAR=VALUE ...], SCRIPT in eco/ or a path
+  local script=$1 suffix=$2 path
   shift 2
-  env ECO1_DIR="$eco" "$@" $ECO1_ORFS run RUN_SCRIPT="$eco/$script.tcl" RUN_LOG_NAME_STEM="6_0_$script$suffix"
+  path=$eco/$script.tcl
+  [ -f "$path" ] || path=$(cd "$(dirname "$script")" && pwd)/$(basename "$script")
+  env ECO_DIR="$eco" "$@" $ECO_ORFS run RUN_SCRIPT="$path" RUN_LOG_NAME_STEM="6_0_$(basename "$script" .tcl)$suffix"
 }
 
 # The timer of the repair session has stopped with a segmentation fault in
@@ -36,19 +43,19 @@ step() {  # step SCRIPT LOG_SUFFIX [VAR=VALUE ...]
 repair() {  # repair ROUND
   local attempt log
   for attempt in 1 2 3; do
-    log="$ECO1_LOGS/6_0_repair_$1_$attempt.log"
+    log="$ECO_LOGS/6_0_repair_$1_$attempt.log"
     if step repair "_$1_$attempt"; then
       return 0
     fi
     if ! grep -q "^Signal 11 received" "$log"; then
       return 1
     fi
-    echo "eco1: repair session $attempt of round $1 stopped with a segmentation fault ($log)"
+    echo "eco: repair session $attempt of round $1 stopped with a segmentation fault ($log)"
   done
   return 1
 }
 
-step counter_read ""
+step "$ECO_CHANGE" ""
 : > "$results/6_0_rerouted.txt"
 for round in 1 2; do
   cp "$results/6_0_placed.def" "$results/6_0_base.def"
@@ -63,13 +70,13 @@ for round in 1 2; do
       "$results/6_0_route_set.txt" "$results/6_0_routed.def"
     step def_to_db "_${round}_$pass"
     box=$(python3 "$eco/def_nets.py" box "$results/6_0_routed.def" "$results/6_0_rerouted.txt" 1)
-    step route_check "_${round}_$pass" ECO1_PASS="${round}_$pass" ECO1_CHECK_BOX="$box"
+    step route_check "_${round}_$pass" ECO_PASS="${round}_$pass" ECO_CHECK_BOX="$box"
     if [ ! -s "$results/6_0_conflicts.txt" ]; then
-      echo "eco1: round $round, pass $pass: the router's checker counts no marker on a rerouted net"
+      echo "eco: round $round, pass $pass: the router's checker counts no marker on a rerouted net"
       break
     fi
     if [ "$pass" -eq "$passes" ]; then
-      echo "eco1: round $round: markers left on rerouted nets after $passes passes (6_0_conflicts.txt)"
+      echo "eco: round $round: markers left on rerouted nets after $passes passes (6_0_conflicts.txt)"
       break
     fi
     cp "$results/6_0_conflicts.txt" "$results/6_0_route_set.txt"
@@ -83,4 +90,4 @@ for round in 1 2; do
   fi
 done
 test -f "$results/6_1_fill.odb"
-echo "eco1: $(sort -u "$results/6_0_rerouted.txt" | grep -c .) nets rerouted in all"
+echo "eco: $(sort -u "$results/6_0_rerouted.txt" | grep -c .) nets rerouted in all"

@@ -56,7 +56,7 @@ export IO_CONSTRAINTS        = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/macro_place.tcl
 export POST_MACRO_PLACE_TCL  = $(FLOW_SCRIPTS)/blockages.tcl
 export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
-export POST_PDN_TCL          = $(FLOW_SCRIPTS)/pdn_mesh.tcl
+export POST_PDN_TCL          = $(FLOW_SCRIPTS)/post_pdn.tcl
 
 export MACRO_ROWS_HALO_X     = 2
 export MACRO_ROWS_HALO_Y     = 2

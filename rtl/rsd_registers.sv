@@ -22,7 +22,8 @@ module rsd_registers (
   input  logic        cw_fail,
   input  logic [5:0]  cw_count,
   input  logic [11:0] busy_max,
-  output logic        busy_clear
+  output logic        busy_clear,
+  output logic        busy_restart
 );
 
   // ==========================================================================
@@ -199,6 +200,9 @@ module rsd_registers (
   logic        clear_corrected;
   logic        clear_failures;
   logic        clear_interval;
+  logic        read_corrected;
+  logic        read_failures;
+  logic        read_interval;
   logic [31:0] corrected_q;
   logic [31:0] failures_q;
   logic [32:0] corrected_sum;
@@ -214,6 +218,12 @@ module rsd_registers (
   assign clear_corrected = serve & op_write_q & (op_select_q == SELECT_CORRECTED);
   assign clear_failures  = serve & op_write_q & (op_select_q == SELECT_FAILURES);
   assign clear_interval  = serve & op_write_q & (op_select_q == SELECT_DECODE_INTERVAL);
+
+  // A read restarts its counter in the serve cycle, the cycle that takes the
+  // snapshot below, so that each event falls in exactly one read period.
+  assign read_corrected = serve & ~op_write_q & (op_select_q == SELECT_CORRECTED);
+  assign read_failures  = serve & ~op_write_q & (op_select_q == SELECT_FAILURES);
+  assign read_interval  = serve & ~op_write_q & (op_select_q == SELECT_DECODE_INTERVAL);
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -243,13 +253,16 @@ module rsd_registers (
     end
   end
 
-  // Saturating counters, a clear wins over an increment
+  // Saturating counters. A clear wins over an increment. A read restarts the
+  // count with the increment of its serve cycle, which the snapshot leaves out.
   assign corrected_sum = {1'b0, corrected_q} + {27'd0, cw_count};
   assign failures_sum  = {1'b0, failures_q} + 33'd1;
 
   always_ff @(posedge clk_core) begin
     if (rst_core || clear_corrected) begin
       corrected_q <= 32'd0;
+    end else if (read_corrected) begin
+      corrected_q <= cw_out ? {26'd0, cw_count} : 32'd0;
     end else if (cw_out) begin
       corrected_q <= corrected_sum[32] ? 32'hFFFF_FFFF : corrected_sum[31:0];
     end
@@ -258,6 +271,8 @@ module rsd_registers (
   always_ff @(posedge clk_core) begin
     if (rst_core || clear_failures) begin
       failures_q <= 32'd0;
+    end else if (read_failures) begin
+      failures_q <= {31'd0, cw_out & cw_fail};
     end else if (cw_out && cw_fail) begin
       failures_q <= failures_sum[32] ? 32'hFFFF_FFFF : failures_sum[31:0];
     end
@@ -285,5 +300,8 @@ module rsd_registers (
   end
 
   assign busy_clear = busy_clear_q;
+
+  // DECODE_INTERVAL restart, in the serve cycle of its read
+  assign busy_restart = read_interval;
 
 endmodule

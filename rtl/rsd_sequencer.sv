@@ -15,6 +15,7 @@ module rsd_sequencer (
   input  logic        s2_done,
   input  logic        s3_done,
   input  logic        busy_clear,
+  input  logic        busy_restart,
 
   output logic        s1_start,
   output logic [2:0]  s1_buf,
@@ -222,7 +223,9 @@ module rsd_sequencer (
 
   // The busy times are merged into the maximum over three more cycles, one
   // compare per cycle. A clear empties the whole merge pipeline, so a done in
-  // the cycle of a clear is dropped.
+  // the cycle of a clear is dropped. A read restarts only the maximum: the
+  // busy time merged in the read's serve cycle starts the new period, and the
+  // times still in the merge pipeline follow into it.
   logic [11:0] s1_busy_q;
   logic [11:0] s2_busy_q;
   logic [11:0] s3_busy_q;
@@ -247,7 +250,11 @@ module rsd_sequencer (
       pair_q     <= (s1_busy_q > s2_busy_q) ? s1_busy_q : s2_busy_q;
       third_q    <= s3_busy_q;
       merged_q   <= (pair_q > third_q) ? pair_q : third_q;
-      busy_max_q <= (merged_q > busy_max_q) ? merged_q : busy_max_q;
+      if (busy_restart) begin
+        busy_max_q <= merged_q;
+      end else begin
+        busy_max_q <= (merged_q > busy_max_q) ? merged_q : busy_max_q;
+      end
     end
   end
 

@@ -61,6 +61,7 @@ module sabang_rsd #(
   logic               spacing_error;
   logic [11:0]        busy_max;
   logic               busy_clear;
+  logic               busy_restart;
 
   // Arrival
   logic               cw_done;
@@ -202,6 +203,7 @@ module sabang_rsd #(
     .s2_done    (s2_done),
     .s3_done    (s3_done),
     .busy_clear (busy_clear),
+    .busy_restart (busy_restart),
     .s1_start   (s1_start),
     .s1_buf     (s1_buf),
     .s1_half    (s1_half),
@@ -367,7 +369,8 @@ module sabang_rsd #(
     .cw_fail       (cw_fail),
     .cw_count      (cw_count),
     .busy_max      (busy_max),
-    .busy_clear    (busy_clear)
+    .busy_clear    (busy_clear),
+    .busy_restart  (busy_restart)
   );
 
   // ==========================================================================

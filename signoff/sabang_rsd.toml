@@ -162,6 +162,28 @@ says    = "SCAN SHIFT FAIL"
 needs   = ["build/flow/results/asap7/sabang_rsd/base/3_place.odb"]
 release = true
 
+# A read that restarts CORRECTED from 0 and drops its serve cycle's count
+[[fault]]
+name  = "restart_drops_event"
+patch = "tests/faults/restart_drops_event.patch"
+fails = "bench"
+
+[[fault]]
+name    = "restart_drops_event_proof"
+patch   = "tests/faults/restart_drops_event.patch"
+command = "bash checks/counter_read.sh rtl"
+says    = "COUNTER READ FAIL"
+
+# A spare cell moved off its place by legalisation
+[[fault]]
+name    = "spare_moved"
+build   = "DATABASE=build/flow/results/asap7/sabang_rsd/base/6_final.odb openroad -no_init -no_splash -exit tests/faults/spare_moved.tcl"
+command = "DATABASE=build/flow/results/asap7/sabang_rsd/base/6_final.odb SPARE_REPORT=build/flow/reports/asap7/sabang_rsd/base/spare_cells.rpt SCAN_CHAINS=build/flow/reports/asap7/sabang_rsd/base/scan_chains.rpt openroad -no_init -no_splash -exit checks/spare_cells.tcl"
+says    = "SPARE CELLS FAIL"
+needs   = ["build/flow/results/asap7/sabang_rsd/base/6_final.odb",
+           "build/flow/reports/asap7/sabang_rsd/base/spare_cells.rpt",
+           "build/flow/reports/asap7/sabang_rsd/base/scan_chains.rpt"]
+
 # ============================================================================
 # Registers that synthesis ties off
 # ============================================================================

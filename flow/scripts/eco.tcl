@@ -88,7 +88,7 @@ for {set round 0} {$round < 20} {incr round} {
       set master  [[$inst getMaster] getName]
       set regular [regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R}]
       set cell    [$inst getName]
-      if {$regular eq $master || [dict exists $swapped $cell]} {
+      if {$regular eq $master || [dict exists $swapped $cell] || [$inst isDoNotTouch]} {
         continue
       }
       if {[dict exists $candidates $cell]} {
