@@ -531,6 +531,7 @@ INVx2_ASAP7_75t_L          2      2    inversion, as in ECO 1
 NAND2x1_ASAP7_75t_L        2      2    general logic, as in ECO 1
 NOR2x1_ASAP7_75t_L         3      2    the kind that ECO 1 used most for events
 NOR3x1_ASAP7_75t_L         1      2    three-input event merge, as in ECO 1
+XOR2x1_ASAP7_75t_L         2      2    GF(2^10) addition and constant multiplies
 TIELOx1_ASAP7_75t_L        1      2    ties the row's inputs
 AND2x2_ASAP7_75t_L         1      3    general logic, as in ECO 1
 AND4x1_ASAP7_75t_L         1      3    a decode of four bits, as in ECO 1
@@ -539,22 +540,29 @@ AO21x1_ASAP7_75t_L         2      3    select-or-hold of a register bit, as in
                                        ECO 1's counters
 BUFx4_ASAP7_75t_L          2      3    a timing fix: a net split or a long net
                                        rebuffered
+XOR2x1_ASAP7_75t_L         1      3    GF(2^10) addition and constant multiplies
 XNOR2x1_ASAP7_75t_L        1      3    GF(2^10) compare and inverted addition
 TIELOx1_ASAP7_75t_L        1      3    ties the row's inputs
 =========================  =====  ===  ===========================================
 
-That is 22 cells a cluster: 17 gates, 2 flip-flops and 3 tie cells, 8.1 um of
-row (2.6 um2). The gates take the smallest drive that the flow itself uses
-(the ``xp`` sizes are barred in synthesis and repair), since a spare's load is
-a few local pins; the buffers are x4, enough for a net across a cluster's reach
-at the core period. Every spare cell is low-Vt (L), the flavour of the flow's
-flip-flops, taps, ties and clock buffers. A metal-only change cannot change a
-cell's threshold, so the spares carry the flavour that serves a fix on a timed
-path: regular-Vt gates would be slow for a setup fix, and super-low-Vt would add
-leakage on every spare for the rare fix that needs it. A wide change such as
-ECO 1, which rewrote 96 counter bits in one region, is beyond the spares of the
-two or three clusters in reach of any point and stays a change of the base
-layers.
+That is 25 cells a cluster: 20 gates, 2 flip-flops and 3 tie cells, 11.5 um of
+row in three rows of at most 4.1 um (3.1 um2). The gates take the x1 and x2
+drives that ECO 1 used, since a spare's load is a few local pins (the ``xp``
+sizes are barred in synthesis and repair); the buffers are x4, enough for a
+net across a cluster's reach at the core period. Every spare cell is low-Vt
+(L), the flavour of the flow's flip-flops, taps, ties and clock buffers. A
+metal-only change cannot change a cell's threshold, so the spares carry the
+flavour that serves a fix on a timed path: regular-Vt gates would be slow for
+a setup fix, and super-low-Vt would add leakage on every spare for the rare
+fix that needs it.
+
+The pattern guarantees one cluster within 20 um of every point. About half of
+the rows' sites have a second cluster within that distance, and a centre's
+nearest lattice neighbours lie 32 um away, so the content is sized for a fix
+served by one cluster. Five XOR-type gates cover a GF(2^10) term of up to five
+bits, or a parity or compare fix. A wider change, such as adding a full
+10-bit term or ECO 1, which rewrote 96 counter bits in one region, needs the
+clusters of a wider area or a change of the base layers.
 
 **Pattern.** The free standard-cell area is what the rows cover after the
 floorplan: the flow cuts them at the macros' halos and at the keep-out, and the
@@ -567,14 +575,14 @@ Its worst point lies exactly one pitch from the nearest centre in Manhattan
 distance (a corner of a lattice square whose other diagonal holds the two
 centres), where a square lattice of the same pitch would need twice the
 clusters for the same distance. Each centre moves to the nearest window, within
-6 um, where the whole cluster (three rows of 3.5 um) fits on free sites; one
+6 um, where the whole cluster (three rows of 4.1 um) fits on free sites; one
 with no such window, under a macro, is dropped. Every third row is then
 sampled every 1 um, and while a sample lies more than 18 um from every centre,
 a cluster is added at the worst sample. The 2 um between that 18 um and the
 requirement's 20 um covers the sampling (at most 0.5 um along a row and
 0.41 um across rows) and the difference between a sample and a cell's centre.
 On this floorplan the lattice gives 44 clusters of its 50 points and the fill
-adds 18, 62 in all (1,364 cells, 160.0 um2, about 1.4% of the cell area
+adds 18, 62 in all (1,550 cells, 192.5 um2, about 1.7% of the cell area
 against the limit of 2%). The figures of a build are in its run record.
 
 **Ties, clock and scan.** One tie cell in each row of a cluster drives every

@@ -39,8 +39,8 @@ set flavour L
 # Cluster content, three rows: the specification's table
 set cluster_rows {
   {SDFHx1 SDFHx1 XOR2x1 TIELOx1}
-  {INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 NOR3x1 TIELOx1}
-  {AND2x2 AND4x1 OR2x2 AO21x1 AO21x1 BUFx4 BUFx4 XNOR2x1 TIELOx1}
+  {INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 NOR3x1 XOR2x1 XOR2x1 TIELOx1}
+  {AND2x2 AND4x1 OR2x2 AO21x1 AO21x1 BUFx4 BUFx4 XOR2x1 XNOR2x1 TIELOx1}
 }
 
 proc um {value} { return [expr {round($value * $::spare_dbu)}] }
@@ -224,12 +224,12 @@ set from_lattice [llength $::spare_clusters]
 # Samples along every row, and the distance of the worst to its nearest centre
 set samples {}
 set level_index 0
-dict for {y row_segments} $segments {
+foreach y $levels {
   if {[incr level_index] % 3 != 1 && $y != [lindex $levels end]} {
     continue
   }
   set yc [expr {$y + $row_height / 2}]
-  foreach segment $row_segments {
+  foreach segment [dict get $segments $y] {
     lassign $segment x1 x2
     for {set x $x1} {$x < $x2} {incr x [um $step]} {
       lappend samples [list $x $yc]
