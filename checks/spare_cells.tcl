@@ -2,7 +2,7 @@
 # spare_cells.tcl  Own check of the spare-cell clusters on a placed database
 # ----------------------------------------------------------------------------
 # Usage: DATABASE=x.odb SPARE_REPORT=spare_cells.rpt [SCAN_CHAINS=scan_chains.rpt]
-#        openroad -no_init -no_splash -exit checks/spare_cells.tcl
+#        [SPARE_USED=names.txt] openroad -no_init -no_splash -exit checks/spare_cells.tcl
 #
 # Against the specification (doc/specification.rst, section "Spare cells"):
 # - every cluster holds the content of the specification's table, kind by
@@ -12,9 +12,12 @@
 #   dont_touch, and no spare cell is missing or added;
 # - every input but a flip-flop's clock, scan enable and scan input is driven
 #   by a tie cell of its own cluster, which drives nothing else, and every
-#   output but a flip-flop's scan output is open;
+#   output but a flip-flop's scan output is open, except on the spare cells
+#   that SPARE_USED lists as taken by a change;
 # - every spare flip-flop is clocked from a clock-tree net that also clocks
-#   other registers, sees scan_en through repeaters, and is in a chain;
+#   design registers, sees scan_en through repeaters, takes its scan input
+#   from a scan flip-flop or a scan-in buffer, and drives only the next scan
+#   input or a scan-out buffer, and is in a chain of the chain report;
 # - every placed standard cell (fill and taps aside) lies within the
 #   specified distance of a cluster centre (Manhattan, cell centre to the
 #   centre of the cluster's bounding box);
@@ -106,6 +109,21 @@ close $handle
 if {[dict size $placed] == 0} {
   puts "SPARE CELLS FAIL: the placement report lists no spare cell"
   exit 1
+}
+
+set used [dict create]
+if {[info exists ::env(SPARE_USED)]} {
+  if {![file exists $::env(SPARE_USED)]} {
+    puts "SPARE CELLS FAIL: no list of used spares at $::env(SPARE_USED)"
+    exit 1
+  }
+  set handle [open $::env(SPARE_USED)]
+  foreach name [split [read $handle] "\n"] {
+    if {[string trim $name] ne "" && ![string match "#*" $name]} {
+      dict set used [string trim $name] 1
+    }
+  }
+  close $handle
 }
 
 set chained [dict create]
@@ -244,6 +262,9 @@ dict for {cluster members} $clusters {
 
     # Pins
     set is_flop [string match SDFH* $master]
+    if {[dict exists $used $name]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
         continue
@@ -255,8 +276,23 @@ dict for {cluster members} $clusters {
           continue
         }
         if {$is_flop && $pin eq "QN"} {
-          if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-            fail "$name/QN drives no scan successor"
+          set loads {}
+          if {$net ne "NULL"} {
+            foreach load [$net getITerms] {
+              if {[$load isInputSignal]} {
+                lappend loads $load
+              }
+            }
+          }
+          if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+            fail "$name/QN drives [llength $loads] pins, not only the next scan input"
+            continue
+          }
+          set load [lindex $loads 0]
+          set next [$load getInst]
+          if {!([[$load getMTerm] getName] eq "SI" && [$next findITerm SE] ne "NULL")
+              && ![string match scan_out_buffer* [$next getName]]} {
+            fail "$name/QN drives [$next getName]/[[$load getMTerm] getName], not a scan input"
           }
           continue
         }
@@ -273,7 +309,8 @@ dict for {cluster members} $clusters {
         set driver [driver_of $net]
         set sinks 0
         foreach load [$net getITerms] {
-          if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK" && [$load getInst] ne $inst} {
+          if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"
+              && ![string match spare_* [[$load getInst] getName]]} {
             incr sinks
           }
         }
@@ -289,6 +326,13 @@ dict for {cluster members} $clusters {
         continue
       }
       if {$is_flop && $pin eq "SI"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+          fail "$name/SI is undriven"
+        } elseif {!([[$driver getMTerm] getName] eq "QN" && [[$driver getInst] findITerm SE] ne "NULL")
+                  && ![string match scan_in_buffer* [[$driver getInst] getName]]} {
+          fail "$name/SI is driven by [[$driver getInst] getName], not by the chain"
+        }
         if {[dict size $chained] > 0 && ![dict exists $chained $name]} {
           fail "$name is in no scan chain"
         }

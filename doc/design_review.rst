@@ -256,3 +256,79 @@ checks.
      - The README shows the final database of the clean build, and its
        record gives the worst setup path at SS and hold path at FF. Closed.
      - ``clean_release.rst``
+
+3 Spare-cell findings
+=====================
+
+The spare-cell plan of release 1.3 (specification, section 7.5) was reviewed
+before the full build, from the requirements and the plan, with the placement
+script run on copies of the floorplan and of the globally placed database.
+The following table gives each finding and what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - S1
+     - The plan claimed two or three clusters in reach of any point. Over
+       every site of every row, 46.7% have exactly one cluster centre
+       within 20 um, 41.9% two and 11.4% three or more; a centre's nearest
+       lattice neighbours lie 32 um away.
+     - moderate
+     - The specification now promises one cluster in reach and sizes the
+       content for a fix served by one cluster. Closed.
+     - specification, section 7.5
+   * - S2
+     - One XOR2 and one XNOR2 a cluster could not carry the GF(2^10) fix
+       that was their reason: a 10-bit term needs ten, and at half the area
+       only one cluster is in reach.
+     - moderate
+     - A cluster holds four XOR2 and one XNOR2 (192.5 um2 in all, against
+       160.0), and the specification states that a term wider than five
+       bits needs the clusters of a wider area or the base layers. Closed.
+     - spare-cell own check (count by kind)
+   * - S3
+     - The next change's database would fail the own check, since a used
+       spare has a connected output. The ECO stage's DEF round trip drops
+       dont_touch (all 1,364 spares came back without it), and its repair's
+       threshold swap had no dont_touch test, so it could swap a spare
+       flip-flop on a scan hold path.
+     - moderate
+     - The check takes a list of used spares (SPARE_USED), which skip the
+       tie and open-output tests. The DEF reader of the ECO stage sets
+       dont_touch again on the spare cells and their tie nets, and the
+       repair's swap skips dont_touch cells, as the flow's ECO stage does.
+       The ECO stage still swaps thresholds, adds buffers and refills,
+       which are base-layer changes. A metal-only mode is left to the
+       change that first uses the spares. Open for that mode.
+     - spare-cell own check; ``eco/def_to_db.tcl``, ``eco/repair.tcl``
+   * - S4
+     - The coverage samples took every third row in the database's order,
+       which is not by height, so sampled rows lay up to 1.35 um apart
+       against the 0.81 um of the margin's argument. The true worst point
+       over every site was 18.01 um against 17.70 um reported.
+     - minor
+     - The samples walk the rows sorted by height. Closed.
+     - placement report of the build (worst sample)
+   * - S5
+     - The own check passed an extra functional load on a spare
+       flip-flop's scan output, read chain membership only from the chain
+       report, and could count the cluster's other spare flip-flop as the
+       leaf net's design register.
+     - minor
+     - The check requires an unused spare flip-flop's scan output to drive
+       exactly one scan input or a scan-out buffer, its scan input to come
+       from a scan flip-flop or a scan-in buffer, and its leaf net to clock
+       a design register. Closed.
+     - spare-cell own check
+   * - S6
+     - Two figures of the specification were wrong: a cluster's row length,
+       and INVx2 called the smallest inverter the flow uses.
+     - minor
+     - Corrected: INVx2 is kept as the inverter that ECO 1 used. Closed.
+     - specification, section 7.5

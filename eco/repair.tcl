@@ -62,7 +62,8 @@ if {$hold_slack < 0} {
         set inst    [sta::sta_to_db_inst [$pin instance]]
         set master  [[$inst getMaster] getName]
         set regular [regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R}]
-        if {$regular eq $master || [dict exists $swapped [$inst getName]] || [dict exists $candidates [$inst getName]]} {
+        if {$regular eq $master || [dict exists $swapped [$inst getName]] || [dict exists $candidates [$inst getName]]
+            || [$inst isDoNotTouch]} {
           continue
         }
         if {[get_property $pin slack_max] < $::env(ECO_SWAP_SETUP_RESERVE)} {
