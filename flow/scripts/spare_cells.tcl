@@ -290,6 +290,19 @@ set report [open $::env(REPORTS_DIR)/spare_cells.rpt w]
 puts $report "# spare_cells.tcl: one line a spare cell, written at the floorplan"
 puts $report [format "# %-22s %-22s %10s %10s %s" name master x_um y_um orient]
 
+# Supplies by hand: global_connect leaves dont_touch cells alone
+set supply_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    dict set supply_nets [$net getName] $net
+  }
+}
+foreach name {VDD VSS} {
+  if {![dict exists $supply_nets $name]} {
+    error "spare_cells: no supply net $name"
+  }
+}
+
 set index  0
 set counts [dict create]
 set area   0
@@ -331,6 +344,9 @@ foreach cluster [lsort -integer -index 3 [lsort -integer -index 2 $::spare_clust
     }
     foreach inst $instances {
       set master [$inst getMaster]
+      foreach name {VDD VSS} {
+        [$inst findITerm $name] connect [dict get $supply_nets $name]
+      }
       if {[string match TIELO* [$master getName]]} {
         [$inst findITerm L] connect $tie_net
         $inst setDoNotTouch 1
