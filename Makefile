@@ -226,7 +226,7 @@ release-views: views
 
 # Layout picture of the final database for the README
 picture: final
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(abspath $(FINAL)) PICTURE_PNG=$(abspath build/layout_final.png) \
+	QT_QPA_PLATFORM=offscreen PICTURE_HIGHLIGHT="spare_*" PICTURE_ODB=$(abspath $(FINAL)) PICTURE_PNG=$(abspath build/layout_final.png) \
 	  openroad -no_init -no_splash -exit flow/scripts/layout_picture.tcl
 	convert build/layout_final.png -resize 70% -colors 24 runs/layout_final.png
 
@@ -247,7 +247,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 crosscheck:
 	python3 model/crosscheck.py 4 7
@@ -261,15 +261,47 @@ early: place
 clones: place
 	DATABASE=$(abspath $(PLACED)) openroad -no_init -no_splash -exit checks/clone_loads.tcl
 
-# Each step runs even after an earlier one failed; the summary line counts them.
-CI_STEPS = mutants crosscheck xprop early check clones own-counter_read
+# Three groups run side by side, each step even after an earlier one failed:
+# the flow to placement and the checks on its database (8 threads), the
+# function checks of sign-off (6 jobs) and the short steps (one thread each).
+CI_FLOW     = place early check clones
+CI_FUNCTION = mutants
+CI_SHORT    = crosscheck xprop own-counter_read
+CI_GROUPS   = flow function short
+CI_STEPS    = $(CI_FLOW) $(CI_FUNCTION) $(CI_SHORT)
+MUTANT_JOBS = 6
+
+mutants: private SIGNOFF_JOBS := $(MUTANT_JOBS)
+
 ci:
-	@mkdir -p build; passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; fi; \
+	@mkdir -p build/ci; rm -f build/ci/*.log; start=$$(date +%s); \
+	for group in $(CI_GROUPS); do \
+	  $(MAKE) --no-print-directory ci-$$group > build/ci/$$group.log 2>&1 & \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	wait; \
+	cat $(addprefix build/ci/,$(addsuffix .log,$(CI_GROUPS))); \
+	grep -h '^=== .* \(passed\|FAILED\) in' build/ci/*.log; \
+	passed=$$(cat build/ci/*.log | grep -c '^=== .* passed in'); \
+	failed=$$(cat build/ci/*.log | grep -c '^=== .* FAILED in'); \
+	missing=$$(( $(words $(CI_STEPS)) - passed - failed )); \
+	echo "$$passed passed, $$failed failed, $$missing not run, $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0 -a $$missing -eq 0
+
+define ci_group
+	@for step in $(1); do \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; fi; \
+	done
+endef
+
+.PHONY: $(addprefix ci-,$(CI_GROUPS))
+ci-flow:
+	$(call ci_group,$(CI_FLOW))
+
+ci-function:
+	$(call ci_group,$(CI_FUNCTION))
+
+ci-short:
+	$(call ci_group,$(CI_SHORT))
 
