@@ -82,7 +82,7 @@ grt: cts
 
 # Detailed routing is most of the run, so it gets more threads. Its result
 # depends on the thread count, which is pinned here.
-route: private NUM_CORES := 12
+route: private NUM_CORES := 14
 route: grt
 	$(call run_stage,route,grt,Routing|Detailed routing,$(ROUTE_SCRIPTS),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,sh:rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb)
 
