@@ -64,4 +64,7 @@ ECO 1 route passes, 65370a6     make signoff    +19.2    0.0      +5.4 (FF,     
                                 clone; SIGNOFF
                                 PASS (both),
                                 --release PASS
+CI time, c686e8b and d859048   placement       \-       \-       \-              \-          \-      \-          ``ci_time.rst``
+(1,453 s and 754 s, every
+step passed in d859048)
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================

@@ -1,0 +1,63 @@
+.. ----------------------------------------------------------------------------
+.. ci_time.rst  CI run time, sequential and in three groups
+.. ----------------------------------------------------------------------------
+
+##############################################
+Run: CI run time, c686e8b and d859048
+##############################################
+
+1 Runs
+======
+
+Each run was ``bash .ci/run`` on a clean clone with an empty build folder and
+an empty HOME. The commit c686e8b runs the steps of ``make ci`` one after the
+other, as before, and prints each step's time; it already lacks the patched
+copy's steps of ECO 1, which release 1.3 removed. The commit d859048 runs them
+in three groups side by side: the flow to placement with the early sign-off,
+the floorplan check and the clone check (eight threads), the function checks
+of sign-off (lock, design, bench, coverage and mutants on six jobs), and the
+model cross-check, the four-state reset simulation and the read-restart proof
+(one thread each). That is 15 threads on the 15 cores. Nothing is cached
+between runs, and every step and bar is the same in both.
+
+Both runs shared the machine with a release build of the block (synthesis,
+floorplan and placement on eight threads, then the clock tree), so their
+times are those of a loaded machine.
+
+2 Step times
+============
+
+The following table gives each step's time in seconds, as the run printed it.
+The placement step of d859048 holds synthesis (172 s), floorplan (93 s) and
+placement (347 s); in c686e8b the early step holds them (204, 106 and 392 s).
+
+====================  =============  =============
+Step                  c686e8b (s)    d859048 (s)
+====================  =============  =============
+mutants               548            630
+crosscheck            15             11
+xprop                 2              1
+place                 (in early)     615
+early                 774            69
+check                 68 (failed)    69
+clones                1              1
+own-counter_read      45             47
+Total                 1,453          754
+====================  =============  =============
+
+The run of d859048 ended with ``8 passed, 0 failed, 0 not run, 754 s``: 12.6
+minutes against 24.2, under the aim of 20 minutes. The longest group is the
+flow (754 s to the end of the clone check), with the mutants step beside it
+(630 s on six jobs, against 548 s with the machine's default). The critical
+path is synthesis, floorplan and placement, which the requirements ask for in
+full.
+
+3 What failed
+=============
+
+The floorplan check of c686e8b failed with 2,480 unconnected supply pins on
+the spare cells. The floorplan created them dont_touch, and
+``global_connect`` leaves dont_touch cells alone. The spare-cell script now
+connects their supply pins itself (d9731ce), and the check of d859048 passed
+with none unconnected. The sequential run went on after the failure, so its
+time includes every step.

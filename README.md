@@ -144,7 +144,7 @@ Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used, read in place.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the model cross-check, the flow through placement, the early sign-off on the placed database and the floorplan check, and beside them the patched copy's lock, design and bench and the read-restart proof |
+| `make ci` | the test command, about 13 minutes (754 s in `runs/ci_time.rst`): three groups side by side, on 15 threads in all. The flow through placement (8 threads) with the early sign-off on the placed database, the floorplan check and the clone check; sign-off of the lock, design, bench, coverage and mutants (6 jobs); and the model cross-check, the four-state reset simulation and the read-restart proof |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | flow stages, each redone only when its inputs' content changes; times go to `build/flow/stage_times.txt`. `make eco` extracts and times the routed database and repairs it only on a miss (regular-Vt swaps first, then buffers and a reroute of the touched nets) |
 | `make signoff` | the flow to GDS and the views, then `signoff run signoff/sabang_rsd.toml -j 11 --record` (figures to `runs/signoff.csv`) and the project's own checks on the final database (`make own-checks`); the stage times follow. `make signoff-release` runs `signoff run signoff/sabang_rsd.toml --release` after a recorded run, since the command refuses both flags together |
 | `make sources` | writes the bump feed points of `signoff/power_sources.toml` from the floorplan's grid |
