@@ -600,9 +600,14 @@ builder take them like any other cell, and they lie on the pattern rather than
 wherever placement leaves room. Put into free sites after placement, they would
 miss the pattern in the dense interpolation region. They are FIXED, so that no
 placement, legalisation or fill moves them, and dont_touch, so that no repair,
-resizing or buffer removal changes them; the flip-flops become dont_touch once
-the tree is built, since the tree builder cannot connect a dont_touch sink, and
-the ECO stage's threshold swap skips dont_touch cells. Their names begin with
+resizing or buffer removal changes them. The flip-flops cannot be dont_touch
+while the tree is built, since the tree builder cannot connect a dont_touch
+sink, nor during a timing repair, since hold repair stops (RSZ-3009) when the
+only load of a violating scan net is a dont_touch flip-flop. They are
+dont_touch between the repairs, and each repair (after the tree, after global
+routing and in the ECO stage) fails its stage if it changed the master, place
+or orientation of a spare flip-flop (``flow/scripts/spare_guard.tcl``). The
+threshold swaps of the ECO stages skip dont_touch cells. Their names begin with
 ``spare_c<cluster>_``. The own check ``checks/spare_cells.tcl`` holds the final
 database to this section: the count by kind in each cluster against the table,
 every cell of its master at its place, inputs tied within the cluster and

@@ -90,7 +90,8 @@ export SKIP_REPORT_METRICS    = 1
 # Routing
 # ----------------------------------------------------------------------------
 export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_start.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_end.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed routing

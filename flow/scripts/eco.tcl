@@ -144,6 +144,8 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+source $::env(FLOW_SCRIPTS)/spare_guard.tcl
+spare_flops_release
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
@@ -163,6 +165,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+spare_flops_hold
 
 # Wires of every net on a changed cell are rebuilt.
 set nets {}
