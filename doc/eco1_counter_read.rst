@@ -10,6 +10,9 @@ This document specifies the first functional change to the signed-off block
 (release 1.1), made as an engineering change order (ECO) on its routed
 database. It uses the words and tables of the interface document and changes
 only what it names here. Release 1.2 is release 1.1 with this change.
+From release 1.3 on, the change is part of the RTL, the testbench and the
+interface document, and this document stays as release 1.2's record. The
+make targets and patches that it names are those of 65370a6.
 
 1 Reason
 ========

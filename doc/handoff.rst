@@ -452,7 +452,7 @@ chains of release 1.1 are where they were (sign-off's frozen check, 6 of 6).
 The ECO adds 102 gates in front of the 76 counter flip-flops and reroutes 210
 nets: the 207 that the change touches and three held nets on M2 that the
 router's checker found at a convex corner of new wires. Its views are in
-``handoff/eco1/``: the abstract has the same 187 pins, shapes and obstructions
+``handoff/eco1/`` at 65370a6: the abstract has the same 187 pins, shapes and obstructions
 as release 1.1's, with the supply pins listed first, and the timing models and
 mode constraints were written again from the ECO database. Section 11 of the
 integration notes says what changes for the chip, and ``runs/eco1.rst`` gives

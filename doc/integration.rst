@@ -299,7 +299,7 @@ document, and the interface document of the patched copy carries it.
 Nothing else changes for the chip. Ports, pins, outline, latency, the output
 beats, the other registers and the reset values are those of release 1.1, and
 the clock tree, the scan chains and every placed cell of release 1.1 are
-where they were. The release 1.2 views are in ``handoff/eco1/``. Their
+where they were. The release 1.2 views are in ``handoff/eco1/`` at 65370a6. Their
 abstract holds the same pins with the same shapes and the same obstructions
 as release 1.1's (``checks/lef_compare.py``), with the supply pins written
 first instead of last. The timing models and mode

@@ -9,6 +9,9 @@ Run: ECO 1, counters restarted by their read
 1 Change
 ========
 
+This is release 1.2's record. The make targets and patches that it names are
+those of 65370a6; release 1.3 carries the change in its sources.
+
 Release 1.2 changes CORRECTED, FAILURES and DECODE_INTERVAL so that a read
 returns the value and restarts the counter in the core cycle that serves it
 (the ECO's own document, sections 2 and 3). The RTL, bench and interface
