@@ -14,370 +14,370 @@ create_clock -name clk_reg -period 10000.0000 [get_ports {clk_reg}]
 set_clock_uncertainty -setup 28.0000 clk_reg
 set_clock_uncertainty -hold 8.0000 clk_reg
 set_propagated_clock [get_clocks {clk_reg}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[10]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[11]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[12]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[13]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[14]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[15]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[16]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[17]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[18]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[19]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[20]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[21]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[22]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[23]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[24]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[25]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[26]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[27]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[28]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[29]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[2]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[30]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[31]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[32]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[33]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[34]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[35]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[36]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[37]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[38]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[39]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[3]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[40]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[41]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[42]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[43]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[44]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[45]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[46]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[47]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[48]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[49]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[4]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[50]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[51]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[5]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[6]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[7]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[8]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[9]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_valid}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {in_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[10]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[11]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[12]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[13]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[14]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[15]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[8]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[9]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_req}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_req}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_write}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_write}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {scan_in[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_count[0]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_count[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_count[1]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_count[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_count[2]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_count[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_count[3]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_count[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_count[4]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_count[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_count[5]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_count[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[0]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[10]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[11]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[12]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[13]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[14]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[15]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[16]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[17]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[18]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[19]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[1]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[2]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[3]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[4]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[5]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[6]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[7]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[8]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[9]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_fail}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_fail}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_valid}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_ack}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_ack}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {input_stage.bank_x[265]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[2]$_SDFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[10]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[11]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[12]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[13]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[14]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[15]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[16]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[17]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[18]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[19]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[20]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[21]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[22]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[23]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[24]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[25]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[26]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[27]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[28]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[29]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[2]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[30]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[31]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[32]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[33]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[34]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[35]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[36]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[37]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[38]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[39]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[3]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[40]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[41]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[42]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[43]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[44]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[45]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[46]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[47]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[48]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[49]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[4]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[50]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[51]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[5]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[6]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[7]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[8]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[9]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_valid}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[10]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[11]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[12]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[13]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[14]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[15]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[8]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[9]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_addr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_req}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_req}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_write}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_write}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_count[0]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_count[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_count[1]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_count[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_count[2]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_count[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_count[3]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_count[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_count[4]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_count[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_count[5]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_count[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[0]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[10]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[11]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[12]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[13]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[14]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[15]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[16]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[17]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[18]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[19]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[1]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[2]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[3]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[4]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[5]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[6]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[7]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[8]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[9]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_fail}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_fail}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_valid}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_ack}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {stage2.evu0.disc_q[3][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 4000.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {registers.reg_rdata[20]$_SDFF_PP0_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {reg_reset_sync.meta_q$_DFF_P_}]\
            [get_cells {reg_reset_sync.rst$_DFF_P_}]\
@@ -7436,18 +7436,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {registers.request_sync.meta_q$_DFF_P_}]\
            [get_cells {registers.request_sync.sync_out$_DFF_P_}]\
            [get_cells {registers.spacing_sticky_q$_SDFFE_PP0P_}]\
-           [get_cells {sequencer.busy_max[0]$_SDFFE_PP0N_}]\
-           [get_cells {sequencer.busy_max[10]$_SDFFE_PP0N_}]\
-           [get_cells {sequencer.busy_max[11]$_SDFFE_PP0N_}]\
-           [get_cells {sequencer.busy_max[1]$_SDFFE_PP0N_}]\
-           [get_cells {sequencer.busy_max[2]$_SDFFE_PP0N_}]\
-           [get_cells {sequencer.busy_max[3]$_SDFFE_PP0N_}]\
-           [get_cells {sequencer.busy_max[4]$_SDFFE_PP0N_}]\
-           [get_cells {sequencer.busy_max[5]$_SDFFE_PP0N_}]\
-           [get_cells {sequencer.busy_max[6]$_SDFFE_PP0N_}]\
-           [get_cells {sequencer.busy_max[7]$_SDFFE_PP0N_}]\
-           [get_cells {sequencer.busy_max[8]$_SDFFE_PP0N_}]\
-           [get_cells {sequencer.busy_max[9]$_SDFFE_PP0N_}]\
+           [get_cells {sequencer.busy_max[0]$_SDFFE_PP0P_}]\
+           [get_cells {sequencer.busy_max[10]$_SDFFE_PP0P_}]\
+           [get_cells {sequencer.busy_max[11]$_SDFFE_PP0P_}]\
+           [get_cells {sequencer.busy_max[1]$_SDFFE_PP0P_}]\
+           [get_cells {sequencer.busy_max[2]$_SDFFE_PP0P_}]\
+           [get_cells {sequencer.busy_max[3]$_SDFFE_PP0P_}]\
+           [get_cells {sequencer.busy_max[4]$_SDFFE_PP0P_}]\
+           [get_cells {sequencer.busy_max[5]$_SDFFE_PP0P_}]\
+           [get_cells {sequencer.busy_max[6]$_SDFFE_PP0P_}]\
+           [get_cells {sequencer.busy_max[7]$_SDFFE_PP0P_}]\
+           [get_cells {sequencer.busy_max[8]$_SDFFE_PP0P_}]\
+           [get_cells {sequencer.busy_max[9]$_SDFFE_PP0P_}]\
            [get_cells {sequencer.merged_q[0]$_SDFF_PP0_}]\
            [get_cells {sequencer.merged_q[10]$_SDFF_PP0_}]\
            [get_cells {sequencer.merged_q[11]$_SDFF_PP0_}]\
@@ -7574,6 +7574,130 @@ set_max_delay -ignore_clock_latency\
            [get_cells {sequencer.third_q[7]$_SDFF_PP0_}]\
            [get_cells {sequencer.third_q[8]$_SDFF_PP0_}]\
            [get_cells {sequencer.third_q[9]$_SDFF_PP0_}]\
+           [get_cells {spare_c00_sdfh_0}]\
+           [get_cells {spare_c00_sdfh_1}]\
+           [get_cells {spare_c01_sdfh_0}]\
+           [get_cells {spare_c01_sdfh_1}]\
+           [get_cells {spare_c02_sdfh_0}]\
+           [get_cells {spare_c02_sdfh_1}]\
+           [get_cells {spare_c03_sdfh_0}]\
+           [get_cells {spare_c03_sdfh_1}]\
+           [get_cells {spare_c04_sdfh_0}]\
+           [get_cells {spare_c04_sdfh_1}]\
+           [get_cells {spare_c05_sdfh_0}]\
+           [get_cells {spare_c05_sdfh_1}]\
+           [get_cells {spare_c06_sdfh_0}]\
+           [get_cells {spare_c06_sdfh_1}]\
+           [get_cells {spare_c07_sdfh_0}]\
+           [get_cells {spare_c07_sdfh_1}]\
+           [get_cells {spare_c08_sdfh_0}]\
+           [get_cells {spare_c08_sdfh_1}]\
+           [get_cells {spare_c09_sdfh_0}]\
+           [get_cells {spare_c09_sdfh_1}]\
+           [get_cells {spare_c10_sdfh_0}]\
+           [get_cells {spare_c10_sdfh_1}]\
+           [get_cells {spare_c11_sdfh_0}]\
+           [get_cells {spare_c11_sdfh_1}]\
+           [get_cells {spare_c12_sdfh_0}]\
+           [get_cells {spare_c12_sdfh_1}]\
+           [get_cells {spare_c13_sdfh_0}]\
+           [get_cells {spare_c13_sdfh_1}]\
+           [get_cells {spare_c14_sdfh_0}]\
+           [get_cells {spare_c14_sdfh_1}]\
+           [get_cells {spare_c15_sdfh_0}]\
+           [get_cells {spare_c15_sdfh_1}]\
+           [get_cells {spare_c16_sdfh_0}]\
+           [get_cells {spare_c16_sdfh_1}]\
+           [get_cells {spare_c17_sdfh_0}]\
+           [get_cells {spare_c17_sdfh_1}]\
+           [get_cells {spare_c18_sdfh_0}]\
+           [get_cells {spare_c18_sdfh_1}]\
+           [get_cells {spare_c19_sdfh_0}]\
+           [get_cells {spare_c19_sdfh_1}]\
+           [get_cells {spare_c20_sdfh_0}]\
+           [get_cells {spare_c20_sdfh_1}]\
+           [get_cells {spare_c21_sdfh_0}]\
+           [get_cells {spare_c21_sdfh_1}]\
+           [get_cells {spare_c22_sdfh_0}]\
+           [get_cells {spare_c22_sdfh_1}]\
+           [get_cells {spare_c23_sdfh_0}]\
+           [get_cells {spare_c23_sdfh_1}]\
+           [get_cells {spare_c24_sdfh_0}]\
+           [get_cells {spare_c24_sdfh_1}]\
+           [get_cells {spare_c25_sdfh_0}]\
+           [get_cells {spare_c25_sdfh_1}]\
+           [get_cells {spare_c26_sdfh_0}]\
+           [get_cells {spare_c26_sdfh_1}]\
+           [get_cells {spare_c27_sdfh_0}]\
+           [get_cells {spare_c27_sdfh_1}]\
+           [get_cells {spare_c28_sdfh_0}]\
+           [get_cells {spare_c28_sdfh_1}]\
+           [get_cells {spare_c29_sdfh_0}]\
+           [get_cells {spare_c29_sdfh_1}]\
+           [get_cells {spare_c30_sdfh_0}]\
+           [get_cells {spare_c30_sdfh_1}]\
+           [get_cells {spare_c31_sdfh_0}]\
+           [get_cells {spare_c31_sdfh_1}]\
+           [get_cells {spare_c32_sdfh_0}]\
+           [get_cells {spare_c32_sdfh_1}]\
+           [get_cells {spare_c33_sdfh_0}]\
+           [get_cells {spare_c33_sdfh_1}]\
+           [get_cells {spare_c34_sdfh_0}]\
+           [get_cells {spare_c34_sdfh_1}]\
+           [get_cells {spare_c35_sdfh_0}]\
+           [get_cells {spare_c35_sdfh_1}]\
+           [get_cells {spare_c36_sdfh_0}]\
+           [get_cells {spare_c36_sdfh_1}]\
+           [get_cells {spare_c37_sdfh_0}]\
+           [get_cells {spare_c37_sdfh_1}]\
+           [get_cells {spare_c38_sdfh_0}]\
+           [get_cells {spare_c38_sdfh_1}]\
+           [get_cells {spare_c39_sdfh_0}]\
+           [get_cells {spare_c39_sdfh_1}]\
+           [get_cells {spare_c40_sdfh_0}]\
+           [get_cells {spare_c40_sdfh_1}]\
+           [get_cells {spare_c41_sdfh_0}]\
+           [get_cells {spare_c41_sdfh_1}]\
+           [get_cells {spare_c42_sdfh_0}]\
+           [get_cells {spare_c42_sdfh_1}]\
+           [get_cells {spare_c43_sdfh_0}]\
+           [get_cells {spare_c43_sdfh_1}]\
+           [get_cells {spare_c44_sdfh_0}]\
+           [get_cells {spare_c44_sdfh_1}]\
+           [get_cells {spare_c45_sdfh_0}]\
+           [get_cells {spare_c45_sdfh_1}]\
+           [get_cells {spare_c46_sdfh_0}]\
+           [get_cells {spare_c46_sdfh_1}]\
+           [get_cells {spare_c47_sdfh_0}]\
+           [get_cells {spare_c47_sdfh_1}]\
+           [get_cells {spare_c48_sdfh_0}]\
+           [get_cells {spare_c48_sdfh_1}]\
+           [get_cells {spare_c49_sdfh_0}]\
+           [get_cells {spare_c49_sdfh_1}]\
+           [get_cells {spare_c50_sdfh_0}]\
+           [get_cells {spare_c50_sdfh_1}]\
+           [get_cells {spare_c51_sdfh_0}]\
+           [get_cells {spare_c51_sdfh_1}]\
+           [get_cells {spare_c52_sdfh_0}]\
+           [get_cells {spare_c52_sdfh_1}]\
+           [get_cells {spare_c53_sdfh_0}]\
+           [get_cells {spare_c53_sdfh_1}]\
+           [get_cells {spare_c54_sdfh_0}]\
+           [get_cells {spare_c54_sdfh_1}]\
+           [get_cells {spare_c55_sdfh_0}]\
+           [get_cells {spare_c55_sdfh_1}]\
+           [get_cells {spare_c56_sdfh_0}]\
+           [get_cells {spare_c56_sdfh_1}]\
+           [get_cells {spare_c57_sdfh_0}]\
+           [get_cells {spare_c57_sdfh_1}]\
+           [get_cells {spare_c58_sdfh_0}]\
+           [get_cells {spare_c58_sdfh_1}]\
+           [get_cells {spare_c59_sdfh_0}]\
+           [get_cells {spare_c59_sdfh_1}]\
+           [get_cells {spare_c60_sdfh_0}]\
+           [get_cells {spare_c60_sdfh_1}]\
+           [get_cells {spare_c61_sdfh_0}]\
+           [get_cells {spare_c61_sdfh_1}]\
            [get_cells {stage2.clear_q$_SDFF_PP0_}]\
            [get_cells {stage2.common_d0_q[0]$_DFFE_PP_}]\
            [get_cells {stage2.common_d0_q[1]$_DFFE_PP_}]\
@@ -9023,6 +9147,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {stage2.evu1.next_job_q[20]$_DFFE_PP_}]\
            [get_cells {stage2.evu1.next_job_q[21]$_DFFE_PP_}]\
            [get_cells {stage2.evu1.next_job_q[22]$_DFFE_PP_}]\
+           [get_cells {stage2.evu1.next_job_q[23]$_SDFFCE_PN0P_}]\
            [get_cells {stage2.evu1.next_job_q[25]$_DFFE_PP_}]\
            [get_cells {stage2.evu1.next_job_q[26]$_DFFE_PP_}]\
            [get_cells {stage2.evu1.next_job_q[27]$_DFFE_PP_}]\
@@ -9048,7 +9173,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {stage2.evu1.next_job_q[47]$_DFFE_PP_}]\
            [get_cells {stage2.evu1.next_job_q[48]$_DFFE_PP_}]\
            [get_cells {stage2.evu1.next_job_q[49]$_DFFE_PP_}]\
-           [get_cells {stage2.evu1.next_job_q[50]$_SDFFCE_PN0P_}]\
            [get_cells {stage2.evu1.next_job_q[51]$_SDFFCE_PN0P_}]\
            [get_cells {stage2.evu1.next_job_q[52]$_SDFFCE_PN0P_}]\
            [get_cells {stage2.evu1.next_job_q[53]$_SDFFCE_PN0P_}]\
@@ -9331,12 +9455,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {stage2.interpolator1.disc_keep_q[0]_clone1}]\
            [get_cells {stage2.interpolator1.disc_keep_q[1]$_SDFFE_PP0P_}]\
            [get_cells {stage2.interpolator1.disc_keep_q[1]_clone1}]\
+           [get_cells {stage2.interpolator1.disc_keep_q[1]_clone2}]\
            [get_cells {stage2.interpolator1.disc_keep_q[2]$_SDFFE_PP0P_}]\
            [get_cells {stage2.interpolator1.disc_keep_q[2]_clone1}]\
            [get_cells {stage2.interpolator1.disc_keep_q[3]$_SDFFE_PP0P_}]\
            [get_cells {stage2.interpolator1.disc_keep_q[3]_clone1}]\
+           [get_cells {stage2.interpolator1.disc_keep_q[3]_clone2}]\
            [get_cells {stage2.interpolator1.disc_keep_q[4]$_SDFFE_PP0P_}]\
            [get_cells {stage2.interpolator1.disc_keep_q[4]_clone1}]\
+           [get_cells {stage2.interpolator1.disc_keep_q[4]_clone2}]\
            [get_cells {stage2.interpolator1.disc_keep_q[5]$_SDFFE_PP0P_}]\
            [get_cells {stage2.interpolator1.disc_keep_q[5]_clone1}]\
            [get_cells {stage2.interpolator1.disc_keep_q[6]$_SDFFE_PP0P_}]\
@@ -9347,7 +9474,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {stage2.interpolator1.disc_keep_q[8]_clone1}]\
            [get_cells {stage2.interpolator1.disc_keep_q[9]$_SDFFE_PP0P_}]\
            [get_cells {stage2.interpolator1.disc_keep_q[9]_clone1}]\
-           [get_cells {stage2.interpolator1.disc_keep_q[9]_clone2}]\
            [get_cells {stage2.interpolator1.disc_other_q[0]$_SDFFE_PP0P_}]\
            [get_cells {stage2.interpolator1.disc_other_q[1]$_SDFFE_PP0P_}]\
            [get_cells {stage2.interpolator1.disc_other_q[2]$_SDFFE_PP0P_}]\
@@ -10637,6 +10763,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {stage2.interpolator1.select_q_clone34}]\
            [get_cells {stage2.interpolator1.select_q_clone35}]\
            [get_cells {stage2.interpolator1.select_q_clone36}]\
+           [get_cells {stage2.interpolator1.select_q_clone37}]\
            [get_cells {stage2.interpolator1.select_q_clone4}]\
            [get_cells {stage2.interpolator1.select_q_clone5}]\
            [get_cells {stage2.interpolator1.select_q_clone6}]\
@@ -10663,17 +10790,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {stage2.interpolator1.xp_q[1]_clone1}]\
            [get_cells {stage2.interpolator1.xp_q[1]_clone2}]\
            [get_cells {stage2.interpolator1.xp_q[1]_clone3}]\
-           [get_cells {stage2.interpolator1.xp_q[1]_clone4}]\
            [get_cells {stage2.interpolator1.xp_q[2]$_SDFFE_PP0P_}]\
            [get_cells {stage2.interpolator1.xp_q[2]_clone1}]\
            [get_cells {stage2.interpolator1.xp_q[2]_clone2}]\
            [get_cells {stage2.interpolator1.xp_q[2]_clone3}]\
-           [get_cells {stage2.interpolator1.xp_q[2]_clone4}]\
            [get_cells {stage2.interpolator1.xp_q[3]$_SDFFE_PP0P_}]\
            [get_cells {stage2.interpolator1.xp_q[3]_clone1}]\
            [get_cells {stage2.interpolator1.xp_q[3]_clone2}]\
            [get_cells {stage2.interpolator1.xp_q[3]_clone3}]\
-           [get_cells {stage2.interpolator1.xp_q[3]_clone4}]\
            [get_cells {stage2.interpolator1.xp_q[4]$_SDFFE_PP0P_}]\
            [get_cells {stage2.interpolator1.xp_q[4]_clone1}]\
            [get_cells {stage2.interpolator1.xp_q[4]_clone2}]\
@@ -10683,7 +10807,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {stage2.interpolator1.xp_q[5]_clone1}]\
            [get_cells {stage2.interpolator1.xp_q[5]_clone2}]\
            [get_cells {stage2.interpolator1.xp_q[5]_clone3}]\
-           [get_cells {stage2.interpolator1.xp_q[5]_clone4}]\
            [get_cells {stage2.interpolator1.xp_q[6]$_SDFFE_PP0P_}]\
            [get_cells {stage2.interpolator1.xp_q[6]_clone1}]\
            [get_cells {stage2.interpolator1.xp_q[6]_clone2}]\
@@ -10737,7 +10860,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {stage2.interpolator2.disc_keep_q[9]$_SDFFE_PP0P_}]\
            [get_cells {stage2.interpolator2.disc_keep_q[9]_clone1}]\
            [get_cells {stage2.interpolator2.disc_keep_q[9]_clone2}]\
-           [get_cells {stage2.interpolator2.disc_keep_q[9]_clone3}]\
            [get_cells {stage2.interpolator2.disc_other_q[0]$_SDFFE_PP0P_}]\
            [get_cells {stage2.interpolator2.disc_other_q[0]_clone1}]\
            [get_cells {stage2.interpolator2.disc_other_q[0]_clone2}]\
@@ -11787,6 +11909,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {stage2.interpolator2.select_q_clone3}]\
            [get_cells {stage2.interpolator2.select_q_clone30}]\
            [get_cells {stage2.interpolator2.select_q_clone31}]\
+           [get_cells {stage2.interpolator2.select_q_clone32}]\
            [get_cells {stage2.interpolator2.select_q_clone4}]\
            [get_cells {stage2.interpolator2.select_q_clone5}]\
            [get_cells {stage2.interpolator2.select_q_clone6}]\
