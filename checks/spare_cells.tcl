@@ -14,10 +14,11 @@
 #   by a tie cell of its own cluster, which drives nothing else, and every
 #   output but a flip-flop's scan output is open, except on the spare cells
 #   that SPARE_USED lists as taken by a change;
-# - every spare flip-flop is clocked from a clock-tree net that also clocks
-#   design registers, sees scan_en through repeaters, takes its scan input
-#   from a scan flip-flop or a scan-in buffer, and drives only the next scan
-#   input or a scan-out buffer, and is in a chain of the chain report;
+# - every spare flip-flop is clocked from a leaf net of the clk_core tree,
+#   sees scan_en through repeaters, takes its scan input from a scan
+#   flip-flop or a scan-in buffer and drives only the next scan input or a
+#   scan-out buffer, through the scan path's hold buffers at most, and is in
+#   a chain of the chain report;
 # - every placed standard cell (fill and taps aside) lies within the
 #   specified distance of a cluster centre (Manhattan, cell centre to the
 #   centre of the cluster's bounding box);
@@ -276,23 +277,31 @@ dict for {cluster members} $clusters {
           continue
         }
         if {$is_flop && $pin eq "QN"} {
-          set loads {}
-          if {$net ne "NULL"} {
-            foreach load [$net getITerms] {
-              if {[$load isInputSignal]} {
-                lappend loads $load
+          # Through the hold buffers of the scan path to the next scan input
+          for {set hop 0} {$hop < 20} {incr hop} {
+            set loads {}
+            if {$net ne "NULL"} {
+              foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                  lappend loads $load
+                }
               }
             }
-          }
-          if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
-            fail "$name/QN drives [llength $loads] pins, not only the next scan input"
-            continue
-          }
-          set load [lindex $loads 0]
-          set next [$load getInst]
-          if {!([[$load getMTerm] getName] eq "SI" && [$next findITerm SE] ne "NULL")
-              && ![string match scan_out_buffer* [$next getName]]} {
-            fail "$name/QN drives [$next getName]/[[$load getMTerm] getName], not a scan input"
+            if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+              fail "$name/QN reaches [llength $loads] pins on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not only the next scan input"
+              break
+            }
+            set load [lindex $loads 0]
+            set next [$load getInst]
+            if {[string match scan_out_buffer* [$next getName]]
+                || ([[$load getMTerm] getName] eq "SI" && [$next findITerm SE] ne "NULL")} {
+              break
+            }
+            if {![is_repeater $next]} {
+              fail "$name/QN reaches [$next getName]/[[$load getMTerm] getName], not a scan input"
+              break
+            }
+            set net [[$next findITerm Y] getNet]
           }
           continue
         }
@@ -306,16 +315,22 @@ dict for {cluster members} $clusters {
         continue
       }
       if {$is_flop && $pin eq "CLK"} {
+        # A leaf of the tree: a clock buffer, and through the tree the port
         set driver [driver_of $net]
-        set sinks 0
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"
-              && ![string match spare_* [[$load getInst] getName]]} {
-            incr sinks
+        if {$driver eq "NULL" || ![is_repeater [$driver getInst]] || [source_port $net] ne "clk_core"} {
+          fail "$name/CLK is not on a leaf net of the clk_core tree ([$net getName])"
+        } else {
+          set leaf_nets([$net getName]) 1
+          set shares 0
+          foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"
+                && ![string match spare_* [[$load getInst] getName]]} {
+              set shares 1
+            }
           }
-        }
-        if {$driver eq "NULL" || ![is_repeater [$driver getInst]] || $sinks == 0} {
-          fail "$name/CLK is not on a leaf net of the tree ([$net getName])"
+          if {!$shares} {
+            set own_leaf([$net getName]) 1
+          }
         }
         continue
       }
@@ -326,7 +341,15 @@ dict for {cluster members} $clusters {
         continue
       }
       if {$is_flop && $pin eq "SI"} {
+        # Back through the hold buffers of the scan path
         set driver [driver_of $net]
+        for {set hop 0} {$hop < 20 && $driver ne "NULL"} {incr hop} {
+          set source [$driver getInst]
+          if {[string match scan_in_buffer* [$source getName]] || ![is_repeater $source]} {
+            break
+          }
+          set driver [driver_of [[$source findITerm A] getNet]]
+        }
         if {$driver eq "NULL"} {
           fail "$name/SI is undriven"
         } elseif {!([[$driver getMTerm] getName] eq "QN" && [[$driver getInst] findITerm SE] ne "NULL")
@@ -407,6 +430,8 @@ if {$share > $max_share_pct} {
 puts [format "clusters: %d, spare cells: %d, spare area %.2f um2 of %.2f um2 (%.2f%%)" \
   [dict size $clusters] [dict size $seen] $spare_area $cell_area $share]
 puts [format "worst distance: %.2f um (%s), over %d placed cells" [expr {$worst / double($dbu)}] $worst_name [llength $others]]
+puts [format "spare flip-flops on %d leaf nets of the tree, %d of them clocking no design register or gate" \
+  [array size leaf_nets] [array size own_leaf]]
 foreach master [lsort [dict keys $kinds_total]] {
   puts [format "count %-22s %5d" $master [dict get $kinds_total $master]]
 }
