@@ -321,11 +321,15 @@ The following table gives each finding and what was done.
        report, and could count the cluster's other spare flip-flop as the
        leaf net's design register.
      - minor
-     - The check requires an unused spare flip-flop's scan output to drive
+     - The check requires an unused spare flip-flop's scan output to reach
        exactly one scan input or a scan-out buffer, its scan input to come
-       from a scan flip-flop or a scan-in buffer, and its leaf net to clock
-       a design register. Closed.
-     - spare-cell own check
+       from a scan flip-flop or a scan-in buffer (through the scan path's
+       hold buffers at most), and its clock net to be a leaf of the
+       ``clk_core`` tree. Requiring a design register on that leaf failed on
+       the release build, where 19 of 51 such leaves serve spare flip-flops
+       alone. A leaf of the tree is balanced either way, so the check now
+       counts those leaves instead. Closed.
+     - spare-cell own check on the release 1.3 database
    * - S6
      - Two figures of the specification were wrong: a cluster's row length,
        and INVx2 called the smallest inverter the flow uses.

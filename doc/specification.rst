@@ -591,7 +591,12 @@ tied the same way, its clock pin joins ``clk_core`` before the tree is built,
 so that the tree builder hangs it on a nearby leaf net, and its scan enable
 joins ``scan_en``, so that the stitcher puts it in the chain of its strip. A
 change that uses a spare flip-flop then rewires only its data input and
-output, and touches neither the tree nor the chains.
+output, and touches neither the tree nor the chains. The tree builder clusters
+sinks by place, and a cluster's two flip-flops lie together, so some leaf
+buffers serve spare flip-flops alone (19 of the 51 leaf nets that reach spare
+flip-flops in the release 1.3 build). Such a leaf is balanced like any other
+and costs one clock buffer. The scan path into and out of a spare flip-flop
+can hold hold buffers, as any scan path can.
 
 **Kept.** The cells are created by ``flow/scripts/spare_cells.tcl`` at the end
 of the floorplan, after the taps and the grid and before global placement, so
@@ -611,7 +616,8 @@ threshold swaps of the ECO stages skip dont_touch cells. Their names begin with
 ``spare_c<cluster>_``. The own check ``checks/spare_cells.tcl`` holds the final
 database to this section: the count by kind in each cluster against the table,
 every cell of its master at its place, inputs tied within the cluster and
-outputs open, the flip-flops on a leaf net, on ``scan_en`` and in a chain, the
+outputs open, the flip-flops on a leaf net of the ``clk_core`` tree, on
+``scan_en`` and in a chain, the
 distance of every placed standard cell to a cluster centre and the area share.
 
 8 Timing
