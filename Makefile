@@ -227,11 +227,15 @@ release-views: views
 	@mkdir -p $(HANDOFF)
 	cp $(addprefix $(VIEWS)/sabang_rsd,.lef _slow.lib _fast.lib $(VIEW_MODES:%=_%.sdc)) $(HANDOFF)/
 
-# Layout picture of the final database for the README
+# Layout pictures of the final database for the README: routed, and the
+# cells alone with the spare cells highlighted
 picture: final
-	QT_QPA_PLATFORM=offscreen PICTURE_HIGHLIGHT="spare_*" PICTURE_ODB=$(abspath $(FINAL)) PICTURE_PNG=$(abspath build/layout_final.png) \
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(abspath $(FINAL)) PICTURE_PNG=$(abspath build/layout_final.png) \
 	  openroad -no_init -no_splash -exit flow/scripts/layout_picture.tcl
 	convert build/layout_final.png -resize 70% -colors 24 runs/layout_final.png
+	QT_QPA_PLATFORM=offscreen PICTURE_HIGHLIGHT="spare_*" PICTURE_ODB=$(abspath $(FINAL)) \
+	  PICTURE_PNG=$(abspath build/layout_spares.png) openroad -no_init -no_splash -exit flow/scripts/layout_picture.tcl
+	convert build/layout_spares.png -resize 70% -colors 24 runs/layout_spares.png
 
 # Bump feed points for the static drop analysis, from the floorplan's grid
 sources: floorplan

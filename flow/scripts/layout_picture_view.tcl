@@ -10,8 +10,10 @@ gui::set_display_controls "Nets/Power"  visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
 
-# Spare-cell clusters in a highlight colour of their own
+# Highlighted cells, with the signal wires hidden so that they show
 if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock"  visible false
   select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
 }
 gui::fit
