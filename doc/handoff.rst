@@ -35,21 +35,23 @@ Layers                     signals M1 to M7, supply M8 and M9
 Scan                       eight chains, chain 7 on ``clk_reg``
 =========================  ====================================================
 
-The signed-off build has 72,178 cells after synthesis and 76,006 placed
-cells with 11,223.3 um2 of cell area, 202 register clones of 56 registers,
-and scan chains of 1,744 flip-flops (chains 0 to 6) and 49 (chain 7). These
-figures come from its sign-off run and own checks (``runs/stage_clone.rst``).
+The signed-off build is release 1.3: 72,223 cells after synthesis and 77,696
+placed cells with 11,444.6 um2 of cell area, 1,550 of them spare cells in 62
+clusters, 201 register clones of 56 registers, and scan chains of 1,761 or
+1,762 flip-flops (chains 0 to 6, 124 spare flip-flops among them) and 49
+(chain 7). These figures come from its sign-off run and own checks
+(``runs/release13.rst``).
 
 2 Sign-off status
 =================
 
-The block is signed off. Its database was built from an empty build folder
-through a full detailed route and the ECO stage, and the whole sign-off run
-ended in SIGNOFF PASS with 30 checks passed. The project's own checks pass on
-the same final database, and ``signoff/pending`` is empty. The release run on
-this database (release 1.1) also passed, with every planted fault caught and
-the record matched. Release 1.0 was an earlier build that missed the
-stage-slack spread (``runs/clean_release.rst``).
+Release 1.3 is signed off. Its database was built from an empty build folder
+in a clean clone through a full detailed route and the ECO stage, and one
+``make signoff`` of 8d9b5ad ended in SIGNOFF PASS with 30 checks passed and
+every own check passing (``runs/release13.rst``). ``signoff/pending`` is
+empty. Release 1.1 (73a3170) and release 1.2 (65370a6) were signed off before
+it. Release 1.0 was an earlier build that missed the stage-slack spread
+(``runs/clean_release.rst``).
 
 The table gives the targets of the specification with the figures of the
 recorded sign-off run.
@@ -59,16 +61,18 @@ Target                     Required                     Sign-off run
 =========================  ===========================  ==================================
 Function                   bit-exact against the model  12 of 12 bench runs pass
 Decode interval            at most 3,600 cycles         2,102 cycles
-Setup at SS                0 ps or more                 +19.2 ps
-Hold at SS and FF          0 ps or more                 +24.8 ps at SS, +5.4 ps at FF
+Setup at SS                0 ps or more                 +43.5 ps
+Hold at SS and FF          0 ps or more                 +13.1 ps at SS, +0.1 ps at FF
 Routing, DRC, LVS          clean                        pass
 Netlist against RTL        every register matched       pass
-Static drop                at most 2.5% per rail        VDD 1.78%, VSS 2.27%
-Power at SS (workload)     figure only                  31.64 mW
-SLVT share                 at most 28% of cells         10.79%
-Stage-slack spread         at most 140.6 ps             77.7 ps
+Static drop                at most 2.5% per rail        VDD 1.78%, VSS 2.28%
+Power at SS (workload)     figure only                  32.12 mW
+SLVT share                 at most 28% of cells         12.79%
+Stage-slack spread         at most 140.6 ps             103.9 ps
 Clone loads                at most 24 on any copy       23
 Scan shift                 every chain                  eight chains pass
+Spare cells                every cell within 20 um,     17.60 um, 1.68%
+                           at most 2% of the area
 Views check                pass                         pass
 =========================  ===========================  ==================================
 
@@ -87,22 +91,23 @@ views-check``).
 ==========  =====  =========  ================  ================  ===============
 Unit        Stage  Endpoints  Worst slack (ps)  Above least (ps)  Within 140.6 ps
 ==========  =====  =========  ================  ================  ===============
-Re-encoder  _s1           80             245.4              61.7  yes
-Re-encoder  _s2           10             216.8              33.1  yes
-Recovery    _s1           57             261.4              77.7  yes
-Recovery    _s2           71             222.2              38.5  yes
-Recovery    _s3           17             245.7              62.0  yes
-Recovery    _s4           11             190.7               7.0  yes
-EVU 0       _s1           76             183.7               0.0  yes
-EVU 0       _s2           42             245.5              61.8  yes
-EVU 1       _s1           76             214.3              30.6  yes
-EVU 1       _s2           42             241.7              58.0  yes
+Re-encoder  _s1           80             252.0              74.6  yes
+Re-encoder  _s2           10             177.4               0.0  yes
+Recovery    _s1           57             281.3             103.9  yes
+Recovery    _s2           71             225.6              48.2  yes
+Recovery    _s3           17             280.7             103.3  yes
+Recovery    _s4           11             229.8              52.4  yes
+EVU 0       _s1           76             192.5              15.1  yes
+EVU 0       _s2           42             227.1              49.7  yes
+EVU 1       _s1           76             255.8              78.4  yes
+EVU 1       _s2           42             255.7              78.3  yes
 ==========  =====  =========  ================  ================  ===============
 
-Spread 77.7 ps against 140.6 ps (15% of 937.5 ps): PASS. Source: final database.
+Spread 103.9 ps against 140.6 ps (15% of 937.5 ps): PASS. Source: final database.
 
-The spread runs from EVU 0 stage 1 to recovery stage 1. Recovery stages 2 and
-4 gained 110.7 ps and 105.1 ps against the build of b553d07 once the buffer
+The spread runs from re-encoder stage 2 to recovery stage 1 (release 1.1:
+77.7 ps, from EVU 0 stage 1 to recovery stage 1). Recovery stages 2 and 4
+gained 110.7 ps and 105.1 ps against the build of b553d07 once the buffer
 number that selects the recovery read data (``cb_last_q``) was cloned next to
 its loads (``runs/stage_clone.rst``).
 
@@ -121,322 +126,321 @@ the centre of each copy in die coordinates. It was written by
 +----------------------------------------+------------+-------+----------+----------+
 | Register                               | Copy       | Loads | x (um)   | y (um)   |
 +========================================+============+=======+==========+==========+
-| | codeword_buffers.cb_last_q[0]        | | original | | 23  | | 113.59 | | 105.97 |
-|                                        | | clone1   | | 23  | | 79.30  | | 103.55 |
-|                                        | | clone2   | | 23  | | 66.99  | | 104.89 |
-|                                        | | clone3   | | 23  | | 84.32  | | 103.00 |
-|                                        | | clone4   | | 22  | | 88.48  | | 104.62 |
-|                                        | | clone5   | | 23  | | 68.72  | | 101.39 |
+| | codeword_buffers.cb_last_q[0]        | | original | | 23  | | 112.13 | | 101.92 |
+|                                        | | clone1   | | 23  | | 63.42  | | 103.28 |
+|                                        | | clone2   | | 23  | | 81.84  | | 103.28 |
+|                                        | | clone3   | | 22  | | 95.01  | | 104.62 |
+|                                        | | clone4   | | 23  | | 68.07  | | 104.89 |
+|                                        | | clone5   | | 23  | | 89.18  | | 103.00 |
 +----------------------------------------+------------+-------+----------+----------+
-| | codeword_buffers.cb_last_q[1]        | | original | | 22  | | 111.97 | | 103.28 |
-|                                        | | clone1   | | 23  | | 106.41 | | 103.28 |
-|                                        | | clone2   | | 23  | | 54.03  | | 104.36 |
-|                                        | | clone3   | | 23  | | 80.22  | | 103.28 |
-|                                        | | clone4   | | 22  | | 113.43 | | 119.47 |
-|                                        | | clone5   | | 17  | | 71.31  | | 100.31 |
-|                                        | | clone6   | | 23  | | 99.55  | | 103.00 |
-|                                        | | clone7   | | 23  | | 68.82  | | 105.44 |
-|                                        | | clone8   | | 23  | | 83.40  | | 102.47 |
-|                                        | | clone9   | | 21  | | 58.94  | | 102.73 |
-|                                        | | clone10  | | 21  | | 94.26  | | 103.28 |
-|                                        | | clone11  | | 23  | | 85.45  | | 103.55 |
-|                                        | | clone12  | | 23  | | 75.90  | | 104.08 |
-|                                        | | clone13  | | 23  | | 65.58  | | 101.92 |
-|                                        | | clone14  | | 23  | | 90.42  | | 103.00 |
+| | codeword_buffers.cb_last_q[1]        | | original | | 23  | | 110.51 | | 102.19 |
+|                                        | | clone1   | | 23  | | 55.38  | | 104.08 |
+|                                        | | clone2   | | 23  | | 82.48  | | 103.00 |
+|                                        | | clone3   | | 11  | | 113.16 | | 114.61 |
+|                                        | | clone4   | | 23  | | 67.96  | | 105.17 |
+|                                        | | clone5   | | 23  | | 97.50  | | 103.55 |
+|                                        | | clone6   | | 23  | | 75.84  | | 104.08 |
+|                                        | | clone7   | | 23  | | 114.51 | | 122.17 |
+|                                        | | clone8   | | 23  | | 80.43  | | 103.81 |
+|                                        | | clone9   | | 23  | | 60.51  | | 103.28 |
+|                                        | | clone10  | | 23  | | 86.86  | | 103.55 |
+|                                        | | clone11  | | 23  | | 103.44 | | 104.08 |
+|                                        | | clone12  | | 23  | | 70.33  | | 102.19 |
+|                                        | | clone13  | | 23  | | 92.42  | | 103.00 |
+|                                        | | clone14  | | 23  | | 86.32  | | 101.11 |
 +----------------------------------------+------------+-------+----------+----------+
-| | codeword_buffers.cb_last_q[2]        | | original | | 22  | | 114.18 | | 108.94 |
-|                                        | | clone1   | | 23  | | 92.10  | | 103.28 |
-|                                        | | clone2   | | 10  | | 113.59 | | 118.94 |
-|                                        | | clone3   | | 17  | | 98.74  | | 103.28 |
+| | codeword_buffers.cb_last_q[2]        | | original | | 17  | | 112.02 | | 103.55 |
+|                                        | | clone1   | | 21  | | 88.26  | | 102.73 |
+|                                        | | clone2   | | 16  | | 113.86 | | 118.39 |
+|                                        | | clone3   | | 20  | | 97.71  | | 104.08 |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[0]  | | original | | 21  | | 117.31 | | 39.55  |
-|                                        | | clone1   | | 23  | | 72.50  | | 45.49  |
+| | stage2.interpolator1.disc_keep_q[0]  | | original | | 17  | | 111.05 | | 42.52  |
+|                                        | | clone1   | | 23  | | 79.14  | | 49.01  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[1]  | | original | | 19  | | 124.61 | | 39.02  |
-|                                        | | clone1   | | 23  | | 80.59  | | 45.49  |
+| | stage2.interpolator1.disc_keep_q[1]  | | original | | 23  | | 110.40 | | 43.06  |
+|                                        | | clone1   | | 14  | | 69.09  | | 49.27  |
+|                                        | | clone2   | | 14  | | 85.29  | | 50.09  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[2]  | | original | | 16  | | 118.07 | | 40.09  |
-|                                        | | clone1   | | 23  | | 85.19  | | 46.03  |
+| | stage2.interpolator1.disc_keep_q[2]  | | original | | 21  | | 117.64 | | 39.83  |
+|                                        | | clone1   | | 23  | | 80.65  | | 50.09  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[3]  | | original | | 23  | | 117.75 | | 38.48  |
-|                                        | | clone1   | | 20  | | 72.77  | | 44.69  |
+| | stage2.interpolator1.disc_keep_q[3]  | | original | | 17  | | 110.35 | | 40.63  |
+|                                        | | clone1   | | 14  | | 66.88  | | 48.73  |
+|                                        | | clone2   | | 17  | | 87.51  | | 49.27  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[4]  | | original | | 17  | | 121.69 | | 38.20  |
-|                                        | | clone1   | | 23  | | 75.47  | | 44.69  |
+| | stage2.interpolator1.disc_keep_q[4]  | | original | | 14  | | 118.56 | | 40.09  |
+|                                        | | clone1   | | 12  | | 67.20  | | 48.47  |
+|                                        | | clone2   | | 23  | | 86.86  | | 49.01  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[5]  | | original | | 17  | | 119.69 | | 38.48  |
-|                                        | | clone1   | | 23  | | 74.55  | | 44.95  |
+| | stage2.interpolator1.disc_keep_q[5]  | | original | | 17  | | 114.51 | | 41.45  |
+|                                        | | clone1   | | 20  | | 76.49  | | 48.47  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[6]  | | original | | 23  | | 119.58 | | 40.09  |
-|                                        | | clone1   | | 23  | | 72.98  | | 44.95  |
+| | stage2.interpolator1.disc_keep_q[6]  | | original | | 19  | | 113.05 | | 40.37  |
+|                                        | | clone1   | | 23  | | 78.44  | | 48.73  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[7]  | | original | | 22  | | 123.90 | | 40.09  |
-|                                        | | clone1   | | 23  | | 72.39  | | 44.15  |
+| | stage2.interpolator1.disc_keep_q[7]  | | original | | 20  | | 119.85 | | 41.45  |
+|                                        | | clone1   | | 23  | | 79.19  | | 48.20  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[8]  | | original | | 19  | | 121.04 | | 39.83  |
-|                                        | | clone1   | | 23  | | 71.79  | | 44.41  |
+| | stage2.interpolator1.disc_keep_q[8]  | | original | | 15  | | 112.13 | | 42.26  |
+|                                        | | clone1   | | 22  | | 70.71  | | 47.92  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[9]  | | original | | 20  | | 114.18 | | 41.98  |
-|                                        | | clone1   | | 12  | | 61.21  | | 43.34  |
-|                                        | | clone2   | | 19  | | 88.10  | | 46.03  |
+| | stage2.interpolator1.disc_keep_q[9]  | | original | | 22  | | 117.58 | | 41.98  |
+|                                        | | clone1   | | 22  | | 76.81  | | 48.73  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_other_q[2] | | original | | 16  | | 116.50 | | 39.28  |
-|                                        | | clone1   | | 10  | | 81.78  | | 50.90  |
+| | stage2.interpolator1.disc_other_q[2] | | original | | 16  | | 116.02 | | 40.63  |
+|                                        | | clone1   | | 10  | | 70.33  | | 54.95  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.select_q        | | original | | 23  | | 118.02 | | 44.69  |
-|                                        | | clone1   | | 23  | | 58.56  | | 49.81  |
-|                                        | | clone2   | | 23  | | 87.67  | | 60.34  |
-|                                        | | clone3   | | 23  | | 69.09  | | 60.88  |
-|                                        | | clone4   | | 23  | | 106.19 | | 49.27  |
-|                                        | | clone5   | | 23  | | 63.10  | | 46.84  |
-|                                        | | clone6   | | 23  | | 81.30  | | 55.48  |
-|                                        | | clone7   | | 23  | | 89.40  | | 50.62  |
-|                                        | | clone8   | | 23  | | 123.90 | | 53.05  |
-|                                        | | clone9   | | 23  | | 110.62 | | 41.72  |
-|                                        | | clone10  | | 17  | | 103.06 | | 55.76  |
-|                                        | | clone11  | | 23  | | 126.17 | | 44.95  |
-|                                        | | clone12  | | 23  | | 59.05  | | 55.76  |
-|                                        | | clone13  | | 23  | | 92.20  | | 60.34  |
-|                                        | | clone14  | | 23  | | 82.92  | | 61.70  |
-|                                        | | clone15  | | 23  | | 85.19  | | 55.22  |
-|                                        | | clone16  | | 23  | | 91.77  | | 51.98  |
-|                                        | | clone17  | | 22  | | 54.78  | | 47.92  |
-|                                        | | clone18  | | 19  | | 118.45 | | 51.16  |
-|                                        | | clone19  | | 23  | | 109.81 | | 50.90  |
-|                                        | | clone20  | | 23  | | 63.80  | | 54.67  |
-|                                        | | clone21  | | 23  | | 73.03  | | 60.88  |
-|                                        | | clone22  | | 23  | | 122.50 | | 48.73  |
-|                                        | | clone23  | | 23  | | 84.86  | | 52.78  |
-|                                        | | clone24  | | 23  | | 107.49 | | 58.19  |
-|                                        | | clone25  | | 23  | | 60.40  | | 52.52  |
-|                                        | | clone26  | | 23  | | 123.74 | | 49.01  |
-|                                        | | clone27  | | 23  | | 108.94 | | 56.84  |
-|                                        | | clone28  | | 21  | | 63.53  | | 60.08  |
-|                                        | | clone29  | | 23  | | 61.59  | | 49.81  |
-|                                        | | clone30  | | 23  | | 66.61  | | 61.16  |
-|                                        | | clone31  | | 23  | | 123.15 | | 44.41  |
-|                                        | | clone32  | | 23  | | 108.84 | | 43.88  |
-|                                        | | clone33  | | 23  | | 90.91  | | 54.67  |
-|                                        | | clone34  | | 22  | | 55.76  | | 54.95  |
-|                                        | | clone35  | | 23  | | 98.31  | | 60.34  |
-|                                        | | clone36  | | 23  | | 86.05  | | 52.52  |
+| | stage2.interpolator1.select_q        | | original | | 23  | | 119.80 | | 41.72  |
+|                                        | | clone1   | | 23  | | 120.34 | | 50.09  |
+|                                        | | clone2   | | 14  | | 61.21  | | 63.31  |
+|                                        | | clone3   | | 23  | | 87.67  | | 54.41  |
+|                                        | | clone4   | | 23  | | 108.67 | | 60.34  |
+|                                        | | clone5   | | 23  | | 77.73  | | 66.28  |
+|                                        | | clone6   | | 23  | | 69.90  | | 53.05  |
+|                                        | | clone7   | | 23  | | 105.54 | | 50.62  |
+|                                        | | clone8   | | 23  | | 93.61  | | 66.28  |
+|                                        | | clone9   | | 23  | | 120.72 | | 53.33  |
+|                                        | | clone10  | | 23  | | 57.54  | | 50.09  |
+|                                        | | clone11  | | 23  | | 64.61  | | 56.84  |
+|                                        | | clone12  | | 23  | | 65.26  | | 66.83  |
+|                                        | | clone13  | | 23  | | 74.06  | | 60.62  |
+|                                        | | clone14  | | 23  | | 123.20 | | 48.47  |
+|                                        | | clone15  | | 23  | | 112.40 | | 54.95  |
+|                                        | | clone16  | | 23  | | 86.21  | | 61.70  |
+|                                        | | clone17  | | 23  | | 109.05 | | 44.41  |
+|                                        | | clone18  | | 23  | | 54.62  | | 59.53  |
+|                                        | | clone19  | | 23  | | 93.23  | | 59.53  |
+|                                        | | clone20  | | 23  | | 90.05  | | 60.08  |
+|                                        | | clone21  | | 23  | | 90.37  | | 67.09  |
+|                                        | | clone22  | | 23  | | 82.32  | | 57.38  |
+|                                        | | clone23  | | 23  | | 88.37  | | 57.10  |
+|                                        | | clone24  | | 23  | | 117.86 | | 50.09  |
+|                                        | | clone25  | | 23  | | 74.22  | | 66.56  |
+|                                        | | clone26  | | 23  | | 68.88  | | 58.45  |
+|                                        | | clone27  | | 23  | | 83.56  | | 66.02  |
+|                                        | | clone28  | | 23  | | 59.43  | | 51.16  |
+|                                        | | clone29  | | 21  | | 112.13 | | 49.81  |
+|                                        | | clone30  | | 23  | | 71.36  | | 56.30  |
+|                                        | | clone31  | | 23  | | 121.69 | | 46.03  |
+|                                        | | clone32  | | 23  | | 56.02  | | 59.27  |
+|                                        | | clone33  | | 23  | | 107.00 | | 48.73  |
+|                                        | | clone34  | | 20  | | 74.17  | | 55.22  |
+|                                        | | clone35  | | 23  | | 105.92 | | 43.88  |
+|                                        | | clone36  | | 23  | | 82.59  | | 54.67  |
+|                                        | | clone37  | | 23  | | 82.54  | | 59.80  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[0]         | | original | | 23  | | 110.35 | | 46.58  |
-|                                        | | clone1   | | 19  | | 61.16  | | 57.38  |
-|                                        | | clone2   | | 23  | | 96.31  | | 56.30  |
-|                                        | | clone3   | | 23  | | 75.03  | | 57.65  |
+| | stage2.interpolator1.xp_q[0]         | | original | | 23  | | 97.44  | | 50.62  |
+|                                        | | clone1   | | 17  | | 92.69  | | 61.97  |
+|                                        | | clone2   | | 23  | | 63.42  | | 61.42  |
+|                                        | | clone3   | | 18  | | 74.11  | | 63.59  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[1]         | | original | | 18  | | 109.48 | | 45.49  |
-|                                        | | clone1   | | 23  | | 99.17  | | 55.22  |
-|                                        | | clone2   | | 22  | | 59.80  | | 56.84  |
-|                                        | | clone3   | | 12  | | 87.56  | | 58.45  |
-|                                        | | clone4   | | 23  | | 74.22  | | 56.84  |
+| | stage2.interpolator1.xp_q[1]         | | original | | 21  | | 98.09  | | 52.52  |
+|                                        | | clone1   | | 23  | | 63.10  | | 61.16  |
+|                                        | | clone2   | | 23  | | 74.22  | | 62.23  |
+|                                        | | clone3   | | 23  | | 104.08 | | 57.38  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[2]         | | original | | 17  | | 107.49 | | 45.77  |
-|                                        | | clone1   | | 14  | | 89.34  | | 57.65  |
-|                                        | | clone2   | | 22  | | 60.18  | | 57.10  |
-|                                        | | clone3   | | 23  | | 72.82  | | 56.30  |
-|                                        | | clone4   | | 18  | | 100.74 | | 54.13  |
+| | stage2.interpolator1.xp_q[2]         | | original | | 23  | | 98.63  | | 53.33  |
+|                                        | | clone1   | | 23  | | 64.50  | | 61.70  |
+|                                        | | clone2   | | 19  | | 75.95  | | 62.51  |
+|                                        | | clone3   | | 21  | | 95.28  | | 60.88  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[3]         | | original | | 23  | | 99.06  | | 46.30  |
-|                                        | | clone1   | | 18  | | 57.38  | | 57.10  |
-|                                        | | clone2   | | 19  | | 83.46  | | 57.10  |
-|                                        | | clone3   | | 17  | | 111.11 | | 51.98  |
-|                                        | | clone4   | | 23  | | 69.36  | | 56.02  |
+| | stage2.interpolator1.xp_q[3]         | | original | | 23  | | 97.88  | | 52.78  |
+|                                        | | clone1   | | 23  | | 61.10  | | 61.42  |
+|                                        | | clone2   | | 23  | | 73.31  | | 62.51  |
+|                                        | | clone3   | | 22  | | 93.07  | | 61.16  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[4]         | | original | | 22  | | 109.54 | | 46.84  |
-|                                        | | clone1   | | 17  | | 55.16  | | 57.38  |
-|                                        | | clone2   | | 20  | | 78.92  | | 57.65  |
-|                                        | | clone3   | | 22  | | 66.93  | | 55.76  |
-|                                        | | clone4   | | 23  | | 97.82  | | 55.22  |
+| | stage2.interpolator1.xp_q[4]         | | original | | 23  | | 100.09 | | 51.44  |
+|                                        | | clone1   | | 13  | | 83.62  | | 62.77  |
+|                                        | | clone2   | | 23  | | 60.83  | | 60.88  |
+|                                        | | clone3   | | 18  | | 71.20  | | 62.77  |
+|                                        | | clone4   | | 22  | | 97.28  | | 60.34  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[5]         | | original | | 23  | | 98.47  | | 47.38  |
-|                                        | | clone1   | | 19  | | 57.21  | | 57.38  |
-|                                        | | clone2   | | 13  | | 87.83  | | 55.48  |
-|                                        | | clone3   | | 23  | | 108.35 | | 52.24  |
-|                                        | | clone4   | | 21  | | 70.93  | | 56.84  |
+| | stage2.interpolator1.xp_q[5]         | | original | | 23  | | 99.87  | | 52.52  |
+|                                        | | clone1   | | 23  | | 61.05  | | 61.97  |
+|                                        | | clone2   | | 23  | | 74.98  | | 62.77  |
+|                                        | | clone3   | | 22  | | 93.34  | | 60.34  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[6]         | | original | | 23  | | 93.83  | | 46.58  |
-|                                        | | clone1   | | 23  | | 104.08 | | 53.59  |
-|                                        | | clone2   | | 20  | | 55.86  | | 58.45  |
-|                                        | | clone3   | | 13  | | 111.54 | | 50.90  |
-|                                        | | clone4   | | 23  | | 69.85  | | 56.30  |
+| | stage2.interpolator1.xp_q[6]         | | original | | 23  | | 103.55 | | 51.44  |
+|                                        | | clone1   | | 20  | | 59.70  | | 62.77  |
+|                                        | | clone2   | | 15  | | 85.19  | | 61.97  |
+|                                        | | clone3   | | 23  | | 96.42  | | 61.70  |
+|                                        | | clone4   | | 20  | | 70.12  | | 61.70  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[7]         | | original | | 23  | | 97.98  | | 50.35  |
-|                                        | | clone1   | | 21  | | 53.76  | | 57.65  |
-|                                        | | clone2   | | 19  | | 83.56  | | 57.65  |
-|                                        | | clone3   | | 21  | | 68.01  | | 56.84  |
-|                                        | | clone4   | | 23  | | 109.75 | | 52.78  |
+| | stage2.interpolator1.xp_q[7]         | | original | | 23  | | 101.98 | | 51.98  |
+|                                        | | clone1   | | 20  | | 59.64  | | 62.51  |
+|                                        | | clone2   | | 17  | | 83.67  | | 61.70  |
+|                                        | | clone3   | | 23  | | 96.85  | | 61.16  |
+|                                        | | clone4   | | 16  | | 70.06  | | 61.42  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[8]         | | original | | 23  | | 97.66  | | 49.27  |
-|                                        | | clone1   | | 19  | | 55.11  | | 57.65  |
-|                                        | | clone2   | | 23  | | 84.92  | | 57.65  |
-|                                        | | clone3   | | 20  | | 111.97 | | 52.52  |
-|                                        | | clone4   | | 17  | | 67.36  | | 57.10  |
+| | stage2.interpolator1.xp_q[8]         | | original | | 23  | | 99.44  | | 53.05  |
+|                                        | | clone1   | | 18  | | 58.19  | | 62.51  |
+|                                        | | clone2   | | 15  | | 82.38  | | 61.97  |
+|                                        | | clone3   | | 23  | | 96.90  | | 61.42  |
+|                                        | | clone4   | | 17  | | 68.77  | | 61.16  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[9]         | | original | | 23  | | 104.57 | | 46.58  |
-|                                        | | clone1   | | 18  | | 54.51  | | 58.45  |
-|                                        | | clone2   | | 23  | | 85.78  | | 57.38  |
-|                                        | | clone3   | | 22  | | 109.75 | | 53.05  |
-|                                        | | clone4   | | 17  | | 66.18  | | 56.02  |
+| | stage2.interpolator1.xp_q[9]         | | original | | 23  | | 98.74  | | 51.44  |
+|                                        | | clone1   | | 23  | | 96.42  | | 60.62  |
+|                                        | | clone2   | | 20  | | 57.81  | | 62.77  |
+|                                        | | clone3   | | 18  | | 82.86  | | 60.62  |
+|                                        | | clone4   | | 17  | | 69.20  | | 60.88  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[0]  | | original | | 22  | | 171.26 | | 38.74  |
-|                                        | | clone1   | | 21  | | 178.34 | | 93.02  |
-|                                        | | clone2   | | 21  | | 181.31 | | 69.53  |
+| | stage2.interpolator2.disc_keep_q[0]  | | original | | 22  | | 169.37 | | 34.70  |
+|                                        | | clone1   | | 21  | | 176.01 | | 90.05  |
+|                                        | | clone2   | | 21  | | 179.90 | | 68.17  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[1]  | | original | | 22  | | 175.58 | | 37.40  |
-|                                        | | clone1   | | 21  | | 176.66 | | 93.56  |
-|                                        | | clone2   | | 21  | | 179.15 | | 68.98  |
+| | stage2.interpolator2.disc_keep_q[1]  | | original | | 22  | | 173.47 | | 37.94  |
+|                                        | | clone1   | | 21  | | 176.66 | | 91.94  |
+|                                        | | clone2   | | 21  | | 178.93 | | 68.44  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[2]  | | original | | 22  | | 173.15 | | 40.09  |
-|                                        | | clone1   | | 23  | | 178.93 | | 94.91  |
-|                                        | | clone2   | | 22  | | 180.01 | | 69.80  |
+| | stage2.interpolator2.disc_keep_q[2]  | | original | | 23  | | 171.59 | | 40.63  |
+|                                        | | clone1   | | 19  | | 175.53 | | 91.67  |
+|                                        | | clone2   | | 19  | | 180.06 | | 66.83  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[3]  | | original | | 22  | | 176.55 | | 36.59  |
-|                                        | | clone1   | | 22  | | 176.66 | | 92.75  |
-|                                        | | clone2   | | 20  | | 181.31 | | 68.17  |
-+----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[4]  | | original | | 22  | | 178.77 | | 37.12  |
-|                                        | | clone1   | | 21  | | 176.93 | | 94.36  |
-|                                        | | clone2   | | 21  | | 181.03 | | 70.33  |
-+----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[5]  | | original | | 22  | | 174.39 | | 39.83  |
-|                                        | | clone1   | | 21  | | 177.90 | | 95.44  |
-|                                        | | clone2   | | 21  | | 180.17 | | 69.25  |
-+----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[6]  | | original | | 22  | | 174.23 | | 39.28  |
-|                                        | | clone1   | | 22  | | 178.23 | | 94.09  |
-|                                        | | clone2   | | 20  | | 180.71 | | 68.98  |
-+----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[7]  | | original | | 22  | | 175.63 | | 39.02  |
-|                                        | | clone1   | | 21  | | 178.12 | | 93.56  |
-|                                        | | clone2   | | 21  | | 181.20 | | 68.72  |
-+----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[8]  | | original | | 22  | | 170.78 | | 39.02  |
-|                                        | | clone1   | | 21  | | 176.66 | | 94.91  |
-|                                        | | clone2   | | 21  | | 179.85 | | 68.72  |
-+----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[9]  | | original | | 23  | | 176.66 | | 36.85  |
-|                                        | | clone1   | | 19  | | 177.85 | | 97.06  |
-|                                        | | clone2   | | 20  | | 180.82 | | 67.36  |
-|                                        | | clone3   | | 12  | | 180.33 | | 87.08  |
-+----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[0] | | original | | 22  | | 172.12 | | 36.85  |
+| | stage2.interpolator2.disc_keep_q[3]  | | original | | 22  | | 174.77 | | 37.12  |
 |                                        | | clone1   | | 21  | | 176.66 | | 93.02  |
-|                                        | | clone2   | | 21  | | 180.71 | | 67.09  |
+|                                        | | clone2   | | 21  | | 179.69 | | 67.36  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[1] | | original | | 22  | | 178.50 | | 37.40  |
-|                                        | | clone1   | | 21  | | 177.15 | | 92.20  |
-|                                        | | clone2   | | 21  | | 181.25 | | 68.44  |
+| | stage2.interpolator2.disc_keep_q[4]  | | original | | 22  | | 170.94 | | 36.59  |
+|                                        | | clone1   | | 21  | | 177.42 | | 93.28  |
+|                                        | | clone2   | | 21  | | 179.96 | | 67.91  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[2] | | original | | 23  | | 174.50 | | 40.09  |
-|                                        | | clone1   | | 21  | | 178.12 | | 94.64  |
-|                                        | | clone2   | | 21  | | 179.90 | | 68.44  |
+| | stage2.interpolator2.disc_keep_q[5]  | | original | | 22  | | 174.18 | | 36.05  |
+|                                        | | clone1   | | 21  | | 177.15 | | 93.83  |
+|                                        | | clone2   | | 21  | | 180.60 | | 68.44  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[3] | | original | | 22  | | 176.07 | | 37.12  |
-|                                        | | clone1   | | 22  | | 178.12 | | 92.47  |
-|                                        | | clone2   | | 20  | | 181.74 | | 69.25  |
+| | stage2.interpolator2.disc_keep_q[6]  | | original | | 22  | | 173.85 | | 39.28  |
+|                                        | | clone1   | | 21  | | 176.66 | | 92.20  |
+|                                        | | clone2   | | 21  | | 180.87 | | 68.72  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[4] | | original | | 22  | | 175.69 | | 38.20  |
-|                                        | | clone1   | | 21  | | 178.88 | | 94.36  |
-|                                        | | clone2   | | 21  | | 179.85 | | 70.06  |
+| | stage2.interpolator2.disc_keep_q[7]  | | original | | 22  | | 175.15 | | 35.77  |
+|                                        | | clone1   | | 21  | | 178.12 | | 91.94  |
+|                                        | | clone2   | | 21  | | 181.25 | | 67.36  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[5] | | original | | 22  | | 176.77 | | 37.66  |
-|                                        | | clone1   | | 21  | | 176.66 | | 94.09  |
-|                                        | | clone2   | | 21  | | 179.69 | | 70.33  |
+| | stage2.interpolator2.disc_keep_q[8]  | | original | | 23  | | 172.29 | | 37.40  |
+|                                        | | clone1   | | 21  | | 178.12 | | 93.02  |
+|                                        | | clone2   | | 21  | | 180.22 | | 66.56  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[6] | | original | | 22  | | 172.88 | | 36.59  |
-|                                        | | clone1   | | 21  | | 179.47 | | 93.56  |
-|                                        | | clone2   | | 21  | | 181.47 | | 69.80  |
+| | stage2.interpolator2.disc_keep_q[9]  | | original | | 23  | | 172.02 | | 39.83  |
+|                                        | | clone1   | | 22  | | 178.12 | | 90.31  |
+|                                        | | clone2   | | 23  | | 180.12 | | 65.47  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[7] | | original | | 22  | | 176.18 | | 38.48  |
-|                                        | | clone1   | | 22  | | 176.93 | | 93.83  |
-|                                        | | clone2   | | 20  | | 179.90 | | 68.17  |
+| | stage2.interpolator2.disc_other_q[0] | | original | | 22  | | 170.94 | | 41.72  |
+|                                        | | clone1   | | 21  | | 176.34 | | 90.86  |
+|                                        | | clone2   | | 21  | | 178.66 | | 67.64  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[8] | | original | | 19  | | 172.94 | | 39.02  |
-|                                        | | clone1   | | 22  | | 176.66 | | 93.28  |
-|                                        | | clone2   | | 23  | | 181.63 | | 66.83  |
+| | stage2.interpolator2.disc_other_q[1] | | original | | 22  | | 173.91 | | 39.02  |
+|                                        | | clone1   | | 21  | | 175.47 | | 90.58  |
+|                                        | | clone2   | | 21  | | 178.34 | | 67.36  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[9] | | original | | 21  | | 173.80 | | 39.55  |
-|                                        | | clone1   | | 21  | | 178.12 | | 95.17  |
-|                                        | | clone2   | | 23  | | 180.71 | | 63.85  |
-|                                        | | clone3   | | 7   | | 178.01 | | 82.48  |
+| | stage2.interpolator2.disc_other_q[2] | | original | | 23  | | 172.07 | | 40.37  |
+|                                        | | clone1   | | 23  | | 176.44 | | 91.12  |
+|                                        | | clone2   | | 22  | | 178.60 | | 67.91  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.select_q        | | original | | 23  | | 169.37 | | 40.09  |
-|                                        | | clone1   | | 23  | | 175.42 | | 100.84 |
-|                                        | | clone2   | | 23  | | 178.82 | | 66.56  |
-|                                        | | clone3   | | 21  | | 170.40 | | 81.14  |
-|                                        | | clone4   | | 23  | | 167.21 | | 56.84  |
-|                                        | | clone5   | | 22  | | 177.25 | | 80.33  |
-|                                        | | clone6   | | 23  | | 169.64 | | 65.75  |
-|                                        | | clone7   | | 23  | | 168.72 | | 94.64  |
-|                                        | | clone8   | | 23  | | 170.61 | | 62.77  |
-|                                        | | clone9   | | 23  | | 167.53 | | 49.55  |
-|                                        | | clone10  | | 23  | | 169.37 | | 89.23  |
-|                                        | | clone11  | | 23  | | 179.15 | | 80.86  |
-|                                        | | clone12  | | 23  | | 173.10 | | 94.36  |
-|                                        | | clone13  | | 23  | | 170.45 | | 99.50  |
-|                                        | | clone14  | | 23  | | 177.09 | | 76.00  |
-|                                        | | clone15  | | 23  | | 172.88 | | 66.02  |
-|                                        | | clone16  | | 23  | | 168.72 | | 73.58  |
-|                                        | | clone17  | | 23  | | 166.35 | | 46.58  |
-|                                        | | clone18  | | 23  | | 176.01 | | 66.56  |
-|                                        | | clone19  | | 23  | | 168.56 | | 58.99  |
-|                                        | | clone20  | | 23  | | 173.26 | | 99.50  |
-|                                        | | clone21  | | 20  | | 174.56 | | 77.89  |
-|                                        | | clone22  | | 23  | | 170.45 | | 41.72  |
-|                                        | | clone23  | | 18  | | 168.94 | | 43.34  |
-|                                        | | clone24  | | 23  | | 166.24 | | 88.97  |
-|                                        | | clone25  | | 23  | | 165.81 | | 95.72  |
-|                                        | | clone26  | | 23  | | 172.34 | | 64.94  |
-|                                        | | clone27  | | 23  | | 165.70 | | 84.92  |
-|                                        | | clone28  | | 23  | | 166.67 | | 53.33  |
-|                                        | | clone29  | | 23  | | 179.36 | | 78.17  |
-|                                        | | clone30  | | 23  | | 170.29 | | 92.47  |
-|                                        | | clone31  | | 23  | | 171.10 | | 97.06  |
+| | stage2.interpolator2.disc_other_q[3] | | original | | 22  | | 173.75 | | 36.85  |
+|                                        | | clone1   | | 21  | | 178.01 | | 92.20  |
+|                                        | | clone2   | | 21  | | 181.31 | | 67.91  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[0]         | | original | | 23  | | 170.45 | | 46.58  |
-|                                        | | clone1   | | 23  | | 171.59 | | 79.78  |
-|                                        | | clone2   | | 18  | | 179.85 | | 66.83  |
+| | stage2.interpolator2.disc_other_q[4] | | original | | 22  | | 175.09 | | 36.31  |
+|                                        | | clone1   | | 21  | | 176.77 | | 92.75  |
+|                                        | | clone2   | | 21  | | 178.12 | | 68.72  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[1]         | | original | | 23  | | 168.72 | | 44.95  |
-|                                        | | clone1   | | 23  | | 173.58 | | 81.94  |
-|                                        | | clone2   | | 18  | | 178.34 | | 63.05  |
+| | stage2.interpolator2.disc_other_q[5] | | original | | 22  | | 173.80 | | 36.59  |
+|                                        | | clone1   | | 21  | | 178.12 | | 92.47  |
+|                                        | | clone2   | | 21  | | 181.25 | | 68.17  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[2]         | | original | | 23  | | 167.91 | | 46.03  |
-|                                        | | clone1   | | 23  | | 174.01 | | 80.33  |
-|                                        | | clone2   | | 15  | | 181.14 | | 64.39  |
+| | stage2.interpolator2.disc_other_q[6] | | original | | 22  | | 175.42 | | 40.09  |
+|                                        | | clone1   | | 21  | | 177.53 | | 91.67  |
+|                                        | | clone2   | | 21  | | 178.39 | | 68.98  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[3]         | | original | | 22  | | 169.53 | | 46.30  |
-|                                        | | clone1   | | 23  | | 175.63 | | 81.41  |
-|                                        | | clone2   | | 19  | | 179.09 | | 66.28  |
+| | stage2.interpolator2.disc_other_q[7] | | original | | 22  | | 176.44 | | 36.31  |
+|                                        | | clone1   | | 21  | | 177.85 | | 91.12  |
+|                                        | | clone2   | | 21  | | 180.01 | | 67.64  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[4]         | | original | | 20  | | 161.22 | | 46.30  |
-|                                        | | clone1   | | 21  | | 177.74 | | 63.59  |
-|                                        | | clone2   | | 23  | | 175.58 | | 83.03  |
+| | stage2.interpolator2.disc_other_q[8] | | original | | 22  | | 172.50 | | 38.48  |
+|                                        | | clone1   | | 21  | | 178.34 | | 92.75  |
+|                                        | | clone2   | | 21  | | 179.41 | | 67.09  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[5]         | | original | | 21  | | 165.10 | | 46.03  |
-|                                        | | clone1   | | 23  | | 175.42 | | 83.56  |
-|                                        | | clone2   | | 20  | | 178.12 | | 63.31  |
+| | stage2.interpolator2.disc_other_q[9] | | original | | 23  | | 175.26 | | 39.02  |
+|                                        | | clone1   | | 13  | | 177.31 | | 94.36  |
+|                                        | | clone2   | | 21  | | 179.90 | | 64.94  |
+|                                        | | clone3   | | 17  | | 178.12 | | 84.64  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[6]         | | original | | 23  | | 168.51 | | 46.84  |
-|                                        | | clone1   | | 23  | | 179.31 | | 73.31  |
-|                                        | | clone2   | | 18  | | 172.12 | | 78.70  |
+| | stage2.interpolator2.select_q        | | original | | 23  | | 168.51 | | 38.20  |
+|                                        | | clone1   | | 23  | | 182.44 | | 98.95  |
+|                                        | | clone2   | | 23  | | 166.46 | | 72.77  |
+|                                        | | clone3   | | 23  | | 177.31 | | 65.20  |
+|                                        | | clone4   | | 23  | | 169.53 | | 93.28  |
+|                                        | | clone5   | | 23  | | 181.14 | | 79.78  |
+|                                        | | clone6   | | 23  | | 167.21 | | 46.58  |
+|                                        | | clone7   | | 23  | | 177.63 | | 74.92  |
+|                                        | | clone8   | | 23  | | 172.77 | | 98.14  |
+|                                        | | clone9   | | 23  | | 170.61 | | 64.94  |
+|                                        | | clone10  | | 23  | | 166.29 | | 84.11  |
+|                                        | | clone11  | | 23  | | 166.72 | | 43.88  |
+|                                        | | clone12  | | 23  | | 167.00 | | 89.50  |
+|                                        | | clone13  | | 23  | | 180.22 | | 94.91  |
+|                                        | | clone14  | | 23  | | 173.53 | | 95.44  |
+|                                        | | clone15  | | 23  | | 167.97 | | 50.09  |
+|                                        | | clone16  | | 23  | | 167.16 | | 61.42  |
+|                                        | | clone17  | | 23  | | 175.20 | | 66.83  |
+|                                        | | clone18  | | 23  | | 167.21 | | 39.83  |
+|                                        | | clone19  | | 23  | | 178.93 | | 76.00  |
+|                                        | | clone20  | | 23  | | 172.66 | | 64.12  |
+|                                        | | clone21  | | 20  | | 170.13 | | 79.25  |
+|                                        | | clone22  | | 23  | | 170.83 | | 97.06  |
+|                                        | | clone23  | | 23  | | 179.04 | | 98.42  |
+|                                        | | clone24  | | 23  | | 167.10 | | 86.27  |
+|                                        | | clone25  | | 23  | | 180.71 | | 76.55  |
+|                                        | | clone26  | | 23  | | 174.88 | | 77.36  |
+|                                        | | clone27  | | 23  | | 167.64 | | 67.36  |
+|                                        | | clone28  | | 23  | | 181.14 | | 96.53  |
+|                                        | | clone29  | | 23  | | 169.21 | | 54.41  |
+|                                        | | clone30  | | 23  | | 165.91 | | 54.67  |
+|                                        | | clone31  | | 23  | | 166.94 | | 60.34  |
+|                                        | | clone32  | | 23  | | 175.80 | | 97.06  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[7]         | | original | | 22  | | 167.81 | | 47.66  |
-|                                        | | clone1   | | 22  | | 176.77 | | 84.64  |
-|                                        | | clone2   | | 20  | | 176.23 | | 65.20  |
+| | stage2.interpolator2.xp_q[0]         | | original | | 23  | | 169.26 | | 43.60  |
+|                                        | | clone1   | | 18  | | 170.78 | | 63.59  |
+|                                        | | clone2   | | 23  | | 174.07 | | 80.86  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[8]         | | original | | 23  | | 169.21 | | 45.49  |
-|                                        | | clone1   | | 21  | | 176.66 | | 84.92  |
-|                                        | | clone2   | | 20  | | 174.82 | | 65.47  |
+| | stage2.interpolator2.xp_q[1]         | | original | | 23  | | 170.02 | | 48.47  |
+|                                        | | clone1   | | 18  | | 181.03 | | 65.20  |
+|                                        | | clone2   | | 23  | | 171.85 | | 78.70  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[9]         | | original | | 23  | | 162.94 | | 45.49  |
-|                                        | | clone1   | | 23  | | 176.12 | | 83.83  |
-|                                        | | clone2   | | 21  | | 174.93 | | 62.23  |
+| | stage2.interpolator2.xp_q[2]         | | original | | 15  | | 171.85 | | 42.80  |
+|                                        | | clone1   | | 23  | | 173.26 | | 78.70  |
+|                                        | | clone2   | | 21  | | 180.50 | | 58.45  |
++----------------------------------------+------------+-------+----------+----------+
+| | stage2.interpolator2.xp_q[3]         | | original | | 23  | | 166.40 | | 46.84  |
+|                                        | | clone1   | | 18  | | 172.07 | | 61.97  |
+|                                        | | clone2   | | 23  | | 174.99 | | 81.14  |
++----------------------------------------+------------+-------+----------+----------+
+| | stage2.interpolator2.xp_q[4]         | | original | | 23  | | 171.48 | | 47.38  |
+|                                        | | clone1   | | 18  | | 178.12 | | 64.94  |
+|                                        | | clone2   | | 23  | | 172.99 | | 78.17  |
++----------------------------------------+------------+-------+----------+----------+
+| | stage2.interpolator2.xp_q[5]         | | original | | 23  | | 169.75 | | 47.38  |
+|                                        | | clone1   | | 18  | | 179.36 | | 69.25  |
+|                                        | | clone2   | | 23  | | 171.64 | | 73.03  |
++----------------------------------------+------------+-------+----------+----------+
+| | stage2.interpolator2.xp_q[6]         | | original | | 23  | | 171.75 | | 48.47  |
+|                                        | | clone1   | | 21  | | 175.63 | | 83.56  |
+|                                        | | clone2   | | 20  | | 175.74 | | 64.94  |
++----------------------------------------+------------+-------+----------+----------+
+| | stage2.interpolator2.xp_q[7]         | | original | | 23  | | 169.97 | | 44.15  |
+|                                        | | clone1   | | 22  | | 175.85 | | 83.03  |
+|                                        | | clone2   | | 19  | | 173.75 | | 63.85  |
++----------------------------------------+------------+-------+----------+----------+
+| | stage2.interpolator2.xp_q[8]         | | original | | 23  | | 172.56 | | 47.92  |
+|                                        | | clone1   | | 21  | | 174.99 | | 83.30  |
+|                                        | | clone2   | | 20  | | 174.77 | | 63.59  |
++----------------------------------------+------------+-------+----------+----------+
+| | stage2.interpolator2.xp_q[9]         | | original | | 23  | | 170.72 | | 48.73  |
+|                                        | | clone1   | | 21  | | 175.63 | | 65.20  |
+|                                        | | clone2   | | 21  | | 176.01 | | 84.11  |
 +----------------------------------------+------------+-------+----------+----------+
 
-56 registers with 202 clones, at most 23 loads on a copy (limit 24): PASS. Source: final database.
+56 registers with 201 clones, at most 23 loads on a copy (limit 24): PASS. Source: final database.
 
 5 Release 1.2
 =============
@@ -460,3 +464,22 @@ the ECO's run and sign-off. One ``make signoff`` of 65370a6 gave SIGNOFF PASS
 on the ECO configuration (31 checks) and on release 1.1's (30 checks), with
 the own checks passing on both databases, and the release run of the ECO
 configuration passed with every planted fault caught and the record matched.
+
+6 Release 1.3
+=============
+
+Release 1.3 is the base for the block's next tape-out, built anew from its
+sources. The read restart of release 1.2 is now part of the RTL, the testbench
+and the interface document, and 62 clusters of spare cells are placed so that
+the next functional fix can be made in the metal layers alone (specification,
+section 7.5). Every placed standard cell lies within 17.60 um of a cluster
+centre, and the spare cells take 1.68% of the cell area. The placement, the
+clock tree and the routing are new, so the figures of sections 1 to 4 are
+release 1.3's.
+
+For the chip, the abstract is byte-equal to release 1.1's and equal pin for
+pin to release 1.2's (``checks/lef_compare.py``). The timing models and mode
+constraints were written again, and the scan chains are longer by the spare
+flip-flops, so test patterns must be generated again. Section 12 of the
+integration notes gives the details. One ``make signoff`` of 8d9b5ad gave
+SIGNOFF PASS with 30 checks and all eight own checks passing.

@@ -19,7 +19,8 @@ the sign-off status.
 
 Each figure in these notes is either a design value of the floorplan and
 constraints, or is named with the run and the script that measured it. The
-signed-off build is the clean build of 0ac30c2 (``runs/stage_clone.rst``).
+signed-off build is release 1.3, built in a clean clone and signed off by one
+``make signoff`` of 8d9b5ad (``runs/release13.rst``).
 
 2 Pins
 ======
@@ -112,12 +113,12 @@ database.
 ======  ====================  =====  ========  =========  ========
 Corner  Sinks                 Count  Min (ps)  Mean (ps)  Max (ps)
 ======  ====================  =====  ========  =========  ========
-SS      ``clk_core`` regs     12208  247.4     260.4      279.7
-SS      SRAM clock pins       8      262.4     275.1      291.3
-SS      ``clk_reg`` regs      49     50.0      50.6       51.8
-FF      ``clk_core`` regs     12208  148.8     157.0      169.7
-FF      SRAM clock pins       8      152.0     160.0      167.5
-FF      ``clk_reg`` regs      49     30.6      31.2       32.3
+SS      ``clk_core`` regs     12331  244.2     259.6      282.6
+SS      SRAM clock pins       8      264.2     276.9      289.2
+SS      ``clk_reg`` regs      49     55.0      55.9       57.4
+FF      ``clk_core`` regs     12331  147.3     156.6      177.0
+FF      SRAM clock pins       8      153.9     161.3      168.8
+FF      ``clk_reg`` regs      49     33.9      35.0       36.5
 ======  ====================  =====  ========  =========  ========
 
 The chip balances its clock to the mean arrival at the registers, because the
@@ -195,19 +196,19 @@ VDD and one VSS bump every 50 um in each direction (VDD at (25 + 50i,
 points on the straps under its 16 um pad (``signoff/power_sources.toml``). The
 SRAMs were counted at the specification's macro power on top of their own
 Liberty power. The table gives the result of the whole sign-off run of the
-signed-off build, at SS with the workload's power of 31.64 mW.
+signed-off build, at SS with the workload's power of 32.12 mW.
 
 =====  ================  ======  ======  ==============================
 Rail   Block drop        Limit   Left    Worst point
 =====  ================  ======  ======  ==============================
 VDD    1.78% (11.2 mV)   2.5%    0.72%   codeword buffer ``g_buffer[2]``
-VSS    2.27% (14.3 mV)   2.5%    0.23%   codeword buffer ``g_buffer[0]``
+VSS    2.28% (14.4 mV)   2.5%    0.22%   codeword buffer ``g_buffer[0]``
 =====  ================  ======  ======  ==============================
 
 In a hierarchy the drops of the levels add, so the limit of 2.5% per rail is
 shared between the block and the chip. The chip's grid, from its supply to the
 bumps over the block, may therefore drop no more than 0.72% on VDD (4.5 mV)
-and 0.23% on VSS (1.4 mV) at 0.63 V, unless the chip's analysis is run flat. The
+and 0.22% on VSS (1.4 mV) at 0.63 V, unless the chip's analysis is run flat. The
 block's figures hold only for bumps at the assumed pitch and positions.
 
 8 Monitor keep-out
@@ -309,3 +310,28 @@ that database, which can be another register than in release 1.1.
 
 Firmware written for release 1.1, which reads a counter and then writes it to
 clear it, keeps working. The write then clears only the events after the read.
+
+12 Release 1.3
+==============
+
+Release 1.3 is the base for the block's next tape-out. For the chip it
+changes the following:
+
+- The read restart of release 1.2 is the block's own behaviour, specified in
+  sections 4.2 and 5 of the interface document, the latter with the cases
+  where a read meets an event. Firmware written for release 1.2 works unchanged.
+- The abstract is byte-equal to release 1.1's and holds the same 187 pins,
+  shapes and obstructions as release 1.2's (``checks/lef_compare.py``).
+  Floorplans built for either release need no change.
+- The placement, clock tree and routing are new. The timing models, the mode
+  constraints and the clock insertion of section 3 were measured again, and the
+  port budgets count from the register whose arrival is nearest the new mean.
+  Chip timing must be run again with the release 1.3 views.
+- Each of chains 0 to 6 holds 17 or 18 more flip-flops (1,761 or 1,762 in
+  all), the 124 spare flip-flops, so scan patterns must be generated again.
+  Chain 7 is unchanged at 49.
+- 62 clusters of spare cells (``spare_c<cluster>_*``) are placed FIXED over
+  the core, every standard cell within 20 um of one. A later fix on this block
+  can be a metal-only change, which leaves the chip's base layers as they are.
+- The workload's power at SS is 32.12 mW, 0.58 mW above release 1.2's, and
+  the static drop is unchanged within 0.01 points.

@@ -67,4 +67,6 @@ ECO 1 route passes, 65370a6     make signoff    +19.2    0.0      +5.4 (FF,     
 CI time, c686e8b and d859048   placement       \-       \-       \-              \-          \-      \-          ``ci_time.rst``
 (1,453 s and 754 s, every
 step passed in d859048)
+release 1.3, 8d9b5ad, clean     GDS, SIGNOFF    +43.5    0.0      +0.1 (FF,       0           0       11,444.6    ``release13.rst``
+clone, 62 spare clusters        PASS                              extracted)
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================
