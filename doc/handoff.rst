@@ -48,8 +48,9 @@ clusters, 201 register clones of 56 registers, and scan chains of 1,761 or
 Release 1.3 is signed off. Its database was built from an empty build folder
 in a clean clone through a full detailed route and the ECO stage, and one
 ``make signoff`` of 8d9b5ad ended in SIGNOFF PASS with 30 checks passed and
-every own check passing (``runs/release13.rst``). ``signoff/pending`` is
-empty. Release 1.1 (73a3170) and release 1.2 (65370a6) were signed off before
+every own check passing, and the release run of the same commit passed with
+9 of 9 planted faults caught and the record matched (``runs/release13.rst``).
+``signoff/pending`` is empty. Release 1.1 (73a3170) and release 1.2 (65370a6) were signed off before
 it. Release 1.0 was an earlier build that missed the stage-slack spread
 (``runs/clean_release.rst``).
 

@@ -229,6 +229,16 @@ counter_read           read-restart proof on ``rtl/``
 spare_cells            62 clusters, 1,550 cells, 1.68% of the cell area, 17.60 um
 =====================  ==============================================================
 
+The release run of the same clone and commit (``signoff run
+signoff/sabang_rsd.toml --release``, 2,309 s) then passed with every planted
+fault caught, the release-only scan-link fault among them:
+
+::
+
+   PASS  faults       9 of 9 items passed, 1036 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS sabang_rsd: 31 passed; not applicable: frozen, antenna, levels
+
 The views check passed on the views of the same build, and the abstract is
 byte-equal to the committed one and equal pin for pin to release 1.2's
 (``lef_compare: 187 and 187 pins, 0 missing, 0 added, 0 changed, rest

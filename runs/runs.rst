@@ -68,5 +68,6 @@ CI time, c686e8b and d859048   placement       \-       \-       \-             
 (1,453 s and 754 s, every
 step passed in d859048)
 release 1.3, 8d9b5ad, clean     GDS, SIGNOFF    +43.5    0.0      +0.1 (FF,       0           0       11,444.6    ``release13.rst``
-clone, 62 spare clusters        PASS                              extracted)
+clone, 62 spare clusters        PASS, --release                   extracted)
+                                PASS
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================

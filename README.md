@@ -17,7 +17,7 @@ The picture is the final database of release 1.3, routed to the end of the route
 
 ## Status
 
-**Release 1.3 (8d9b5ad) is signed off.** It is the base for the block's next tape-out: the read restart of ECO 1 is now the RTL's, testbench's and interface document's own behaviour, and 62 clusters of spare cells let the next functional fix be made in the metal layers alone (`doc/specification.rst`, section 7.5). Its database was built from an empty build folder in a clean clone, and one `make signoff` of 8d9b5ad in that clone gave SIGNOFF PASS on `signoff/sabang_rsd.toml` with 30 checks passed and 8 of 8 own checks passing (`runs/release13.rst`). The clone's stages were built at 23d624b (synthesis), d859048 (floorplan, placement) and 139810a (clock tree onward); the commits after 139810a change no input of any stage, so `make signoff` of 8d9b5ad kept them and wrote the views again, equal to the committed ones. Figures are in `runs/signoff.csv`, and `signoff/pending` is empty.
+**Release 1.3 (8d9b5ad) is signed off.** It is the base for the block's next tape-out: the read restart of ECO 1 is now the RTL's, testbench's and interface document's own behaviour, and 62 clusters of spare cells let the next functional fix be made in the metal layers alone (`doc/specification.rst`, section 7.5). Its database was built from an empty build folder in a clean clone, and one `make signoff` of 8d9b5ad in that clone gave SIGNOFF PASS on `signoff/sabang_rsd.toml` with 30 checks passed and 8 of 8 own checks passing (`runs/release13.rst`). The clone's stages were built at 23d624b (synthesis), d859048 (floorplan, placement) and 139810a (clock tree onward); the commits after 139810a change no input of any stage, so `make signoff` of 8d9b5ad kept them and wrote the views again, equal to the committed ones. The release run (`signoff run signoff/sabang_rsd.toml --release`, same clone and commit, 2,309 s) then ended in SIGNOFF PASS with 31 checks passed: 9 of 9 planted faults caught, among them the new `restart_drops_event`, its proof and `spare_moved`, and the release-only scan-link fault, and 16 of 16 figures matching the record. Figures are in `runs/signoff.csv`, and `signoff/pending` is empty.
 
 Release 1.2 (65370a6) is release 1.1 with ECO 1 made on its routed database (`runs/eco1.rst`), and release 1.1 (73a3170) the first signed-off build (`runs/stage_clone.rst`). Each is rebuilt from its own commit: `git checkout 73a3170 && make signoff` for release 1.1, and `git checkout 65370a6 && make signoff` for release 1.2, which builds the release 1.1 database, applies the ECO and signs off both configurations. Main no longer holds the ECO 1 configuration, patches or targets; `signoff/sabang_rsd_eco1.limits.toml` stays, as the locked limits of release 1.2.
 
@@ -71,7 +71,7 @@ The RTL was frozen at commit 19af122. The frozen outline is the one placed by th
 - ECO 1 (release 1.2): specification of the change with every case where two events meet on a counter, RTL, bench and interface patches in `eco/`, the failing case shown on the release 1.1 RTL (the workload's sum of CORRECTED reads is 2,127 against 97 counted), directed checks in the existing runs, a proof of the read restart (`checks/counter_read.sh`), the ECO stage (102 gates, 210 nets rerouted in three route passes, 1,390 s to the routed and timed database), its own checks and the release 1.2 views (`handoff/eco1/` at 65370a6).
 - ECO route passes: the router's own checker runs around the new wires after each splice and sends the nets of each corner-spacing marker through another pass, since the router checks no corner spacing against the held nets (9 markers, then 1, then none). Sign-off's routing check passes on the ECO database.
 - Release 1.2: `make signoff` of 65370a6 in a clean clone, with SIGNOFF PASS on both configurations, and the release run of `signoff/sabang_rsd_eco1.toml` (SIGNOFF PASS, 32 checks, 4 of 4 faults caught, record 16 of 16).
-- Release 1.3: ECO 1 in the RTL, testbench and interface document, its proof among the own checks and its planted faults in `signoff/sabang_rsd.toml`; spare cells specified (section 7.5), placed at the end of the floorplan by `flow/scripts/spare_cells.tcl`, kept through every repair (`flow/scripts/spare_guard.tcl`) and checked by `checks/spare_cells.tcl`, with its planted fault `spare_moved`; the spare-cell plan reviewed before the full build (findings S1 to S6 in `doc/design_review.rst`), and the checks that spare cells touch (structure, crossings, equivalence, netlist against RTL, scan shift) run on a placed database before it; the release build, its sign-off and views (`runs/release13.rst`).
+- Release 1.3: ECO 1 in the RTL, testbench and interface document, its proof among the own checks and its planted faults in `signoff/sabang_rsd.toml`; spare cells specified (section 7.5), placed at the end of the floorplan by `flow/scripts/spare_cells.tcl`, kept through every repair (`flow/scripts/spare_guard.tcl`) and checked by `checks/spare_cells.tcl`, with its planted fault `spare_moved`; the spare-cell plan reviewed before the full build (findings S1 to S6 in `doc/design_review.rst`), and the checks that spare cells touch (structure, crossings, equivalence, netlist against RTL, scan shift) run on a placed database before it; the release build, its sign-off, views and release run (`runs/release13.rst`).
 - CI in three groups side by side: 754 s on a clean clone against 1,453 s with the steps one after another (`runs/ci_time.rst`).
 
 ### Open
