@@ -30,7 +30,7 @@ The figures come from the recorded sign-off run of 8d9b5ad and the own checks of
 | Function | bit-exact against the reference model, failures included, reads restarting counters | 12 of 12 bench runs pass (16 of 16 items) | sign-off run |
 | Read restart | proved on the RTL | `counter_read` passes; its planted fault fails the bench and the proof | own checks, sign-off faults |
 | Decode interval | at most 3,600 cycles | 2,102 cycles (`FIGURE decode_interval 2102`) | bench run `workload` |
-| Coverage, mutants | 90%; 85% and 70% | pass (3 and 2 items) | sign-off run |
+| Coverage, mutants | 90%; 85% and 70% | 99.7% lines, 98.8% branches; 28 of 30 (93.3%), 18 of 20 (90%) in control logic, default draw | sign-off run |
 | Gate simulation, equivalence, netlist against RTL | every run passes, every register | 24, 6 and 7 items pass | sign-off run |
 | Crossings | every crossing listed with its scheme | 8 of 8 items | sign-off run |
 | Core clock, setup at SS | 937.5 ps with 28 ps uncertainty and 5% OCV | +43.5 ps in `func`, +517.9 ps in `shift`, extracted | sign-off run |
@@ -83,7 +83,7 @@ The RTL was frozen at commit 19af122. The frozen outline is the one placed by th
 - The spare cells have not served a change yet. The ECO stage (`eco/`) still swaps thresholds, adds buffers and refills, which change the base layers; a metal-only mode is left to the first change that uses the spares. 19 of the 51 leaf buffers that clock spare flip-flops clock nothing else.
 - The ECO's buffer-and-reroute branch has not run to its end, since the ECO database met timing without a repair (setup +19.2 ps, hold +2.3 ps in the flow's own extraction). Its first use stopped on a layer option, since fixed, and on incremental timing that read -769 ps where a fresh session read +19.2 ps, since replaced by a full update after each round of swaps.
 - The router's first pass leaves about 16,400 markers in release 1.3 (15,685 in release 1.1), three quarters of them end-of-line keep-out markers on M2 and recheck markers on M2 and M3; the spare cells' 741 more are mostly recheck markers on M2 to M4. They were counted by kind, not by region, and the M4 and M6 derates did not lower them. The route took 48 min in the router on 14 threads.
-- A second mutant draw (`--seed 2`) catches 25 of 30 (83.3%), below the 85% bar, and 15 of 20 in control logic (`runs/bench_reset.rst`). The five survivors of the whole draw (an unread bit of the preset word, the S2 stage gate held open, the 64x28 access gate during reset, a step compare shadowed by a later step, and the validity of sorted entry 46) are argued from the RTL to change no output at the ports, but the command's proofs did not finish within their time. Its proofs depend on machine load: control mutant 98 was proved equivalent in one run and left undecided in the next, and the default draw read 27 of 30 on the release 1.0 build and 26 of 30 on this one with the same RTL and bench reach.
+- A second mutant draw (`--seed 2`) catches 25 of 30 (83.3%), below the 85% bar, and 15 of 20 in control logic (`runs/bench_reset.rst`). The five survivors of the whole draw (an unread bit of the preset word, the S2 stage gate held open, the 64x28 access gate during reset, a step compare shadowed by a later step, and the validity of sorted entry 46) are argued from the RTL to change no output at the ports, but the command's proofs did not finish within their time. Its proofs depend on machine load: control mutant 98 was proved equivalent in one run and left undecided in the next, and the default draw read 27 of 30 on the release 1.0 build, 26 of 30 on release 1.1's and 28 of 30 (18 of 20 in control logic, 3 more proved equivalent) in the release 1.3 sign-off run.
 - The core-side wait-for-low guard (`armed_q`) is reached by the minimum-width core resets of `core_reset_access`, but removing it changes nothing at the ports in that run. The register-side guard is reached in `reg_reset` on a 40 times slower core, and a copy of the RTL without it fails that run.
 - An EVU walk-mode register without reset is caught by no bench run, since the next stage-2 start loads it before use.
 - Figures that rest on the SRAM models are estimates, since the kit gives those macros typical timing only.
