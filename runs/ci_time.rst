@@ -2,9 +2,9 @@
 .. ci_time.rst  CI run time, sequential and in three groups
 .. ----------------------------------------------------------------------------
 
-##############################################
-Run: CI run time, c686e8b and d859048
-##############################################
+####################################################
+Run: CI run time, c686e8b, d859048 and 53507d0
+####################################################
 
 1 Runs
 ======
@@ -61,3 +61,14 @@ the spare cells. The floorplan created them dont_touch, and
 connects their supply pins itself (d9731ce), and the check of d859048 passed
 with none unconnected. The sequential run went on after the failure, so its
 time includes every step.
+
+4 Release commit
+================
+
+The same run on a clean clone of 53507d0, the release 1.3 records on top of
+the release commit, with nothing else on the machine, ended with ``8 passed, 0
+failed, 0 not run`` after 881 s (``ci exit 0 after 881 s``). Its steps took
+714 s (place: synthesis 213 s, floorplan 100 s, placement 399 s), 85 s
+(early), 81 s (check), 1 s (clones), 666 s (mutants), 11 s (crosscheck), 2 s
+(xprop) and 51 s (own-counter_read). The two grouped runs differ by 127 s on
+the same steps, which sets how far one run's time can be trusted.

@@ -72,7 +72,7 @@ The RTL was frozen at commit 19af122. The frozen outline is the one placed by th
 - ECO route passes: the router's own checker runs around the new wires after each splice and sends the nets of each corner-spacing marker through another pass, since the router checks no corner spacing against the held nets (9 markers, then 1, then none). Sign-off's routing check passes on the ECO database.
 - Release 1.2: `make signoff` of 65370a6 in a clean clone, with SIGNOFF PASS on both configurations, and the release run of `signoff/sabang_rsd_eco1.toml` (SIGNOFF PASS, 32 checks, 4 of 4 faults caught, record 16 of 16).
 - Release 1.3: ECO 1 in the RTL, testbench and interface document, its proof among the own checks and its planted faults in `signoff/sabang_rsd.toml`; spare cells specified (section 7.5), placed at the end of the floorplan by `flow/scripts/spare_cells.tcl`, kept through every repair (`flow/scripts/spare_guard.tcl`) and checked by `checks/spare_cells.tcl`, with its planted fault `spare_moved`; the spare-cell plan reviewed before the full build (findings S1 to S6 in `doc/design_review.rst`), and the checks that spare cells touch (structure, crossings, equivalence, netlist against RTL, scan shift) run on a placed database before it; the release build, its sign-off, views and release run (`runs/release13.rst`).
-- CI in three groups side by side: 754 s on a clean clone against 1,453 s with the steps one after another (`runs/ci_time.rst`).
+- CI in three groups side by side: 754 s and 881 s on clean clones against 1,453 s with the steps one after another (`runs/ci_time.rst`).
 
 ### Open
 
@@ -112,7 +112,7 @@ Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used, read in place.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, about 13 minutes (754 s in `runs/ci_time.rst`): three groups side by side, on 15 threads in all. The flow through placement (8 threads) with the early sign-off on the placed database, the floorplan check and the clone check; sign-off of the lock, design, bench, coverage and mutants (6 jobs); and the model cross-check, the four-state reset simulation and the read-restart proof |
+| `make ci` | the test command, 13 to 15 minutes (754 s and 881 s in `runs/ci_time.rst`): three groups side by side, on 15 threads in all. The flow through placement (8 threads) with the early sign-off on the placed database, the floorplan check and the clone check; sign-off of the lock, design, bench, coverage and mutants (6 jobs); and the model cross-check, the four-state reset simulation and the read-restart proof |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | flow stages, each redone only when its inputs' content changes; times go to `build/flow/stage_times.txt`. `make eco` extracts and times the routed database and repairs it only on a miss (regular-Vt swaps first, then buffers and a reroute of the touched nets) |
 | `make signoff` | the flow to GDS and the views, then `signoff run signoff/sabang_rsd.toml -j 11 --record` (figures to `runs/signoff.csv`) and the project's eight own checks on the final database (`make own-checks`); the stage times follow. `make signoff-release` runs `signoff run signoff/sabang_rsd.toml --release` after a recorded run, since the command refuses both flags together |
 | `make sources` | writes the bump feed points of `signoff/power_sources.toml` from the floorplan's grid |
