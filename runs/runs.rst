@@ -64,9 +64,10 @@ ECO 1 route passes, 65370a6     make signoff    +19.2    0.0      +5.4 (FF,     
                                 clone; SIGNOFF
                                 PASS (both),
                                 --release PASS
-CI time, c686e8b and d859048   placement       \-       \-       \-              \-          \-      \-          ``ci_time.rst``
-(1,453 s and 754 s, every
-step passed in d859048)
+CI time, c686e8b, d859048,     placement       \-       \-       \-              \-          \-      \-          ``ci_time.rst``
+53507d0 (1,453, 754 and
+881 s; every step passed
+in the last two)
 release 1.3, 8d9b5ad, clean     GDS, SIGNOFF    +43.5    0.0      +0.1 (FF,       0           0       11,444.6    ``release13.rst``
 clone, 62 spare clusters        PASS, --release                   extracted)
                                 PASS
