@@ -211,6 +211,8 @@ foreach inst [$block getInsts] {
 
 # Content, place and status
 set kinds_total [dict create]
+set used_kinds  [dict create]
+set left_kinds  [dict create]
 set seen [dict create]
 set centres {}
 dict for {cluster members} $clusters {
@@ -264,7 +266,21 @@ dict for {cluster members} $clusters {
     # Pins
     set is_flop [string match SDFH* $master]
     if {[dict exists $used $name]} {
+      # A listed spare has left its ties and drives the design
+      dict incr used_kinds $kind
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || [regexp {^spare_c[0-9]+_tie[0-9]+$} [$net getName]])} {
+          fail "$name is listed as used, but [[$iterm getMTerm] getName] is [expr {$net eq "NULL" ? "open" : "tied"}]"
+        }
+        if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+          fail "$name is listed as used, but drives nothing"
+        }
+      }
       continue
+    }
+    if {![string match TIE* $master]} {
+      dict incr left_kinds $kind
     }
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
@@ -392,6 +408,11 @@ dict for {name value} $placed {
     fail "$name of the placement report is not in the database"
   }
 }
+dict for {name value} $used {
+  if {![dict exists $seen $name]} {
+    fail "$name of the used list is no spare cell of the database"
+  }
+}
 if {[llength $centres] == 0} {
   puts "SPARE CELLS FAIL: the database holds no spare cell"
   exit 1
@@ -434,5 +455,9 @@ puts [format "spare flip-flops on %d leaf nets of the tree, %d of them clocking 
   [array size leaf_nets] [array size own_leaf]]
 foreach master [lsort [dict keys $kinds_total]] {
   puts [format "count %-22s %5d" $master [dict get $kinds_total $master]]
+}
+foreach kind [lsort [dict keys $left_kinds]] {
+  puts [format "left %-10s %5d, used %d" $kind [dict get $left_kinds $kind] \
+    [expr {[dict exists $used_kinds $kind] ? [dict get $used_kinds $kind] : 0}]]
 }
 finish

@@ -10,6 +10,7 @@
 #   def_nets.py hold   PLACED_DEF TOUCHED TECH_LEF SCRATCH_DEF [GUARDS]
 #   def_nets.py splice PLACED_DEF SCRATCH_ROUTED_DEF TOUCHED ROUTED_DEF
 #   def_nets.py box    ROUTED_DEF NETS MARGIN_UM
+#   def_nets.py layers DEF NETS TECH_LEF
 #
 # TOUCHED lists the nets to route, one a line. PLACED_DEF is the placed
 # change, or a routed design whose listed nets are routed again. box prints
@@ -17,7 +18,8 @@
 # the margin, for route_check.tcl. GUARDS (from route_check.tcl) lists boxes,
 # one a line as NET LAYER X1 Y1 X2 Y2, that are added to held nets' special
 # wiring in the scratch design only, where the router checked no corner
-# spacing. Names are compared without DEF escapes.
+# spacing. layers prints the metal and cut layers of the listed nets' wiring,
+# for the masks that an ECO changes. Names are compared without DEF escapes.
 
 import re
 import sys
@@ -71,8 +73,9 @@ def layer_widths(tech_lef, units):
     return widths
 
 
-def via_layers(lines, tech_lef):
-    """Metal layers of every via, from the technology and the DEF's VIAS."""
+def via_layers(lines, tech_lef, cuts=False):
+    """Metal layers of every via (and its cut layer with cuts), from the
+    technology and the DEF's VIAS."""
     layers = {}
     via = None
     for line in open(tech_lef):
@@ -80,14 +83,15 @@ def via_layers(lines, tech_lef):
         if len(words) >= 2 and words[0] == "VIA":
             via = words[1]
             layers[via] = []
-        elif via and len(words) >= 2 and words[0] == "LAYER" and words[1].startswith("M"):
+        elif via and len(words) >= 2 and words[0] == "LAYER" and (cuts or words[1].startswith("M")):
             layers[via].append(words[1])
         elif via and len(words) >= 2 and words[0] == "END" and words[1] == via:
             via = None
     for line in lines:
-        match = re.match(r"\s*- (\S+) .*\+ LAYERS (\S+) \S+ (\S+)", line)
+        match = re.match(r"\s*- (\S+) .*\+ LAYERS (\S+) (\S+) (\S+)", line)
         if match:
-            layers[match.group(1)] = [match.group(2), match.group(3)]
+            layers[match.group(1)] = [match.group(2), match.group(3), match.group(4)] if cuts \
+                else [match.group(2), match.group(4)]
     return layers
 
 
@@ -300,6 +304,31 @@ def box(routed_def, nets_file, margin):
     print(min(xs) - widen, min(ys) - widen, max(xs) + widen, max(ys) + widen)
 
 
+def layers(def_file, nets_file, tech_lef):
+    lines = open(def_file).read().split("\n")
+    wanted = read_names(nets_file)
+    cuts = via_layers(lines, tech_lef, cuts=True)
+    used = {}
+    routed_nets = 0
+    for entry in read_entries(lines, "NETS")[2]:
+        name = entry_name(entry)
+        if name not in wanted:
+            continue
+        routing = split_routing(entry)[1]
+        if routing:
+            routed_nets += 1
+        names = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", routing))
+        for token in routing.replace("(", " ").replace(")", " ").split():
+            if token in cuts:
+                names.update(cuts[token])
+        for layer in names:
+            used.setdefault(layer, set()).add(name)
+    order = lambda layer: (int(re.sub(r"\D", "", layer) or 0), layer.startswith("V"))
+    for layer in sorted(used, key=order):
+        print(f"{layer} {len(used[layer])}")
+    print(f"def_nets: {routed_nets} of {len(wanted)} listed nets have wiring")
+
+
 if __name__ == "__main__":
     if sys.argv[1] == "hold":
         hold(*sys.argv[2:7])
@@ -307,5 +336,7 @@ if __name__ == "__main__":
         splice(*sys.argv[2:6])
     elif sys.argv[1] == "box":
         box(*sys.argv[2:5])
+    elif sys.argv[1] == "layers":
+        layers(*sys.argv[2:5])
     else:
         raise SystemExit(f"def_nets: unknown command {sys.argv[1]}")

@@ -42,6 +42,17 @@ proc report_slack {when} {
 }
 lassign [report_slack "after route"] setup_slack hold_slack
 
+# A metal-only change keeps every cell as it is, so a miss here stops the
+# stage: its fix is a spare buffer or gate in the change script.
+if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)} {
+  if {$setup_slack < 0 || $hold_slack < 0} {
+    puts "eco: metal-only change misses timing, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+    exit 1
+  }
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+
 # ============================================================================
 # Repair
 # ============================================================================

@@ -13,10 +13,17 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(RESULTS_DIR)/6_0_scratch.def
 
 source $::env(FASTROUTE_TCL)
+
+# A metal-only change routes below the layers that it keeps (ECO_TOP_LAYER).
+# The detailed router takes the same range.
+if {[info exists ::env(ECO_TOP_LAYER)] && $::env(ECO_TOP_LAYER) ne ""} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER)
+}
 global_route -verbose
+
 # A guard of route_check.tcl can leave a marker that no iteration clears, so
-# the iterations stop at 20; the first pass of this change ended clean after
-# five, and route_check.tcl judges what is left.
+# the iterations stop at 20; the first pass of ECO 1 ended clean after five,
+# and route_check.tcl judges what is left.
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 20 -verbose 1
 
 write_def $::env(RESULTS_DIR)/6_0_scratch_routed.def

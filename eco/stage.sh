@@ -13,6 +13,10 @@
 #   ECO_RESULTS  its results folder, holding 6_0_start.odb and the SDCs
 #   ECO_LOGS     its logs folder
 #   TECH_LEF     the technology LEF
+#   ECO_METAL_ONLY  1 for a change on spare cells that keeps every cell; the
+#                change script then also writes the start's DEF
+#                (6_0_start.def), and the repair session only times
+#   ECO_TOP_LAYER   the highest layer that the route may use
 #
 # Each route pass holds every other net as it is (def_nets.py hold), routes
 # the listed nets (route_touched.tcl), splices them back (def_nets.py splice,
@@ -55,7 +59,13 @@ repair() {  # repair ROUND
   return 1
 }
 
+metal_only=${ECO_METAL_ONLY:-0}
+
 step "$ECO_CHANGE" ""
+if [ "$metal_only" = 1 ]; then
+  echo "eco: layers of the touched nets' present wires, with their net counts"
+  python3 "$eco/def_nets.py" layers "$results/6_0_start.def" "$results/6_0_touched.txt" "$TECH_LEF"
+fi
 : > "$results/6_0_rerouted.txt"
 for round in 1 2; do
   cp "$results/6_0_placed.def" "$results/6_0_base.def"
@@ -90,4 +100,8 @@ for round in 1 2; do
   fi
 done
 test -f "$results/6_1_fill.odb"
-echo "eco: $(sort -u "$results/6_0_rerouted.txt" | grep -c .) nets rerouted in all"
+echo "eco: $(tr -d '\\' < "$results/6_0_rerouted.txt" | sort -u | grep -c .) nets rerouted in all"
+if [ "$metal_only" = 1 ]; then
+  echo "eco: layers of the rerouted nets' new wires, with their net counts"
+  python3 "$eco/def_nets.py" layers "$results/6_0_routed.def" "$results/6_0_rerouted.txt" "$TECH_LEF"
+fi

@@ -16,5 +16,22 @@ if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
   gui::set_display_controls "Nets/Clock"  visible false
   select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
 }
+# Change region: the listed cells and nets highlighted in a box of microns
+if {[info exists ::env(PICTURE_AREA)]} {
+  gui::set_display_controls "Nets/Signal" visible false
+  foreach {variable type group} {PICTURE_INSTS Inst 0 PICTURE_NETS Net 1} {
+    set channel [open $::env($variable)]
+    foreach name [split [read $channel] \n] {
+      if {$name ne "" && ![string match "#*" $name]} {
+        select -type $type -name [string map {\[ \\\[ \] \\\]} $name] -highlight $group
+      }
+    }
+    close $channel
+  }
+  gui::zoom_to {*}$::env(PICTURE_AREA)
+  save_image -area $::env(PICTURE_AREA) -resolution 0.04 $::env(PICTURE_PNG)
+  return
+}
+
 gui::fit
 save_image -resolution 0.25 $::env(PICTURE_PNG)
