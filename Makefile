@@ -351,7 +351,7 @@ ORFS_ECO2 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(CONFIG)) \
             WORK_HOME=$(abspath $(ECO2_WORK)) NUM_CORES=8
 
-.PHONY: eco2-source eco2-synth eco2 eco2-views eco2-views-check eco2-release-views \
+.PHONY: eco2-source eco2-synth eco2 eco2-views eco2-views-check eco2-release-views picture-eco2 \
         eco2-signoff-run eco2-signoff-release eco2-own-checks eco2-bench
 
 # Patched copy, made again when a patch or a copied file changes
@@ -414,6 +414,17 @@ eco2-views-check: eco2-views
 eco2-release-views: eco2-views
 	@mkdir -p $(ECO2_HANDOFF)
 	cp $(addprefix $(ECO2_VIEWS)/sabang_rsd,.lef _slow.lib _fast.lib $(VIEW_MODES:%=_%.sdc)) $(ECO2_HANDOFF)/
+
+# The change's region, with the used spares and the rerouted nets
+# highlighted, in the box around the rerouted wires widened by 3 um
+picture-eco2: eco2
+	tr -d '\\' < $(ECO2_RESULTS)/6_0_rerouted.txt | sort -u | grep . > $(ECO2)/picture_nets.txt
+	area=$$(python3 eco/def_nets.py box $(ECO2_RESULTS)/6_0_routed.def $(ECO2)/picture_nets.txt 3 | \
+	        awk '{ printf "%.3f %.3f %.3f %.3f", $$1 / 1000, $$2 / 1000, $$3 / 1000, $$4 / 1000 }') && \
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(abspath $(ECO2_FINAL)) PICTURE_AREA="$$area" \
+	  PICTURE_INSTS=$(abspath $(ECO2_USED)) PICTURE_NETS=$(abspath $(ECO2)/picture_nets.txt) \
+	  PICTURE_PNG=$(abspath $(ECO2)/eco2_region.png) openroad -no_init -no_splash -exit flow/scripts/layout_picture.tcl
+	convert $(ECO2)/eco2_region.png -resize 50% -colors 32 runs/eco2_region.png
 
 eco2-signoff-run:
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/sabang_rsd_eco2

@@ -16,10 +16,14 @@ if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
   gui::set_display_controls "Nets/Clock"  visible false
   select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
 }
-# Change region: the listed cells and nets highlighted in a box of microns
+
+# Change region: the listed cells and nets highlighted in a box of microns,
+# over the cells with every wire hidden
 if {[info exists ::env(PICTURE_AREA)]} {
-  gui::set_display_controls "Nets/Signal" visible false
-  foreach {variable type group} {PICTURE_INSTS Inst 0 PICTURE_NETS Net 1} {
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
+  foreach {variable type group} {PICTURE_NETS Net 0 PICTURE_INSTS Inst 3} {
     set channel [open $::env($variable)]
     foreach name [split [read $channel] \n] {
       if {$name ne "" && ![string match "#*" $name]} {
