@@ -304,9 +304,13 @@ The following table gives each finding and what was done.
        dont_touch again on the spare cells and their tie nets, and the
        repair's swap skips dont_touch cells, as the flow's ECO stage does.
        The ECO stage still swaps thresholds, adds buffers and refills,
-       which are base-layer changes. A metal-only mode is left to the
-       change that first uses the spares. Open for that mode.
-     - spare-cell own check; ``eco/def_to_db.tcl``, ``eco/repair.tcl``
+       which are base-layer changes. ECO 2 added a metal-only mode
+       (``ECO_METAL_ONLY``): the change script only moves pins, the route
+       is held to a top layer, and the repair session only times. The
+       check also fails a listed spare that is still tied or drives
+       nothing. Closed in release 1.4.
+     - spare-cell own check; ``eco/def_to_db.tcl``, ``eco/repair.tcl``;
+       sign-off's frozen check on the ECO 2 database (base layers)
    * - S4
      - The coverage samples took every third row in the database's order,
        which is not by height, so sampled rows lay up to 1.35 um apart

@@ -484,3 +484,25 @@ constraints were written again, and the scan chains are longer by the spare
 flip-flops, so test patterns must be generated again. Section 12 of the
 integration notes gives the details. One ``make signoff`` of 8d9b5ad gave
 SIGNOFF PASS with 30 checks and all eight own checks passing.
+
+7 Release 1.4
+=============
+
+Release 1.4 is release 1.3 with one functional change made in metal alone:
+with correction disabled a codeword still leaves with the hard decisions, and
+now also with the decoder's verdict and count, which CORRECTED and FAILURES
+add up (ECO 2, the change's own document). Every cell of release 1.3, fill
+included, keeps its master and its place, and 44 of its spare cells (20 XOR2,
+20 NOR2, 4 OR2) join the logic. The route of the 103 rerouted nets was held
+to M5, so the masks of M1 to M5 and V1 to V4 change, and V0 and every layer
+from V5 up are those of release 1.3 (sign-off's frozen check).
+
+The views are in ``handoff/eco2/``. The abstract has the same 187 pins with
+the same shapes and obstructions as release 1.3's, with the supply pins
+written first, and the mode constraints are byte-equal. The timing models
+were written again from the ECO database. Section 13 of the integration
+notes says what changes for the chip, and ``runs/eco2.rst`` gives the run and
+its sign-off. One ``make signoff`` of e4c60d2 gave SIGNOFF PASS on the ECO
+configuration (31 checks) and on release 1.3's (30 checks), with the own
+checks passing on both databases, and the release run of the ECO
+configuration passed with both planted faults caught and the record matched.

@@ -335,3 +335,32 @@ changes the following:
   can be a metal-only change, which leaves the chip's base layers as they are.
 - The workload's power at SS is 32.12 mW, 0.58 mW above release 1.2's, and
   the static drop is unchanged within 0.01 points.
+
+13 Release 1.4
+==============
+
+Release 1.4 is release 1.3 with one functional change, made in metal alone
+on its routed database (ECO 2). With MODE bit 0 at 0 a codeword's
+``out_data`` still carries the hard decisions, and ``out_fail`` and
+``out_count`` now carry the verdict and the count that correction would have
+given, where release 1.3 left both at 0. CORRECTED and FAILURES count them in
+both modes. A drive's read-after-write verify can therefore read each
+codeword's error count without altering the data. Firmware that relied on
+both fields reading 0 with correction disabled must look at MODE instead.
+Everything with correction enabled, the latency and the output beats are
+unchanged.
+
+For the chip, nothing else changes:
+
+- Ports, pins, outline and the port budgets are those of release 1.3. The
+  abstract holds the same 187 pins, shapes and obstructions
+  (``checks/lef_compare.py``), with the supply pins written first, and the
+  mode constraints are byte-equal. The timing models were written again from
+  the ECO database.
+- Every cell, the clock tree and the scan chains are those of release 1.3,
+  and 44 spare cells now serve the change. The chains keep their order and
+  length, but the changed logic captures other values, so test patterns must
+  be simulated again on the release 1.4 netlist.
+- Only the masks of M1 to M5 and V1 to V4 change. The base layers, V0 and
+  every layer from V5 up, the supply mesh on M8 and M9 among them, are those
+  of release 1.3.

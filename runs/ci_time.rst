@@ -72,3 +72,16 @@ failed, 0 not run`` after 881 s (``ci exit 0 after 881 s``). Its steps took
 (early), 81 s (check), 1 s (clones), 666 s (mutants), 11 s (crosscheck), 2 s
 (xprop) and 51 s (own-counter_read). The two grouped runs differ by 127 s on
 the same steps, which sets how far one run's time can be trusted.
+
+5 Release 1.4
+=============
+
+Release 1.4 adds a fourth group, the lock, design and bench of the ECO 2
+patched copy (``make eco2-bench``, two jobs), beside the three others. A run of
+``.ci/run`` with an empty HOME on a clean clone of e4c60d2 ended with ``9
+passed, 0 failed, 0 not run, 895 s``. It shared the machine with the ECO 2
+stage of the release build (eight threads), so its time is that of a loaded
+machine. Its steps took 752 s (place), 71 s (early), 71 s (check), 1 s
+(clones), 676 s (mutants), 13 s (crosscheck), 2 s (xprop), 52 s
+(own-counter_read) and 41 s (eco2-bench). The new group ends long before the
+flow group, which stays the critical path.

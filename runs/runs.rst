@@ -71,4 +71,7 @@ in the last two)
 release 1.3, 8d9b5ad, clean     GDS, SIGNOFF    +43.5    0.0      +0.1 (FF,       0           0       11,444.6    ``release13.rst``
 clone, 62 spare clusters        PASS, --release                   extracted)
                                 PASS
+release 1.4, ECO 2 in metal,    GDS, SIGNOFF    +43.4    0.0      +0.1 (FF,       0           0       11,444.6    ``eco2.rst``
+e4c60d2, clean clone, 44        PASS, --release                   extracted)
+spares, 103 nets rerouted       PASS
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================

@@ -27,3 +27,17 @@ sabang_rsd_eco1,setup_slack_ns,0.019175
 sabang_rsd_eco1,synth_cells,72223
 sabang_rsd_eco1,timed_endpoints,64476
 sabang_rsd_eco1,wire_length_um,408661
+sabang_rsd_eco2,bench_decode_interval,2102
+sabang_rsd_eco2,cell_area_um2,11444.6
+sabang_rsd_eco2,core_area_um2,26967.2
+sabang_rsd_eco2,die_area_um2,28576.8
+sabang_rsd_eco2,excepted_endpoints,13659
+sabang_rsd_eco2,exceptions,13
+sabang_rsd_eco2,hold_slack_ns,0.000127
+sabang_rsd_eco2,max_delays_ns,0.9375
+sabang_rsd_eco2,period_ns,0.9375
+sabang_rsd_eco2,power_mw,32.1308
+sabang_rsd_eco2,setup_slack_ns,0.043368
+sabang_rsd_eco2,synth_cells,72298
+sabang_rsd_eco2,timed_endpoints,64843
+sabang_rsd_eco2,wire_length_um,415189

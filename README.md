@@ -17,9 +17,43 @@ The picture is the final database of release 1.3, routed to the end of the route
 
 ## Status
 
-**Release 1.3 (8d9b5ad) is signed off.** It is the base for the block's next tape-out: the read restart of ECO 1 is now the RTL's, testbench's and interface document's own behaviour, and 62 clusters of spare cells let the next functional fix be made in the metal layers alone (`doc/specification.rst`, section 7.5). Its database was built from an empty build folder in a clean clone, and one `make signoff` of 8d9b5ad in that clone gave SIGNOFF PASS on `signoff/sabang_rsd.toml` with 30 checks passed and 8 of 8 own checks passing (`runs/release13.rst`). The clone's stages were built at 23d624b (synthesis), d859048 (floorplan, placement) and 139810a (clock tree onward); the commits after 139810a change no input of any stage, so `make signoff` of 8d9b5ad kept them and wrote the views again, equal to the committed ones. The release run (`signoff run signoff/sabang_rsd.toml --release`, same clone and commit, 2,309 s) then ended in SIGNOFF PASS with 31 checks passed: 9 of 9 planted faults caught, among them the new `restart_drops_event`, its proof and `spare_moved`, and the release-only scan-link fault, and 16 of 16 figures matching the record. Figures are in `runs/signoff.csv`, and `signoff/pending` is empty.
+**Release 1.4 (e4c60d2) is signed off.** It is release 1.3 with ECO 2 made in metal alone: with correction disabled (MODE bit 0 at 0) a codeword still leaves with its hard decisions, and now also with the decoder's verdict and count, which CORRECTED and FAILURES add up, so that a drive's read-after-write verify gets each codeword's error count without altering the data (`doc/eco2_fail_report.rst`). Every cell of release 1.3, fill included, keeps its master and place. 44 spare cells (20 XOR2, 20 NOR2, 4 OR2) from eight clusters join the logic, 103 nets are rerouted with the route held to M5, and only the masks of M1 to M5 and V1 to V4 change (`runs/eco2.rst`). In a clean clone, `make views` at 7c8daed built release 1.3 from an empty build folder, with netlist, DEF and views byte-equal to those of the release 1.3 build. `make signoff` of e4c60d2 in that clone kept those stages, since no input of theirs changed, applied the change and gave SIGNOFF PASS on both configurations: `signoff/sabang_rsd.toml` (30 checks) and `signoff/sabang_rsd_eco2.toml` (31 checks, frozen 17 of 17, cells added, removed, moved and resized 0, nets rerouted 103). The own checks passed on both databases (8 of 8 and 7 of 7). The release run of the ECO configuration (`signoff run signoff/sabang_rsd_eco2.toml --release`, same clone and commit, 1,569 s) then ended in SIGNOFF PASS with 32 checks passed, both planted faults of the change caught and 16 of 16 figures matching the record. Figures are in `runs/signoff.csv`, and `signoff/pending` is empty. The change region is pictured below, with the rerouted nets in green and the used spares highlighted.
 
-Release 1.2 (65370a6) is release 1.1 with ECO 1 made on its routed database (`runs/eco1.rst`), and release 1.1 (73a3170) the first signed-off build (`runs/stage_clone.rst`). Each is rebuilt from its own commit: `git checkout 73a3170 && make signoff` for release 1.1, and `git checkout 65370a6 && make signoff` for release 1.2, which builds the release 1.1 database, applies the ECO and signs off both configurations. Main no longer holds the ECO 1 configuration, patches or targets; `signoff/sabang_rsd_eco1.limits.toml` stays, as the locked limits of release 1.2.
+![Region of ECO 2 on the release 1.4 database: rerouted nets and used spare cells highlighted, wires of other nets hidden](runs/eco2_region.png)
+
+Release 1.3 (8d9b5ad) is the base of release 1.4 and is what main's sources build: the read restart of ECO 1 is the RTL's own behaviour, and 62 clusters of spare cells let a functional fix be made in metal (`runs/release13.rst`). Release 1.2 (65370a6) is release 1.1 with ECO 1 made on its routed database (`runs/eco1.rst`), and release 1.1 (73a3170) the first signed-off build (`runs/stage_clone.rst`).
+
+Each release is rebuilt from its own commit. The lock check of a commit fails on the limits files that were locked after it, so the later ones are taken from main first:
+
+| Release | Commands |
+|---|---|
+| 1.1 | `git checkout 73a3170 && git checkout main -- signoff/sabang_rsd_eco1.limits.toml signoff/sabang_rsd_eco2.limits.toml && make signoff` |
+| 1.2 | `git checkout 65370a6 && git checkout main -- signoff/sabang_rsd_eco2.limits.toml && make signoff` (builds release 1.1, applies ECO 1 and signs off both configurations) |
+| 1.3 | `git checkout 8d9b5ad && git checkout main -- signoff/sabang_rsd_eco2.limits.toml && make signoff` |
+| 1.4 | `git checkout e4c60d2 && make signoff` (builds release 1.3, applies ECO 2 and signs off both configurations) |
+
+The limits step was tried as a new user would, in a fresh clone with the lock check alone (`signoff run signoff/sabang_rsd.toml --only lock`): at 73a3170 it failed on `sabang_rsd_eco1.limits.toml` and `sabang_rsd_eco2.limits.toml`, and at 8d9b5ad on `sabang_rsd_eco2.limits.toml`, and after the `git checkout main -- ...` step it passed on both. Main no longer holds the ECO 1 configuration, patches or targets; `signoff/sabang_rsd_eco1.limits.toml` stays, as the locked limits of release 1.2.
+
+### Release 1.4 targets
+
+The figures come from the recorded sign-off runs of e4c60d2 and the own checks of the same `make signoff` (`runs/eco2.rst`). Every other target of release 1.3 below holds on the ECO database with the same or nearly the same figure.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Function with correction disabled | hard decisions out, verdict and count as with correction enabled, counted by CORRECTED and FAILURES | 12 of 12 bench runs of the patched copy pass (16 of 16 items); the patched bench fails the `mode` run on the release 1.3 RTL | ECO 2 sign-off run; `runs/eco2.rst`, section 1 |
+| Equivalence, netlist against RTL | the patched RTL | 6 of 6 and 7 of 7 items | ECO 2 sign-off run |
+| Metal only | no cell added, removed, moved or resized; base layers kept | 0, 0, 0, 0; frozen 17 of 17 (ports, pins, pin order, outline, base layers, clock tree, V0 and every layer from V5 up) | ECO 2 sign-off run |
+| Nets rerouted | at most the designed 103 | 103 | ECO 2 sign-off run |
+| Setup at SS | not negative | +43.4 ps (release 1.3 +43.5 ps) | ECO 2 sign-off run |
+| Hold at SS and FF | not negative, not below release 1.3's +0.1 ps | +0.127 ps at FF (release 1.3 +0.103 ps), +12.5 ps at SS | ECO 2 sign-off run |
+| Routing, DRC, LVS | clean | 0 violations, opens or shorts; DRC and LVS pass | ECO 2 sign-off run |
+| Static drop, power | at most 2.5% per rail | VDD 1.78%, VSS 2.28%; 32.13 mW | ECO 2 sign-off run |
+| Coverage, mutants | 90%; 85% and 70% | 99.7% and 98.8%; 28 of 30 and 18 of 20 | ECO 2 sign-off run |
+| Spare cells | used ones listed, unused ones tied, open and in place | pass; 44 used, left 228 XOR2, 166 NOR2, 58 OR2 and every other kind whole | own checks on the ECO database |
+| Scan, stage spread, SLVT, clones | every chain; at most 140.6 ps; 28%; 24 loads | 8 of 8 chains shift; 103.0 ps; 12.79%; at most 23 | own checks on the ECO database |
+| Abstract | equal pin for pin to release 1.3's | 187 of 187 pins; views check passes | `make eco2-views-check` |
+| Planted faults | each caught | `eco2_writes_corrections` fails the bench, `spare_unlisted` fails the spare-cell check | ECO 2 sign-off and release runs |
+| Release run | SIGNOFF PASS with `--release` | 32 checks passed, record 16 of 16 | ECO 2 release run |
 
 ### Release 1.3 targets
 
@@ -55,7 +89,7 @@ Stage times of the release build: synthesis 193 s, floorplan 99 s, placement 356
 
 ### RTL freeze
 
-The RTL was frozen at commit 19af122. The frozen outline is the one placed by the CI run at 444c011 (`runs/place_ci.rst`): die 189.000 um wide and 151.200 um high (28,576.8 um2), core 183.600 um wide and 146.880 um high (26,967.2 um2). An RTL change after the freeze needs a reason from a report, a review finding or a failing test. Three such changes follow: the datapaths were rebalanced across their stage registers after the stage-balance check failed at 305.2 ps (`runs/stage_rebalance.rst`), and the recovery flip pass registers both test entries and picks the operand at the multiplier (4801190, `runs/closure_trial.rst`); neither changes a unit's cycle behaviour or latency. In release 1.3 the released ECO 1 joined the sources (23d624b): a read of CORRECTED, FAILURES or DECODE_INTERVAL restarts the register in the cycle that serves it, as release 1.2 does in its layout (`doc/eco1_counter_read.rst`).
+The RTL was frozen at commit 19af122. The frozen outline is the one placed by the CI run at 444c011 (`runs/place_ci.rst`): die 189.000 um wide and 151.200 um high (28,576.8 um2), core 183.600 um wide and 146.880 um high (26,967.2 um2). An RTL change after the freeze needs a reason from a report, a review finding or a failing test. Three such changes follow: the datapaths were rebalanced across their stage registers after the stage-balance check failed at 305.2 ps (`runs/stage_rebalance.rst`), and the recovery flip pass registers both test entries and picks the operand at the multiplier (4801190, `runs/closure_trial.rst`); neither changes a unit's cycle behaviour or latency. In release 1.3 the released ECO 1 joined the sources (23d624b): a read of CORRECTED, FAILURES or DECODE_INTERVAL restarts the register in the cycle that serves it, as release 1.2 does in its layout (`doc/eco1_counter_read.rst`). ECO 2 (release 1.4) leaves main's RTL as release 1.3's: its RTL change is a patch in `eco/`, applied to the copy whose synthesis is the equivalence reference, and its layout is made in metal on the release 1.3 database.
 
 ### Closed
 
@@ -73,6 +107,7 @@ The RTL was frozen at commit 19af122. The frozen outline is the one placed by th
 - Release 1.2: `make signoff` of 65370a6 in a clean clone, with SIGNOFF PASS on both configurations, and the release run of `signoff/sabang_rsd_eco1.toml` (SIGNOFF PASS, 32 checks, 4 of 4 faults caught, record 16 of 16).
 - Release 1.3: ECO 1 in the RTL, testbench and interface document, its proof among the own checks and its planted faults in `signoff/sabang_rsd.toml`; spare cells specified (section 7.5), placed at the end of the floorplan by `flow/scripts/spare_cells.tcl`, kept through every repair (`flow/scripts/spare_guard.tcl`) and checked by `checks/spare_cells.tcl`, with its planted fault `spare_moved`; the spare-cell plan reviewed before the full build (findings S1 to S6 in `doc/design_review.rst`), and the checks that spare cells touch (structure, crossings, equivalence, netlist against RTL, scan shift) run on a placed database before it; the release build, its sign-off, views and release run (`runs/release13.rst`).
 - CI in three groups side by side: 754 s and 881 s on clean clones against 1,453 s with the steps one after another (`runs/ci_time.rst`).
+- ECO 2 (release 1.4): the change's document with every case where it meets another request (`doc/eco2_fail_report.rst`), patches of the interface document, RTL, model and bench in `eco/`, the failing case on the release 1.3 RTL (the `mode` run reads count 0 where the model gives 20), the gate-level change designed on the release 1.3 netlist by query from register names (seven gate inputs moved, 44 spare cells) and proved equal to the patched RTL before the route, the ECO stage's metal-only mode (pin moves only, the route held to M5, timing only after it), the spare selection by distance, the spare-cell check with a used list, the ECO 2 configuration with its frozen layers, goals and two planted faults, and CI running the patched copy's lock, design and bench.
 
 ### Open
 
@@ -80,7 +115,10 @@ The RTL was frozen at commit 19af122. The frozen outline is the one placed by th
 - The ECO route holds every other net as a special net, against which the router checks no corner spacing; the route passes find such corners with the router's checker, which also marks places at its own tiles' edges and counts a marker only when a second box around it finds it again. A marker cut by both boxes would be left to sign-off's routing check. The passes stop at six.
 - The ECO stage's repair session's timer stopped once with a segmentation fault in the clean clone on a database that had timed cleanly in the working build; the stage now starts it again, three times at most. The cause is not known.
 - Hold at FF is +0.1 ps on the scan input `scan_in[0]` into `input_stage.entry_x[29][1]`: it meets the bar with no margin, since the ECO stage repairs only a miss and the flow's own extraction read +1.0 ps.
-- The spare cells have not served a change yet. The ECO stage (`eco/`) still swaps thresholds, adds buffers and refills, which change the base layers; a metal-only mode is left to the first change that uses the spares. 19 of the 51 leaf buffers that clock spare flip-flops clock nothing else.
+- 19 of the 51 leaf buffers that clock spare flip-flops clock nothing else.
+- ECO 2's second-choice writes, which keep the count equal to the enabled mode's where a root of the kept candidate is also one of its flipped test positions, are reached by no bench case: the bench passes on a copy with no disabled-mode writes at all. The equivalence check against the patched RTL covers them, and the change's document (section 6) argues why no case reaches them.
+- ECO 2's metal-only stage has no timing fix of its own: a miss after its route stops the stage, and a fix would be a spare buffer or gate added to the change script. The change met timing without one.
+- The release 1.4 abstract lists the supply pins first, as release 1.2's did, since the ECO's route passes read the database back from DEF; pins, shapes and obstructions are those of release 1.3. Its Liberty models list VDD and VSS as pins and give the block's area as 1.07 um2 more than release 1.3's, which was not traced further.
 - The ECO's buffer-and-reroute branch has not run to its end, since the ECO database met timing without a repair (setup +19.2 ps, hold +2.3 ps in the flow's own extraction). Its first use stopped on a layer option, since fixed, and on incremental timing that read -769 ps where a fresh session read +19.2 ps, since replaced by a full update after each round of swaps.
 - The router's first pass leaves about 16,400 markers in release 1.3 (15,685 in release 1.1), three quarters of them end-of-line keep-out markers on M2 and recheck markers on M2 and M3; the spare cells' 741 more are mostly recheck markers on M2 to M4. They were counted by kind, not by region, and the M4 and M6 derates did not lower them. The route took 48 min in the router on 14 threads.
 - A second mutant draw (`--seed 2`) catches 25 of 30 (83.3%), below the 85% bar, and 15 of 20 in control logic (`runs/bench_reset.rst`). The five survivors of the whole draw (an unread bit of the preset word, the S2 stage gate held open, the 64x28 access gate during reset, a step compare shadowed by a later step, and the validity of sorted entry 46) are argued from the RTL to change no output at the ports, but the command's proofs did not finish within their time. Its proofs depend on machine load: control mutant 98 was proved equivalent in one run and left undecided in the next, and the default draw read 27 of 30 on the release 1.0 build, 26 of 30 on release 1.1's and 28 of 30 (18 of 20 in control logic, 3 more proved equivalent) in the release 1.3 sign-off run.
@@ -98,10 +136,10 @@ The RTL was frozen at commit 19af122. The frozen outline is the one placed by th
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS settings and the project's Tcl hooks (floorplan, pins, macros, power grid, scan, clones, clock gates and tree, routing layers, ECO, layout picture) |
 | `checks/` | the project's own checks (four-state reset simulation, scan shift, read-restart proof, spare cells, floorplan and layout targets) |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configurations of release 1.3 (`sabang_rsd.toml`) and of ECO 2 (`sabang_rsd_eco2.toml`), and the specification's locked limits |
 | `doc/` | specification, interface, design review, hand-off report, integration notes |
-| `handoff/` | released abstract LEF, SS and FF Liberty models and the SDC of each mode of release 1.3, written by `make release-views` (release 1.2's are in `handoff/eco1/` at 65370a6) |
-| `eco/` | the ECO stage for a change on a routed database (`eco/stage.sh`): route passes of the touched nets with every other net held, the router's check around them, repair and extraction |
+| `handoff/` | released abstract LEF, SS and FF Liberty models and the SDC of each mode of release 1.3, written by `make release-views`, and those of release 1.4 in `handoff/eco2/`, written by `make eco2-release-views` (release 1.2's are in `handoff/eco1/` at 65370a6) |
+| `eco/` | the ECO stage for a change on a routed database (`eco/stage.sh`): route passes of the touched nets with every other net held, the router's check around them, repair and extraction, and a metal-only mode; ECO 2's patches of the interface document, RTL, model and bench, its change script on spare cells (`eco/eco2_change.tcl`) and the spare selection (`eco/spare_select.tcl`) |
 | `runs/` | run table, run records and report excerpts |
 
 ## Tools and commands
@@ -112,14 +150,15 @@ Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used, read in place.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, 13 to 15 minutes (754 s and 881 s in `runs/ci_time.rst`): three groups side by side, on 15 threads in all. The flow through placement (8 threads) with the early sign-off on the placed database, the floorplan check and the clone check; sign-off of the lock, design, bench, coverage and mutants (6 jobs); and the model cross-check, the four-state reset simulation and the read-restart proof |
+| `make ci` | the test command, 13 to 15 minutes (754 s, 881 s and, with the ECO 2 group, 895 s on a loaded machine in `runs/ci_time.rst`): four groups side by side. The flow through placement (8 threads) with the early sign-off on the placed database, the floorplan check and the clone check; sign-off of the lock, design, bench, coverage and mutants (6 jobs); the model cross-check, the four-state reset simulation and the read-restart proof; and the lock, design and bench of the ECO 2 patched copy (2 jobs) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | flow stages, each redone only when its inputs' content changes; times go to `build/flow/stage_times.txt`. `make eco` extracts and times the routed database and repairs it only on a miss (regular-Vt swaps first, then buffers and a reroute of the touched nets) |
-| `make signoff` | the flow to GDS and the views, then `signoff run signoff/sabang_rsd.toml -j 11 --record` (figures to `runs/signoff.csv`) and the project's eight own checks on the final database (`make own-checks`); the stage times follow. `make signoff-release` runs `signoff run signoff/sabang_rsd.toml --release` after a recorded run, since the command refuses both flags together |
+| `make signoff` | the flow to GDS and the views of release 1.3, then ECO 2 on its final database (`make eco2`) with its views and the synthesis of the patched copy, then both recorded sign-off runs side by side (`signoff/sabang_rsd.toml` and `signoff/sabang_rsd_eco2.toml`, 7 jobs each, figures to `runs/signoff.csv`), the eight own checks on the release 1.3 database (`make own-checks`) and seven on the ECO database (`make eco2-own-checks`, the spare-cell check with the used list); the stage times follow. `make signoff-release` and `make eco2-signoff-release` run the release bars after a recorded run, since the command refuses both flags together |
 | `make sources` | writes the bump feed points of `signoff/power_sources.toml` from the floorplan's grid |
 | `make picture` | the layout pictures of the final database: routed, and the cells alone with the spare cells highlighted |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, a Liberty model per corner written in a session of its own from the SDC without input driving cells, netlist, SPEF and the SDC of each mode |
 | `make views-check` | the views against the layout (`checks/views_check.py`: pin plan, keep-out, supply layers, each model's setup, hold and clock-to-output against its own timing session and the port budgets), the clock insertion delay at SS and FF (`checks/clock_insertion.tcl`) and the hand-off report's tables (`checks/handoff_tables.py`) |
 | `make release-views` | copies the abstract, both Liberty models and both mode constraints into `handoff/`, which sign-off holds equal to the views just built |
 | `make bench`, `make mutants`, `make crosscheck`, `make xprop`, `make early`, `make check`, `make clones`, `make own-counter_read` | the steps of `make ci` one at a time |
+| `make eco2-source`, `make eco2-synth`, `make eco2`, `make eco2-views`, `make eco2-views-check`, `make eco2-release-views`, `make eco2-bench`, `make picture-eco2` | ECO 2: the patched copy under `build/eco2/src`, its synthesis (the equivalence reference), the metal-only ECO stage on the release 1.3 final database with the final report and GDS, its views (held pin for pin to release 1.3's abstract), their release copy in `handoff/eco2/`, the patched copy's lock, design and bench, and the picture of the change's region |
 
 The build of the signed-off database started from an empty build folder in a clean clone (`runs/release13.rst`). Its flow stages took 5,047 s to GDS, and the sign-off run 1,599 s.
