@@ -117,7 +117,7 @@ clean:
 # ----------------------------------------------------------------------------
 # The machine's sign-off command judges the final layout, then the project's
 # own checks run on the same database. A check that fails counts as open when
-# signoff/pending lists its key, and as failed otherwise.
+# tb/pending lists its key, and as failed otherwise.
 FINAL       = $(RESULTS)/6_final.odb
 FINAL_SPEF  = $(RESULTS)/6_final.spef
 XPROP       = checks/xprop.sh
@@ -126,13 +126,11 @@ OWN_CHECKS  = xprop scan_shift slvt_share stage_balance clone_loads floorplan co
 
 .PHONY: signoff signoff-run signoff-release own-checks sources picture views views-check release-views $(addprefix own-,$(OWN_CHECKS))
 
-# Both configurations' recorded runs go side by side, with the jobs shared.
-signoff: views eco2-views eco2-synth
+signoff: views
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=7 signoff-run eco2-signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
-	cat $(WORK)/stage_times.txt $(ECO2_WORK)/stage_times.txt; \
+	cat $(WORK)/stage_times.txt; \
 	exit $$status
 
 # The whole run writes its figures to runs/signoff.csv.
@@ -151,7 +149,7 @@ own-checks:
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory own-$$check > $(OWN)/$$check.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "$$check: PASS"; \
-	  elif grep -q "^$$check " signoff/pending; then \
+	  elif grep -q "^$$check " tb/pending; then \
 	    open=$$((open + 1)); echo "$$check: FAIL, pending"; tail -3 $(OWN)/$$check.log; \
 	  else \
 	    failed=$$((failed + 1)); echo "$$check: FAIL"; tail -3 $(OWN)/$$check.log; \
@@ -271,16 +269,14 @@ early: place
 clones: place
 	DATABASE=$(abspath $(PLACED)) openroad -no_init -no_splash -exit checks/clone_loads.tcl
 
-# Four groups run side by side, each step even after an earlier one failed:
+# Three groups run side by side, each step even after an earlier one failed:
 # the flow to placement and the checks on its database (8 threads), the
-# function checks of sign-off (6 jobs), the short steps (one thread each) and
-# the lock, design and bench of ECO 2's patched copy (2 jobs).
+# function checks of sign-off (6 jobs) and the short steps (one thread each).
 CI_FLOW     = place early check clones
 CI_FUNCTION = mutants
 CI_SHORT    = crosscheck xprop own-counter_read
-CI_ECO2     = eco2-bench
-CI_GROUPS   = flow function short eco2
-CI_STEPS    = $(CI_FLOW) $(CI_FUNCTION) $(CI_SHORT) $(CI_ECO2)
+CI_GROUPS   = flow function short
+CI_STEPS    = $(CI_FLOW) $(CI_FUNCTION) $(CI_SHORT)
 MUTANT_JOBS = 6
 
 mutants: private SIGNOFF_JOBS := $(MUTANT_JOBS)
@@ -316,129 +312,3 @@ ci-function:
 
 ci-short:
 	$(call ci_group,$(CI_SHORT))
-
-ci-eco2:
-	$(call ci_group,$(CI_ECO2))
-
-# ----------------------------------------------------------------------------
-# ECO 2: failure reports with correction disabled (release 1.4)
-# ----------------------------------------------------------------------------
-# The release 1.3 sources stay as they are. The patches in eco/ are applied
-# to a copy under build/, whose synthesis is the equivalence reference, and
-# the ECO stage wires spare cells into a copy of the 1.3 final database in
-# the metal layers alone.
-ECO2            = build/eco2
-ECO2_SOURCE     = $(ECO2)/src
-ECO2_WORK       = $(ECO2)/flow
-ECO2_RESULTS    = $(ECO2_WORK)/results/asap7/sabang_rsd/base
-ECO2_LOGS       = $(ECO2_WORK)/logs/asap7/sabang_rsd/base
-ECO2_FINAL      = $(ECO2_RESULTS)/6_final.odb
-ECO2_VIEWS      = $(ECO2)/views
-ECO2_CONFIG     = signoff/sabang_rsd_eco2.toml
-ECO2_PATCHES    = eco/eco2_rtl.patch eco/eco2_doc.patch eco/eco2_model.patch eco/eco2_bench.patch
-ECO2_COPIED     = rtl tb tests model doc flow constraints checks design.json Makefile
-ECO2_SCRIPTS    = eco/stage.sh eco/eco2_change.tcl eco/spare_select.tcl eco/def_nets.py eco/route_touched.tcl \
-                  eco/def_to_db.tcl eco/route_check.tcl eco/repair.tcl eco/extract.tcl flow/scripts/layer_rc.tcl
-ECO2_STAGE      = ECO_CHANGE=eco/eco2_change.tcl ECO_METAL_ONLY=1 ECO_TOP_LAYER=M5
-ECO2_HANDOFF    = handoff/eco2
-ECO2_OWN        = xprop scan_shift slvt_share stage_balance clone_loads floorplan spare_cells
-ECO2_USED       = $(ECO2_RESULTS)/6_0_spares_used.txt
-ECO2_BENCH_JOBS = 2
-
-# The ECO stage runs on 8 threads, pinned so that its route repeats exactly;
-# its held-net count in the nets_rerouted goal comes from such a run.
-ORFS_ECO2 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(CONFIG)) \
-            WORK_HOME=$(abspath $(ECO2_WORK)) NUM_CORES=8
-
-.PHONY: eco2-source eco2-synth eco2 eco2-views eco2-views-check eco2-release-views picture-eco2 \
-        eco2-signoff-run eco2-signoff-release eco2-own-checks eco2-bench
-
-# Patched copy, made again when a patch or a copied file changes
-eco2-source:
-	@mkdir -p $(ECO2)
-	@hash=$$({ for file in $(ECO2_PATCHES) eco/design.py \
-	             $$(find $(ECO2_COPIED) -type f -not -path '*/__pycache__/*' | sort); do \
-	           echo "$$file"; cat "$$file"; done; } | sha256sum | cut -c1-16); \
-	if [ "$$hash" = "$$(cat $(ECO2)/source.stamp 2>/dev/null)" ] && [ -f $(ECO2)/design.json ]; then \
-	  echo "eco2-source: inputs unchanged ($$hash)"; \
-	else \
-	  rm -rf $(ECO2_SOURCE) $(ECO2)/source.stamp $(ECO2)/design.json $(ECO2)/design.json.new && mkdir -p $(ECO2_SOURCE) && \
-	  cp -r $(ECO2_COPIED) $(ECO2_SOURCE)/ && \
-	  for patch in $(ECO2_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO2_SOURCE) < $$patch || exit 1; done && \
-	  python3 eco/design.py $(ECO2_SOURCE) > $(ECO2)/design.json.new && \
-	  mv $(ECO2)/design.json.new $(ECO2)/design.json && \
-	  echo "$$hash" > $(ECO2)/source.stamp; \
-	fi
-
-# Equivalence reference: the copy's own synthesis stage, in a folder of its own
-eco2-synth: eco2-source
-	$(MAKE) --no-print-directory -C $(ECO2_SOURCE) WORK=$(abspath $(ECO2)/synth) synth
-
-# ECO stage on the release 1.3 final database (eco/stage.sh), then the final
-# report and GDS. The change is wired from spare cells by eco2_change.tcl, and
-# ECO_METAL_ONLY keeps every later step of the stage to the metal layers.
-eco2: gds
-	@mkdir -p $(ECO2_RESULTS)
-	@hash=$$({ cat $(STAMPS)/gds; awk -v want='ECO' '$(SECTION_AWK)' flow/config.mk; echo '$(ECO2_STAGE)'; \
-	           for file in $(ECO2_SCRIPTS); do echo "$$file"; cat "$$file"; done; } | sha256sum | cut -c1-16); \
-	if [ "$$hash" = "$$(cat $(ECO2)/stage.stamp 2>/dev/null)" ] && [ -f $(ECO2_RESULTS)/6_final.gds ]; then \
-	  echo "eco2: inputs unchanged ($$hash)"; \
-	else \
-	  rm -f $(ECO2)/stage.stamp $(ECO2_RESULTS)/6_* && \
-	  cp $(RESULTS)/6_final.odb $(ECO2_RESULTS)/6_0_start.odb && \
-	  cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_0_start.sdc && \
-	  cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc && \
-	  cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/5_route.sdc && \
-	  tech_lef=$$($(ORFS_ECO2) print-TECH_LEF | sed -n 's/^TECH_LEF: //p') && test -f "$$tech_lef" && \
-	  start=$$(date +%s) && \
-	  $(ECO2_STAGE) ECO_ORFS="$(ORFS_ECO2)" ECO_RESULTS=$(abspath $(ECO2_RESULTS)) \
-	  ECO_LOGS=$(abspath $(ECO2_LOGS)) TECH_LEF=$$tech_lef \
-	    bash eco/stage.sh && \
-	  echo "eco2: $$(( $$(date +%s) - start )) s" >> $(ECO2_WORK)/stage_times.txt && \
-	  start=$$(date +%s) && $(ORFS_ECO2) do-6_final.sdc do-6_report do-gds && \
-	  echo "eco2 final and gds: $$(( $$(date +%s) - start )) s" >> $(ECO2_WORK)/stage_times.txt && \
-	  echo "$$hash" > $(ECO2)/stage.stamp; \
-	fi
-
-eco2-views: eco2
-	$(call write_views,$(ORFS_ECO2),$(ECO2_RESULTS),$(ECO2_VIEWS))
-
-# The pins must not move in a metal-only change, so the abstract is also
-# held to release 1.3's pin for pin.
-eco2-views-check: eco2-views
-	python3 checks/views_check.py --views $(ECO2_VIEWS) --database $(ECO2_FINAL) \
-	  --spef $(ECO2_RESULTS)/6_final.spef --logs $(ECO2_LOGS) --work $(ECO2)/checks/views
-	python3 checks/lef_compare.py $(HANDOFF)/sabang_rsd.lef $(ECO2_VIEWS)/sabang_rsd.lef
-
-eco2-release-views: eco2-views
-	@mkdir -p $(ECO2_HANDOFF)
-	cp $(addprefix $(ECO2_VIEWS)/sabang_rsd,.lef _slow.lib _fast.lib $(VIEW_MODES:%=_%.sdc)) $(ECO2_HANDOFF)/
-
-# The change's region, with the used spares and the rerouted nets
-# highlighted, in the box around the rerouted wires widened by 3 um
-picture-eco2: eco2
-	tr -d '\\' < $(ECO2_RESULTS)/6_0_rerouted.txt | sort -u | grep . > $(ECO2)/picture_nets.txt
-	area=$$(python3 eco/def_nets.py box $(ECO2_RESULTS)/6_0_routed.def $(ECO2)/picture_nets.txt 3 | \
-	        awk '{ printf "%.3f %.3f %.3f %.3f", $$1 / 1000, $$2 / 1000, $$3 / 1000, $$4 / 1000 }') && \
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(abspath $(ECO2_FINAL)) PICTURE_AREA="$$area" \
-	  PICTURE_INSTS=$(abspath $(ECO2_USED)) PICTURE_NETS=$(abspath $(ECO2)/picture_nets.txt) \
-	  PICTURE_PNG=$(abspath $(ECO2)/eco2_region.png) openroad -no_init -no_splash -exit flow/scripts/layout_picture.tcl
-	convert $(ECO2)/eco2_region.png -resize 50% -colors 32 runs/eco2_region.png
-
-eco2-signoff-run:
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/sabang_rsd_eco2
-
-eco2-signoff-release:
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco2
-
-# The block's own checks on the ECO database, with the spares that the change
-# took, and the reset simulation of the patched copy
-eco2-own-checks: eco2-source
-	SCAN_SHIFT_WORK=$(abspath $(ECO2)/scan_shift) $(MAKE) --no-print-directory own-checks \
-	  OWN=build/own_checks_eco2 FINAL=$(ECO2_FINAL) FINAL_SPEF=$(ECO2_RESULTS)/6_final.spef \
-	  SPARE_USED=$(ECO2_USED) XPROP=$(ECO2_SOURCE)/checks/xprop.sh OWN_CHECKS="$(ECO2_OWN)"
-
-# Lock, design and bench of the patched copy, for CI
-eco2-bench: eco2-source
-	signoff run $(ECO2_CONFIG) -j $(ECO2_BENCH_JOBS) --only lock,design,bench --out build/signoff_eco2_bench

@@ -93,18 +93,23 @@ every codeword, error pattern and mode, and the output has no handshake.
 
 ``out_fail`` and ``out_count`` hold the same value on every beat of a codeword.
 ``out_data``, ``out_fail`` and ``out_count`` are 0 in every cycle in which
-``out_valid`` is 0. The table gives the three outcomes.
+``out_valid`` is 0. The table gives the outcomes. MODE bit 0 is the value
+taken at the codeword's first beat.
 
-=====================  =================================  ==========  ===============================
-Outcome                ``out_data``                       out_fail    out_count
-=====================  =================================  ==========  ===============================
-Corrected              the kept candidate's codeword      0           symbols that differ from the
-                                                                      hard decision (0 to 32)
-Decode failure         the hard decisions                 1           0
-Correction disabled    the hard decisions                 0           0
-=====================  =================================  ==========  ===============================
+=====================  ==========  =================================  ==========  ===============================
+Outcome                MODE bit 0  ``out_data``                       out_fail    out_count
+=====================  ==========  =================================  ==========  ===============================
+Corrected              1           the kept candidate's codeword      0           symbols in which the kept
+                                                                                  candidate differs from the
+                                                                                  hard decisions (0 to 32)
+Corrected              0           the hard decisions                 0           as with MODE bit 0 at 1
+Decode failure         0 or 1      the hard decisions                 1           0
+=====================  ==========  =================================  ==========  ===============================
 
-The decoded values are defined by the reference model and the decoding
+With correction disabled the decoder runs exactly as with correction enabled
+and reports the same verdict and count, but the hard decisions leave
+unchanged. CORRECTED and FAILURES count every codeword in the same way in both
+modes. The decoded values are defined by the reference model and the decoding
 algorithm of the specification.
 
 4 Register port
@@ -129,7 +134,9 @@ writes, and both are acknowledged.
 ========  ===================  ==========  ============================================================
 Address   Register             Access      Content
 ========  ===================  ==========  ============================================================
-0x0000    MODE                 read/write  bit 0: correction enable (1 after a register reset)
+0x0000    MODE                 read/write  bit 0: correction enable (1 after a register reset). At 0
+                                           the hard decisions are output with the decoder's verdict and
+                                           count (section 3.2)
 0x0004    STATUS               read/write  bit 0: core in reset, bit 1: SPACING_ERROR (sticky).
                                            A write of any value clears SPACING_ERROR.
 0x0008    CORRECTED            read/write  sum of ``out_count`` over the output codewords since the last
@@ -215,6 +222,17 @@ MODE write while a codeword is arriving            applies from the next codewor
                                                    is accepted 16 or more core cycles after
                                                    ``reg_ack``. A first beat within 16 cycles of
                                                    ``reg_ack`` may take either value (order free)
+MODE write or register reset while a codeword is   the codeword keeps the value taken at its first
+in stage 1, 2 or 3                                 beat until its last output beat
+Register reset while codewords arrive              MODE is 1 from the first codeword whose first
+                                                   beat is accepted 16 or more core cycles after
+                                                   ``rst_reg_n`` rises. A first beat accepted
+                                                   while ``rst_reg_n`` is low, or within those 16
+                                                   cycles, may take either value (order free)
+Core reset while a codeword decoded with           the codeword is dropped like any other, and
+correction disabled is in flight                   MODE keeps its value
+Counter read or clear in the count cycle of a      as for any codeword: a read returns the value
+codeword decoded with correction disabled          without the increment, a clear wins
 STATUS write and a new spacing error in the same   the error wins, and SPACING_ERROR reads 1
 core cycle
 Beat in the first cycle after a core reset ends    not accepted (framing waits for a 32-cycle gap)

@@ -173,8 +173,9 @@ number of positions whose output differs from the hard decision, at most
 24 + 8 = 32.
 
 On a failure the hard decisions are output with ``out_fail`` set and
-``out_count`` = 0. With correction disabled (MODE bit 0 = 0) the hard decisions
-are output with ``out_fail`` and ``out_count`` at 0, at the same latency.
+``out_count`` = 0. With correction disabled (MODE bit 0 = 0) S3 runs as with
+correction enabled and reaches the same verdict and count, but the hard
+decisions are output unchanged, at the same latency.
 
 3.8 Model checks
 ----------------
@@ -284,7 +285,8 @@ The table gives the layout of one codeword buffer.
 Words       Content
 ==========  ==========================================================================
 0 to 228    beat b as received, symbol 0 at [25:0], symbol 1 at [51:26], [63:52] zero.
-            S3 rewrites the hard-decision fields [9:0] and [35:26] in place.
+            S3 rewrites the hard-decision fields [9:0] and [35:26] in place, or
+            with correction disabled the second-choice fields [19:10] and [45:36].
 229 to 236  S_1 to S_48, six per word, S_{6q+1} of word 229+q at [9:0]
 237 to 240  test positions k = 2w at [28:0] and k = 2w+1 at [60:32] of word 237+w,
             each {delta[28:19], X[18:9], position[8:0]}

@@ -364,15 +364,15 @@ def recover(hard, second, synd, reencoded, stage2_result):
 def decode(beats, correction_enabled=True, trace=False):
     """beats: 229 input words of 52 bits. Returns (output beats, fail, count[, trace])."""
     hard, second, reliability = beats_to_symbols(beats)
-    if not correction_enabled:
-        result = (symbols_to_output_beats(hard), False, 0)
-        return result + ({},) if trace else result
     synd = syndromes(hard, 49)
     positions = sort_unreliable(reliability)
     reencoded = reencode(synd, positions, hard, second)
     stage2_result = stage2(reencoded)
     output, fail, count, kept = recover(hard, second, synd, reencoded, stage2_result)
-    result = (symbols_to_output_beats(output), fail, count)
+
+    # Correction disabled delivers the hard decisions with the same verdict and count
+    delivered = output if correction_enabled else hard
+    result = (symbols_to_output_beats(delivered), fail, count)
     if trace:
         info = {"syndromes": synd, "positions": positions, "reencoded": reencoded,
                 "stage2": stage2_result, "kept": kept, "output": output}

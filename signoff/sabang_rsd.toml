@@ -174,6 +174,12 @@ patch   = "tests/faults/restart_drops_event.patch"
 command = "bash checks/counter_read.sh rtl"
 says    = "COUNTER READ FAIL"
 
+# With correction disabled, corrections written into the hard decisions
+[[fault]]
+name  = "disabled_writes_hard"
+patch = "tests/faults/disabled_writes_hard.patch"
+fails = "bench"
+
 # A spare cell moved off its place by legalisation
 [[fault]]
 name    = "spare_moved"
