@@ -237,10 +237,11 @@ leave unchanged, and the flip pass reads the same difference between the two
 fields as with correction enabled, so the count is the same.
 
 These writes matter to the count only at a root that is also a flipped test
-position. A kept candidate has such a root only when its test vector lies more
-than 24 symbols from every codeword, since otherwise a lower test vector
-without that flip passes first. No bench case reaches it, so the bench cannot
-tell these writes from none.
+position of the kept candidate, and no kept candidate has such a root
+(specification, section 3.7, which corrects the earlier claim here that one
+could when its test vector lies more than 24 symbols from every codeword). The
+writes therefore serve no input. Release 1.5 leaves them out: with correction
+disabled stage 3 writes nothing, and the count is unchanged against the model.
 
 7 Gate-level change
 ===================

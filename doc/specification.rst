@@ -174,8 +174,32 @@ number of positions whose output differs from the hard decision, at most
 
 On a failure the hard decisions are output with ``out_fail`` set and
 ``out_count`` = 0. With correction disabled (MODE bit 0 = 0) S3 runs as with
-correction enabled and reaches the same verdict and count, but the hard
-decisions are output unchanged, at the same latency.
+correction enabled and reaches the same verdict and count, but writes nothing
+into the codeword buffer, and the hard decisions are output unchanged, at the
+same latency.
+
+The count needs no write. The flip pass reads the hard decision and the second
+choice of each flipped position after the root writes, and a root write could
+change that difference only at a root of the kept locator that is also one of
+the kept vector's own flipped positions. No kept candidate has such a root.
+Let a passing vector v have Lambda_v(x_k) = 0 at its flipped position k, and
+let v' be v with bit k cleared. The two test vectors differ only in the y-value
+at x_k, where the constraint a(x_k) + b(x_k) y = a(x_k) does not depend on y,
+so Q_v also meets the 48 constraints of v'. Interpolation over 48 points from
+the weights (1, 0) raises one weight a point, so the two final weights add up
+to 49 and the output is, up to a scalar, the only polynomial of weight 24 or
+less (section 3.3). If the solutions over the other 47 points have a lowest
+element P of weight below 24, Q_v' is either Q_v or P, with
+Q_v = (x + x_k) P. If both their weights are 24, Q_v' is a multiple of Q_v. In
+each case Q_v' passes the selection test, since Q_v(0, preset) = x_k P(0,
+preset), and Lambda_v' divides Lambda_v, so it has as many distinct roots as
+its degree. As v' < v in test order, v' is a candidate ahead of v that passes
+its check, so v is never kept. The model asserts the property for every
+codeword that it decodes. The weight argument rests on section 3.3's claim
+that truncation changes no output. It was checked on samples (400 random
+inputs, and 1,396,990 roots on flipped positions among 591,173 passing vectors
+of 6,000 inputs with 18 to 32 errors, each with v' passing), not proved
+formally.
 
 3.8 Model checks
 ----------------
@@ -480,7 +504,10 @@ stage clock gate is split before the tree is built into leaf gates, each at the
 centre of at most 24 of its registers and sharing its enable and scan enable,
 so that the tree sees every gate at leaf level. A single gate over a whole unit
 would put its clock pin several buffer levels ahead of its registers, and the
-enable would lose that difference. The SRAM access gates are placed at their
+enable would lose that difference. The tree builder is given the two clock
+ports alone, so a leaf gate drives its registers with no buffer below it, and
+it inserts no dummy loads. Each leaf gate is sized for its registers: ICGx2 up
+to 8, ICGx3 up to 16 and ICGx4 up to 24 (section 7.6). The SRAM access gates are placed at their
 macros' clock pins, sized to x4 for the 25 fF pin, and taken off the clock
 before the tree is built. Each is then hung on the leaf net of the nearest
 register with the same clock source (the ungated tree, or for the EVU memories
@@ -598,7 +625,11 @@ sinks by place, and a cluster's two flip-flops lie together, so some leaf
 buffers serve spare flip-flops alone (19 of the 51 leaf nets that reach spare
 flip-flops in the release 1.3 build). Such a leaf is balanced like any other
 and costs one clock buffer. The scan path into and out of a spare flip-flop
-can hold hold buffers, as any scan path can.
+can hold hold buffers, as any scan path can. The spare flip-flops stay on the
+ungated tree. On the workload they take 0.14 mW and their share of the tree
+0.35 mW. A clock gate in each cluster, closed by a tie and opened by a metal
+change, would save about 0.4 mW but would put a gate into every change that
+uses a spare flip-flop. Section 7.6 does not need it.
 
 **Kept.** The cells are created by ``flow/scripts/spare_cells.tcl`` at the end
 of the floorplan, after the taps and the grid and before global placement, so
@@ -622,6 +653,81 @@ outputs open, the flip-flops on a leaf net of the ``clk_core`` tree, on
 ``scan_en`` and in a chain, the
 distance of every placed standard cell to a cluster centre and the area share.
 
+7.6 Power
+---------
+
+Power is sign-off's figure at SS on the workload run (six codewords of the
+committed workload cases at the core period), with the macros' specified
+9.8 mW added (section 7.3). The release 1.5 target is at most 28.9 mW, 10%
+below release 1.4's 32.13 mW. The macros' share is fixed, so the target takes
+14% of the 22.3 mW that the cells draw.
+
+Release 1.4 drew its power as follows (``power/breakdown.py`` on sign-off's
+instance table and activity of the release 1.4 run). Each stage gate is open
+in 59.2% of the workload's cycles, the symbol gate in 7.4% and the bank gate
+in fewer than 0.1%.
+
+==================================  =======  ========  ==========
+Group                               Cells    Power mW  Leakage mW
+==================================  =======  ========  ==========
+Clock tree above the leaf gates     324      3.12      0.01
+Clock tree below the leaf gates     2,043    6.54      0.11
+Clock tree dummy loads              659      0.66      0.02
+Stage and input leaf gates          681      0.66      0.00
+Flip-flops behind a gate            11,661   6.25      0.30
+Flip-flops on the ungated tree      595      0.63      0.01
+Spare cells                         1,550    0.15      0.02
+Logic and data buffers              60,173   2.13      0.79
+SRAM macros (Liberty)               8        2.19      1.03
+SRAM macros (specified)             8        9.80      ..
+Total                                        32.13     2.29
+==================================  =======  ========  ==========
+
+The clock network took 10.98 mW of it, and the largest single part was the tree
+that the tree builder had built below every leaf gate: a BUFx12 root and two
+BUFx12 leaves for at most 24 registers, 2,043 buffers in all. The measures
+below were chosen from these figures. Each was estimated on a clock-tree
+database with release 1.4's workload activity (``power/cts_estimate.tcl``),
+which on release 1.3's own clock-tree database read 32.42 mW against the
+routed sign-off figure of 32.13 mW.
+
+=========================================  ==========  ========  =====================
+Measure                                    Expected    Taken     Reason
+=========================================  ==========  ========  =====================
+Leaf gates drive their registers, with no  4.8 mW      yes       the buffers below the
+buffers below them                                               gates, less the last
+                                                                 nets' switching
+                                                                 (1.45 mW) that the
+                                                                 gates take over
+No dummy loads in the tree                 0.66 mW     yes       setup met after the
+                                                                 tree without them
+Branch gates above the leaf gates          1.3 mW      no        see below
+Spare flip-flops gated closed              0.4 mW      no        section 7.5
+Operand isolation of idle units            < 0.1 mW    no        see below
+Threshold recovery after the route         < 0.5 mW    no        see below
+=========================================  ==========  ========  =====================
+
+A gate on a unit's branch of the tree above its leaf gates would save the
+branch's power in the unit's idle cycles: 0.78 mW for the input stage, whose
+gates are open in 4.9% of the cycles, 0.35 mW for S2 and 0.15 and 0.13 mW for
+S3 and S1. The tree builder clusters sinks by place across units, so such a
+branch exists only if the unit's leaf gates are placed apart and given a tree
+of their own, which it does not balance against the rest. It is kept as the
+next measure if the target is missed. An RTL simulation of the workload with
+the gates' enables (``power/idle_toggles.sh``) found no GF multiplier operand
+and no codeword-buffer address or data pin toggling while its gate is closed
+through. The idle toggles that remain are the bank registers' data inputs,
+which the syndrome and sorter logic must drive in every cycle, and a few
+read-data buses, so operand isolation has little to save. Leakage of the SLVT
+cells is 0.67 mW at SS, and a swap to LVT of cells with slack would save part
+of it at the cost of setup margin, which the target does not need.
+
+The two measures taken gave 26.50 mW on the release 1.5 clock-tree database
+(5.21 mW of clock tree and gates, against 10.98 mW before), so the target leaves about 2.4 mW for the change from
+the clock tree to the routed sign-off figure and for the new netlist's own
+activity. Without buffers below them the gated registers are clocked one gate
+delay after the ungated ones, which the repair after the tree sees.
+
 8 Timing
 ========
 
@@ -630,6 +736,16 @@ FF. The core period of 937.5 ps loses 28 ps of setup uncertainty, about 20 ps
 of clock skew and about 45 ps to the 5% derate, which leaves about 845 ps of
 path delay per stage, flip-flop clock-to-output and setup (about 90 ps)
 included.
+
+Hold must be at least +2 ps at FF. In release 1.3 the flow repaired hold to a
+margin of 10 ps, the route took 9.0 ps of it (1.0 ps in the ECO stage's
+extracted timing) and sign-off read +0.1 ps, 0.9 ps below the flow, at
+``scan_in[0]``, whose input delay counts from the mean clock arrival. The
+repair after the tree now holds a margin of 15 ps, that is the floor of 2 ps,
+the route's 9 ps, 1 ps for the difference to sign-off and 3 ps to spare. The
+ECO stage repairs any hold below 3 ps on the extracted routed database to a
+margin of 5 ps, so that a route that takes more than expected still ends above
+the floor.
 
 The stage-balance limit (15% of the period, 140.6 ps) binds harder than the
 period in the re-encoder, recovery and EVU datapaths. Each of their pipeline

@@ -338,6 +338,14 @@ def recover(hard, second, synd, reencoded, stage2_result):
     if kept is None:
         return list(hard), True, 0, None
     v, locator, roots = kept
+
+    # S3 writes nothing with correction disabled, which leaves the count
+    # exact only while no root lies on a flipped position of the kept vector
+    # (specification, section 3.7).
+    flipped = {points[k]["pos"] for k in range(N_TEST) if (v >> k) & 1}
+    if flipped & set(roots):
+        raise AssertionError(f"kept vector {v} has a root on its flipped positions {sorted(flipped & set(roots))}")
+
     test_vector = list(hard)
     test_synd = list(synd[:48])
     for k in range(N_TEST):

@@ -757,10 +757,9 @@ module rsd_recovery (
   // ==========================================================================
 
   // Read-modify-write of one symbol's hard-decision field. With correction
-  // disabled the same value goes into the symbol's second-choice field
-  // instead: the hard decisions leave unchanged, and the flip pass reads the
-  // same hard XOR second difference as with correction enabled, so that the
-  // count is the same. The output stage reads only the hard-decision fields.
+  // disabled nothing is written: no root of a kept candidate lies on one of
+  // its own flipped positions (specification, section 3.7), so the flip pass
+  // reads the same difference in both modes and the count is the same.
   assign merge_symbol = (control_q == FLIP) ? flip_symbol_q : root_symbol_q;
   assign merge_value  = (control_q == FLIP) ? flip_delta_q : prod_s3;
   assign read_hard    = merge_symbol ? cb_rdata[35:26] : cb_rdata[9:0];
@@ -768,14 +767,10 @@ module rsd_recovery (
 
   always_comb begin
     merged_word = cb_rdata;
-    if (merge_symbol && mode_q) begin
+    if (merge_symbol) begin
       merged_word[35:26] = cb_rdata[35:26] ^ merge_value;
-    end else if (merge_symbol) begin
-      merged_word[45:36] = cb_rdata[45:36] ^ merge_value;
-    end else if (mode_q) begin
-      merged_word[9:0] = cb_rdata[9:0] ^ merge_value;
     end else begin
-      merged_word[19:10] = cb_rdata[19:10] ^ merge_value;
+      merged_word[9:0] = cb_rdata[9:0] ^ merge_value;
     end
   end
 
@@ -797,7 +792,7 @@ module rsd_recovery (
       end
       if (job_step_q == ROOT_LAST_STEP) begin
         cb_en_q <= 1'b1;
-        cb_we_q <= 1'b1;
+        cb_we_q <= mode_q;
       end
       if (control_q == FLIP && flip_step_q == 3'd0 && flips_q[flip_pass_k_q]) begin
         cb_en_q <= 1'b1;
@@ -807,7 +802,7 @@ module rsd_recovery (
       end
       if (control_q == FLIP && flip_step_q == 3'd4) begin
         cb_en_q <= 1'b1;
-        cb_we_q <= 1'b1;
+        cb_we_q <= mode_q;
       end
     end
   end
