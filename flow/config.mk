@@ -80,10 +80,14 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/supply_connect.tcl
 # The tree is routed on M5 to M7 from the clock port at the south centre.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Trees for the clock ports only, so the gated nets below the leaf gates get
+# none, and no dummy loads (doc/specification.rst, section "Power")
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+                                -clk_nets {clk_core clk_reg} -dont_use_dummy_load
 export MIN_CLK_ROUTING_LAYER  = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 15
 export SKIP_REPORT_METRICS    = 1
 
 # ----------------------------------------------------------------------------
@@ -107,11 +111,12 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # ECO
 # ----------------------------------------------------------------------------
 # Margins in ps for the repair on the extracted routed database, which runs
-# only if setup or hold misses there. Only the nets of new and resized cells
+# only if setup misses there or hold is below its target. Only the nets of new and resized cells
 # lose their wires, and the router keeps the rest.
 export ECO_REPAIR             = 1
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 5
+export ECO_HOLD_TARGET        = 3
 export ECO_SWAP_SETUP_RESERVE = 30
 
 # ----------------------------------------------------------------------------

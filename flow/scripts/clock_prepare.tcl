@@ -1,19 +1,12 @@
 # ----------------------------------------------------------------------------
 # clock_prepare.tcl  Clock structure ahead of the tree builder
 # ----------------------------------------------------------------------------
-# 1. Each stage clock gate that drives more registers than a leaf cluster is
-#    split by location into leaf gates, each at the centre of at most
-#    max_gate_loads registers, with the enable and scan enable of the
-#    original. The tree builder then sees the gates at leaf level, so the
-#    ungated registers need no delay buffers to match deep gated subtrees, and
-#    a gate's clock pin arrives only one gate delay ahead of its registers.
-# 2. The access gates of the SRAM wrappers are placed at their macros' clock
-#    pins and taken off the clock net. After the tree is built,
-#    clock_attach.tcl hangs each on the register tree next to its macro, so
-#    that a macro is clocked one gate delay after the registers that talk to
-#    it.
-# 3. Clock wires are estimated at M5's resistance and capacitance, the layer
-#    that the clock tree is routed on.
+# Each stage clock gate with more registers than a leaf cluster is split by
+# location into leaf gates of at most max_gate_loads registers. The tree
+# builder is given the clock ports alone (CTS_ARGS -clk_nets), so each leaf
+# gate drives its registers with no buffers of its own and is sized here for
+# its load. The SRAM access gates are taken off the clock net and placed at
+# their macros; clock_attach.tcl hangs them on the built tree.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -75,8 +68,7 @@ set split_report {}
 foreach gate $stage_gates {
   # A leaf gate drives up to max_gate_loads registers: the x2 gate keeps
   # its clock slew within the limit.
-  set master [[ord::get_db] findMaster [regsub {^ICGx1_} [[$gate getMaster] getName] ICGx2_]]
-  $gate swapMaster $master
+  set master [$gate getMaster]
   set clk    [[$gate findITerm CLK] getNet]
   set ena    [[$gate findITerm ENA] getNet]
   set se     [[$gate findITerm SE] getNet]
@@ -117,6 +109,37 @@ foreach gate $stage_gates {
 foreach line $split_report {
   puts "clock_prepare: $line"
 }
+
+# ----------------------------------------------------------------------------
+# Leaf gate drive
+# ----------------------------------------------------------------------------
+# With no buffers below it, a gate drives its registers' clock pins and the
+# wire of its cluster. The sizes keep the clock slew at SS near that of the
+# buffered leaves (doc/specification.rst, section "Clock gating").
+set gate_sizes {{8 ICGx2} {16 ICGx3} {24 ICGx4}}
+set sized [dict create]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![string match ICG* $name] || [lsearch -exact $sram_gates $inst] >= 0} {
+    continue
+  }
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set size ICGx4
+  foreach entry $gate_sizes {
+    if {$loads <= [lindex $entry 0]} {
+      set size [lindex $entry 1]
+      break
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [regsub {^ICGx[0-9]+_} $name ${size}_]]
+  dict incr sized $size
+}
+puts "clock_prepare: leaf gates by size: $sized"
 
 # ----------------------------------------------------------------------------
 # 2 SRAM access gates off the clock net

@@ -41,7 +41,12 @@ report_tns
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
 puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+
+# Hold must end above the specification's floor at FF, less the difference
+# seen between this timing and sign-off's, so a positive slack below the
+# target is repaired too.
+set hold_target $::env(ECO_HOLD_TARGET)
+if {$setup_slack >= 0 && $hold_slack >= $hold_target} {
   puts "eco: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
@@ -124,7 +129,7 @@ report_worst_slack -max
 report_worst_slack -min
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= $hold_target} {
   puts "eco: met by threshold swaps, no wire changed"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
