@@ -72,6 +72,12 @@ reason = "scan flip-flops are swapped in and stitched after the floorplan; the R
 [power]
 workload = "test=workload"
 
+# Release 1.5 target: 10% below release 1.4's 32.13 mW (specification,
+# section "Power")
+[[goal]]
+figure = "power_mw"
+max    = 28.9
+
 # ============================================================================
 # Allowed structure
 # ============================================================================
