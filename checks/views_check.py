@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import gzip
 import os
 import re
 import subprocess
@@ -201,7 +202,12 @@ def read_model(path):
     model = {"voltage": attribute(library, "nom_voltage"),
              "temperature": attribute(library, "nom_temperature"),
              "time_unit": attribute(library, "time_unit"),
-             "cell": cells[0][1][0], "pins": {}}
+             "voltage_map": {entry[1][0]: entry[1][1] for entry in library
+                             if entry[0] == "voltage_map" and entry[2] is None and len(entry[1]) == 2},
+             "cell": cells[0][1][0], "area": attribute(cells[0][2], "area"), "pins": {},
+             "pg_pins": {arguments[0]: {"pg_type": attribute(body, "pg_type"),
+                                        "voltage_name": attribute(body, "voltage_name")}
+                         for _, arguments, body in children(cells[0][2], "pg_pin")}}
 
     def collect(entries):
         for name, arguments, body in entries:
@@ -358,7 +364,7 @@ def check_lef(lef, session):
 
 def check_model(corner, model, session, figures, margins):
     label = "SS" if corner == "slow" else "FF"
-    pins = set(model["pins"]) - {"VDD", "VSS"}
+    pins = set(model["pins"])
     item(pins == session["signals"], f"{label} model pins equal the database ports",
          f"{len(pins)} pins, cell {model['cell']}")
     item(model["time_unit"] == "1ps", f"{label} model time unit", model["time_unit"] or "none")
@@ -476,6 +482,79 @@ def report_figures(figures, margins):
     print("")
 
 
+def kit_voltages(arguments, corner):
+    """Rail voltages of the standard-cell libraries that the corner's view read"""
+    log = os.path.join(arguments.logs, f"views_{corner}.log")
+    if not os.path.exists(log):
+        return None, f"no {log}"
+    voltages = {}
+    libraries = re.findall(r"^read_liberty -corner \S+ (\S+)", open(log).read(), re.M)
+    for library in libraries:
+        opener = gzip.open if library.endswith(".gz") else open
+        try:
+            with opener(library, "rt") as handle:
+                for line in handle:
+                    if re.match(r"\s*cell\s*\(", line):
+                        break
+                    found = re.match(r'\s*voltage_map\s*\(\s*"?(\w+)"?\s*,\s*([-+0-9.eE]+)\s*\)', line)
+                    if found:
+                        voltages.setdefault(found.group(1), set()).add(float(found.group(2)))
+        except OSError as error:
+            return None, f"{library} not read: {error}"
+    if not voltages:
+        return None, f"no voltage_map in the {len(libraries)} libraries of {log}"
+    return voltages, f"{len(libraries)} libraries"
+
+
+def check_supplies(corner, model, lef, arguments):
+    label = "SS" if corner == "slow" else "FF"
+    kinds = {"POWER": "primary_power", "GROUND": "primary_ground"}
+    supplies = {name: kinds[pin["use"]] for name, pin in lef["pins"].items() if pin["use"] in kinds}
+    if not supplies:
+        item(False, f"{label} supply pins of the LEF", "none with USE POWER or GROUND")
+        return
+
+    as_signal = sorted(set(supplies) & set(model["pins"]))
+    item(not as_signal, f"{label} no supply pin as a signal pin",
+         f"signal pins {', '.join(as_signal)}" if as_signal else f"{len(supplies)} supply pins, none a signal pin")
+
+    found = {name: pin["pg_type"] for name, pin in model["pg_pins"].items()}
+    text = ", ".join(f"{name} {kind}" for name, kind in sorted(found.items())) or "no pg_pin"
+    item(found == supplies, f"{label} pg_pin groups equal the LEF supply pins", text)
+
+    kit, source = kit_voltages(arguments, corner)
+    wrong = []
+    for name, pin in sorted(model["pg_pins"].items()):
+        rail = pin["voltage_name"]
+        value = model["voltage_map"].get(rail)
+        if value is None:
+            wrong.append(f"{name} on {rail}, which has no voltage_map")
+            continue
+        value = float(value)
+        if kit is None or rail not in kit or len(kit[rail]) != 1:
+            wrong.append(f"{name}: kit voltage of {rail} not found ({source})")
+        elif abs(value - next(iter(kit[rail]))) > 1e-6:
+            wrong.append(f"{name} at {value} V, kit {next(iter(kit[rail]))} V")
+        nominal = model["voltage"]
+        if supplies.get(name) == "primary_power" and (nominal is None or abs(value - float(nominal)) > 1e-6):
+            wrong.append(f"{name} at {value} V, nom_voltage {nominal}")
+        if supplies.get(name) == "primary_ground" and value != 0.0:
+            wrong.append(f"{name} at {value} V")
+    maps = ", ".join(f"{name} {value} V" for name, value in sorted(model["voltage_map"].items()))
+    item(bool(model["pg_pins"]) and not wrong, f"{label} voltage_map of the pg_pins as in the kit",
+         f"{maps or 'no voltage_map'} ({source})")
+    for entry in wrong[:8]:
+        print(f"      {entry}")
+
+    width, height = lef["size"]
+    try:
+        area = float(model["area"])
+    except (TypeError, ValueError):
+        area = None
+    item(area is not None and abs(area - width * height) < 1e-3, f"{label} model area equals the LEF size",
+         f"{model['area']} um2 against {width * height:.3f} um2")
+
+
 def check_writer(arguments):
     """Each view's log reads one corner's libraries and an SDC without set_driving_cell."""
     for corner in arguments.corners:
@@ -542,6 +621,7 @@ def main():
         print(f"      {label} session: clk_core period {clock['period']:.1f} ps, "
               f"mean arrival at the registers {clock['mean']:.1f} ps")
         check_model(corner, models[corner], sessions[corner], figures, margins)
+        check_supplies(corner, models[corner], lef, arguments)
     item(models["slow"]["voltage"] == "0.63" and models["slow"]["temperature"] in ("100", "100.0"),
          "SS model at 0.63 V and 100 C", f"{models['slow']['voltage']} V, {models['slow']['temperature']} C")
     item(models["fast"]["voltage"] != models["slow"]["voltage"], "FF model at its own voltage",

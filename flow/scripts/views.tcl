@@ -85,6 +85,57 @@ proc at_load {index values load} {
   return [expr {$value_low + ($load - $index_low) / ($index_high - $index_low) * ($value_high - $value_low)}]
 }
 
+# Supply pins and rail voltages
+# write_timing_model lists the block's supply terminals as signal inputs, in
+# the database's order. They are written as pg_pin groups instead, power
+# first, named and typed as in the database and so as in the abstract, with
+# the rail voltages of this corner's standard-cell libraries. The SRAM
+# libraries carry no voltage map and are passed over.
+set block    [ord::get_db_block]
+set supplies {}
+foreach bterm [$block getBTerms] {
+  switch [$bterm getSigType] {
+    POWER  { dict set supplies [$bterm getName] primary_power }
+    GROUND { dict set supplies [$bterm getName] primary_ground }
+  }
+}
+set power  [dict keys [dict filter $supplies value primary_power]]
+set ground [dict keys [dict filter $supplies value primary_ground]]
+if {[llength $power] != 1 || [llength $ground] != 1} {
+  error "views: the block has power pins '$power' and ground pins '$ground', not one of each"
+}
+set rails [concat $power $ground]
+
+set voltages {}
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  set channel [open $library]
+  if {[file extension $library] eq ".gz"} {
+    zlib push gunzip $channel
+  }
+  while {[gets $channel line] >= 0 && ![regexp {^\s*cell\s*\(} $line]} {
+    if {[regexp {^\s*voltage_map\s*\(\s*"?(\w+)"?\s*,\s*([0-9.eE+-]+)\s*\)} $line -> name value]} {
+      if {[dict exists $voltages $name] && [dict get $voltages $name] != $value} {
+        error "views: $name is [dict get $voltages $name] V in one library and $value V in [file tail $library]"
+      }
+      dict set voltages $name $value
+    }
+  }
+  close $channel
+}
+foreach name $rails {
+  if {![dict exists $voltages $name]} {
+    error "views: no $corner library maps a voltage to the supply pin $name"
+  }
+}
+
+# The writer's area is the sum of the cell areas accumulated in single
+# precision, so it moves with the order of the instances in the database
+# (1.07 um2 between release 1.3 and its ECO database read back from DEF). The
+# model gives the die area instead, which is the abstract's SIZE.
+set dbu  [$block getDbUnitsPerMicron]
+set die  [$block getDieArea]
+set area [format %.3f [expr {double([$die xMax] - [$die xMin]) * ([$die yMax] - [$die yMin]) / ($dbu * $dbu)}]]
+
 set channel [open $model]
 set lines   [split [read $channel] \n]
 close $channel
@@ -93,9 +144,45 @@ set pin     ""
 set table   ""
 set index   {}
 set patched 0
+set mapped  0
+set sized   0
+set grouped 0
+set removed 0
+set skipped 0
 foreach line $lines {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  if {$skipped > 0} {
+    incr skipped [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$skipped > 1} {
+      error "views: supply pin $pin holds a group in the model: $line"
+    }
+    continue
+  }
+  if {[regexp {^(\s*)pin\("([^"]+)"\)} $line -> indent pin] && [dict exists $supplies $pin]} {
+    set skipped 1
+    incr removed
+    continue
+  } elseif {[regexp {^(\s*)pin\("([^"]+)"\)} $line -> indent pin]} {
+    lappend written $line "$indent  related_power_pin : $power;" "$indent  related_ground_pin : $ground;"
     set table ""
+    continue
+  } elseif {[regexp {^(\s*)voltage_unit\s*:} $line -> indent]} {
+    lappend written $line
+    foreach name $rails {
+      lappend written "${indent}voltage_map ($name, [dict get $voltages $name]);"
+      incr mapped
+    }
+    continue
+  } elseif {[regexp {^(\s*)area\s*:} $line -> indent]} {
+    lappend written "${indent}area : $area;"
+    foreach name $rails {
+      lappend written "${indent}pg_pin(\"$name\") \{" \
+                      "$indent  voltage_name : $name;" \
+                      "$indent  pg_type : [dict get $supplies $name];" \
+                      "$indent\}"
+      incr grouped
+    }
+    incr sized
+    continue
   } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
     set table $edge
   } elseif {[regexp {^\s*(timing\(\)|(rise|fall)_transition\()} $line]} {
@@ -121,6 +208,12 @@ if {$patched != 2 * [dict size $arrivals]} {
   error "views: $patched output delay tables shifted, expected [expr {2 * [dict size $arrivals]}]"
 }
 puts "views: port wire added to $patched delay tables of [dict size $arrivals] outputs"
+if {$removed != 2 || $grouped != 2 || $mapped != 2 || $sized != 1} {
+  error "views: $removed supply pins taken out, $grouped pg_pin groups and $mapped voltage maps written\
+    for $rails, $sized areas"
+}
+puts "views: supply pins [join $rails {, }] as pg_pin at\
+  [join [lmap name $rails {format "%s V" [dict get $voltages $name]}] { and }], area $area um2"
 
 # ----------------------------------------------------------------------------
 # Abstract
