@@ -130,6 +130,7 @@ signoff: views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	cat $(WORK)/stage_times.txt; \
 	exit $$status
 
@@ -213,10 +214,11 @@ endef
 views: gds
 	$(call write_views,$(ORFS),$(RESULTS),$(VIEWS))
 
-# The views against the layout, the pin plan and the port budgets, then the
-# clock insertion delay at each corner and the hand-off report's tables
+# The views against the layout, the pin plan, the port budgets and release
+# 1.4's abstract, then the clock insertion delay at each corner and the
+# hand-off report's tables
 views-check: views
-	python3 checks/views_check.py --views $(VIEWS)
+	python3 checks/views_check.py --views $(VIEWS) --reference-lef handoff/release_1.4/sabang_rsd.lef
 	for corner in slow fast; do \
 	  CORNER=$$corner openroad -no_init -no_splash -exit checks/clock_insertion.tcl || exit 1; \
 	done

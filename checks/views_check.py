@@ -362,6 +362,20 @@ def check_lef(lef, session):
              f"{net} supply pins on M8 and M9 only", f"{len(shapes)} shapes on {', '.join(layers) or 'none'}")
 
 
+def check_reference(lef, path):
+    reference = read_lef(path)
+    item(lef["size"] == reference["size"], "LEF size equals the reference abstract's",
+         f"{lef['size'][0]} x {lef['size'][1]} um against {reference['size'][0]} x {reference['size'][1]} um")
+    differing = sorted(name for name in set(lef["pins"]) | set(reference["pins"])
+                       if name not in lef["pins"] or name not in reference["pins"]
+                       or {key: lef["pins"][name][key] for key in ("use", "direction")}
+                       != {key: reference["pins"][name][key] for key in ("use", "direction")}
+                       or sorted(lef["pins"][name]["shapes"]) != sorted(reference["pins"][name]["shapes"]))
+    item(not differing, "LEF pins equal the reference abstract's, pin for pin",
+         f"{len(lef['pins']) - len([name for name in differing if name in lef['pins']])} of "
+         f"{len(reference['pins'])} equal" + (f", first differing {differing[0]}" if differing else ""))
+
+
 def check_model(corner, model, session, figures, margins):
     label = "SS" if corner == "slow" else "FF"
     pins = set(model["pins"])
@@ -587,6 +601,7 @@ def main():
     parser.add_argument("--logs", default=LOGS)
     parser.add_argument("--work", default="build/checks/views")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--reference-lef", help="abstract of the previous release, equal pin for pin")
     arguments = parser.parse_args()
     arguments.corners = ["slow", "fast"]
     arguments.lef = arguments.lef or os.path.join(arguments.views, "sabang_rsd.lef")
@@ -612,6 +627,8 @@ def main():
     sessions = run_sessions(arguments, ports)
 
     check_lef(lef, sessions["slow"])
+    if arguments.reference_lef:
+        check_reference(lef, arguments.reference_lef)
     check_writer(arguments)
     figures = []
     margins = []

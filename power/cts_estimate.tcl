@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------------
 # cts_estimate.tcl  Workload power of a placed or clock-tree database
 # ----------------------------------------------------------------------------
-# Usage: DATABASE=4_cts.odb ACTIVITY=activity.tcl OUTPUT=dir \
+# Usage: DATABASE=4_cts.odb ACTIVITY=activity.tcl OUTPUT=dir [SPEF=x.spef] \
 #          openroad -no_init -exit power/cts_estimate.tcl
 # ACTIVITY is the activity file of a sign-off power run, whose pin names are
 # matched by name; pins it does not name are propagated by the timer. Wires
-# are estimated from placement, as the flow does. The clock gates' internal
-# power is counted whatever their enable, as sign-off counts it.
+# are estimated from placement, as the flow does, unless SPEF is given. The
+# clock gates' internal power is counted whatever their enable, as sign-off
+# counts it.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set output $::env(OUTPUT)
@@ -40,9 +41,13 @@ read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 namespace eval ::so {}
 source $output/activity/activity.tcl
