@@ -66,8 +66,6 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 set split_report {}
 foreach gate $stage_gates {
-  # A leaf gate drives up to max_gate_loads registers: the x2 gate keeps
-  # its clock slew within the limit.
   set master [$gate getMaster]
   set clk    [[$gate findITerm CLK] getNet]
   set ena    [[$gate findITerm ENA] getNet]
@@ -114,8 +112,8 @@ foreach line $split_report {
 # Leaf gate drive
 # ----------------------------------------------------------------------------
 # With no buffers below it, a gate drives its registers' clock pins and the
-# wire of its cluster. The sizes keep the clock slew at SS near that of the
-# buffered leaves (doc/specification.rst, section "Clock gating").
+# wire of its cluster. The sizes keep the clock slew at SS under 100 ps
+# (doc/specification.rst, section 7.4).
 set gate_sizes {{8 ICGx2} {16 ICGx3} {24 ICGx4}}
 set sized [dict create]
 foreach inst [$block getInsts] {
