@@ -340,3 +340,197 @@ The following table gives each finding and what was done.
      - minor
      - Corrected: INVx2 is kept as the inverter that ECO 1 used. Closed.
      - specification, section 7.5
+
+4 Power-plan findings
+=====================
+
+The power plan of release 1.5 (sections 3.7, 7.4 to 7.6 and 8) was reviewed by
+working cases through it, and where possible through the clock-tree database of
+the new structure. That database was built from the RTL before the recovery
+change, with the release 1.5 flow. It was timed with the project's constraints,
+propagated clocks and wires estimated from placement (M5 for clock nets), at SS
+and FF. Figures are therefore from before the route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - A unit's window opens in the cycle that its enable rises, and the leaf
+       gate's clock pin now sits at a leaf of the trunk. The enable is high
+       before the first edge of the window (``s1_active`` holds
+       ``s1_start``), so that edge reaches the registers. The clock-gating
+       checks are met. Setup at SS is +3.7 ps on S1, +24.6 ps on S3 and
+       +75.8 ps on S2, and hold at FF is +149.5, +100.3 and +93.6 ps. The
+       worst S1 check comes from the reset term: ``rst_core`` goes through
+       its fanout tree (about 700 ps) to the ENA pin. This is also the block's
+       worst setup path.
+     - none-held
+     - None for the plan. The S1 enable has little setup margin before the
+       route. If the route takes more than 3.7 ps, the forced-open term
+       should come from a register in each unit rather than from the reset
+       tree.
+     - release 1.5 routed sign-off, clock-gating checks on the ``s1_gate``
+       leaf gates; ``workload``
+   * - P2
+     - Scan shift with every gate: all 683 stage leaf gates (the 681 from
+       the split and the two S2 copies made for the EVU memories) have
+       ``scan_en`` as the only source of SE. The eight SRAM access gates
+       have SE tied low. All 12,380 scan flip-flops are clocked by a
+       clock buffer or by one of these stage gates, and the 124 spare
+       flip-flops are on clock buffers. In shift mode, SE setup is at least
+       4,187 ps at SS and SE hold at least 406 ps at FF. The worst
+       ``scan_en`` hold at a flip-flop is +21.0 ps at FF.
+     - none-held
+     - None.
+     - shift-mode sign-off; own check of the scan chains; spare-cell own
+       check (spare flip-flops on ``scan_en``, in a chain and on a
+       ``clk_core`` leaf)
+   * - P3
+     - Reset of one domain alone with the gates closed. The ENA of every
+       S1, S2 and S3 leaf gate and of both S2 copies has
+       ``core_reset_sync.rst`` in its fan-in (499 of 499 gates that should
+       have it). No clock gate is on ``clk_reg``, so a register reset alone
+       reaches every register. The 192 symbol and bank leaf gates are not
+       forced open, although section 6.1 says every gate is. The registers
+       behind them have no reset (the sorter, syndromes and closed bank
+       restart on ``first_q``), so no register misses its reset.
+     - minor
+     - Section 6.1 corrected: the stage gates are forced open in reset, and
+       the symbol and bank gates clock only registers without a reset.
+     - four-state reset simulation (``checks/xprop.sh``); ``core_reset``
+   * - P4
+     - Hold at FF on the new enables and between ungated and gated
+       registers. The ENA hold is at least +80.9 ps (bank gate). The worst
+       data hold is +15.2 ps from ungated to gated registers, +14.9 ps from
+       gated to ungated, +14.8 ps between gated registers and +15.0 ps
+       between ungated ones, so the repair holds its 15 ps margin
+       everywhere. That margin cost 5,445 hold buffers (4,471 endpoints
+       repaired, +2.7% area), against 3,522 at 10 ps in release 1.4. The
+       route's 9 ps and the 1 ps difference to sign-off in section 8 were
+       measured on the tree with buffers below every gate. Unbuffered leaf
+       nets of up to 24 registers are a different route.
+     - minor
+     - Section 8 now says that the route's share was measured on the
+       release 1.3 structure. The release 1.5 run record (``runs/power.rst``)
+       gives the worst hold by stage.
+     - release 1.5 routed run (hold by stage); sign-off hold at FF
+   * - P5
+     - Clock arrival at SS (mean of early and late). The mean core arrival
+       is 294.2 ps. The port registers lie within 30 ps of it: ``in_*``
+       -0.0 to +3.0 ps, ``out_*`` +2.0 to +14.5 ps, and the ``reg_*``
+       registers -0.9 to +1.0 ps from the ``clk_reg`` mean of 72.4 ps.
+       Gated registers lie at -28.3 to +19.1 ps (mean -0.4 ps) and ungated
+       ones at -16.7 to +30.1 ps (mean +7.5 ps). The gated registers are
+       therefore not one gate delay after the ungated ones, as section 7.6
+       says, because the tree builder balances the gates' clock pins
+       (226 to 276 ps) against the registers. Across every register the
+       spread rose from 43.0 ps (release 1.4 clock-tree database) to
+       58.4 ps, against the "about 20 ps of clock skew" in section 8's
+       setup budget. The worst setup at a register's data pin is still
+       +16.8 ps at SS (``stage2.state_q[1]`` to
+       ``stage2.interpolator1.select_q_clone4``), with 3 endpoints below
+       20 ps.
+     - minor
+     - Section 7.4 gives the measured relation (gated and ungated means
+       within 8 ps) and section 8 the spread of about 60 ps. The claim of one
+       gate delay was taken out of section 7.6.
+     - port-budget checks of sign-off (input and output delays from the mean
+       arrival); release 1.5 run record (arrival spread)
+   * - P6
+     - A metal-only change needs a new state bit. A spare flip-flop on the
+       ungated tree is used by rewiring its D and QN only, with no change to
+       the tree or the chains. Spare arrivals lie -16.7 to +30.1 ps from the
+       mean, as ungated registers do. Worst hold at FF is +15.3 ps from a
+       spare flip-flop to a gated register and +14.9 ps from a gated register
+       into a spare flip-flop. A bit that belongs to a gated
+       unit is clocked in every cycle, so the change has to add
+       select-or-hold on the unit's enable (one AO21 of the cluster). The
+       enable is available at the ENA pin of the unit's nearest leaf gate.
+       The rejected cluster gate would have needed an ICG per cluster (62),
+       with ENA tied low and SE on ``scan_en`` so that the chains still
+       shift. Opening it would need a constant 1, but the clusters hold only
+       TIELO cells, so an inverter would be used. It would also have put
+       every used spare flip-flop one gate delay behind its leaf.
+       Section 7.5 gives its saving as about 0.4 mW. The tree above the
+       gate would still switch (the spare share of the tree, 0.337 mW,
+       drives the gates' clock pins instead), so the saving is nearer the
+       flip-flops' 0.14 mW plus part of the leaf wire, less 62 gates'
+       internal power.
+     - minor
+     - Section 7.5 corrected: the saving is at most 0.14 mW and part of the
+       leaf wires, and a spare flip-flop used for a gated unit needs a
+       select-or-hold on that unit's enable.
+     - spare-cell own check; the next metal-only change (equivalence on a
+       scratch database)
+   * - P7
+     - Leaf gate with 24 registers and no buffer. At SS the gate's output
+       slew is up to 96.1 ps (``s1_gate.gate_leaf3``, ICGx4, 24 loads), and
+       the gated registers' clock slew is up to 99.4 ps (99th percentile
+       74.4 ps). The buffered leaves of release 1.4 reached at most 32.3 ps.
+       This is within the Liberty limit of 320 ps, and timing and the power
+       estimate already include it. The sizing comment and section 7.4 say
+       the sizes keep the slew near that of the buffered leaves. The
+       comment still says "the x2 gate keeps its clock slew within the
+       limit". No gate has 8 registers or fewer, so the plan's x2 size is
+       never used (338 ICGx3 and 343 ICGx4). The gates remain regular-Vt
+       (``ICGx1_ASAP7_75t_R`` in ``rsd_clock_gate``), while the clock
+       buffers are low-Vt.
+     - minor
+     - Accepted: section 7.4 gives the measured slew, and the sizing
+       comments of ``clock_prepare.tcl`` are corrected. The x2 size stays in
+       the table for gates of 8 registers or fewer, which this floorplan does
+       not make.
+     - release 1.5 run record (gate slew); sign-off timing at SS
+   * - P8
+     - Section 7.4 says that an EVU memory's access gate hangs on an S2
+       leaf net. ``clock_attach.tcl`` instead places a copy of the S2 stage
+       gate next to the access gate and attaches the copy to the ungated
+       tree (``clknet_4_2__leaf_clk_core`` and
+       ``clknet_2_2_0_clk_core_regs``). The macros' clocks then lie +22.2
+       and +28.7 ps from their registers' mean. With leaf nets now driven
+       directly by the gates, the source lookup still returns
+       ``s2_gate.gate``, and both copies have ``scan_en`` on SE and the
+       stage enable (with reset) on ENA. The split counts the two access
+       gates' clock pins as registers (5,071 against 5,069) in clustering
+       and sizing. The copies keep the size of leaf gate 0 (ICGx4) to drive
+       one pin.
+     - minor
+     - Section 7.4 describes the copy. The split still counts the two access
+       gates' pins and the copies stay ICGx4; both are left open, since they
+       change no function and cost one gate's drive.
+     - post-tree log lines of ``clock_attach``; the SRAM clock arrival
+       report of the run record
+   * - P9
+     - Figures of section 7.6. The leaf-gate measure is given as 4.8 mW,
+       but 6.54 less 1.45 mW is 5.09 mW. The branch gates are given as
+       1.3 mW, but the parts listed sum to 1.41 mW. The 26.50 mW
+       (26.497 mW in the clock-tree estimate) and the 5.21 mW of tree
+       and gates (3.179 + 2.019 + 0.011) agree with the estimate, and that
+       figure includes the 5,445 hold buffers.
+     - minor
+     - Corrected to 5.1 and 1.4 mW.
+     - specification, section 7.6
+   * - P10
+     - With correction disabled S3 writes nothing, and the count must still
+       equal the count with correction enabled. This holds when no root of
+       the kept locator is one of the kept vector's own flipped positions.
+       The argument of section 3.7 works: a root at x_k makes both
+       coefficients vanish there (a(x_k) = 0), so Q_v = (x + x_k)P and v'
+       (bit k cleared, earlier in the ascending test order) passes both the
+       selection test and the check. The text says the output is "the only
+       polynomial of weight 24 or less". It is only the lowest such, since
+       multiples by x also qualify, but the case split does not depend on
+       this. It relies on distinct positions (no point where both
+       discrepancies are zero) and on the truncation claim of section 3.3,
+       as the text says. In the RTL the root and flip writes carry
+       ``cb_we_q <= mode_q`` and the merge no longer depends on the mode.
+     - none-held
+     - Wording corrected in section 3.7.
+     - model assertion on every decoded codeword; ``make bench`` mode cases;
+       planted fault ``disabled_writes_hard``

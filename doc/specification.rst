@@ -187,8 +187,8 @@ let v' be v with bit k cleared. The two test vectors differ only in the y-value
 at x_k, where the constraint a(x_k) + b(x_k) y = a(x_k) does not depend on y,
 so Q_v also meets the 48 constraints of v'. Interpolation over 48 points from
 the weights (1, 0) raises one weight a point, so the two final weights add up
-to 49 and the output is, up to a scalar, the only polynomial of weight 24 or
-less (section 3.3). If the solutions over the other 47 points have a lowest
+to 49 and the output is, up to a scalar, the lowest polynomial of weight 24 or
+less, of which every other is a multiple (section 3.3). If the solutions over the other 47 points have a lowest
 element P of weight below 24, Q_v' is either Q_v or P, with
 Q_v = (x + x_k) P. If both their weights are 24, Q_v' is a multiple of Q_v. In
 each case Q_v' passes the selection test, since Q_v(0, preset) = x_k P(0,
@@ -366,9 +366,11 @@ Clock         Func period     Shift period   Domain
 
 The core clock is eight times the 133.33 Msymbol/s symbol clock. Every stage
 unit is clock-gated outside its window by ``rsd_clock_gate``, an integrated
-clock gate whose test enable is ``scan_en``. Each gate is forced open while its
-domain is in reset, and the port registers are on ungated clocks, so every
-register sees the synchronous reset.
+clock gate whose test enable is ``scan_en``. The S1, S2 and S3 gates are
+forced open while the core is in reset, and the port registers are on ungated
+clocks, so every register with a reset sees it. The input stage's symbol and
+bank gates are not forced open, because the registers behind them have no
+reset and restart on the first beat of a codeword.
 
 6.2 Resets
 ----------
@@ -507,12 +509,19 @@ would put its clock pin several buffer levels ahead of its registers, and the
 enable would lose that difference. The tree builder is given the two clock
 ports alone, so a leaf gate drives its registers with no buffer below it, and
 it inserts no dummy loads. Each leaf gate is sized for its registers: ICGx2 up
-to 8, ICGx3 up to 16 and ICGx4 up to 24 (section 7.6). The SRAM access gates are placed at their
-macros' clock pins, sized to x4 for the 25 fF pin, and taken off the clock
-before the tree is built. Each is then hung on the leaf net of the nearest
-register with the same clock source (the ungated tree, or for the EVU memories
-the S2 leaf gates), so that its macro is clocked one gate delay after the
-registers and gated as before. Scan flip-flops are swapped in after the floorplan and
+to 8, ICGx3 up to 16 and ICGx4 up to 24 (section 7.6). On the clock-tree
+database the gates' output slew at SS was at most 96 ps (an ICGx4 with 24
+registers) and the registers' clock slew at most 99 ps, against 32 ps below
+the buffered leaves of release 1.4 and the library's limit of 320 ps. The tree
+builder balances the gates' clock pins against the ungated registers, and the
+mean clock arrival of the gated registers came within 8 ps of the ungated
+ones'. The SRAM access gates are placed at their macros' clock pins, sized to
+x4 for the 25 fF pin, and taken off the clock before the tree is built. Each
+is then hung on the leaf net of the ungated tree nearest to it. An access gate
+behind a stage gate (the EVU memories, behind S2) gets a copy of the stage gate
+beside it, with the same enable and scan enable, and the copy joins the tree,
+so that its macro is clocked about one gate delay after the registers and
+gated as before. Scan flip-flops are swapped in after the floorplan and
 stitched by location after cloning, in eight chains: seven balanced chains of
 core flip-flops, each a vertical strip walked up and back down so that it
 starts and ends near the scan pins, and chain 7 with every ``clk_reg``
@@ -626,10 +635,13 @@ buffers serve spare flip-flops alone (19 of the 51 leaf nets that reach spare
 flip-flops in the release 1.3 build). Such a leaf is balanced like any other
 and costs one clock buffer. The scan path into and out of a spare flip-flop
 can hold hold buffers, as any scan path can. The spare flip-flops stay on the
-ungated tree. On the workload they take 0.14 mW and their share of the tree
-0.35 mW. A clock gate in each cluster, closed by a tie and opened by a metal
-change, would save about 0.4 mW but would put a gate into every change that
-uses a spare flip-flop. Section 7.6 does not need it.
+ungated tree. On the workload they take 0.14 mW. A clock gate in each
+cluster, closed by a tie and opened by a metal change (through an inverter,
+since the clusters hold only TIELO), would save at most that and part of the
+leaf wires, less the 62 gates' own clock power, because the tree above would
+still drive the gates. Section 7.6 does not need it. A spare flip-flop that
+serves a gated unit is clocked in every cycle, so such a change adds a
+select-or-hold on the unit's enable (an AO21 of the cluster).
 
 **Kept.** The cells are created by ``flow/scripts/spare_cells.tcl`` at the end
 of the floorplan, after the taps and the grid and before global placement, so
@@ -694,15 +706,15 @@ routed sign-off figure of 32.13 mW.
 =========================================  ==========  ========  =====================
 Measure                                    Expected    Taken     Reason
 =========================================  ==========  ========  =====================
-Leaf gates drive their registers, with no  4.8 mW      yes       the buffers below the
+Leaf gates drive their registers, with no  5.1 mW      yes       the buffers below the
 buffers below them                                               gates, less the last
                                                                  nets' switching
                                                                  (1.45 mW) that the
                                                                  gates take over
 No dummy loads in the tree                 0.66 mW     yes       setup met after the
                                                                  tree without them
-Branch gates above the leaf gates          1.3 mW      no        see below
-Spare flip-flops gated closed              0.4 mW      no        section 7.5
+Branch gates above the leaf gates          1.4 mW      no        see below
+Spare flip-flops gated closed              < 0.14 mW   no        section 7.5
 Operand isolation of idle units            < 0.1 mW    no        see below
 Threshold recovery after the route         < 0.5 mW    no        see below
 =========================================  ==========  ========  =====================
@@ -725,15 +737,15 @@ of it at the cost of setup margin, which the target does not need.
 The two measures taken gave 26.50 mW on the release 1.5 clock-tree database
 (5.21 mW of clock tree and gates, against 10.98 mW before), so the target leaves about 2.4 mW for the change from
 the clock tree to the routed sign-off figure and for the new netlist's own
-activity. Without buffers below them the gated registers are clocked one gate
-delay after the ungated ones, which the repair after the tree sees.
+activity.
 
 8 Timing
 ========
 
 The slow corner is SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at
-FF. The core period of 937.5 ps loses 28 ps of setup uncertainty, about 20 ps
-of clock skew and about 45 ps to the 5% derate, which leaves about 845 ps of
+FF. The core period of 937.5 ps loses 28 ps of setup uncertainty, about 60 ps
+of clock skew (the spread of the registers' clock arrivals on the release 1.5
+clock-tree database, 43 ps on release 1.4's) and about 45 ps to the 5% derate, which leaves about 805 ps of
 path delay per stage, flip-flop clock-to-output and setup (about 90 ps)
 included.
 
@@ -745,7 +757,9 @@ repair after the tree now holds a margin of 15 ps, that is the floor of 2 ps,
 the route's 9 ps, 1 ps for the difference to sign-off and 3 ps to spare. The
 ECO stage repairs any hold below 3 ps on the extracted routed database to a
 margin of 5 ps, so that a route that takes more than expected still ends above
-the floor.
+the floor. The route's share was measured on the release 1.3 tree, with
+buffers below every gate, and the release 1.5 run record gives it again for
+the new tree.
 
 The stage-balance limit (15% of the period, 140.6 ps) binds harder than the
 period in the re-encoder, recovery and EVU datapaths. Each of their pipeline
