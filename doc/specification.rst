@@ -508,11 +508,13 @@ so that the tree sees every gate at leaf level. A single gate over a whole unit
 would put its clock pin several buffer levels ahead of its registers, and the
 enable would lose that difference. The tree builder is given the two clock
 ports alone, so a leaf gate drives its registers with no buffer below it, and
-it inserts no dummy loads. Each leaf gate is sized for its registers: ICGx2 up
-to 8, ICGx3 up to 16 and ICGx4 up to 24 (section 7.6). On the clock-tree
-database the gates' output slew at SS was at most 96 ps (an ICGx4 with 24
-registers) and the registers' clock slew at most 99 ps, against 32 ps below
-the buffered leaves of release 1.4 and the library's limit of 320 ps. The tree
+it inserts no dummy loads. Each leaf gate is sized for its registers: ICGx3 up
+to 8, ICGx5 up to 16 and ICGx8DC up to 24 (section 7.6). Sign-off holds the
+registers' clock slew at TT to 60 ps. With ICGx4 for 24 registers the
+clock-tree database read up to 68 ps at TT (99 ps at SS, against 32 ps below
+the buffered leaves of release 1.4), with 24 registers over the limit. With
+ICGx5 it read 59 ps and with ICGx8DC 42 ps, so the largest clusters take the
+ICGx8DC. The tree
 builder balances the gates' clock pins against the ungated registers, and the
 mean clock arrival of the gated registers came within 8 ps of the ungated
 ones'. The SRAM access gates are placed at their macros' clock pins, sized to
