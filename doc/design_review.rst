@@ -474,19 +474,22 @@ and FF. Figures are therefore from before the route.
        the gated registers' clock slew is up to 99.4 ps (99th percentile
        74.4 ps). The buffered leaves of release 1.4 reached at most 32.3 ps.
        This is within the Liberty limit of 320 ps, and timing and the power
-       estimate already include it. The sizing comment and section 7.4 say
+       estimate already include it, but not within sign-off's clock-pin slew
+       bar at TT. The sizing comment and section 7.4 say
        the sizes keep the slew near that of the buffered leaves. The
        comment still says "the x2 gate keeps its clock slew within the
        limit". No gate has 8 registers or fewer, so the plan's x2 size is
        never used (338 ICGx3 and 343 ICGx4). The gates remain regular-Vt
        (``ICGx1_ASAP7_75t_R`` in ``rsd_clock_gate``), while the clock
        buffers are low-Vt.
-     - minor
-     - Accepted: section 7.4 gives the measured slew, and the sizing
-       comments of ``clock_prepare.tcl`` are corrected. The x2 size stays in
-       the table for gates of 8 registers or fewer, which this floorplan does
-       not make.
-     - release 1.5 run record (gate slew); sign-off timing at SS
+     - serious
+     - Sign-off holds the registers' clock slew at TT to 60 ps, and the
+       same database read 68 ps at TT with 24 registers over it, so this was
+       serious. The leaf gates are now ICGx3 up to 8 registers, ICGx5 up to
+       16 and ICGx8DC up to 24 (42 ps at TT on the same database), and
+       section 7.4 and the sizing comments say so.
+     - sign-off check clocks (clock-pin slew at TT) of the release 1.5 run;
+       the slew measurement on the clock-tree database
    * - P8
      - Section 7.4 says that an EVU memory's access gate hangs on an S2
        leaf net. ``clock_attach.tcl`` instead places a copy of the S2 stage
