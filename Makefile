@@ -126,11 +126,10 @@ OWN_CHECKS  = xprop scan_shift slvt_share stage_balance clone_loads floorplan co
 
 .PHONY: signoff signoff-run signoff-release own-checks sources picture views views-check release-views $(addprefix own-,$(OWN_CHECKS))
 
+# The recorded run, the own checks and the views check go side by side.
 signoff: views
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory -j 3 SIGNOFF_JOBS=10 signoff-run own-checks views-check || status=1; \
 	cat $(WORK)/stage_times.txt; \
 	exit $$status
 

@@ -163,8 +163,10 @@ proc is_repeater {inst} {
 }
 
 # Port behind a net, through repeaters
+# The repair's buffer tree on scan_en reached 21 levels in release 1.5, so the
+# trace allows 64.
 proc source_port {net} {
-  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set bterms [$net getBTerms]
     if {[llength $bterms] > 0} {
       return [[lindex $bterms 0] getName]
