@@ -506,3 +506,26 @@ its sign-off. One ``make signoff`` of e4c60d2 gave SIGNOFF PASS on the ECO
 configuration (31 checks) and on release 1.3's (30 checks), with the own
 checks passing on both databases, and the release run of the ECO
 configuration passed with both planted faults caught and the record matched.
+
+8 Release 1.5
+=============
+
+Release 1.5 is a new base with release 1.4's function and less power. ECO 2
+is now in the RTL, and with correction disabled stage 3 writes nothing into
+the codeword buffer, which changes no output (specification, section 3.7).
+The tree builder builds trees for the two clock ports only, so each of the
+681 leaf clock gates drives its registers directly (ICGx3, ICGx5 or ICGx8DC
+by register count), and the tree has no dummy loads. Power at SS on the
+workload is 27.14 mW against 32.13 mW for release 1.4 and the target of
+28.9 mW (``runs/power.rst``). Setup at SS is +50.6 ps and hold +6.6 ps, the
+worst over both corners and both modes, against +43.4 and +0.1 ps for
+release 1.4.
+
+The abstract is byte-equal to release 1.4's (187 pins, the same shapes and
+obstructions), and the views check compares it pin for pin with
+``handoff/release_1.4/sabang_rsd.lef``. The timing models now give VDD and VSS
+as pg_pin groups with the corner's voltage map (0.63 V at SS, 0.77 V at FF)
+and the die area, 28,576.8 um2, as the cell's area. Until release 1.4 the
+writer listed the supplies as signal inputs and summed the cell areas in an
+order that moved the figure by 1.07 um2 between releases 1.3 and 1.4.
+@SIGNOFF15@

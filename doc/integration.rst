@@ -364,3 +364,23 @@ For the chip, nothing else changes:
 - Only the masks of M1 to M5 and V1 to V4 change. The base layers, V0 and
   every layer from V5 up, the supply mesh on M8 and M9 among them, are those
   of release 1.3.
+
+14 Release 1.5
+==============
+
+Release 1.5 is rebuilt from its RTL with release 1.4's function and draws
+27.14 mW at SS on the workload, against 32.13 mW for release 1.4. The chip's
+power budget for the block can fall by 5.0 mW. No pin, port budget or
+supply changes:
+
+- Ports, pins, outline and the port budgets are those of release 1.4. The
+  abstract is byte-equal to release 1.4's, and the mode constraints keep
+  their port delays.
+- The timing models now carry pg_pin groups for VDD and VSS with a voltage
+  map, and the die area as the cell area. A tool that read VDD and VSS as
+  signal pins of the old models no longer sees them as such.
+- The netlist, the clock tree and the scan chains are new. The chains keep
+  their ports and count, but not their order or length, so test patterns
+  must be generated again on the release 1.5 netlist.
+- The block's clock insertion delay changes with the new tree; the hand-off
+  report's tables give it for this release.

@@ -64,14 +64,23 @@ ECO 1 route passes, 65370a6     make signoff    +19.2    0.0      +5.4 (FF,     
                                 clone; SIGNOFF
                                 PASS (both),
                                 --release PASS
-CI time, c686e8b, d859048,     placement       \-       \-       \-              \-          \-      \-          ``ci_time.rst``
+CI time, c686e8b, d859048,      placement       \-       \-       \-              \-          \-      \-          ``ci_time.rst``
 53507d0 (1,453, 754 and
 881 s; every step passed
 in the last two)
 release 1.3, 8d9b5ad, clean     GDS, SIGNOFF    +43.5    0.0      +0.1 (FF,       0           0       11,444.6    ``release13.rst``
-clone, 62 spare clusters        PASS, --release                   extracted)
-                                PASS
+clone, 62 spare clusters        PASS, release                     extracted)
+                                run PASS
 release 1.4, ECO 2 in metal,    GDS, SIGNOFF    +43.4    0.0      +0.1 (FF,       0           0       11,444.6    ``eco2.rst``
-e4c60d2, clean clone, 44        PASS, --release                   extracted)
+e4c60d2, clean clone, 44        PASS, release                     extracted)
 spares, 103 nets rerouted       PASS
+clock tree A, no buffers        clock tree      \-       \-       \-              \-          \-      \-          ``power.rst``
+below leaf gates (1.4 RTL),
+26.96 mW estimated
+clock tree B, A and no          clock tree      +3.8     0.0      +15.0 (flow,    \-          \-      \-          ``power.rst``
+dummy loads, 26.50 mW           (repaired)      (est.)            estimated)
+estimated
+release 1.5, fddf8f7 build,     GDS, make       +50.6    0.0      +6.6 (worst,    0           0       11,220      ``power.rst``
+630046b and 1559fc0 sign-off,   signoff, see    (extr.)           extracted)
+clean clone, 27.14 mW           README
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================
