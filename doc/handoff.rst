@@ -45,14 +45,13 @@ clusters, 201 register clones of 56 registers, and scan chains of 1,761 or
 2 Sign-off status
 =================
 
-Release 1.3 is signed off. Its database was built from an empty build folder
+Release 1.5 is signed off. Its database was built from an empty build folder
 in a clean clone through a full detailed route and the ECO stage, and one
-``make signoff`` of 8d9b5ad ended in SIGNOFF PASS with 30 checks passed and
-every own check passing, and the release run of the same commit passed with
-9 of 9 planted faults caught and the record matched (``runs/release13.rst``).
-``signoff/pending`` is empty. Release 1.1 (73a3170) and release 1.2 (65370a6) were signed off before
-it. Release 1.0 was an earlier build that missed the stage-slack spread
-(``runs/clean_release.rst``).
+``make signoff`` of 1559fc0 ended in SIGNOFF PASS with 30 checks passed,
+every own check passing and the views check passing (``runs/power.rst``).
+The release run of the same commit passed with 31 checks, 10 of 10 planted faults caught and the record matched. ``tb/pending`` is empty. Releases 1.1 to 1.4 were signed off
+before it (``doc/releases.rst``). Release 1.0 was an earlier build that missed
+the stage-slack spread (``runs/clean_release.rst``).
 
 The table gives the targets of the specification with the figures of the
 recorded sign-off run.
@@ -62,17 +61,17 @@ Target                     Required                     Sign-off run
 =========================  ===========================  ==================================
 Function                   bit-exact against the model  12 of 12 bench runs pass
 Decode interval            at most 3,600 cycles         2,102 cycles
-Setup at SS                0 ps or more                 +43.5 ps
-Hold at SS and FF          0 ps or more                 +13.1 ps at SS, +0.1 ps at FF
+Setup at SS                0 ps or more                 +50.6 ps
+Hold at SS and FF          0 ps or more, FF +2 ps       +15.3 ps at SS, +6.6 ps at FF
 Routing, DRC, LVS          clean                        pass
 Netlist against RTL        every register matched       pass
-Static drop                at most 2.5% per rail        VDD 1.78%, VSS 2.28%
-Power at SS (workload)     figure only                  32.12 mW
-SLVT share                 at most 28% of cells         12.79%
-Stage-slack spread         at most 140.6 ps             103.9 ps
+Static drop                at most 2.5% per rail        2.25% (worst rail)
+Power at SS (workload)     at most 28.9 mW              27.14 mW
+SLVT share                 at most 28% of cells         14.25%
+Stage-slack spread         at most 140.6 ps             124.9 ps
 Clone loads                at most 24 on any copy       23
 Scan shift                 every chain                  eight chains pass
-Spare cells                every cell within 20 um,     17.60 um, 1.68%
+Spare cells                every cell within 20 um,     17.68 um, 1.72%
                            at most 2% of the area
 Views check                pass                         pass
 =========================  ===========================  ==================================
@@ -85,29 +84,30 @@ register suffix ``_s<n>``, and each group of endpoints with one unit and one
 stage is a row. The spread is the difference between the largest and the
 smallest worst slack of the groups, and it must stay within 15% of the core
 period (140.6 ps). The table gives each group's worst setup slack at SS on the
-extracted final database of the signed-off build, and how far it lies above the
+extracted final database of release 1.5, and how far it lies above the
 least of them. It was written by ``checks/handoff_tables.py`` (``make
 views-check``).
 
 ==========  =====  =========  ================  ================  ===============
 Unit        Stage  Endpoints  Worst slack (ps)  Above least (ps)  Within 140.6 ps
 ==========  =====  =========  ================  ================  ===============
-Re-encoder  _s1           80             252.0              74.6  yes
-Re-encoder  _s2           10             177.4               0.0  yes
-Recovery    _s1           57             281.3             103.9  yes
-Recovery    _s2           71             225.6              48.2  yes
-Recovery    _s3           17             280.7             103.3  yes
-Recovery    _s4           11             229.8              52.4  yes
-EVU 0       _s1           76             192.5              15.1  yes
-EVU 0       _s2           42             227.1              49.7  yes
-EVU 1       _s1           76             255.8              78.4  yes
-EVU 1       _s2           42             255.7              78.3  yes
+Re-encoder  _s1           80             208.8              44.8  yes
+Re-encoder  _s2           10             210.5              46.5  yes
+Recovery    _s1           57             266.8             102.8  yes
+Recovery    _s2           71             174.4              10.4  yes
+Recovery    _s3           17             288.9             124.9  yes
+Recovery    _s4           11             164.0               0.0  yes
+EVU 0       _s1           76             186.2              22.2  yes
+EVU 0       _s2           42             222.2              58.2  yes
+EVU 1       _s1           76             232.8              68.8  yes
+EVU 1       _s2           42             258.9              94.9  yes
 ==========  =====  =========  ================  ================  ===============
 
-Spread 103.9 ps against 140.6 ps (15% of 937.5 ps): PASS. Source: final database.
+Spread 124.9 ps against 140.6 ps (15% of 937.5 ps): PASS. Source: final database.
 
-The spread runs from re-encoder stage 2 to recovery stage 1 (release 1.1:
-77.7 ps, from EVU 0 stage 1 to recovery stage 1). Recovery stages 2 and 4
+In release 1.5 the spread runs from recovery stage 4 to recovery stage 3
+(release 1.4: 103.9 ps, from re-encoder stage 2 to recovery stage 1; release
+1.1: 77.7 ps, from EVU 0 stage 1 to recovery stage 1). Recovery stages 2 and 4
 gained 110.7 ps and 105.1 ps against the build of b553d07 once the buffer
 number that selects the recovery read data (``cb_last_q``) was cloned next to
 its loads (``runs/stage_clone.rst``).
@@ -120,328 +120,320 @@ registers, and the recovery read-buffer number ``cb_last_q`` are cloned from pla
 loads. Each clone is placed at the centre of its loads, named
 ``<register>_clone<n>``, and joins the scan chains. The table lists every
 cloned register with its original and its clones, the loads of each in the
-final database of the signed-off build (counted through buffers and inverters) and
+final database of release 1.5 (counted through buffers and inverters) and
 the centre of each copy in die coordinates. It was written by
 ``checks/handoff_tables.py`` from that database and the flow's clone report.
 
 +----------------------------------------+------------+-------+----------+----------+
 | Register                               | Copy       | Loads | x (um)   | y (um)   |
 +========================================+============+=======+==========+==========+
-| | codeword_buffers.cb_last_q[0]        | | original | | 23  | | 112.13 | | 101.92 |
-|                                        | | clone1   | | 23  | | 63.42  | | 103.28 |
-|                                        | | clone2   | | 23  | | 81.84  | | 103.28 |
-|                                        | | clone3   | | 22  | | 95.01  | | 104.62 |
-|                                        | | clone4   | | 23  | | 68.07  | | 104.89 |
-|                                        | | clone5   | | 23  | | 89.18  | | 103.00 |
+| | codeword_buffers.cb_last_q[0]        | | original | | 23  | | 112.02 | | 103.00 |
+|                                        | | clone1   | | 23  | | 69.90  | | 99.77  |
+|                                        | | clone2   | | 22  | | 82.27  | | 101.92 |
+|                                        | | clone3   | | 23  | | 69.53  | | 104.62 |
+|                                        | | clone4   | | 23  | | 88.86  | | 103.28 |
+|                                        | | clone5   | | 23  | | 76.55  | | 103.81 |
 +----------------------------------------+------------+-------+----------+----------+
-| | codeword_buffers.cb_last_q[1]        | | original | | 23  | | 110.51 | | 102.19 |
-|                                        | | clone1   | | 23  | | 55.38  | | 104.08 |
-|                                        | | clone2   | | 23  | | 82.48  | | 103.00 |
-|                                        | | clone3   | | 11  | | 113.16 | | 114.61 |
-|                                        | | clone4   | | 23  | | 67.96  | | 105.17 |
-|                                        | | clone5   | | 23  | | 97.50  | | 103.55 |
-|                                        | | clone6   | | 23  | | 75.84  | | 104.08 |
-|                                        | | clone7   | | 23  | | 114.51 | | 122.17 |
-|                                        | | clone8   | | 23  | | 80.43  | | 103.81 |
-|                                        | | clone9   | | 23  | | 60.51  | | 103.28 |
-|                                        | | clone10  | | 23  | | 86.86  | | 103.55 |
-|                                        | | clone11  | | 23  | | 103.44 | | 104.08 |
-|                                        | | clone12  | | 23  | | 70.33  | | 102.19 |
-|                                        | | clone13  | | 23  | | 92.42  | | 103.00 |
-|                                        | | clone14  | | 23  | | 86.32  | | 101.11 |
+| | codeword_buffers.cb_last_q[1]        | | original | | 23  | | 111.05 | | 101.92 |
+|                                        | | clone1   | | 23  | | 66.93  | | 103.81 |
+|                                        | | clone2   | | 21  | | 80.54  | | 100.84 |
+|                                        | | clone3   | | 23  | | 87.45  | | 104.08 |
+|                                        | | clone4   | | 23  | | 63.59  | | 101.11 |
+|                                        | | clone5   | | 23  | | 67.31  | | 104.62 |
+|                                        | | clone6   | | 23  | | 83.62  | | 101.66 |
+|                                        | | clone7   | | 23  | | 94.42  | | 103.55 |
+|                                        | | clone8   | | 20  | | 58.29  | | 101.66 |
+|                                        | | clone9   | | 23  | | 74.01  | | 104.08 |
+|                                        | | clone10  | | 23  | | 70.28  | | 100.84 |
+|                                        | | clone11  | | 23  | | 51.92  | | 104.08 |
 +----------------------------------------+------------+-------+----------+----------+
-| | codeword_buffers.cb_last_q[2]        | | original | | 17  | | 112.02 | | 103.55 |
-|                                        | | clone1   | | 21  | | 88.26  | | 102.73 |
-|                                        | | clone2   | | 16  | | 113.86 | | 118.39 |
-|                                        | | clone3   | | 20  | | 97.71  | | 104.08 |
+| | codeword_buffers.cb_last_q[2]        | | original | | 21  | | 114.24 | | 102.19 |
+|                                        | | clone1   | | 23  | | 72.17  | | 103.28 |
+|                                        | | clone2   | | 18  | | 78.44  | | 102.47 |
+|                                        | | clone3   | | 12  | | 90.53  | | 103.55 |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[0]  | | original | | 17  | | 111.05 | | 42.52  |
-|                                        | | clone1   | | 23  | | 79.14  | | 49.01  |
+| | stage2.interpolator1.disc_keep_q[0]  | | original | | 22  | | 118.50 | | 41.17  |
+|                                        | | clone1   | | 20  | | 63.37  | | 48.47  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[1]  | | original | | 23  | | 110.40 | | 43.06  |
-|                                        | | clone1   | | 14  | | 69.09  | | 49.27  |
-|                                        | | clone2   | | 14  | | 85.29  | | 50.09  |
+| | stage2.interpolator1.disc_keep_q[1]  | | original | | 20  | | 117.96 | | 42.26  |
+|                                        | | clone1   | | 19  | | 65.80  | | 49.01  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[2]  | | original | | 21  | | 117.64 | | 39.83  |
-|                                        | | clone1   | | 23  | | 80.65  | | 50.09  |
+| | stage2.interpolator1.disc_keep_q[2]  | | original | | 23  | | 117.05 | | 42.80  |
+|                                        | | clone1   | | 22  | | 69.63  | | 50.09  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[3]  | | original | | 17  | | 110.35 | | 40.63  |
-|                                        | | clone1   | | 14  | | 66.88  | | 48.73  |
-|                                        | | clone2   | | 17  | | 87.51  | | 49.27  |
+| | stage2.interpolator1.disc_keep_q[3]  | | original | | 23  | | 113.10 | | 42.52  |
+|                                        | | clone1   | | 20  | | 63.75  | | 48.73  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[4]  | | original | | 14  | | 118.56 | | 40.09  |
-|                                        | | clone1   | | 12  | | 67.20  | | 48.47  |
-|                                        | | clone2   | | 23  | | 86.86  | | 49.01  |
+| | stage2.interpolator1.disc_keep_q[4]  | | original | | 23  | | 111.11 | | 42.52  |
+|                                        | | clone1   | | 17  | | 64.83  | | 49.27  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[5]  | | original | | 17  | | 114.51 | | 41.45  |
-|                                        | | clone1   | | 20  | | 76.49  | | 48.47  |
+| | stage2.interpolator1.disc_keep_q[5]  | | original | | 22  | | 120.56 | | 42.80  |
+|                                        | | clone1   | | 14  | | 61.26  | | 49.01  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[6]  | | original | | 19  | | 113.05 | | 40.37  |
-|                                        | | clone1   | | 23  | | 78.44  | | 48.73  |
+| | stage2.interpolator1.disc_keep_q[6]  | | original | | 19  | | 110.94 | | 41.17  |
+|                                        | | clone1   | | 13  | | 52.30  | | 50.35  |
+|                                        | | clone2   | | 16  | | 84.38  | | 48.20  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[7]  | | original | | 20  | | 119.85 | | 41.45  |
-|                                        | | clone1   | | 23  | | 79.19  | | 48.20  |
+| | stage2.interpolator1.disc_keep_q[7]  | | original | | 23  | | 114.34 | | 41.17  |
+|                                        | | clone1   | | 23  | | 64.83  | | 48.47  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[8]  | | original | | 15  | | 112.13 | | 42.26  |
-|                                        | | clone1   | | 22  | | 70.71  | | 47.92  |
+| | stage2.interpolator1.disc_keep_q[8]  | | original | | 23  | | 114.72 | | 42.52  |
+|                                        | | clone1   | | 13  | | 58.40  | | 51.16  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[9]  | | original | | 22  | | 117.58 | | 41.98  |
-|                                        | | clone1   | | 22  | | 76.81  | | 48.73  |
+| | stage2.interpolator1.disc_keep_q[9]  | | original | | 17  | | 120.50 | | 41.17  |
+|                                        | | clone1   | | 15  | | 62.77  | | 49.55  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_other_q[2] | | original | | 16  | | 116.02 | | 40.63  |
-|                                        | | clone1   | | 10  | | 70.33  | | 54.95  |
+| | stage2.interpolator1.disc_other_q[2] | | original | | 14  | | 114.34 | | 42.80  |
+|                                        | | clone1   | | 12  | | 75.03  | | 54.95  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.select_q        | | original | | 23  | | 119.80 | | 41.72  |
-|                                        | | clone1   | | 23  | | 120.34 | | 50.09  |
-|                                        | | clone2   | | 14  | | 61.21  | | 63.31  |
-|                                        | | clone3   | | 23  | | 87.67  | | 54.41  |
-|                                        | | clone4   | | 23  | | 108.67 | | 60.34  |
-|                                        | | clone5   | | 23  | | 77.73  | | 66.28  |
-|                                        | | clone6   | | 23  | | 69.90  | | 53.05  |
-|                                        | | clone7   | | 23  | | 105.54 | | 50.62  |
-|                                        | | clone8   | | 23  | | 93.61  | | 66.28  |
-|                                        | | clone9   | | 23  | | 120.72 | | 53.33  |
-|                                        | | clone10  | | 23  | | 57.54  | | 50.09  |
-|                                        | | clone11  | | 23  | | 64.61  | | 56.84  |
-|                                        | | clone12  | | 23  | | 65.26  | | 66.83  |
-|                                        | | clone13  | | 23  | | 74.06  | | 60.62  |
-|                                        | | clone14  | | 23  | | 123.20 | | 48.47  |
-|                                        | | clone15  | | 23  | | 112.40 | | 54.95  |
-|                                        | | clone16  | | 23  | | 86.21  | | 61.70  |
-|                                        | | clone17  | | 23  | | 109.05 | | 44.41  |
-|                                        | | clone18  | | 23  | | 54.62  | | 59.53  |
-|                                        | | clone19  | | 23  | | 93.23  | | 59.53  |
-|                                        | | clone20  | | 23  | | 90.05  | | 60.08  |
-|                                        | | clone21  | | 23  | | 90.37  | | 67.09  |
-|                                        | | clone22  | | 23  | | 82.32  | | 57.38  |
-|                                        | | clone23  | | 23  | | 88.37  | | 57.10  |
-|                                        | | clone24  | | 23  | | 117.86 | | 50.09  |
-|                                        | | clone25  | | 23  | | 74.22  | | 66.56  |
-|                                        | | clone26  | | 23  | | 68.88  | | 58.45  |
-|                                        | | clone27  | | 23  | | 83.56  | | 66.02  |
-|                                        | | clone28  | | 23  | | 59.43  | | 51.16  |
-|                                        | | clone29  | | 21  | | 112.13 | | 49.81  |
-|                                        | | clone30  | | 23  | | 71.36  | | 56.30  |
-|                                        | | clone31  | | 23  | | 121.69 | | 46.03  |
-|                                        | | clone32  | | 23  | | 56.02  | | 59.27  |
-|                                        | | clone33  | | 23  | | 107.00 | | 48.73  |
-|                                        | | clone34  | | 20  | | 74.17  | | 55.22  |
-|                                        | | clone35  | | 23  | | 105.92 | | 43.88  |
-|                                        | | clone36  | | 23  | | 82.59  | | 54.67  |
-|                                        | | clone37  | | 23  | | 82.54  | | 59.80  |
+| | stage2.interpolator1.disc_other_q[9] | | original | | 16  | | 121.31 | | 42.26  |
+|                                        | | clone1   | | 11  | | 76.22  | | 53.05  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[0]         | | original | | 23  | | 97.44  | | 50.62  |
-|                                        | | clone1   | | 17  | | 92.69  | | 61.97  |
-|                                        | | clone2   | | 23  | | 63.42  | | 61.42  |
-|                                        | | clone3   | | 18  | | 74.11  | | 63.59  |
+| | stage2.interpolator1.select_q        | | original | | 23  | | 122.12 | | 43.06  |
+|                                        | | clone1   | | 23  | | 53.70  | | 62.23  |
+|                                        | | clone2   | | 23  | | 92.69  | | 58.99  |
+|                                        | | clone3   | | 23  | | 79.25  | | 50.35  |
+|                                        | | clone4   | | 23  | | 105.22 | | 47.38  |
+|                                        | | clone5   | | 23  | | 81.57  | | 66.02  |
+|                                        | | clone6   | | 23  | | 57.27  | | 50.09  |
+|                                        | | clone7   | | 23  | | 55.27  | | 58.73  |
+|                                        | | clone8   | | 23  | | 107.11 | | 56.84  |
+|                                        | | clone9   | | 23  | | 123.36 | | 52.78  |
+|                                        | | clone10  | | 23  | | 85.62  | | 51.70  |
+|                                        | | clone11  | | 23  | | 48.41  | | 54.95  |
+|                                        | | clone12  | | 23  | | 69.96  | | 64.67  |
+|                                        | | clone13  | | 23  | | 85.78  | | 66.02  |
+|                                        | | clone14  | | 23  | | 110.46 | | 50.62  |
+|                                        | | clone15  | | 23  | | 80.16  | | 56.02  |
+|                                        | | clone16  | | 23  | | 64.77  | | 65.20  |
+|                                        | | clone17  | | 23  | | 61.70  | | 53.59  |
+|                                        | | clone18  | | 23  | | 121.53 | | 50.35  |
+|                                        | | clone19  | | 23  | | 106.19 | | 52.52  |
+|                                        | | clone20  | | 23  | | 104.25 | | 51.16  |
+|                                        | | clone21  | | 23  | | 58.51  | | 61.97  |
+|                                        | | clone22  | | 23  | | 64.45  | | 51.98  |
+|                                        | | clone23  | | 23  | | 87.29  | | 58.99  |
+|                                        | | clone24  | | 23  | | 123.20 | | 47.92  |
+|                                        | | clone25  | | 23  | | 62.94  | | 56.02  |
+|                                        | | clone26  | | 23  | | 105.06 | | 59.80  |
+|                                        | | clone27  | | 23  | | 92.26  | | 52.78  |
+|                                        | | clone28  | | 23  | | 51.11  | | 56.56  |
+|                                        | | clone29  | | 23  | | 104.62 | | 44.41  |
+|                                        | | clone30  | | 21  | | 85.35  | | 61.70  |
+|                                        | | clone31  | | 23  | | 76.76  | | 55.76  |
+|                                        | | clone32  | | 23  | | 57.27  | | 52.78  |
+|                                        | | clone33  | | 23  | | 78.44  | | 66.56  |
+|                                        | | clone34  | | 23  | | 120.88 | | 48.20  |
+|                                        | | clone35  | | 23  | | 92.80  | | 62.77  |
+|                                        | | clone36  | | 23  | | 67.58  | | 65.47  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[1]         | | original | | 21  | | 98.09  | | 52.52  |
-|                                        | | clone1   | | 23  | | 63.10  | | 61.16  |
-|                                        | | clone2   | | 23  | | 74.22  | | 62.23  |
-|                                        | | clone3   | | 23  | | 104.08 | | 57.38  |
+| | stage2.interpolator1.xp_q[0]         | | original | | 23  | | 107.00 | | 47.92  |
+|                                        | | clone1   | | 23  | | 72.06  | | 59.53  |
+|                                        | | clone2   | | 17  | | 86.16  | | 54.41  |
+|                                        | | clone3   | | 23  | | 79.14  | | 61.97  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[2]         | | original | | 23  | | 98.63  | | 53.33  |
-|                                        | | clone1   | | 23  | | 64.50  | | 61.70  |
-|                                        | | clone2   | | 19  | | 75.95  | | 62.51  |
-|                                        | | clone3   | | 21  | | 95.28  | | 60.88  |
+| | stage2.interpolator1.xp_q[1]         | | original | | 20  | | 95.77  | | 55.22  |
+|                                        | | clone1   | | 23  | | 67.74  | | 58.19  |
+|                                        | | clone2   | | 17  | | 83.08  | | 62.51  |
+|                                        | | clone3   | | 11  | | 111.16 | | 54.13  |
+|                                        | | clone4   | | 23  | | 73.58  | | 60.62  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[3]         | | original | | 23  | | 97.88  | | 52.78  |
-|                                        | | clone1   | | 23  | | 61.10  | | 61.42  |
-|                                        | | clone2   | | 23  | | 73.31  | | 62.51  |
-|                                        | | clone3   | | 22  | | 93.07  | | 61.16  |
+| | stage2.interpolator1.xp_q[2]         | | original | | 16  | | 110.35 | | 52.78  |
+|                                        | | clone1   | | 23  | | 67.64  | | 59.53  |
+|                                        | | clone2   | | 23  | | 78.06  | | 61.42  |
+|                                        | | clone3   | | 19  | | 89.23  | | 58.73  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[4]         | | original | | 23  | | 100.09 | | 51.44  |
-|                                        | | clone1   | | 13  | | 83.62  | | 62.77  |
-|                                        | | clone2   | | 23  | | 60.83  | | 60.88  |
-|                                        | | clone3   | | 18  | | 71.20  | | 62.77  |
-|                                        | | clone4   | | 22  | | 97.28  | | 60.34  |
+| | stage2.interpolator1.xp_q[3]         | | original | | 23  | | 104.14 | | 53.59  |
+|                                        | | clone1   | | 23  | | 64.61  | | 59.80  |
+|                                        | | clone2   | | 20  | | 88.26  | | 57.91  |
+|                                        | | clone3   | | 23  | | 74.92  | | 60.62  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[5]         | | original | | 23  | | 99.87  | | 52.52  |
-|                                        | | clone1   | | 23  | | 61.05  | | 61.97  |
-|                                        | | clone2   | | 23  | | 74.98  | | 62.77  |
-|                                        | | clone3   | | 22  | | 93.34  | | 60.34  |
+| | stage2.interpolator1.xp_q[4]         | | original | | 23  | | 96.80  | | 54.67  |
+|                                        | | clone1   | | 20  | | 89.34  | | 58.99  |
+|                                        | | clone2   | | 23  | | 66.18  | | 60.62  |
+|                                        | | clone3   | | 23  | | 74.39  | | 58.99  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[6]         | | original | | 23  | | 103.55 | | 51.44  |
-|                                        | | clone1   | | 20  | | 59.70  | | 62.77  |
-|                                        | | clone2   | | 15  | | 85.19  | | 61.97  |
-|                                        | | clone3   | | 23  | | 96.42  | | 61.70  |
-|                                        | | clone4   | | 20  | | 70.12  | | 61.70  |
+| | stage2.interpolator1.xp_q[5]         | | original | | 23  | | 95.72  | | 54.95  |
+|                                        | | clone1   | | 20  | | 90.48  | | 57.65  |
+|                                        | | clone2   | | 23  | | 63.15  | | 60.34  |
+|                                        | | clone3   | | 23  | | 76.87  | | 60.08  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[7]         | | original | | 23  | | 101.98 | | 51.98  |
-|                                        | | clone1   | | 20  | | 59.64  | | 62.51  |
-|                                        | | clone2   | | 17  | | 83.67  | | 61.70  |
-|                                        | | clone3   | | 23  | | 96.85  | | 61.16  |
-|                                        | | clone4   | | 16  | | 70.06  | | 61.42  |
+| | stage2.interpolator1.xp_q[6]         | | original | | 23  | | 100.63 | | 53.87  |
+|                                        | | clone1   | | 23  | | 63.69  | | 59.27  |
+|                                        | | clone2   | | 23  | | 76.87  | | 61.70  |
+|                                        | | clone3   | | 19  | | 91.72  | | 58.73  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[8]         | | original | | 23  | | 99.44  | | 53.05  |
-|                                        | | clone1   | | 18  | | 58.19  | | 62.51  |
-|                                        | | clone2   | | 15  | | 82.38  | | 61.97  |
-|                                        | | clone3   | | 23  | | 96.90  | | 61.42  |
-|                                        | | clone4   | | 17  | | 68.77  | | 61.16  |
+| | stage2.interpolator1.xp_q[7]         | | original | | 23  | | 95.23  | | 53.87  |
+|                                        | | clone1   | | 23  | | 65.53  | | 60.88  |
+|                                        | | clone2   | | 22  | | 87.78  | | 58.73  |
+|                                        | | clone3   | | 23  | | 75.68  | | 60.34  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[9]         | | original | | 23  | | 98.74  | | 51.44  |
-|                                        | | clone1   | | 23  | | 96.42  | | 60.62  |
-|                                        | | clone2   | | 20  | | 57.81  | | 62.77  |
-|                                        | | clone3   | | 18  | | 82.86  | | 60.62  |
-|                                        | | clone4   | | 17  | | 69.20  | | 60.88  |
+| | stage2.interpolator1.xp_q[8]         | | original | | 22  | | 96.63  | | 53.33  |
+|                                        | | clone1   | | 23  | | 101.82 | | 56.56  |
+|                                        | | clone2   | | 23  | | 64.83  | | 60.34  |
+|                                        | | clone3   | | 23  | | 73.31  | | 61.16  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[0]  | | original | | 22  | | 169.37 | | 34.70  |
-|                                        | | clone1   | | 21  | | 176.01 | | 90.05  |
-|                                        | | clone2   | | 21  | | 179.90 | | 68.17  |
+| | stage2.interpolator1.xp_q[9]         | | original | | 18  | | 97.82  | | 53.59  |
+|                                        | | clone1   | | 23  | | 63.91  | | 59.53  |
+|                                        | | clone2   | | 23  | | 105.33 | | 56.02  |
+|                                        | | clone3   | | 23  | | 78.97  | | 61.70  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[1]  | | original | | 22  | | 173.47 | | 37.94  |
-|                                        | | clone1   | | 21  | | 176.66 | | 91.94  |
-|                                        | | clone2   | | 21  | | 178.93 | | 68.44  |
+| | stage2.interpolator2.disc_keep_q[0]  | | original | | 22  | | 173.47 | | 33.88  |
+|                                        | | clone1   | | 21  | | 181.09 | | 85.72  |
+|                                        | | clone2   | | 21  | | 174.82 | | 62.51  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[2]  | | original | | 23  | | 171.59 | | 40.63  |
-|                                        | | clone1   | | 19  | | 175.53 | | 91.67  |
-|                                        | | clone2   | | 19  | | 180.06 | | 66.83  |
+| | stage2.interpolator2.disc_keep_q[1]  | | original | | 22  | | 174.34 | | 35.77  |
+|                                        | | clone1   | | 21  | | 181.57 | | 86.81  |
+|                                        | | clone2   | | 21  | | 176.12 | | 63.05  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[3]  | | original | | 22  | | 174.77 | | 37.12  |
-|                                        | | clone1   | | 21  | | 176.66 | | 93.02  |
-|                                        | | clone2   | | 21  | | 179.69 | | 67.36  |
+| | stage2.interpolator2.disc_keep_q[2]  | | original | | 23  | | 171.15 | | 35.77  |
+|                                        | | clone1   | | 23  | | 180.71 | | 88.16  |
+|                                        | | clone2   | | 23  | | 175.63 | | 63.31  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[4]  | | original | | 22  | | 170.94 | | 36.59  |
-|                                        | | clone1   | | 21  | | 177.42 | | 93.28  |
-|                                        | | clone2   | | 21  | | 179.96 | | 67.91  |
+| | stage2.interpolator2.disc_keep_q[3]  | | original | | 22  | | 172.07 | | 33.62  |
+|                                        | | clone1   | | 21  | | 181.57 | | 87.08  |
+|                                        | | clone2   | | 21  | | 175.37 | | 62.77  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[5]  | | original | | 22  | | 174.18 | | 36.05  |
-|                                        | | clone1   | | 21  | | 177.15 | | 93.83  |
-|                                        | | clone2   | | 21  | | 180.60 | | 68.44  |
+| | stage2.interpolator2.disc_keep_q[4]  | | original | | 22  | | 166.67 | | 35.77  |
+|                                        | | clone1   | | 21  | | 178.88 | | 87.61  |
+|                                        | | clone2   | | 21  | | 175.96 | | 63.85  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[6]  | | original | | 22  | | 173.85 | | 39.28  |
-|                                        | | clone1   | | 21  | | 176.66 | | 92.20  |
-|                                        | | clone2   | | 21  | | 180.87 | | 68.72  |
+| | stage2.interpolator2.disc_keep_q[5]  | | original | | 22  | | 171.96 | | 37.40  |
+|                                        | | clone1   | | 21  | | 180.55 | | 87.61  |
+|                                        | | clone2   | | 21  | | 178.12 | | 63.85  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[7]  | | original | | 22  | | 175.15 | | 35.77  |
-|                                        | | clone1   | | 21  | | 178.12 | | 91.94  |
-|                                        | | clone2   | | 21  | | 181.25 | | 67.36  |
+| | stage2.interpolator2.disc_keep_q[6]  | | original | | 22  | | 169.59 | | 37.12  |
+|                                        | | clone1   | | 21  | | 178.93 | | 86.27  |
+|                                        | | clone2   | | 21  | | 176.18 | | 64.12  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[8]  | | original | | 23  | | 172.29 | | 37.40  |
-|                                        | | clone1   | | 21  | | 178.12 | | 93.02  |
-|                                        | | clone2   | | 21  | | 180.22 | | 66.56  |
+| | stage2.interpolator2.disc_keep_q[7]  | | original | | 22  | | 174.72 | | 35.23  |
+|                                        | | clone1   | | 21  | | 180.06 | | 87.34  |
+|                                        | | clone2   | | 21  | | 176.66 | | 64.39  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[9]  | | original | | 23  | | 172.02 | | 39.83  |
-|                                        | | clone1   | | 22  | | 178.12 | | 90.31  |
-|                                        | | clone2   | | 23  | | 180.12 | | 65.47  |
+| | stage2.interpolator2.disc_keep_q[8]  | | original | | 22  | | 167.10 | | 34.70  |
+|                                        | | clone1   | | 21  | | 180.22 | | 86.81  |
+|                                        | | clone2   | | 21  | | 176.93 | | 63.59  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[0] | | original | | 22  | | 170.94 | | 41.72  |
-|                                        | | clone1   | | 21  | | 176.34 | | 90.86  |
-|                                        | | clone2   | | 21  | | 178.66 | | 67.64  |
+| | stage2.interpolator2.disc_keep_q[9]  | | original | | 22  | | 171.85 | | 38.20  |
+|                                        | | clone1   | | 18  | | 178.82 | | 90.31  |
+|                                        | | clone2   | | 15  | | 171.59 | | 62.51  |
+|                                        | | clone3   | | 20  | | 182.49 | | 71.14  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[1] | | original | | 22  | | 173.91 | | 39.02  |
-|                                        | | clone1   | | 21  | | 175.47 | | 90.58  |
-|                                        | | clone2   | | 21  | | 178.34 | | 67.36  |
+| | stage2.interpolator2.disc_other_q[0] | | original | | 22  | | 174.12 | | 34.97  |
+|                                        | | clone1   | | 21  | | 180.55 | | 85.45  |
+|                                        | | clone2   | | 21  | | 174.77 | | 61.70  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[2] | | original | | 23  | | 172.07 | | 40.37  |
-|                                        | | clone1   | | 23  | | 176.44 | | 91.12  |
-|                                        | | clone2   | | 22  | | 178.60 | | 67.91  |
+| | stage2.interpolator2.disc_other_q[1] | | original | | 22  | | 174.12 | | 36.05  |
+|                                        | | clone1   | | 21  | | 181.20 | | 86.27  |
+|                                        | | clone2   | | 21  | | 174.88 | | 61.97  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[3] | | original | | 22  | | 173.75 | | 36.85  |
-|                                        | | clone1   | | 21  | | 178.01 | | 92.20  |
-|                                        | | clone2   | | 21  | | 181.31 | | 67.91  |
+| | stage2.interpolator2.disc_other_q[2] | | original | | 22  | | 172.45 | | 35.51  |
+|                                        | | clone1   | | 19  | | 180.22 | | 85.19  |
+|                                        | | clone2   | | 19  | | 174.77 | | 63.05  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[4] | | original | | 22  | | 175.09 | | 36.31  |
-|                                        | | clone1   | | 21  | | 176.77 | | 92.75  |
-|                                        | | clone2   | | 21  | | 178.12 | | 68.72  |
+| | stage2.interpolator2.disc_other_q[3] | | original | | 22  | | 173.37 | | 35.23  |
+|                                        | | clone1   | | 21  | | 180.28 | | 86.00  |
+|                                        | | clone2   | | 21  | | 176.77 | | 62.51  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[5] | | original | | 22  | | 173.80 | | 36.59  |
-|                                        | | clone1   | | 21  | | 178.12 | | 92.47  |
-|                                        | | clone2   | | 21  | | 181.25 | | 68.17  |
+| | stage2.interpolator2.disc_other_q[4] | | original | | 22  | | 165.91 | | 36.85  |
+|                                        | | clone1   | | 21  | | 181.31 | | 86.53  |
+|                                        | | clone2   | | 21  | | 176.12 | | 61.70  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[6] | | original | | 22  | | 175.42 | | 40.09  |
-|                                        | | clone1   | | 21  | | 177.53 | | 91.67  |
-|                                        | | clone2   | | 21  | | 178.39 | | 68.98  |
+| | stage2.interpolator2.disc_other_q[5] | | original | | 22  | | 172.77 | | 36.85  |
+|                                        | | clone1   | | 21  | | 181.41 | | 87.34  |
+|                                        | | clone2   | | 21  | | 177.04 | | 65.20  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[7] | | original | | 22  | | 176.44 | | 36.31  |
-|                                        | | clone1   | | 21  | | 177.85 | | 91.12  |
-|                                        | | clone2   | | 21  | | 180.01 | | 67.64  |
+| | stage2.interpolator2.disc_other_q[6] | | original | | 22  | | 168.24 | | 37.12  |
+|                                        | | clone1   | | 20  | | 179.96 | | 86.53  |
+|                                        | | clone2   | | 22  | | 174.93 | | 64.94  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[8] | | original | | 22  | | 172.50 | | 38.48  |
-|                                        | | clone1   | | 21  | | 178.34 | | 92.75  |
-|                                        | | clone2   | | 21  | | 179.41 | | 67.09  |
+| | stage2.interpolator2.disc_other_q[7] | | original | | 22  | | 169.75 | | 34.70  |
+|                                        | | clone1   | | 21  | | 179.74 | | 85.72  |
+|                                        | | clone2   | | 21  | | 176.39 | | 62.23  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[9] | | original | | 23  | | 175.26 | | 39.02  |
-|                                        | | clone1   | | 13  | | 177.31 | | 94.36  |
-|                                        | | clone2   | | 21  | | 179.90 | | 64.94  |
-|                                        | | clone3   | | 17  | | 178.12 | | 84.64  |
+| | stage2.interpolator2.disc_other_q[8] | | original | | 22  | | 171.69 | | 37.12  |
+|                                        | | clone1   | | 21  | | 179.09 | | 85.45  |
+|                                        | | clone2   | | 21  | | 176.66 | | 64.67  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.select_q        | | original | | 23  | | 168.51 | | 38.20  |
-|                                        | | clone1   | | 23  | | 182.44 | | 98.95  |
-|                                        | | clone2   | | 23  | | 166.46 | | 72.77  |
-|                                        | | clone3   | | 23  | | 177.31 | | 65.20  |
-|                                        | | clone4   | | 23  | | 169.53 | | 93.28  |
-|                                        | | clone5   | | 23  | | 181.14 | | 79.78  |
-|                                        | | clone6   | | 23  | | 167.21 | | 46.58  |
-|                                        | | clone7   | | 23  | | 177.63 | | 74.92  |
-|                                        | | clone8   | | 23  | | 172.77 | | 98.14  |
-|                                        | | clone9   | | 23  | | 170.61 | | 64.94  |
-|                                        | | clone10  | | 23  | | 166.29 | | 84.11  |
-|                                        | | clone11  | | 23  | | 166.72 | | 43.88  |
-|                                        | | clone12  | | 23  | | 167.00 | | 89.50  |
-|                                        | | clone13  | | 23  | | 180.22 | | 94.91  |
-|                                        | | clone14  | | 23  | | 173.53 | | 95.44  |
-|                                        | | clone15  | | 23  | | 167.97 | | 50.09  |
-|                                        | | clone16  | | 23  | | 167.16 | | 61.42  |
-|                                        | | clone17  | | 23  | | 175.20 | | 66.83  |
-|                                        | | clone18  | | 23  | | 167.21 | | 39.83  |
-|                                        | | clone19  | | 23  | | 178.93 | | 76.00  |
-|                                        | | clone20  | | 23  | | 172.66 | | 64.12  |
-|                                        | | clone21  | | 20  | | 170.13 | | 79.25  |
-|                                        | | clone22  | | 23  | | 170.83 | | 97.06  |
-|                                        | | clone23  | | 23  | | 179.04 | | 98.42  |
-|                                        | | clone24  | | 23  | | 167.10 | | 86.27  |
-|                                        | | clone25  | | 23  | | 180.71 | | 76.55  |
-|                                        | | clone26  | | 23  | | 174.88 | | 77.36  |
-|                                        | | clone27  | | 23  | | 167.64 | | 67.36  |
-|                                        | | clone28  | | 23  | | 181.14 | | 96.53  |
-|                                        | | clone29  | | 23  | | 169.21 | | 54.41  |
-|                                        | | clone30  | | 23  | | 165.91 | | 54.67  |
-|                                        | | clone31  | | 23  | | 166.94 | | 60.34  |
-|                                        | | clone32  | | 23  | | 175.80 | | 97.06  |
+| | stage2.interpolator2.disc_other_q[9] | | original | | 23  | | 170.99 | | 36.05  |
+|                                        | | clone1   | | 21  | | 180.12 | | 87.08  |
+|                                        | | clone2   | | 21  | | 177.53 | | 64.12  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[0]         | | original | | 23  | | 169.26 | | 43.60  |
-|                                        | | clone1   | | 18  | | 170.78 | | 63.59  |
-|                                        | | clone2   | | 23  | | 174.07 | | 80.86  |
+| | stage2.interpolator2.select_q        | | original | | 23  | | 168.07 | | 37.94  |
+|                                        | | clone1   | | 23  | | 178.06 | | 96.53  |
+|                                        | | clone2   | | 23  | | 162.35 | | 62.23  |
+|                                        | | clone3   | | 23  | | 181.25 | | 70.06  |
+|                                        | | clone4   | | 23  | | 176.01 | | 83.83  |
+|                                        | | clone5   | | 23  | | 165.21 | | 51.16  |
+|                                        | | clone6   | | 23  | | 167.43 | | 92.75  |
+|                                        | | clone7   | | 23  | | 168.83 | | 67.91  |
+|                                        | | clone8   | | 23  | | 163.27 | | 47.12  |
+|                                        | | clone9   | | 23  | | 163.27 | | 59.53  |
+|                                        | | clone10  | | 23  | | 179.20 | | 67.64  |
+|                                        | | clone11  | | 23  | | 171.04 | | 94.64  |
+|                                        | | clone12  | | 23  | | 173.69 | | 95.98  |
+|                                        | | clone13  | | 23  | | 168.78 | | 41.45  |
+|                                        | | clone14  | | 23  | | 177.53 | | 84.64  |
+|                                        | | clone15  | | 23  | | 166.51 | | 50.90  |
+|                                        | | clone16  | | 23  | | 176.66 | | 69.25  |
+|                                        | | clone17  | | 23  | | 175.58 | | 78.70  |
+|                                        | | clone18  | | 23  | | 166.89 | | 73.03  |
+|                                        | | clone19  | | 22  | | 168.24 | | 78.44  |
+|                                        | | clone20  | | 23  | | 163.65 | | 63.85  |
+|                                        | | clone21  | | 23  | | 176.66 | | 66.56  |
+|                                        | | clone22  | | 23  | | 173.15 | | 82.75  |
+|                                        | | clone23  | | 23  | | 165.48 | | 43.34  |
+|                                        | | clone24  | | 23  | | 173.64 | | 66.83  |
+|                                        | | clone25  | | 23  | | 164.35 | | 65.47  |
+|                                        | | clone26  | | 21  | | 178.12 | | 81.14  |
+|                                        | | clone27  | | 23  | | 172.34 | | 71.14  |
+|                                        | | clone28  | | 23  | | 164.40 | | 49.01  |
+|                                        | | clone29  | | 23  | | 173.96 | | 93.02  |
+|                                        | | clone30  | | 23  | | 167.97 | | 66.02  |
+|                                        | | clone31  | | 23  | | 176.28 | | 94.64  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[1]         | | original | | 23  | | 170.02 | | 48.47  |
-|                                        | | clone1   | | 18  | | 181.03 | | 65.20  |
-|                                        | | clone2   | | 23  | | 171.85 | | 78.70  |
+| | stage2.interpolator2.xp_q[0]         | | original | | 22  | | 161.38 | | 46.84  |
+|                                        | | clone1   | | 21  | | 174.82 | | 80.59  |
+|                                        | | clone2   | | 21  | | 182.17 | | 50.90  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[2]         | | original | | 15  | | 171.85 | | 42.80  |
-|                                        | | clone1   | | 23  | | 173.26 | | 78.70  |
-|                                        | | clone2   | | 21  | | 180.50 | | 58.45  |
+| | stage2.interpolator2.xp_q[1]         | | original | | 20  | | 159.60 | | 51.98  |
+|                                        | | clone1   | | 21  | | 176.66 | | 80.59  |
+|                                        | | clone2   | | 23  | | 180.33 | | 51.16  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[3]         | | original | | 23  | | 166.40 | | 46.84  |
-|                                        | | clone1   | | 18  | | 172.07 | | 61.97  |
-|                                        | | clone2   | | 23  | | 174.99 | | 81.14  |
+| | stage2.interpolator2.xp_q[2]         | | original | | 21  | | 169.37 | | 52.24  |
+|                                        | | clone1   | | 19  | | 174.93 | | 80.06  |
+|                                        | | clone2   | | 19  | | 180.98 | | 52.24  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[4]         | | original | | 23  | | 171.48 | | 47.38  |
-|                                        | | clone1   | | 18  | | 178.12 | | 64.94  |
-|                                        | | clone2   | | 23  | | 172.99 | | 78.17  |
+| | stage2.interpolator2.xp_q[3]         | | original | | 21  | | 161.22 | | 50.90  |
+|                                        | | clone1   | | 21  | | 176.66 | | 81.14  |
+|                                        | | clone2   | | 22  | | 181.25 | | 50.62  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[5]         | | original | | 23  | | 169.75 | | 47.38  |
-|                                        | | clone1   | | 18  | | 179.36 | | 69.25  |
-|                                        | | clone2   | | 23  | | 171.64 | | 73.03  |
+| | stage2.interpolator2.xp_q[4]         | | original | | 20  | | 166.94 | | 52.78  |
+|                                        | | clone1   | | 21  | | 176.82 | | 80.86  |
+|                                        | | clone2   | | 23  | | 182.60 | | 50.62  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[6]         | | original | | 23  | | 171.75 | | 48.47  |
-|                                        | | clone1   | | 21  | | 175.63 | | 83.56  |
-|                                        | | clone2   | | 20  | | 175.74 | | 64.94  |
+| | stage2.interpolator2.xp_q[5]         | | original | | 20  | | 161.49 | | 44.15  |
+|                                        | | clone1   | | 21  | | 178.12 | | 81.67  |
+|                                        | | clone2   | | 23  | | 181.41 | | 50.09  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[7]         | | original | | 23  | | 169.97 | | 44.15  |
-|                                        | | clone1   | | 22  | | 175.85 | | 83.03  |
-|                                        | | clone2   | | 19  | | 173.75 | | 63.85  |
+| | stage2.interpolator2.xp_q[6]         | | original | | 20  | | 168.83 | | 52.78  |
+|                                        | | clone1   | | 21  | | 175.31 | | 81.94  |
+|                                        | | clone2   | | 23  | | 180.82 | | 50.90  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[8]         | | original | | 23  | | 172.56 | | 47.92  |
-|                                        | | clone1   | | 21  | | 174.99 | | 83.30  |
-|                                        | | clone2   | | 20  | | 174.77 | | 63.59  |
+| | stage2.interpolator2.xp_q[7]         | | original | | 20  | | 162.73 | | 49.81  |
+|                                        | | clone1   | | 21  | | 176.99 | | 81.41  |
+|                                        | | clone2   | | 23  | | 182.12 | | 49.81  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[9]         | | original | | 23  | | 170.72 | | 48.73  |
-|                                        | | clone1   | | 21  | | 175.63 | | 65.20  |
-|                                        | | clone2   | | 21  | | 176.01 | | 84.11  |
+| | stage2.interpolator2.xp_q[8]         | | original | | 20  | | 167.91 | | 51.70  |
+|                                        | | clone1   | | 21  | | 177.96 | | 81.94  |
+|                                        | | clone2   | | 23  | | 181.90 | | 50.35  |
++----------------------------------------+------------+-------+----------+----------+
+| | stage2.interpolator2.xp_q[9]         | | original | | 21  | | 168.78 | | 53.33  |
+|                                        | | clone1   | | 21  | | 177.25 | | 82.48  |
+|                                        | | clone2   | | 23  | | 181.03 | | 51.44  |
 +----------------------------------------+------------+-------+----------+----------+
 
-56 registers with 201 clones, at most 23 loads on a copy (limit 24): PASS. Source: final database.
+57 registers with 191 clones, at most 23 loads on a copy (limit 24): PASS. Source: final database.
 
 5 Release 1.2
 =============
@@ -528,4 +520,6 @@ as pg_pin groups with the corner's voltage map (0.63 V at SS, 0.77 V at FF)
 and the die area, 28,576.8 um2, as the cell's area. Until release 1.4 the
 writer listed the supplies as signal inputs and summed the cell areas in an
 order that moved the figure by 1.07 um2 between releases 1.3 and 1.4.
-@SIGNOFF15@
+One ``make signoff`` of 1559fc0 in a clean clone gave SIGNOFF PASS (30
+checks), and the views, the own checks and the release run are as section 2
+gives.

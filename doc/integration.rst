@@ -107,18 +107,20 @@ and late arrival under the 5% derates, which is the arrival that the port
 budgets count from. ``checks/clock_insertion.tcl`` measures it in one session
 a corner and prints, for ``clk_core`` and ``clk_reg``, the count, least, mean
 and largest arrival at the registers, and for ``clk_core`` also at the eight
-SRAM clock pins. The table gives its figures on the signed-off build's final
-database.
+SRAM clock pins. The table gives its figures on the final database of release
+1.5. Release 1.4's means were 259.6 ps at SS and 156.6 ps at FF for the
+``clk_core`` registers, so the chip's balance point moves about 20 ps
+earlier.
 
 ======  ====================  =====  ========  =========  ========
 Corner  Sinks                 Count  Min (ps)  Mean (ps)  Max (ps)
 ======  ====================  =====  ========  =========  ========
-SS      ``clk_core`` regs     12331  244.2     259.6      282.6
-SS      SRAM clock pins       8      264.2     276.9      289.2
-SS      ``clk_reg`` regs      49     55.0      55.9       57.4
-FF      ``clk_core`` regs     12331  147.3     156.6      177.0
-FF      SRAM clock pins       8      153.9     161.3      168.8
-FF      ``clk_reg`` regs      49     33.9      35.0       36.5
+SS      ``clk_core`` regs     12321  218.8     239.8      264.8
+SS      SRAM clock pins       8      259.8     275.2      293.2
+SS      ``clk_reg`` regs      49     51.8      53.1       54.3
+FF      ``clk_core`` regs     12321  129.8     142.1      156.5
+FF      SRAM clock pins       8      148.3     158.8      170.1
+FF      ``clk_reg`` regs      49     31.8      33.3       34.4
 ======  ====================  =====  ========  =========  ========
 
 The chip balances its clock to the mean arrival at the registers, because the
@@ -382,5 +384,6 @@ supply changes:
 - The netlist, the clock tree and the scan chains are new. The chains keep
   their ports and count, but not their order or length, so test patterns
   must be generated again on the release 1.5 netlist.
-- The block's clock insertion delay changes with the new tree; the hand-off
-  report's tables give it for this release.
+- The block's clock insertion delay changes with the new tree: the mean
+  arrival at the ``clk_core`` registers is 239.8 ps at SS and 142.1 ps at FF,
+  about 20 and 15 ps earlier than release 1.4's (section 3).

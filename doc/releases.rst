@@ -80,28 +80,41 @@ testbench ``tb/sabang_rsd_tb.sv``, its pending list ``tb/pending`` and the
 workload's cases ``tests/cases/workload.hex`` are locked copies, which the
 lock check of every sign-off run compares.
 
-The table gives the targets of release 1.5.
+The build ran from an empty build folder in a clean clone (``make views`` at
+fddf8f7), and ``make signoff`` at 1559fc0, which changed no flow input, kept
+its stages and gave SIGNOFF PASS with 30 checks, the own checks 8 of 8 and
+the views check passing. The release run of the same commit (``make signoff-release``) gave SIGNOFF PASS with 31 checks, 10 of 10 planted faults caught and 16 of 16 figures matching the record. The power recovery, its analysis and
+measures are in ``runs/power.rst``. The table gives the targets of release
+1.5 against that run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 35 35
 
    * - Target
      - Required
+     - Release 1.5
    * - Power at SS on the workload
      - at most 28.9 mW (release 1.4: 32.13 mW)
+     - 27.14 mW
    * - Limits
      - every limit of ``signoff/sabang_rsd.limits.toml``
+     - SIGNOFF PASS, 30 checks
    * - Setup at SS
      - not negative
+     - +50.6 ps
    * - Hold at SS and FF
      - not negative, and at least +2 ps at FF
+     - +15.3 ps at SS, +6.6 ps at FF
    * - Own checks
      - every one passes
+     - 8 of 8
    * - Function
      - the locked testbench passes
+     - 16 of 16 items, decode interval 2,102 cycles
    * - Abstract
      - equal pin for pin to release 1.4's
+     - byte-equal, 187 of 187 pins
 
 3 Release 1.4
 =============

@@ -85,3 +85,14 @@ machine. Its steps took 752 s (place), 71 s (early), 71 s (check), 1 s
 (clones), 676 s (mutants), 13 s (crosscheck), 2 s (xprop), 52 s
 (own-counter_read) and 41 s (eco2-bench). The new group ends long before the
 flow group, which stays the critical path.
+
+6 Release 1.5
+=============
+
+Release 1.5 drops the ECO 2 group, so three groups run again. A run of
+``.ci/run`` with an empty HOME on a clean clone of 451afd3 ended with ``8
+passed, 0 failed, 0 not run, 851 s``, sharing the machine with the synthesis,
+floorplan and placement of the release build. Its steps took 700 s (place),
+75 s (early), 75 s (check), 1 s (clones), 650 s (mutants), 11 s (crosscheck),
+2 s (xprop) and 51 s (own-counter_read). Later commits change no file that
+these steps read except the Makefile's sign-off target.

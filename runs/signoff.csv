@@ -1,18 +1,18 @@
 name,figure,value
 sabang_rsd,bench_decode_interval,2102
-sabang_rsd,cell_area_um2,11444.6
+sabang_rsd,cell_area_um2,11220.4
 sabang_rsd,core_area_um2,26967.2
 sabang_rsd,die_area_um2,28576.8
-sabang_rsd,excepted_endpoints,13659
+sabang_rsd,excepted_endpoints,13649
 sabang_rsd,exceptions,13
-sabang_rsd,hold_slack_ns,0.000103
+sabang_rsd,hold_slack_ns,0.006613
 sabang_rsd,max_delays_ns,0.9375
 sabang_rsd,period_ns,0.9375
-sabang_rsd,power_mw,32.1222
-sabang_rsd,setup_slack_ns,0.043528
-sabang_rsd,synth_cells,72223
-sabang_rsd,timed_endpoints,64843
-sabang_rsd,wire_length_um,413129
+sabang_rsd,power_mw,27.1345
+sabang_rsd,setup_slack_ns,0.050645
+sabang_rsd,synth_cells,72304
+sabang_rsd,timed_endpoints,64793
+sabang_rsd,wire_length_um,408273
 sabang_rsd_eco1,bench_decode_interval,2102
 sabang_rsd_eco1,cell_area_um2,11232.8
 sabang_rsd_eco1,core_area_um2,26967.2
