@@ -146,9 +146,17 @@ leaf gates ICGx3 up to 8 registers, ICGx5 up to 16 and ICGx8DC up to 24.
 ===================
 
 The release build ran ``make views`` in a clean clone with an empty build
-folder at fddf8f7 (after the sizing change), and ``make signoff`` at the
-release commit 630046b, which changed no input of a flow stage and so kept
-them. The stages took 183 s (synthesis), 101, 409, 605 (clock tree), 422
+folder at fddf8f7 (after the sizing change). ``make signoff`` at 630046b, which
+added the views and changed no input of a flow stage, kept the stages and
+ended in SIGNOFF FAIL on faults alone: the spare-cell check failed without its
+fault (``spare_c54_sdfh_0/SE does not see scan_en`` and five more), because
+the repair's buffer tree on ``scan_en`` is 21 repeaters deep and the check's
+trace stopped at 20. With the trace raised to 64, ``make signoff`` at 1559fc0
+gave SIGNOFF PASS with 30 checks, 8 of 8 own checks and the views check, and
+``make signoff-release`` SIGNOFF PASS with 31 checks, 10 of 10 faults and 16
+of 16 record figures. The scan-shift log of that run also holds the lines of
+the stopped first run's simulation, which ended after the new run's verdict
+was written. The stages took 183 s (synthesis), 101, 409, 605 (clock tree), 422
 (global route), 1,164 (detailed route, 14 threads), 109 (ECO), 210 and 11 s.
 
 The leaf gates came out as 338 ICGx5 and 343 ICGx8DC. The clock-tree
