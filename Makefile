@@ -69,7 +69,7 @@ endef
 # Flow stages
 # ----------------------------------------------------------------------------
 synth:
-	$(call run_stage,synth,,Design|Synthesis,$(RTL) constraints/func.sdc flow/scripts/synth_memories.tcl,1_synth.odb,synth)
+	$(call run_stage,synth,,Design|Synthesis,$(RTL) constraints/func.sdc constraints/grade.tcl flow/scripts/synth_memories.tcl,1_synth.odb,synth)
 
 floorplan: synth
 	$(call run_stage,floorplan,synth,Floorplan,$(FLOORPLAN_SCRIPTS),2_floorplan.odb,do-floorplan)
@@ -78,7 +78,7 @@ place: floorplan
 	$(call run_stage,place,floorplan,Placement,$(PLACE_SCRIPTS),3_place.odb,do-place)
 
 cts: place
-	$(call run_stage,cts,place,Clock tree,$(CTS_SCRIPTS) constraints/func.sdc,4_cts.odb,do-cts)
+	$(call run_stage,cts,place,Clock tree,$(CTS_SCRIPTS) constraints/func.sdc constraints/grade.tcl,4_cts.odb,do-cts)
 
 grt: cts
 	$(call run_stage,grt,cts,Routing,$(ROUTE_SCRIPTS),5_1_grt.odb,do-5_1_grt,clean_route)

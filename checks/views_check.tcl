@@ -68,6 +68,8 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
+# The copy reads the speed grade's table from beside it.
+file copy -force $root/constraints/grade.tcl [file join [file dirname $sdc] grade.tcl]
 
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1

@@ -5,10 +5,13 @@
 # Times in ps, loads in fF
 source /opt/signoff/sdc.tcl
 
+# The speed grade's period and port budgets ($core_period, $core_in, $core_out)
+source [file join [file dirname [info script]] grade.tcl]
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk_core -period 937.5 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg  -period 5000  [get_ports clk_reg]
 
 set_clock_uncertainty -setup 28 [all_clocks]
@@ -46,10 +49,10 @@ set reg_edge  [at_mean_arrival clk_reg]
 # ----------------------------------------------------------------------------
 # clk_core: symbol input and corrected output
 # ----------------------------------------------------------------------------
-set_input_delay  {*}$core_edge -max 375 [get_ports in_*]
+set_input_delay  {*}$core_edge -max $core_in [get_ports in_*]
 set_input_delay  {*}$core_edge -min 0   [get_ports in_*]
 
-set_output_delay {*}$core_edge -max 470 [get_ports out_*]
+set_output_delay {*}$core_edge -max $core_out [get_ports out_*]
 set_output_delay {*}$core_edge -min 0   [get_ports out_*]
 
 # ----------------------------------------------------------------------------
@@ -58,14 +61,14 @@ set_output_delay {*}$core_edge -min 0   [get_ports out_*]
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
-set_input_delay  {*}$core_edge -max 375 $core_scan_in
+set_input_delay  {*}$core_edge -max $core_in $core_scan_in
 set_input_delay  {*}$core_edge -min 0   $core_scan_in
-set_output_delay {*}$core_edge -max 375 $core_scan_out
+set_output_delay {*}$core_edge -max $core_in $core_scan_out
 set_output_delay {*}$core_edge -min 0   $core_scan_out
 
 # Scan enable reaches both domains but is timed against the core clock, which
 # clocks nearly all of its loads.
-set_input_delay  {*}$core_edge -max 375 [get_ports scan_en]
+set_input_delay  {*}$core_edge -max $core_in [get_ports scan_en]
 set_input_delay  {*}$core_edge -min 0   [get_ports scan_en]
 
 if {[info exists ::env(SIGNOFF_MODE)]} {
@@ -100,7 +103,7 @@ set_output_delay {*}$reg_edge -min 0    [get_ports {scan_out[7]}]
 # ----------------------------------------------------------------------------
 # Each reset is asserted without regard to either clock and enters only its own
 # two-flop synchronizer, so one core period bounds the wire to the first stage.
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 # An asynchronous input has no hold relation to the capturing clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
@@ -109,9 +112,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # ----------------------------------------------------------------------------
 # The clocks are asynchronous. Every crossing is a four-phase handshake into a
 # synchronizer with held data, so one core period bounds request and data skew.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Same bound for the requests and held data going into the core domain.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # The handshake, not the clock edges, orders the capture, so hold is not checked.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Same for the crossings into the core domain.

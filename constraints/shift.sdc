@@ -5,6 +5,9 @@
 # Times in ps, loads in fF
 source /opt/signoff/sdc.tcl
 
+# The speed grade's core period ($core_period), which bounds the crossings
+source [file join [file dirname [info script]] grade.tcl]
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -83,7 +86,7 @@ set_input_delay  {*}$reg_edge  -min 0    -add_delay [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Each reset is asserted without regard to either clock and enters only its own
 # two-flop synchronizer, so one core period bounds the wire to the first stage.
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 # An asynchronous input has no hold relation to the capturing clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
@@ -94,9 +97,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # period is kept on the handshake paths, which start at registers. Scan enable
 # is left out of the bound, so that its edge is timed into the other domain
 # over the shift period, as the tester runs both clocks in phase.
-set_max_delay 937.5 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_reg]
 # Same bound for the requests and held data going into the core domain.
-set_max_delay 937.5 -ignore_clock_latency -from [all_registers -clock clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk_reg] -to [get_clocks clk_core]
 # The handshake, not the clock edges, orders the capture, so hold is not checked.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Same for the crossings into the core domain.

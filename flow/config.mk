@@ -13,6 +13,9 @@ export DESIGN_NAME       = sabang_rsd
 export VERILOG_FILES     = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
 export FUNC_SDC          = $(PROJECT_ROOT)/constraints/func.sdc
+# The layout is implemented against the faster speed grade's constraints and
+# signed off at both (constraints/grade.tcl)
+export SABANG_GRADE      = 1200
 
 export SRAM_MACROS       = fakeram_256x64 fakeram7_128x64 fakeram7_64x28
 export ADDITIONAL_LEFS   = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
