@@ -6,7 +6,13 @@
 source /opt/signoff/sdc.tcl
 
 # The speed grade's core period ($core_period), which bounds the crossings
-source [file join [file dirname [info script]] grade.tcl]
+# from the table beside this file, or in the project's constraints where the
+# flow reads a copy of this file from its results
+set grade_table [file join [file dirname [info script]] grade.tcl]
+if {![file exists $grade_table] && [info exists ::env(PROJECT_ROOT)]} {
+  set grade_table [file join $::env(PROJECT_ROOT) constraints grade.tcl]
+}
+source $grade_table
 
 # ----------------------------------------------------------------------------
 # Clocks
