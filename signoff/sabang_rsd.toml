@@ -22,6 +22,10 @@ vars = { SABANG_GRADE = "1066" }
 # Power
 # ============================================================================
 
+# The workload run at the grade's core period, the bench's default
+[power]
+workload = "test=workload"
+
 # Release 1.5 target, kept for release 1.6: 10% below release 1.4's
 # 32.13 mW (specification, section "Power")
 [[goal]]

@@ -22,6 +22,10 @@ vars = { SABANG_GRADE = "1200" }
 # Power
 # ============================================================================
 
+# The workload run at the grade's core period, passed to the bench
+[power]
+workload = "test=workload +period_ns=0.8333"
+
 # Release 1.6 target: the base grade's 28.9 mW scaled by the clock ratio
 # 1,200 / 1,066.7 (specification, section "Power")
 [[goal]]

@@ -56,13 +56,6 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
 
 # ============================================================================
-# Power
-# ============================================================================
-
-[power]
-workload = "test=workload"
-
-# ============================================================================
 # Allowed structure
 # ============================================================================
 
