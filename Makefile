@@ -19,9 +19,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan_size.tcl scan_swap.tcl pins.tcl \
                       macro_place.tcl blockages.tcl pdn.tcl post_pdn.tcl pdn_mesh.tcl pdn_vias.tcl \
                       spare_cells.tcl)
-PLACE_SCRIPTS     = flow/scripts/clone.tcl flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl
+PLACE_SCRIPTS     = flow/scripts/clone.tcl flow/scripts/groups.tcl flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl
 CTS_SCRIPTS       = flow/scripts/clock_prepare.tcl flow/scripts/clock_attach.tcl flow/scripts/post_cts.tcl \
-                    flow/scripts/spare_guard.tcl
+                    flow/scripts/enable_tree.tcl flow/scripts/groups.tcl flow/scripts/spare_guard.tcl
 ROUTE_SCRIPTS     = flow/scripts/fastroute.tcl flow/scripts/grt_layers.tcl flow/scripts/grt_start.tcl \
                     flow/scripts/grt_end.tcl flow/scripts/spare_guard.tcl
 ECO_SCRIPTS       = flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/layer_rc.tcl \

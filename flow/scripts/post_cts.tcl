@@ -17,6 +17,9 @@ report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # The split gates' enables and scan enable now fan out to many leaf gates.
+# The enables get trees by location, and the core reset's branch into them
+# starts at its register, ahead of the repair.
+source $::env(FLOW_SCRIPTS)/enable_tree.tcl
 source $::env(FLOW_SCRIPTS)/spare_guard.tcl
 spare_flops_release
 repair_design_helper
