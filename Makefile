@@ -122,7 +122,7 @@ FINAL       = $(RESULTS)/6_final.odb
 FINAL_SPEF  = $(RESULTS)/6_final.spef
 XPROP       = checks/xprop.sh
 OWN         = build/own_checks
-OWN_CHECKS  = xprop scan_shift slvt_share stage_balance clone_loads floorplan counter_read spare_cells
+OWN_CHECKS  = xprop scan_shift slvt_share stage_balance_1200 stage_balance_1066 clone_loads floorplan counter_read spare_cells
 
 .PHONY: signoff signoff-run signoff-release own-checks sources picture views views-check release-views $(addprefix own-,$(OWN_CHECKS))
 
@@ -136,8 +136,14 @@ signoff: views
 # The whole run writes its figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 11
 
+# Both speed grades judge the one layout, one after the other, since each run
+# records its figures in runs/signoff.csv; the second runs even if the first
+# fails.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/sabang_rsd
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/sabang_rsd_1200 || status=1; \
+	signoff run $(SIGNOFF_BASE) -j $(SIGNOFF_JOBS) --record --out build/signoff/sabang_rsd || status=1; \
+	exit $$status
 
 # A release run compares its figures with the record, so it follows a
 # recorded run and cannot record itself.
@@ -167,8 +173,9 @@ own-scan_shift:
 own-slvt_share:
 	DATABASE=$(abspath $(FINAL)) openroad -no_init -no_splash -exit checks/slvt_share.tcl
 
-own-stage_balance:
-	DATABASE=$(abspath $(FINAL)) SPEF=$(abspath $(FINAL_SPEF)) \
+# The stage spread at each speed grade, against 15% of the grade's period
+own-stage_balance_1200 own-stage_balance_1066: own-stage_balance_%:
+	SABANG_GRADE=$* DATABASE=$(abspath $(FINAL)) SPEF=$(abspath $(FINAL_SPEF)) \
 	  openroad -no_init -no_splash -exit checks/stage_balance.tcl
 
 own-clone_loads:
@@ -247,7 +254,10 @@ sources: floorplan
 # ----------------------------------------------------------------------------
 # Verification and continuous integration
 # ----------------------------------------------------------------------------
-SIGNOFF_CONFIG = signoff/sabang_rsd.toml
+# The implementation grade's configuration carries the faults and the
+# release run; the base grade's is judged on the same layout.
+SIGNOFF_CONFIG = signoff/sabang_rsd_1200.toml
+SIGNOFF_BASE   = signoff/sabang_rsd.toml
 PLACED         = $(RESULTS)/3_place.odb
 
 .PHONY: ci bench mutants crosscheck early clones xprop
@@ -264,8 +274,12 @@ crosscheck:
 xprop:
 	bash checks/xprop.sh
 
+# The early sign-off of both speed grades on the placed database
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff_early
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff_early_1200 || status=1; \
+	signoff run $(SIGNOFF_BASE) --early $(PLACED) --out build/signoff_early || status=1; \
+	exit $$status
 
 clones: place
 	DATABASE=$(abspath $(PLACED)) openroad -no_init -no_splash -exit checks/clone_loads.tcl
