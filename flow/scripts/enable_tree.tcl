@@ -179,6 +179,10 @@ foreach {name pins} $nets {
 }
 global_connect
 
+# The netlist changed after the tree step's estimate, so the parasitics are
+# estimated again before the repair reads them.
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
