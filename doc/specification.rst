@@ -356,15 +356,22 @@ passing vector, and EVU 1 after its second or as soon as EVU 0 has two.
 ----------
 
 The two clocks are asynchronous to each other and enter on the south edge.
+The block has two speed grades on one layout, and the table gives each
+clock's period at each.
 
-============  ==============  =============  ====================================
-Clock         Func period     Shift period   Domain
-============  ==============  =============  ====================================
-``clk_core``  0.9375 ns       10 ns          decoding logic and the eight SRAMs
-``clk_reg``   5.0 ns          10 ns          register port and its crossing side
-============  ==============  =============  ====================================
+============  ===================  ===================  ============  ====================================
+Clock         Func, grade 1066     Func, grade 1200     Shift period  Domain
+============  ===================  ===================  ============  ====================================
+``clk_core``  0.9375 ns            0.8333 ns            10 ns         decoding logic and the eight SRAMs
+``clk_reg``   5.0 ns               5.0 ns               10 ns         register port and its crossing side
+============  ===================  ===================  ============  ====================================
 
-The core clock is eight times the 133.33 Msymbol/s symbol clock. Every stage
+The core clock is eight times the symbol clock of the read channel: 133.33
+Msymbol/s at the base grade (1,066.7 MHz) and 150 Msymbol/s at the faster
+grade (1,200 MHz). Function, decode latency and the decode interval in
+cycles are the same at both grades. The mode constraints of both grades come
+from one source (``constraints/grade.tcl``, selected by ``SABANG_GRADE``),
+and the layout is implemented against grade 1200 (section 8). Every stage
 unit is clock-gated outside its window by ``rsd_clock_gate``, an integrated
 clock gate whose test enable is ``scan_en``. The S1, S2 and S3 gates are
 forced open while the core is in reset, and the port registers are on ungated
@@ -744,38 +751,99 @@ activity.
 8 Timing
 ========
 
+8.1 Budgets of the two grades
+-----------------------------
+
 The slow corner is SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at
-FF. The core period of 937.5 ps loses 28 ps of setup uncertainty, about 60 ps
-of clock skew (the spread of the registers' clock arrivals on the release 1.5
-clock-tree database, 43 ps on release 1.4's) and about 45 ps to the 5% derate, which leaves about 805 ps of
-path delay per stage, flip-flop clock-to-output and setup (about 90 ps)
-included.
+FF. The layout is implemented against grade 1200 and signed off at both
+grades, so grade 1066 keeps 104.2 ps more of every core-clock budget. The
+table gives each grade's core-clock budgets. Uncertainty is 28 ps for setup
+and 8 ps for hold at both grades.
 
-Hold must be at least +2 ps at FF. In release 1.3 the flow repaired hold to a
-margin of 10 ps, the route took 9.0 ps of it (1.0 ps in the ECO stage's
-extracted timing) and sign-off read +0.1 ps, 0.9 ps below the flow, at
-``scan_in[0]``, whose input delay counts from the mean clock arrival. The
-repair after the tree now holds a margin of 15 ps, that is the floor of 2 ps,
-the route's 9 ps, 1 ps for the difference to sign-off and 3 ps to spare. The
-ECO stage repairs any hold below 3 ps on the extracted routed database to a
-margin of 5 ps, so that a route that takes more than expected still ends above
-the floor. The route's share was measured on the release 1.3 tree, with
-buffers below every gate, and the release 1.5 run record gives it again for
-the new tree.
+==========================  =================  =================  ==========================
+Budget                      Grade 1066         Grade 1200         Derivation
+==========================  =================  =================  ==========================
+Core period                 937.5 ps           833.3 ps           8 x symbol clock
+Path per stage at SS        about 805 ps       about 700 ps       period less uncertainty,
+                                                                  skew (about 60 ps), derate
+``in_*`` input delay        375 ps             334 ps             40% of the period
+``out_*`` output delay      470 ps             418 ps             50.2% of the period
+Scan ports, ``scan_en``     375 ps             334 ps             as ``in_*``
+Crossing and reset bound    937.5 ps           833.3 ps           one core period
+Stage spread limit          140.6 ps           125.0 ps           15% of the period
+==========================  =================  =================  ==========================
 
-The stage-balance limit (15% of the period, 140.6 ps) binds harder than the
-period in the re-encoder, recovery and EVU datapaths. Each of their pipeline
-stages, SRAM read stages included, is sized to a path delay of 450 to 550 ps at
-SS, so a read stage carries the operand select after the 240 ps read (218 ps
-clock-to-output with the 10% derate). Their pipeline registers carry the
-suffix ``_s<n>`` so that the stage-balance script can group the endpoints.
+The symbol port leaves 499 ps after its 334 ps input delay at grade 1200 and
+the corrected port 415 ps after its 418 ps output delay, so both stay
+registered at the pins with their registers within 30 ps of the mean clock
+arrival. The register port budget is 45% of 5 ns each way at both grades.
+SLVT cells stay at or below 28% of the cell count.
 
-The symbol port leaves 534 ps after its 375 ps input delay and the corrected
-port 439 ps after its 470 ps output delay, so both are registered at the pins
-and their registers sit within 30 ps of the mean clock arrival. The register
-port budget is 45% of 5 ns each way. Crossings and reset inputs are bounded by
-a maximum delay of one core period with the hold check cut. SLVT cells stay at
-or below 28% of the cell count.
+8.2 Measures for grade 1200
+---------------------------
+
+Release 1.5's layout, timed at grade 1200, missed setup at SS in functional
+mode by 53.6 ps on 63 endpoints (1,095 ps in all); hold, the stage spread
+(124.9 ps) and shift mode met (``runs/speed.rst``, section 2). Of the 63
+misses, 52 were stage clock-gate enables, all from the core reset, 9 were
+clones of interpolator 1's ``select_q`` (up to 9.8 ps) and 2 were
+``recovery.cb_addr`` bits after the codeword-buffer read (up to 16.1 ps).
+The measures follow from those paths.
+
+- Enable trees. On the worst path the reset reached the S3 gates' enable
+  through four levels of its own repair tree (about 220 ps), the enable
+  logic, and then nine repeaters strung along the enable net (about 335 ps),
+  since the split gates' enable nets were buffered for slew alone. At the
+  clock-tree stage the enable nets of the split gates now get buffer trees by
+  location (leaf groups of at most 8 gates, a middle level above 8 groups),
+  and the reset's loads inside the enables' logic move to the reset
+  register's own output, so that the forced-open term starts at the register
+  (``flow/scripts/enable_tree.tcl``). On release 1.5's tree database at grade
+  1200 the worst enable slack after slew repair moved from -108.7 ps to
+  -87.2 ps before timing repair, with the reset tree off the path.
+- The registered forced-open term that review P1 names was not taken. A copy
+  of the reset register loaded from the synchronizer's first stage breaks
+  the synchronizer structure (a first stage feeds only its second), and a
+  copy loaded from the reset itself keeps the gates open for one edge after
+  reset ends, which clocks every unit once with reset low; no RTL changes,
+  and every cycle count stays as it is.
+- The remaining paths (the ``select_q`` clones, the read-data paths and
+  the SRAM write data) are left to the flow's repair against the grade 1200
+  constraints, judged at the clock-tree stage and at global route.
+
+Hold must be at least +2 ps at FF. On release 1.5 the route's hold loss at
+FF lies mostly in the data path. From the clock-tree database to the
+extracted routed database both clock arrivals of the 200 endpoints with the
+least hold slack came about 19 ps earlier, and the clock network cost only
+1.5 ps on average, nearly all of it lost reconvergence credit. The median
+endpoint lost 2.2 ps and the 1st percentile 12.7 ps. The largest losses are
+on SRAM write inputs (median 5.6 ps, worst 20.5 ps), because the estimates
+give the wires more capacitance than the extraction finds (68.8 pF from
+placement and 86.0 pF from the global route, against 61.5 pF), while the
+registers behind leaf clock gates lost at most 6.7 ps. The repair after the
+tree and after global route therefore holds a margin of 15 ps: the floor of
+2 ps, the route's 10.9 ps at the 1st percentile of the larger of the two
+losses, 1 ps for the difference to sign-off and 1 ps to spare. Covering the
+worst SRAM pin from the tree would take 24 ps, and over 10,000 endpoints lie
+below that after the 15 ps repair, so the tail is left to the ECO stage,
+which repairs any hold below 3 ps (the floor and the difference to
+sign-off) on the extracted routed database to a margin of 5 ps.
+
+8.3 Stage balance, ports and shift mode
+---------------------------------------
+
+The stage-balance limit (15% of the period: 125.0 ps at grade 1200, 140.6 ps
+at grade 1066) binds harder than the period in the re-encoder, recovery and
+EVU datapaths. Each of their pipeline stages, SRAM read stages included, is
+sized to a path delay of 450 to 550 ps at SS, so a read stage carries the
+operand select after the 240 ps read (218 ps clock-to-output with the 10%
+derate). Their pipeline registers carry the suffix ``_s<n>`` so that the
+stage-balance script can group the endpoints. Every group's slack moves by
+the same 104.2 ps between the grades, so the spread is the same figure at
+both and is judged against the tighter limit.
+
+Crossings and reset inputs are bounded by a maximum delay of one core period
+of the grade with the hold check cut.
 
 In shift mode ``scan_en`` is timed like any other input instead of being held
 at 1 by case analysis, so that its rise and fall are checked at the scan
