@@ -91,6 +91,10 @@ export MIN_CLK_ROUTING_LAYER  = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
+# Setup is repaired to 15 ps at the tree and at global route: on the build of
+# 86671fc at 1,200 MHz the route took up to 24 ps from one SRAM write-data pin
+# that global route had at +2.4 ps (runs/speed.rst).
+export SETUP_SLACK_MARGIN     = 15
 export SKIP_REPORT_METRICS    = 1
 
 # ----------------------------------------------------------------------------
