@@ -197,10 +197,21 @@ own-floorplan:
 
 # Hand-off views. Each corner's timing model is written in a session of its
 # own, since with both corners loaded the fast view takes slow delays. ASAP7
-# has one set of extraction rules, so one SPEF serves both corners.
-VIEWS      = build/views
-VIEW_MODES = func shift
-HANDOFF    = handoff
+# has one set of extraction rules, so one SPEF serves both corners. One pair
+# of models serves both speed grades (flow/scripts/views.tcl), and each mode's
+# constraints are written at each grade, the base grade's under the names of
+# the releases before the grades.
+VIEWS         = build/views
+VIEW_MODES    = func shift
+VIEW_GRADES   = 1066 1200
+BASE_GRADE    = 1066
+FLOW_GRADE    = 1200
+HANDOFF       = handoff
+REFERENCE_LEF = handoff/release_1.5/sabang_rsd.lef
+
+view_sdc  = $(patsubst %,sabang_rsd$(if $(filter-out $(BASE_GRADE),$(1)),_$(1))_%.sdc,$(VIEW_MODES))
+VIEW_SDC  = $(foreach grade,$(VIEW_GRADES),$(call view_sdc,$(grade)))
+VIEW_LIST = sabang_rsd.lef sabang_rsd_slow.lib sabang_rsd_fast.lib $(VIEW_SDC)
 
 # $(1) ORFS command of the build, $(2) its results, $(3) the views folder
 define write_views
@@ -208,10 +219,13 @@ define write_views
 	for corner in slow fast; do \
 	  $(1) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
 	done
-	for mode in $(VIEW_MODES); do \
-	  $(1) run RUN_SCRIPT=$(abspath flow/scripts/views_sdc.tcl) RUN_LOG_NAME_STEM=views_$$mode VIEWS_MODE=$$mode || exit 1; \
+	for grade in $(VIEW_GRADES); do \
+	  for mode in $(VIEW_MODES); do \
+	    $(1) run RUN_SCRIPT=$(abspath flow/scripts/views_sdc.tcl) RUN_LOG_NAME_STEM=views_$${mode}_$$grade \
+	      VIEWS_MODE=$$mode VIEWS_GRADE=$$grade || exit 1; \
+	  done; \
 	done
-	cp $(addprefix $(2)/sabang_rsd,.lef _slow.lib _fast.lib $(VIEW_MODES:%=_%.sdc)) $(3)/
+	cp $(addprefix $(2)/,$(VIEW_LIST)) $(3)/
 	cp $(2)/6_final.gds  $(3)/sabang_rsd.gds
 	cp $(2)/6_final.v    $(3)/sabang_rsd.v
 	cp $(2)/6_final.spef $(3)/sabang_rsd.spef
@@ -220,21 +234,23 @@ endef
 views: gds
 	$(call write_views,$(ORFS),$(RESULTS),$(VIEWS))
 
-# The views against the layout, the pin plan, the port budgets and release
-# 1.4's abstract, then the clock insertion delay at each corner and the
-# hand-off report's tables
+# The views against the layout, the pin plan, each grade's port budgets and
+# release 1.5's abstract, then the clock insertion delay at each corner and
+# the hand-off report's tables. The insertion delay does not depend on the
+# core period (equal at both grades on release 1.5's database), so it is
+# measured at the grade that the flow implements.
 views-check: views
-	python3 checks/views_check.py --views $(VIEWS) --reference-lef handoff/release_1.4/sabang_rsd.lef
+	python3 checks/views_check.py --views $(VIEWS) --grades $(VIEW_GRADES) --reference-lef $(REFERENCE_LEF)
 	for corner in slow fast; do \
-	  CORNER=$$corner openroad -no_init -no_splash -exit checks/clock_insertion.tcl || exit 1; \
+	  CORNER=$$corner SABANG_GRADE=$(FLOW_GRADE) openroad -no_init -no_splash -exit checks/clock_insertion.tcl || exit 1; \
 	done
-	python3 checks/handoff_tables.py --output build/checks/handoff_tables.rst
+	python3 checks/handoff_tables.py --grades $(VIEW_GRADES) --output build/checks/handoff_tables.rst
 
 # The abstract, the timing models and the mode constraints are committed for
 # the chip. Sign-off's rebuilt check holds them equal to the views just built.
 release-views: views
 	@mkdir -p $(HANDOFF)
-	cp $(addprefix $(VIEWS)/sabang_rsd,.lef _slow.lib _fast.lib $(VIEW_MODES:%=_%.sdc)) $(HANDOFF)/
+	cp $(addprefix $(VIEWS)/,$(VIEW_LIST)) $(HANDOFF)/
 
 # Layout pictures of the final database for the README: routed, and the
 # cells alone with the spare cells highlighted

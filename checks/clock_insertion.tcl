@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
 # clock_insertion.tcl  Clock insertion delay at registers and SRAMs
 # ----------------------------------------------------------------------------
-# One corner per session:
-#   CORNER=slow|fast [DATABASE=x.odb] [SPEF=x.spef] openroad -no_init -exit checks/clock_insertion.tcl
+# One corner and speed grade per session:
+#   CORNER=slow|fast SABANG_GRADE=1066|1200 [DATABASE=x.odb] [SPEF=x.spef] openroad -no_init -exit checks/clock_insertion.tcl
 
 set root      [file dirname [file dirname [file normalize [info script]]]]
 set results   $root/build/flow/results/asap7/sabang_rsd/base
@@ -18,6 +18,10 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 if {$corner ni {slow fast}} {
   stop "CORNER must be slow or fast, not '$corner'"
 }
+if {![info exists ::env(SABANG_GRADE)]} {
+  stop "SABANG_GRADE must name the speed grade of the constraints"
+}
+set grade $::env(SABANG_GRADE)
 set database [expr {[info exists ::env(DATABASE)] ? [file normalize $::env(DATABASE)] : "$results/6_final.odb"}]
 set spef     [expr {[info exists ::env(SPEF)] ? [file normalize $::env(SPEF)] : "$results/6_final.spef"}]
 set work     [expr {[info exists ::env(WORK)] ? [file normalize $::env(WORK)] : "$root/build/checks/clock_insertion"}]
@@ -57,7 +61,7 @@ if {[catch {read_spef $spef} message]} {
 
 # The functional constraints without the input driving cells, so that each
 # delay counts from an ideal edge at the clock port, as the Liberty models do.
-set sdc $work/func_$corner.sdc
+set sdc $work/func_${grade}_$corner.sdc
 set source [open $root/constraints/func.sdc]
 set target [open $sdc w]
 foreach line [split [read $source] \n] {
@@ -75,6 +79,11 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
   stop "constraints not read: $message"
 }
+set core_clock [get_clocks -quiet clk_core]
+if {$core_clock eq ""} {
+  stop "the constraints define no clk_core"
+}
+set period [get_property $core_clock period]
 
 # ----------------------------------------------------------------------------
 # Arrival at each sink
@@ -162,7 +171,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # ----------------------------------------------------------------------------
 set rule "==========  ================  =====  =========  =========  ========="
 puts ""
-puts "Clock insertion delay at [expr {$corner eq "slow" ? "SS" : "FF"}] ($corner corner), [file tail $database]"
+puts "Clock insertion delay at [expr {$corner eq "slow" ? "SS" : "FF"}] ($corner corner), grade $grade\
+  (clk_core [format %.1f $period] ps), [file tail $database]"
 puts ""
 puts $rule
 puts "Clock       Sinks             Count  Min (ps)   Mean (ps)  Max (ps)"
@@ -191,5 +201,5 @@ if {$clocked != $all_sinks} {
 if {$failed} {
   stop "a clock reaches no sink, some sinks have no arrival, or a register has no clock"
 }
-puts "CLOCK INSERTION PASS: $corner corner, [llength $rows] sink groups measured"
+puts "CLOCK INSERTION PASS: $corner corner, grade $grade, [llength $rows] sink groups measured"
 exit 0

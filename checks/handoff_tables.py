@@ -37,20 +37,22 @@ def run(script, environment, log_path, timeout):
 # Stage slack, from checks/stage_balance.tcl
 # ----------------------------------------------------------------------------
 # Its exit status tells whether the spread meets the limit. Only a missing
-# verdict line, or a group it could not time, stops these tables.
-def stage_groups(arguments):
-    _, text = run("stage_balance.tcl", {"DATABASE": arguments.database, "SPEF": arguments.spef},
-                  os.path.join(arguments.work, "stage_balance.log"), arguments.timeout)
+# verdict line, or a group it could not time, stops these tables. The slack
+# and the limit follow the core period, so each grade has its own table.
+def stage_groups(arguments, grade):
+    _, text = run("stage_balance.tcl", {"DATABASE": arguments.database, "SPEF": arguments.spef,
+                                        "SABANG_GRADE": grade},
+                  os.path.join(arguments.work, f"stage_balance_{grade}.log"), arguments.timeout)
     verdict = re.search(r"^STAGE BALANCE (PASS|FAIL): spread (-?[\d.]+) ps over (\d+) groups, (\S+) to (\S+) "
                         r"\(limit ([\d.]+) ps, (\d+)% of ([\d.]+) ps\)", text, re.M)
     if verdict is None:
         reason = re.search(r"^STAGE BALANCE FAIL: (.*)$", text, re.M)
-        stop(f"stage balance gave no spread: {reason.group(1) if reason else 'no verdict line'}")
+        stop(f"stage balance at grade {grade} gave no spread: {reason.group(1) if reason else 'no verdict line'}")
     groups = []
     for unit, stage, endpoints, slack, result in re.findall(
             r"^(\S+):(\d+)\s+(\d+)\s+(-?[\d.]+|-)\s+(PASS|FAIL.*)$", text, re.M):
         if slack == "-":
-            stop(f"stage group {unit}:{stage} has no slack ({result})")
+            stop(f"stage group {unit}:{stage} has no slack at grade {grade} ({result})")
         groups.append({"unit": unit, "stage": int(stage), "endpoints": int(endpoints), "slack": float(slack)})
     if len(groups) != int(verdict.group(3)):
         stop(f"{len(groups)} group rows against {verdict.group(3)} in the verdict")
@@ -58,7 +60,7 @@ def stage_groups(arguments):
                     "limit": float(verdict.group(6)), "period": float(verdict.group(8))}
 
 
-def stage_table(groups, verdict, source):
+def stage_table(grade, groups, verdict, source):
     least = min(group["slack"] for group in groups)
     header = ["Unit", "Stage", "Endpoints", "Worst slack (ps)", "Above least (ps)", f"Within {verdict['limit']:.1f} ps"]
     rows = []
@@ -69,7 +71,7 @@ def stage_table(groups, verdict, source):
                      f"{group['slack']:.1f}", f"{above:.1f}", "yes" if above <= verdict["limit"] else "no"])
     lines = simple_table(header, rows, right=(2, 3, 4))
     lines.append("")
-    lines.append(f"Spread {verdict['spread']:.1f} ps against {verdict['limit']:.1f} ps "
+    lines.append(f"Grade {grade}: spread {verdict['spread']:.1f} ps against {verdict['limit']:.1f} ps "
                  f"(15% of {verdict['period']:.1f} ps): {verdict['result']}. Source: {source}.")
     return lines
 
@@ -180,6 +182,7 @@ def main():
     parser.add_argument("--database", default=f"{RESULTS}/6_final.odb")
     parser.add_argument("--spef", default=f"{RESULTS}/6_final.spef")
     parser.add_argument("--clones", default=f"{REPORTS}/clones.rpt")
+    parser.add_argument("--grades", nargs="+", default=["1066", "1200"], help="speed grades of constraints/grade.tcl")
     parser.add_argument("--work", default="build/checks/handoff_tables")
     parser.add_argument("--source", default="final database", help="run named under each table")
     parser.add_argument("--output", help="reStructuredText file for the tables")
@@ -192,16 +195,20 @@ def main():
             stop(f"no file {path}")
     os.makedirs(arguments.work, exist_ok=True)
 
-    groups, verdict = stage_groups(arguments)
+    lines = []
+    counts = []
+    for grade in arguments.grades:
+        groups, verdict = stage_groups(arguments, grade)
+        lines += [f".. stage slack after route, grade {grade}", "",
+                  *stage_table(grade, groups, verdict, arguments.source), ""]
+        counts.append(f"{len(groups)} stage groups at grade {grade} ({verdict['result']})")
     cloned, loads, places, result = clone_rows(arguments)
-
-    lines = [".. stage slack after route", "", *stage_table(groups, verdict, arguments.source), "",
-             ".. register clones", "", *clone_table(cloned, loads, places, result, arguments.source)]
+    lines += [".. register clones", "", *clone_table(cloned, loads, places, result, arguments.source)]
     text = "\n".join(lines) + "\n"
     if arguments.output:
         open(arguments.output, "w").write(text)
     print(text)
-    print(f"HANDOFF TABLES: {len(groups)} stage groups, {len(cloned)} cloned registers")
+    print(f"HANDOFF TABLES: {', '.join(counts)}, {len(cloned)} cloned registers")
     return 0
 
 

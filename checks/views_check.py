@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# views_check.py  Hand-off LEF and Liberty against the layout
+# views_check.py  Hand-off views against the layout and speed grades
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -15,22 +15,39 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULTS = "build/flow/results/asap7/sabang_rsd/base"
 LOGS = "build/flow/logs/asap7/sabang_rsd/base"
 
-# Pin plan of flow/scripts/pins.tcl: pattern, edge, layer, clock, budget.
-# A budget is (direction, ps) or a share of the clock period.
+# Pin plan of flow/scripts/pins.tcl: name, edge, layer, clock, budget and
+# the group that the tables give. A budget is (kind, size), with the kind
+# input, output or hold, and the size the grade's core_in or core_out or a
+# share of the clock period.
 PLAN = [
-    ("clk_core",     "south", "M5", None,       None),
-    ("clk_reg",      "south", "M5", None,       None),
-    ("in_*",         "west",  "M4", "clk_core", ("input", 375.0)),
-    ("out_*",        "east",  "M4", "clk_core", ("output", 470.0)),
-    ("reg_req",      "south", "M5", "clk_reg",  ("input", "45%")),
-    ("reg_write",    "south", "M5", "clk_reg",  ("input", "45%")),
-    ("reg_addr*",    "south", "M5", "clk_reg",  ("input", "45%")),
-    ("reg_wdata*",   "south", "M5", "clk_reg",  ("input", "45%")),
-    ("reg_ack",      "south", "M5", "clk_reg",  ("output", "45%")),
-    ("reg_rdata*",   "south", "M5", "clk_reg",  ("output", "45%")),
-    ("rst_*",        "south", "M5", None,       None),
-    ("scan_*",       "south", "M5", None,       None),
+    (r"clk_core",                                 "south", "M5", None,       None,                   None),
+    (r"clk_reg",                                  "south", "M5", None,       None,                   None),
+    (r"in_.*",                                    "west",  "M4", "clk_core", ("input", "core_in"),   "in_*"),
+    (r"out_.*",                                   "east",  "M4", "clk_core", ("output", "core_out"), "out_*"),
+    (r"reg_(req|write|addr\[\d+\]|wdata\[\d+\])", "south", "M5", "clk_reg",  ("input", 0.45),        "reg_* in"),
+    (r"reg_(ack|rdata\[\d+\])",                   "south", "M5", "clk_reg",  ("output", 0.45),       "reg_* out"),
+    (r"scan_in\[[0-6]\]",                         "south", "M5", "clk_core", ("input", "core_in"),   "scan_in"),
+    (r"scan_out\[[0-6]\]",                        "south", "M5", "clk_core", ("output", "core_in"),  "scan_out"),
+    (r"scan_in\[7\]",                             "south", "M5", "clk_reg",  ("input", 0.40),        "scan_in[7]"),
+    (r"scan_out\[7\]",                            "south", "M5", "clk_reg",  ("output", 0.40),       "scan_out[7]"),
+    (r"scan_en",                                  "south", "M5", "clk_core", ("hold", "core_in"),    "scan_en"),
+    (r"rst_.*",                                   "south", "M5", None,       None,                   None),
 ]
+
+# The flow's constraints, which the models are written from, cut the setup
+# of scan_en, so only its hold is held to the budget here. Its setup, and its
+# hold at the clk_reg enables of chain 7, are judged in shift mode.
+
+# Speed grades: the base grade's constraints keep the names of earlier
+# releases, and the others carry the grade in their names.
+BASE_GRADE = "1066"
+MODES = ("func", "shift")
+SHIFT_PERIOD = 10000.0
+REG_PERIOD = 5000.0
+SDC_COMMANDS = {"current_design", "create_clock", "set_clock_uncertainty", "set_propagated_clock",
+                "set_clock_latency", "set_input_delay", "set_output_delay", "set_max_delay",
+                "set_min_delay", "set_false_path", "set_multicycle_path", "set_case_analysis",
+                "set_load", "set_driving_cell", "set_input_transition", "set_timing_derate"}
 
 # Specification: uncertainty, keep-out, supply layers, pin loads of the SDC
 SETUP_UNCERTAINTY = 28.0
@@ -38,7 +55,7 @@ HOLD_UNCERTAINTY = 8.0
 KEEPOUT_UM = 25.0
 KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4")
 SUPPLY_LAYERS = ("M8", "M9")
-LOADS_FF = {"out_*": 10.0, "reg_*": 5.0}
+LOADS_FF = {"out_*": 10.0, "reg_*": 5.0, "scan_out*": 5.0}
 
 # The model and the scratch session time the same database with the same
 # tool, so they differ only by table interpolation and rounding.
@@ -60,9 +77,13 @@ def stop(reason):
 
 def plan_of(port):
     for entry in PLAN:
-        if fnmatch.fnmatchcase(port, entry[0]):
+        if re.fullmatch(entry[0], port):
             return entry
     return None
+
+
+def sdc_name(grade, mode):
+    return f"sabang_rsd_{mode}.sdc" if grade == BASE_GRADE else f"sabang_rsd_{grade}_{mode}.sdc"
 
 
 # ----------------------------------------------------------------------------
@@ -250,35 +271,41 @@ def arcs_of(model, port, kind):
 # ----------------------------------------------------------------------------
 # Scratch timing sessions
 # ----------------------------------------------------------------------------
+# One session for each grade and corner, two at a time
 def run_sessions(arguments, ports):
     os.makedirs(arguments.work, exist_ok=True)
     port_file = os.path.join(arguments.work, "ports.txt")
     with open(port_file, "w") as handle:
         for port, clock in ports:
             handle.write(f"{port} {clock}\n")
-    running = {}
-    for corner in arguments.corners:
-        output = os.path.join(arguments.work, f"session_{corner}.txt")
-        if os.path.exists(output):
-            os.remove(output)
-        environment = dict(os.environ, DATABASE=arguments.database, SPEF=arguments.spef,
-                           CORNER=corner, PORTS=port_file, OUTPUT=output)
-        log = open(os.path.join(arguments.work, f"session_{corner}.log"), "w")
-        process = subprocess.Popen(["openroad", "-no_init", "-no_splash", "-exit",
-                                    os.path.join(ROOT, "checks", "views_check.tcl")],
-                                   env=environment, stdout=log, stderr=subprocess.STDOUT)
-        running[corner] = (process, output, log)
+    waiting = [(grade, corner) for grade in arguments.grades for corner in arguments.corners]
+    running = []
     sessions = {}
-    for corner, (process, output, log) in running.items():
+    while waiting or running:
+        while waiting and len(running) < 2:
+            grade, corner = waiting.pop(0)
+            folder = os.path.join(arguments.work, f"{grade}_{corner}")
+            os.makedirs(folder, exist_ok=True)
+            output = os.path.join(folder, "session.txt")
+            if os.path.exists(output):
+                os.remove(output)
+            environment = dict(os.environ, DATABASE=arguments.database, SPEF=arguments.spef, CORNER=corner,
+                               SABANG_GRADE=grade, PORTS=port_file, OUTPUT=output)
+            log = open(os.path.join(folder, "session.log"), "w")
+            process = subprocess.Popen(["openroad", "-no_init", "-no_splash", "-exit",
+                                        os.path.join(ROOT, "checks", "views_check.tcl")],
+                                       env=environment, stdout=log, stderr=subprocess.STDOUT)
+            running.append((grade, corner, process, output, log))
+        grade, corner, process, output, log = running.pop(0)
         try:
             status = process.wait(timeout=arguments.timeout)
         except subprocess.TimeoutExpired:
             process.kill()
-            stop(f"{corner} session timed out after {arguments.timeout} s")
+            stop(f"grade {grade} {corner} session timed out after {arguments.timeout} s")
         log.close()
         if status != 0 or not os.path.exists(output):
-            stop(f"{corner} session failed (exit {status}), see {log.name}")
-        sessions[corner] = read_session(output)
+            stop(f"grade {grade} {corner} session failed (exit {status}), see {log.name}")
+        sessions[(grade, corner)] = read_session(output)
     return sessions
 
 
@@ -290,6 +317,9 @@ def read_session(path):
             continue
         if words[0] == "clock":
             session["clocks"][words[1]] = {"period": float(words[2]), "mean": float(words[3])}
+        elif words[0] == "grade":
+            session["grade"] = {"name": words[1], "period": float(words[2]),
+                                "core_in": float(words[3]), "core_out": float(words[4])}
         elif words[0] == "port":
             figures = [None if value == "-" else float(value) for value in words[4:12]]
             if len(figures) != 8:
@@ -300,10 +330,81 @@ def read_session(path):
             session["signals"] = set(words[1:])
         elif words[0] in ("die", "core"):
             session[words[0]] = tuple(float(value) for value in words[1:5])
-    for key in ("die", "core", "signals"):
+    for key in ("die", "core", "signals", "grade"):
         if key not in session:
             stop(f"{path} has no {key} line")
     return session
+
+
+# ----------------------------------------------------------------------------
+# Mode constraints
+# ----------------------------------------------------------------------------
+def read_sdc(path):
+    commands = []
+    pending = ""
+    for raw in open(path):
+        line = raw.rstrip("\n")
+        if line.endswith("\\"):
+            pending += line[:-1] + " "
+            continue
+        line = (pending + line).strip()
+        pending = ""
+        if line and not line.startswith("#"):
+            commands.append(line)
+    return commands
+
+
+def check_constraints(arguments, grade):
+    """The four hand-off SDCs: plain SDC, the grade's period and the port budgets"""
+    for mode in MODES:
+        path = os.path.join(arguments.views, sdc_name(grade["name"], mode))
+        commands = read_sdc(path)
+        label = f"{grade['name']} {mode} SDC"
+
+        foreign = sorted({command.split()[0] for command in commands} - SDC_COMMANDS)
+        item(not foreign, f"{label} plain SDC commands only",
+             f"{os.path.basename(path)}, {len(commands)} commands" + (f", also {', '.join(foreign)}" if foreign else ""))
+
+        clocks = {}
+        for command in commands:
+            found = re.match(r"create_clock -name (\S+) -period ([\d.]+)", command)
+            if found:
+                clocks[found.group(1)] = float(found.group(2))
+        wanted = {"clk_core": grade["period"], "clk_reg": REG_PERIOD} if mode == "func" else \
+                 {"clk_core": SHIFT_PERIOD, "clk_reg": SHIFT_PERIOD}
+        item(all(abs(clocks.get(name, -1.0) - period) < 1e-3 for name, period in wanted.items())
+             and len(clocks) == len(wanted), f"{label} clock periods",
+             ", ".join(f"{name} {period:.1f} ps" for name, period in sorted(clocks.items())) or "no create_clock")
+
+        bounds = [float(command.split()[-1]) for command in commands if command.startswith("set_max_delay")]
+        item(bounds and all(abs(bound - grade["period"]) < 1e-3 for bound in bounds),
+             f"{label} max delays at the core period",
+             f"{len(bounds)} bounds, {', '.join(sorted({f'{bound:.1f}' for bound in bounds}))} ps "
+             f"against {grade['period']:.1f} ps")
+
+        if mode != "func":
+            continue
+        delays = {}
+        for command in commands:
+            found = re.match(r"set_(input|output)_delay ([-\d.]+) .*-max .*\[get_ports \{([^}]+)\}\]$", command)
+            if found:
+                for port in found.group(3).split():
+                    delays.setdefault(port, []).append(float(found.group(2)))
+        wrong = []
+        timed = 0
+        for port in sorted(arguments.signals):
+            plan = plan_of(port)
+            if plan is None or plan[4] is None:
+                continue
+            timed += 1
+            kind, size = plan[4]
+            budget = grade[size] if isinstance(size, str) else size * REG_PERIOD
+            if [round(value, 3) for value in delays.get(port, [])] != [round(budget, 3)]:
+                wrong.append(f"{port}: {delays.get(port, 'none')} against {budget:.1f} ps")
+        item(not wrong and timed > 0, f"{label} port budgets of the grade",
+             f"{timed} ports, in_* {grade['core_in']:.0f} ps, out_* {grade['core_out']:.0f} ps")
+        for entry in wrong[:8]:
+            print(f"      {entry}")
 
 
 # ----------------------------------------------------------------------------
@@ -376,55 +477,72 @@ def check_reference(lef, path):
          f"{len(reference['pins'])} equal" + (f", first differing {differing[0]}" if differing else ""))
 
 
-def check_model(corner, model, session, figures, margins):
-    label = "SS" if corner == "slow" else "FF"
-    pins = set(model["pins"])
-    item(pins == session["signals"], f"{label} model pins equal the database ports",
-         f"{len(pins)} pins, cell {model['cell']}")
-    item(model["time_unit"] == "1ps", f"{label} model time unit", model["time_unit"] or "none")
-
+def check_model(label, model, session, figures, margins):
+    grade = session["grade"]
+    wrong = []
+    unread = 0
     for port, measured in sorted(session["ports"].items()):
         plan = plan_of(port)
         clock = plan[3]
-        direction, budget = plan[4]
+        kind, size = plan[4]
         period = session["clocks"][clock]["period"]
         mean = session["clocks"][clock]["mean"]
-        if budget == "45%":
-            budget = 0.45 * period
+        budget = grade[size] if isinstance(size, str) else size * period
         derated = measured["derated"]
         nominal = measured["nominal"]
-        if direction == "input":
+        if kind in ("input", "hold"):
             setup = arcs_of(model, port, "setup_rising")
             hold = arcs_of(model, port, "hold_rising")
-            if derated[0] is None:
-                item(not setup and not hold, f"{label} {port} unread, no model arc",
-                     f"{len(setup) + len(hold)} arcs")
+            if derated[2] is None:
+                unread += 1
+                if setup or hold:
+                    wrong.append(f"{port} unread, but {len(setup) + len(hold)} model arcs")
                 continue
-            if len(setup) != 1 or len(hold) != 1 or setup[0]["related"] != clock or hold[0]["related"] != clock:
-                item(False, f"{label} {port} setup and hold arcs to {clock}",
-                     f"{len(setup)} setup, {len(hold)} hold")
+            others = [arc for arc in setup + hold if arc["related"] != clock]
+            setup = [arc for arc in setup if arc["related"] == clock]
+            hold = [arc for arc in hold if arc["related"] == clock]
+            if kind == "hold":
+                expected = len(setup) == 0 and derated[0] is None and len(hold) == 1
+                others = [arc for arc in others if arc["type"] != "hold_rising"]
+            else:
+                expected = len(setup) == 1 and derated[0] is not None and len(hold) == 1
+            if not expected or others:
+                wrong.append(f"{port}: {len(setup)} setup and {len(hold)} hold arcs to {clock}, "
+                             f"{len(others)} to other clocks")
                 continue
-            built = {"setup rise": setup[0]["tables"]["rise_constraint"][1][0],
-                     "setup fall": setup[0]["tables"]["fall_constraint"][1][0],
-                     "hold rise": hold[0]["tables"]["rise_constraint"][1][0],
+            needed = (2, 3) if kind == "hold" else (0, 1, 2, 3)
+            if any(slacks[index] is None for slacks in (derated, nominal) for index in needed):
+                wrong.append(f"{port}: session slacks incomplete ({derated} with derates, {nominal} without)")
+                continue
+            built = {"hold rise": hold[0]["tables"]["rise_constraint"][1][0],
                      "hold fall": hold[0]["tables"]["fall_constraint"][1][0]}
-            layout = {}
-            for name, slacks in (("nominal", nominal), ("derated", derated)):
-                layout[name] = {"setup rise": period - slacks[0], "setup fall": period - slacks[1],
-                                "hold rise": -slacks[2], "hold fall": -slacks[3]}
+            layout = {name: {"hold rise": -slacks[2], "hold fall": -slacks[3]}
+                      for name, slacks in (("nominal", nominal), ("derated", derated))}
+            if kind == "input":
+                built.update({"setup rise": setup[0]["tables"]["rise_constraint"][1][0],
+                              "setup fall": setup[0]["tables"]["fall_constraint"][1][0]})
+                for name, slacks in (("nominal", nominal), ("derated", derated)):
+                    layout[name].update({"setup rise": period - slacks[0], "setup fall": period - slacks[1]})
 
             def input_margins(values):
-                return {"setup margin": period - SETUP_UNCERTAINTY - budget - mean
-                        - max(values["setup rise"], values["setup fall"]),
-                        "hold margin": mean - HOLD_UNCERTAINTY - max(values["hold rise"], values["hold fall"])}
+                found = {"hold margin": mean - HOLD_UNCERTAINTY - max(values["hold rise"], values["hold fall"])}
+                if kind == "input":
+                    found["setup margin"] = period - SETUP_UNCERTAINTY - budget - mean \
+                        - max(values["setup rise"], values["setup fall"])
+                return found
             found = {"model": input_margins(built), "derated": input_margins(layout["derated"])}
         else:
             delay = arcs_of(model, port, "rising_edge")
             if derated[0] is None:
-                item(not delay, f"{label} {port} undriven, no model arc", f"{len(delay)} arcs")
+                unread += 1
+                if delay:
+                    wrong.append(f"{port} undriven, but {len(delay)} model arcs")
                 continue
             if len(delay) != 1 or delay[0]["related"] != clock:
-                item(False, f"{label} {port} clock-to-output arc from {clock}", f"{len(delay)} arcs")
+                wrong.append(f"{port}: {len(delay)} clock-to-output arcs, not one from {clock}")
+                continue
+            if any(slacks[index] is None for slacks in (derated, nominal) for index in (0, 1)):
+                wrong.append(f"{port}: session slacks incomplete ({derated} with derates, {nominal} without)")
                 continue
             load = next(value for pattern, value in LOADS_FF.items() if fnmatch.fnmatchcase(port, pattern))
             built = {"delay rise": at_load(delay[0]["tables"]["cell_rise"], load),
@@ -436,21 +554,20 @@ def check_model(corner, model, session, figures, margins):
                 return {"setup margin": period - SETUP_UNCERTAINTY - budget - (max(values.values()) - mean)}
             found = {"model": output_margins(built), "derated": output_margins(layout["derated"])}
         for figure in built:
-            figures.append({"corner": label, "port": port, "figure": figure, "model": built[figure],
-                            "nominal": layout["nominal"][figure], "derated": layout["derated"][figure]})
+            figures.append({"grade": grade["name"], "corner": label, "port": port, "figure": figure,
+                            "model": built[figure], "nominal": layout["nominal"][figure],
+                            "derated": layout["derated"][figure]})
         for figure in found["model"]:
-            margins.append({"corner": label, "port": port, "figure": figure, "budget": budget,
-                            "model": found["model"][figure], "derated": found["derated"][figure]})
+            margins.append({"grade": grade["name"], "corner": label, "port": port, "figure": figure,
+                            "budget": budget, "model": found["model"][figure], "derated": found["derated"][figure]})
+    timed = len(session["ports"]) - unread
+    item(not wrong, f"{label} {grade['name']} model arcs of the timed ports",
+         f"{timed} ports timed, {unread} unread or undriven without an arc")
+    for entry in wrong[:10]:
+        print(f"      {entry}")
 
 
-# Port groups of the record: in_*, out_*, reg_* inputs and outputs
-def group_of(port):
-    if port.startswith("reg_"):
-        return "reg_* in" if plan_of(port)[4][0] == "input" else "reg_* out"
-    return port.split("_")[0] + "_*"
-
-
-def report_figures(figures, margins):
+def report_figures(figures, margins, grades):
     if not figures:
         item(False, "model figures compared", "none")
         return
@@ -458,40 +575,42 @@ def report_figures(figures, margins):
     off = [row for row in figures if abs(row["model"] - row["nominal"]) > TOLERANCE_PS]
     item(not off, f"model within {TOLERANCE_PS} ps of the layout without derates",
          f"{len(figures)} figures, largest difference {worst['model'] - worst['nominal']:+.1f} ps "
-         f"({worst['corner']} {worst['port']} {worst['figure']})")
+         f"({worst['grade']} {worst['corner']} {worst['port']} {worst['figure']})")
     for row in off[:10]:
-        print(f"      {row['corner']} {row['port']} {row['figure']}: model {row['model']:.1f}, "
+        print(f"      {row['grade']} {row['corner']} {row['port']} {row['figure']}: model {row['model']:.1f}, "
               f"layout {row['nominal']:.1f}")
 
-    for source, name in (("derated", "layout with 5% derates"), ("model", "model")):
-        short = [row for row in margins if row[source] < 0]
-        least = min(margins, key=lambda row: row[source])
-        item(not short, f"{name} within the port budgets",
-             f"{len(margins)} margins, least {least[source]:+.1f} ps ({least['corner']} {least['port']} "
-             f"{least['figure']})")
-        for row in short[:10]:
-            print(f"      {row['corner']} {row['port']} {row['figure']} {row[source]:+.1f} ps")
+    for grade in grades:
+        rows = [row for row in margins if row["grade"] == grade]
+        for source, name in (("derated", "layout with 5% derates"), ("model", "model")):
+            short = [row for row in rows if row[source] < 0]
+            least = min(rows, key=lambda row: row[source], default=None)
+            item(rows and not short, f"{grade} {name} within the port budgets",
+                 f"{len(rows)} margins, least {least[source]:+.1f} ps ({least['corner']} {least['port']} "
+                 f"{least['figure']})" if least else "no margins")
+            for row in short[:10]:
+                print(f"      {row['corner']} {row['port']} {row['figure']} {row[source]:+.1f} ps")
 
     # Worst port of each group: the largest requirement or delay, the least margin
     print("")
-    print(f"{'corner':<6} {'group':<10} {'figure':<13} {'ports':>5} {'model':>8} {'nominal':>8} "
+    print(f"{'grade':<5} {'corner':<6} {'group':<11} {'figure':<13} {'ports':>5} {'model':>8} {'nominal':>8} "
           f"{'derated':>8} {'|diff|':>7}  worst port")
     groups = {}
     for row in figures:
-        groups.setdefault((row["corner"], group_of(row["port"]), row["figure"]), []).append(row)
-    for (corner, group, figure), rows in sorted(groups.items()):
+        groups.setdefault((row["grade"], row["corner"], plan_of(row["port"])[5], row["figure"]), []).append(row)
+    for (grade, corner, group, figure), rows in sorted(groups.items()):
         worst = max(rows, key=lambda row: row["model"])
         largest = max(abs(row["model"] - row["nominal"]) for row in rows)
-        print(f"{corner:<6} {group:<10} {figure:<13} {len(rows):>5} {worst['model']:>8.1f} {worst['nominal']:>8.1f} "
-              f"{worst['derated']:>8.1f} {largest:>7.1f}  {worst['port']}")
+        print(f"{grade:<5} {corner:<6} {group:<11} {figure:<13} {len(rows):>5} {worst['model']:>8.1f} "
+              f"{worst['nominal']:>8.1f} {worst['derated']:>8.1f} {largest:>7.1f}  {worst['port']}")
     print("")
-    print(f"{'corner':<6} {'group':<10} {'margin':<13} {'budget':>7} {'model':>8} {'derated':>8}  least port")
+    print(f"{'grade':<5} {'corner':<6} {'group':<11} {'margin':<13} {'budget':>7} {'model':>8} {'derated':>8}  least port")
     groups = {}
     for row in margins:
-        groups.setdefault((row["corner"], group_of(row["port"]), row["figure"]), []).append(row)
-    for (corner, group, figure), rows in sorted(groups.items()):
+        groups.setdefault((row["grade"], row["corner"], plan_of(row["port"])[5], row["figure"]), []).append(row)
+    for (grade, corner, group, figure), rows in sorted(groups.items()):
         least = min(rows, key=lambda row: row["derated"])
-        print(f"{corner:<6} {group:<10} {figure:<13} {least['budget']:>7.1f} "
+        print(f"{grade:<5} {corner:<6} {group:<11} {figure:<13} {least['budget']:>7.1f} "
               f"{min(row['model'] for row in rows):>8.1f} {least['derated']:>8.1f}  {least['port']}")
     print("")
 
@@ -591,11 +710,12 @@ def check_writer(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hand-off LEF and Liberty against the final database")
+    parser = argparse.ArgumentParser(description="Hand-off views against the final database at each speed grade")
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--lef")
     parser.add_argument("--lib-slow")
     parser.add_argument("--lib-fast")
+    parser.add_argument("--grades", nargs="+", default=["1066", "1200"], help="speed grades of constraints/grade.tcl")
     parser.add_argument("--database", default=f"{RESULTS}/6_final.odb")
     parser.add_argument("--spef", default=f"{RESULTS}/6_final.spef")
     parser.add_argument("--logs", default=LOGS)
@@ -607,11 +727,14 @@ def main():
     arguments.lef = arguments.lef or os.path.join(arguments.views, "sabang_rsd.lef")
     libraries = {"slow": arguments.lib_slow or os.path.join(arguments.views, "sabang_rsd_slow.lib"),
                  "fast": arguments.lib_fast or os.path.join(arguments.views, "sabang_rsd_fast.lib")}
-    for name in ("database", "spef", "work", "logs", "lef"):
+    for name in ("database", "spef", "work", "logs", "lef", "views"):
         setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
-    for path in [arguments.lef, arguments.database, arguments.spef, *libraries.values()]:
+    constraints = [os.path.join(arguments.views, sdc_name(grade, mode)) for grade in arguments.grades for mode in MODES]
+    for path in [arguments.lef, arguments.database, arguments.spef, *libraries.values(), *constraints]:
         if not os.path.isfile(path):
             stop(f"no file {path}")
+    if arguments.reference_lef and not os.path.isfile(arguments.reference_lef):
+        stop(f"no file {arguments.reference_lef}")
 
     lef = read_lef(arguments.lef)
     models = {corner: read_model(path) for corner, path in libraries.items()}
@@ -625,33 +748,49 @@ def main():
         if plan is not None and plan[4] is not None:
             ports.append((name, plan[3]))
     sessions = run_sessions(arguments, ports)
+    first = sessions[(arguments.grades[0], "slow")]
+    arguments.signals = first["signals"]
 
-    check_lef(lef, sessions["slow"])
+    check_lef(lef, first)
     if arguments.reference_lef:
         check_reference(lef, arguments.reference_lef)
     check_writer(arguments)
-    figures = []
-    margins = []
     for corner in arguments.corners:
         label = "SS" if corner == "slow" else "FF"
-        clock = sessions[corner]["clocks"]["clk_core"]
-        print(f"      {label} session: clk_core period {clock['period']:.1f} ps, "
-              f"mean arrival at the registers {clock['mean']:.1f} ps")
-        check_model(corner, models[corner], sessions[corner], figures, margins)
+        pins = set(models[corner]["pins"])
+        item(pins == first["signals"], f"{label} model pins equal the database ports",
+             f"{len(pins)} pins, cell {models[corner]['cell']}")
+        item(models[corner]["time_unit"] == "1ps", f"{label} model time unit", models[corner]["time_unit"] or "none")
         check_supplies(corner, models[corner], lef, arguments)
     item(models["slow"]["voltage"] == "0.63" and models["slow"]["temperature"] in ("100", "100.0"),
          "SS model at 0.63 V and 100 C", f"{models['slow']['voltage']} V, {models['slow']['temperature']} C")
     item(models["fast"]["voltage"] != models["slow"]["voltage"], "FF model at its own voltage",
          f"{models['fast']['voltage']} V, {models['fast']['temperature']} C")
-    report_figures(figures, margins)
+
+    figures = []
+    margins = []
+    for grade in arguments.grades:
+        table = sessions[(grade, "slow")]["grade"]
+        print(f"      grade {grade}: clk_core {table['period']:.1f} ps, in_* {table['core_in']:.0f} ps, "
+              f"out_* {table['core_out']:.0f} ps (constraints/grade.tcl)")
+        check_constraints(arguments, table)
+        for corner in arguments.corners:
+            label = "SS" if corner == "slow" else "FF"
+            session = sessions[(grade, corner)]
+            clock = session["clocks"]["clk_core"]
+            item(abs(clock["period"] - table["period"]) < 1e-3, f"{label} {grade} session at the grade's period",
+                 f"clk_core {clock['period']:.1f} ps, mean arrival at the registers {clock['mean']:.1f} ps")
+            check_model(label, models[corner], session, figures, margins)
+    report_figures(figures, margins, arguments.grades)
 
     unchecked = sorted(name for name in lef["pins"] if plan_of(name) and plan_of(name)[4] is None
                        and not name.startswith("clk_"))
-    print(f"      not timed here (shift-mode or asynchronous): {len(unchecked)} ports")
+    print(f"      not timed here (asynchronous): {', '.join(unchecked)}")
     if failures:
         print(f"VIEWS CHECK FAIL: {len(failures)} items failed: {', '.join(failures[:6])}")
         return 1
-    print("VIEWS CHECK PASS: LEF, both Liberty models and the view sessions agree with the layout and the plan")
+    print(f"VIEWS CHECK PASS: LEF, both Liberty models and the mode constraints agree with the layout, the plan "
+          f"and the budgets of grades {' and '.join(arguments.grades)}")
     return 0
 
 

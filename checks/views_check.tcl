@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# views_check.tcl  Port timing of the final database at one corner
+# views_check.tcl  Port timing of the final database at one grade
 # ----------------------------------------------------------------------------
-# Run by checks/views_check.py, one corner per session:
-#   DATABASE SPEF CORNER PORTS OUTPUT openroad -no_init -exit checks/views_check.tcl
+# Run by checks/views_check.py, one grade and corner per session:
+#   DATABASE SPEF CORNER SABANG_GRADE PORTS OUTPUT openroad -no_init -exit checks/views_check.tcl
 
 set root      [file dirname [file dirname [file normalize [info script]]]]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -13,7 +13,7 @@ proc stop {reason} {
   exit 1
 }
 
-foreach name {DATABASE SPEF CORNER PORTS OUTPUT} {
+foreach name {DATABASE SPEF CORNER SABANG_GRADE PORTS OUTPUT} {
   if {![info exists ::env($name)]} {
     stop "$name is not set"
   }
@@ -55,9 +55,11 @@ if {[catch {read_spef $::env(SPEF)} message]} {
   stop "SPEF not read: $message"
 }
 
-# The sign-off constraints of the functional mode, without the input driving
-# cells (the chip's own drivers replace them) and without the port delays,
-# which are set to zero below so that each figure counts from the clock port.
+# The functional constraints in the flow's form, which the models are written
+# from: scan_en is left free with its setup cut, so that the scan ports have
+# the models' arcs. The input driving cells are left out (the chip's own
+# drivers replace them), and so are the port delays, which are set to zero
+# below so that each figure counts from the clock port.
 set sdc [file join [file dirname $::env(OUTPUT)] func_ports_$corner.sdc]
 set source [open $root/constraints/func.sdc]
 set target [open $sdc w]
@@ -71,14 +73,18 @@ close $target
 # The copy reads the speed grade's table from beside it.
 file copy -force $root/constraints/grade.tcl [file join [file dirname $sdc] grade.tcl]
 
-set ::env(SIGNOFF_MODE) func
+unset -nocomplain ::env(SIGNOFF_MODE)
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
   stop "constraints not read: $message"
 }
+if {[catch {source $root/constraints/grade.tcl} message]} {
+  stop "grade table not read: $message"
+}
 
 set output [open $::env(OUTPUT) w]
 puts $output "corner $corner"
+puts $output "grade $::env(SABANG_GRADE) $core_period $core_in $core_out"
 foreach clock [all_clocks] {
   set name [get_name $clock]
   puts $output "clock $name [get_property $clock period] [mean_clock_arrival $name]"
@@ -147,7 +153,7 @@ unset_timing_derate
 foreach entry $ports {
   lassign $entry port clock direction
   set slacks [dict get $figures $port]
-  if {[lindex $slacks 0] ne "-"} {
+  if {$slacks ne {- - - -}} {
     set object [get_ports $port]
     foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
       lappend slacks [figure $object $property]
@@ -173,5 +179,5 @@ foreach {name box} [list die [$block getDieArea] core [$block getCoreArea]] {
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]"
 }
 close $output
-puts "VIEWS CHECK session $corner: [llength $ports] ports written to $::env(OUTPUT)"
+puts "VIEWS CHECK session $corner at grade $::env(SABANG_GRADE): [llength $ports] ports written to $::env(OUTPUT)"
 exit 0

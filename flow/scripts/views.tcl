@@ -41,6 +41,15 @@ set_clock_latency -source 0 [all_clocks]
 # them into clock-to-output once timing has been updated in the session. The
 # derates are removed first, so that every figure of the model is nominal at
 # its corner and on-chip variation is the integrator's to apply.
+#
+# One pair of models serves both speed grades, although 6_final.sdc holds the
+# implementation grade's period and budgets. On release 1.5's final database,
+# models written from the flow's form of func.sdc at grade 1066 and at grade
+# 1200 had the same 82 setup, 82 hold and 69 clock-to-output arcs, and 611 of
+# their 612 tables were equal in every value at both corners. The one
+# difference was the latest falling clk_core arrival (max_clock_tree_path
+# cell_fall), by 0.13 fs at SS and 0.06 fs at FF, within the single-precision
+# rounding of an arrival that counts from the falling edge at half the period.
 unset_timing_derate
 set model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -scene $corner $model

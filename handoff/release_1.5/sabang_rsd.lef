@@ -10,88 +10,6 @@ MACRO sabang_rsd
   FOREIGN sabang_rsd 0 0 ;
   CLASS BLOCK ;
   SIZE 189 BY 151.2 ;
-  PIN VDD
-    DIRECTION INOUT ;
-    USE POWER ;
-    PORT
-      LAYER M9 ;
-        RECT  184.35 2.151 185.55 149.049 ;
-        RECT  178.95 2.151 180.15 149.049 ;
-        RECT  173.55 2.151 174.75 149.049 ;
-        RECT  168.15 2.151 169.35 149.049 ;
-        RECT  162.75 2.151 163.95 149.049 ;
-        RECT  157.35 2.151 158.55 149.049 ;
-        RECT  151.95 2.151 153.15 149.049 ;
-        RECT  146.55 2.151 147.75 149.049 ;
-        RECT  141.15 2.151 142.35 149.049 ;
-        RECT  135.75 2.151 136.95 149.049 ;
-        RECT  130.35 2.151 131.55 149.049 ;
-        RECT  124.95 2.151 126.15 149.049 ;
-        RECT  119.55 2.151 120.75 149.049 ;
-        RECT  114.15 2.151 115.35 149.049 ;
-        RECT  108.75 2.151 109.95 149.049 ;
-        RECT  103.35 2.151 104.55 149.049 ;
-        RECT  97.95 2.151 99.15 149.049 ;
-        RECT  92.55 2.151 93.75 149.049 ;
-        RECT  87.15 2.151 88.35 149.049 ;
-        RECT  81.75 2.151 82.95 149.049 ;
-        RECT  76.35 2.151 77.55 149.049 ;
-        RECT  70.95 2.151 72.15 149.049 ;
-        RECT  65.55 2.151 66.75 149.049 ;
-        RECT  60.15 2.151 61.35 149.049 ;
-        RECT  54.75 2.151 55.95 149.049 ;
-        RECT  49.35 2.151 50.55 149.049 ;
-        RECT  43.95 2.151 45.15 149.049 ;
-        RECT  38.55 2.151 39.75 149.049 ;
-        RECT  33.15 2.151 34.35 149.049 ;
-        RECT  27.75 2.151 28.95 149.049 ;
-        RECT  22.35 2.151 23.55 149.049 ;
-        RECT  16.95 2.151 18.15 149.049 ;
-        RECT  11.55 2.151 12.75 149.049 ;
-        RECT  6.15 2.151 7.35 149.049 ;
-    END
-  END VDD
-  PIN VSS
-    DIRECTION INOUT ;
-    USE GROUND ;
-    PORT
-      LAYER M9 ;
-        RECT  181.65 2.12 182.85 149.049 ;
-        RECT  176.25 2.12 177.45 149.049 ;
-        RECT  170.85 2.12 172.05 149.049 ;
-        RECT  165.45 2.12 166.65 149.049 ;
-        RECT  160.05 2.12 161.25 149.08 ;
-        RECT  154.65 2.12 155.85 149.08 ;
-        RECT  149.25 2.12 150.45 149.08 ;
-        RECT  143.85 2.12 145.05 149.08 ;
-        RECT  138.45 2.12 139.65 149.08 ;
-        RECT  133.05 2.151 134.25 149.08 ;
-        RECT  127.65 2.151 128.85 149.08 ;
-        RECT  122.25 2.151 123.45 149.08 ;
-        RECT  116.85 2.12 118.05 149.08 ;
-        RECT  111.45 2.12 112.65 149.049 ;
-        RECT  106.05 2.12 107.25 149.049 ;
-        RECT  100.65 2.12 101.85 149.049 ;
-        RECT  95.25 2.12 96.45 149.049 ;
-        RECT  89.85 2.12 91.05 149.049 ;
-        RECT  84.45 2.151 85.65 149.049 ;
-        RECT  79.05 2.151 80.25 149.049 ;
-        RECT  73.65 2.151 74.85 149.08 ;
-        RECT  68.25 2.12 69.45 149.08 ;
-        RECT  62.85 2.151 64.05 149.049 ;
-        RECT  57.45 2.151 58.65 149.049 ;
-        RECT  52.05 2.151 53.25 149.049 ;
-        RECT  46.65 2.151 47.85 149.049 ;
-        RECT  41.25 2.12 42.45 149.049 ;
-        RECT  35.85 2.12 37.05 149.049 ;
-        RECT  30.45 2.12 31.65 149.049 ;
-        RECT  25.05 2.12 26.25 149.08 ;
-        RECT  19.65 2.12 20.85 149.049 ;
-        RECT  14.25 2.12 15.45 149.049 ;
-        RECT  8.85 2.12 10.05 149.049 ;
-        RECT  3.45 2.12 4.65 149.049 ;
-    END
-  END VSS
   PIN clk_core
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -1572,6 +1490,88 @@ MACRO sabang_rsd
         RECT  100.224 0 100.248 0.2 ;
     END
   END scan_out[7]
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M9 ;
+        RECT  181.65 2.12 182.85 149.049 ;
+        RECT  176.25 2.12 177.45 149.049 ;
+        RECT  170.85 2.12 172.05 149.049 ;
+        RECT  165.45 2.12 166.65 149.049 ;
+        RECT  160.05 2.12 161.25 149.08 ;
+        RECT  154.65 2.12 155.85 149.08 ;
+        RECT  149.25 2.12 150.45 149.08 ;
+        RECT  143.85 2.12 145.05 149.08 ;
+        RECT  138.45 2.12 139.65 149.08 ;
+        RECT  133.05 2.151 134.25 149.08 ;
+        RECT  127.65 2.151 128.85 149.08 ;
+        RECT  122.25 2.151 123.45 149.08 ;
+        RECT  116.85 2.12 118.05 149.08 ;
+        RECT  111.45 2.12 112.65 149.049 ;
+        RECT  106.05 2.12 107.25 149.049 ;
+        RECT  100.65 2.12 101.85 149.049 ;
+        RECT  95.25 2.12 96.45 149.049 ;
+        RECT  89.85 2.12 91.05 149.049 ;
+        RECT  84.45 2.151 85.65 149.049 ;
+        RECT  79.05 2.151 80.25 149.049 ;
+        RECT  73.65 2.151 74.85 149.08 ;
+        RECT  68.25 2.12 69.45 149.08 ;
+        RECT  62.85 2.151 64.05 149.049 ;
+        RECT  57.45 2.151 58.65 149.049 ;
+        RECT  52.05 2.151 53.25 149.049 ;
+        RECT  46.65 2.151 47.85 149.049 ;
+        RECT  41.25 2.12 42.45 149.049 ;
+        RECT  35.85 2.12 37.05 149.049 ;
+        RECT  30.45 2.12 31.65 149.049 ;
+        RECT  25.05 2.12 26.25 149.08 ;
+        RECT  19.65 2.12 20.85 149.049 ;
+        RECT  14.25 2.12 15.45 149.049 ;
+        RECT  8.85 2.12 10.05 149.049 ;
+        RECT  3.45 2.12 4.65 149.049 ;
+    END
+  END VSS
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M9 ;
+        RECT  184.35 2.151 185.55 149.049 ;
+        RECT  178.95 2.151 180.15 149.049 ;
+        RECT  173.55 2.151 174.75 149.049 ;
+        RECT  168.15 2.151 169.35 149.049 ;
+        RECT  162.75 2.151 163.95 149.049 ;
+        RECT  157.35 2.151 158.55 149.049 ;
+        RECT  151.95 2.151 153.15 149.049 ;
+        RECT  146.55 2.151 147.75 149.049 ;
+        RECT  141.15 2.151 142.35 149.049 ;
+        RECT  135.75 2.151 136.95 149.049 ;
+        RECT  130.35 2.151 131.55 149.049 ;
+        RECT  124.95 2.151 126.15 149.049 ;
+        RECT  119.55 2.151 120.75 149.049 ;
+        RECT  114.15 2.151 115.35 149.049 ;
+        RECT  108.75 2.151 109.95 149.049 ;
+        RECT  103.35 2.151 104.55 149.049 ;
+        RECT  97.95 2.151 99.15 149.049 ;
+        RECT  92.55 2.151 93.75 149.049 ;
+        RECT  87.15 2.151 88.35 149.049 ;
+        RECT  81.75 2.151 82.95 149.049 ;
+        RECT  76.35 2.151 77.55 149.049 ;
+        RECT  70.95 2.151 72.15 149.049 ;
+        RECT  65.55 2.151 66.75 149.049 ;
+        RECT  60.15 2.151 61.35 149.049 ;
+        RECT  54.75 2.151 55.95 149.049 ;
+        RECT  49.35 2.151 50.55 149.049 ;
+        RECT  43.95 2.151 45.15 149.049 ;
+        RECT  38.55 2.151 39.75 149.049 ;
+        RECT  33.15 2.151 34.35 149.049 ;
+        RECT  27.75 2.151 28.95 149.049 ;
+        RECT  22.35 2.151 23.55 149.049 ;
+        RECT  16.95 2.151 18.15 149.049 ;
+        RECT  11.55 2.151 12.75 149.049 ;
+        RECT  6.15 2.151 7.35 149.049 ;
+    END
+  END VDD
   OBS
     LAYER LVTN ;
      RECT  0.000 0.000 161.300 151.200 ;
