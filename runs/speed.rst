@@ -1,0 +1,308 @@
+.. ----------------------------------------------------------------------------
+.. speed.rst  Release 1.5 at the 1,200 MHz speed grade
+.. ----------------------------------------------------------------------------
+
+##############################################
+Run: release 1.5 at the 1,200 MHz speed grade
+##############################################
+
+1 Purpose and runs
+==================
+
+The 1,200 MHz grade shortens the core period from 937.5 ps to 833.3 ps and
+keeps the port budgets' shares of the period (``constraints/grade.tcl``).
+Before any change to the layout, release 1.5's final database (commit
+1559fc0, signed off at 1,066.7 MHz) was judged against the new grade. Every
+run read that database unchanged (SHA-256 9b40940d of ``6_final.odb``), and
+the sign-off runs were made in a clone whose flow results are release 1.5's.
+The following table lists the runs.
+
+===  ==========================================================================
+Run  What was run
+===  ==========================================================================
+A    Sign-off of ``signoff/sabang_rsd_1200.toml`` at 86671fc into the output
+     folder ``an1200``, with the groups parasitics, electrical, slack,
+     corners, constrained, exceptions, clocks and sdc. Its power and ir
+     groups stopped, since the workload still ran at 937.5 ps.
+B    ``signoff run signoff/sabang_rsd_1200.toml --only power,ir`` at 3cd2691,
+     which passes the grade's period to the workload, output folder
+     ``build/signoff/an1200_ir``.
+C    ``speed/endpoint_classes.py an1200``: run A's slack per endpoint, by
+     endpoint class.
+D    ``speed/worst_paths.tcl`` on the database with run A's ``SS.spef`` and
+     sign-off's own copies of the SEQ Liberty files, ``SABANG_GRADE=1200``,
+     both modes at the slow and the fast corner.
+E    ``checks/stage_balance.tcl`` at 3cd2691 on the database with run A's
+     ``SS.spef``, once with ``SABANG_GRADE=1200`` and once with
+     ``SABANG_GRADE=1066``.
+F    ``checks/slvt_share.tcl`` on the database.
+===  ==========================================================================
+
+Run A's ``SS.spef`` equals release 1.5's ``6_final.spef`` line for line
+after the date line, and its ``FF.spef`` is the same extraction. Run D's worst
+slack equals run A's within 0.01 ps in every case that was compared: func
+setup at SS (-53.56 ps), func hold at FF (+6.61 ps), shift setup at SS
+(+388.46 ps) and shift hold at FF (+6.61 ps). With the kit's SEQ files in
+place of sign-off's copies, the func setup at SS was the same.
+
+2 Release 1.5 at 1,200 MHz
+==========================
+
+2.1 Setup and hold by endpoint class
+------------------------------------
+
+Of run A's timing groups only slack fails, on setup. In func mode at SS, 63 of 25,801 register
+endpoints miss, with a worst slack of -53.6 ps and a total of -1,095.0 ps.
+Release 1.5 had +50.6 ps at 1,066.7 MHz, and every register-to-register path
+loses the 104.2 ps by which the period shrinks, which gives the -53.6 ps seen
+here. Hold does not depend on the period and stays at +6.6 ps at FF.
+
+Run C puts each endpoint in exactly one class, judged on its worst path, in
+the order of the following table. An endpoint whose path starts or ends at a
+port, or crosses between the clocks, is counted there before its unit.
+
+===============================  ==============================================
+Class                            Endpoints
+===============================  ==============================================
+Multicycle                       matched by a ``set_multicycle_path`` of the
+                                 mode's effective SDC (there are none)
+Ports                            paths from or to ``in_*``, ``out_*``,
+                                 ``reg_*`` and ``scan_*``
+Crossings                        start and end clocked by different clocks
+Scan chain links                 SI pins of scan flip-flops
+SRAM enables and pins            macro input pins and the SRAM clock-gate
+                                 enables in the memory wrappers
+Stage clock-gate enables         ``s1_gate``, ``s2_gate``, ``s3_gate`` and
+                                 their leaf gates, symbol and bank gates
+Discrepancy broadcast            paths to or from the interpolators'
+                                 ``select_q``, ``disc_keep_q``,
+                                 ``disc_other_q``, ``xp_q`` and their clones,
+                                 and the EVUs' ``balance_q``, ``next_job_q``
+                                 and ``read_job_q``
+GF arrays                        lane columns, evaluator, syndrome and Chien
+                                 registers
+Recovery, input, re-encoder      the rest of each unit
+Other                            the rest, mostly the selector, the EVUs'
+                                 update registers, sequencer and register block
+===============================  ==============================================
+
+The following table gives setup at SS by class (run C on run A). Slacks are
+in ps, and the last column counts the endpoints that meet by less than 30 ps.
+
+===============================  =========  =====  ======  ========  =====  =========
+Class                            func                                       shift
+-------------------------------  -----------------------------------------  ---------
+\                                Endpoints  Fail   WNS     TNS       < 30   WNS
+===============================  =========  =====  ======  ========  =====  =========
+SRAM enables and pins            502        0      +1.6    0.0       8      +9,168.3
+Stage clock-gate enables         683        52     -53.6   -1,047.1  25     +9,113.1
+Discrepancy broadcast            1,060      9      -9.8    -25.0     23     +9,156.9
+GF arrays                        3,572      0      +58.6   0.0       0      +9,225.3
+Recovery stages                  877        2      -16.1   -22.9     0      +9,150.6
+Input stage                      2,528      0      +5.5    0.0       65     +9,172.2
+Re-encoder                       1,577      0      +10.6   0.0       11     +9,177.3
+Ports                            138        0      +195.6  0.0       0      +3,498.6
+Crossings                        38         0      +464.5  0.0       0      +388.5
+Multicycle                       0          0      ..      0.0       0      ..
+Scan chain links                 12,362     0      +521.5  0.0       0      +9,688.2
+Other                            2,533      0      +60.0   0.0       0      +768.9
+All                              25,870     63     -53.6   -1,095.0  132    +388.5
+===============================  =========  =====  ======  ========  =====  =========
+
+In shift mode no endpoint fails. The scan enable's paths (13,191 endpoints)
+fall in the ports class there, and the worst shift path is a crossing under
+its one-period bound. The func count includes the 69 output ports, which
+sign-off's 25,801 leaves out.
+
+Three causes make up the 63 failures:
+
+- The 52 stage gate enables all start at ``core_reset_sync.rst``. Each gate's
+  enable is forced on during reset. On the worst path the reset reaches the
+  S3 leaf gate through four buffers, the enable's AND and NAND, and then a
+  serial chain of nine repeaters, 645 ps from the synchronizer's output. The
+  gate's clock pin sits 72 ps earlier on the tree than the synchronizer's,
+  and the gate takes 71 ps of setup.
+- Nine clones of interpolator 1's ``select_q`` miss by up to 9.8 ps from
+  ``stage2.state_q[1]``.
+- ``recovery.cb_addr[0]`` and ``[1]`` miss by 16.1 and 6.8 ps from codeword
+  buffer read data. These rest on the SRAM's typical-only timing and are
+  estimates.
+
+The following table gives hold at FF (run C on run A). No endpoint fails, and
+the crossings have no hold check.
+
+===============================  =========  ======  ======  =======
+Class                            Endpoints  WNS     < 30    WNS
+                                 (func)     (func)  (func)  (shift)
+===============================  =========  ======  ======  =======
+SRAM enables and pins            502        +6.6    342     +6.6
+Stage clock-gate enables         683        +61.4   0       +61.4
+Discrepancy broadcast            617        +13.5   107     +13.5
+GF arrays                        3,911      +14.2   711     +14.2
+Recovery stages                  877        +14.6   233     +14.6
+Input stage                      2,528      +13.4   1,457   +13.4
+Re-encoder                       1,577      +12.6   989     +12.6
+Ports                            138        +13.6   64      +13.6
+Crossings                        0          ..      0       ..
+Multicycle                       0          ..      0       ..
+Scan chain links                 12,362     +9.7    11,623  +9.7
+Other                            2,668      +14.9   821     +14.9
+All                              25,863     +6.6    16,347  +6.6
+===============================  =========  ======  ======  =======
+
+2.2 Worst paths
+---------------
+
+The ten worst setup paths in func mode at SS (run D, slow corner) all start
+at ``core_reset_sync.rst$_DFF_P_`` and end at S3 leaf gates. Their data
+arrives at 995 to 1,003 ps. The endpoint and slack lines of the report:
+
+::
+
+   Endpoint: s3_gate.gate_leaf126
+                                         -53.5554   slack (VIOLATED)
+   Endpoint: s3_gate.gate_leaf108
+                                         -52.9775   slack (VIOLATED)
+   Endpoint: s3_gate.gate_leaf123
+                                         -52.8934   slack (VIOLATED)
+   Endpoint: s3_gate.gate_leaf111
+                                         -52.2012   slack (VIOLATED)
+   Endpoint: s3_gate.gate_leaf103
+                                         -50.6035   slack (VIOLATED)
+   Endpoint: s3_gate.gate_leaf122
+                                         -47.7415   slack (VIOLATED)
+   Endpoint: s3_gate.gate_leaf120
+                                         -46.7425   slack (VIOLATED)
+   Endpoint: s3_gate.gate_leaf127
+                                         -45.4228   slack (VIOLATED)
+   Endpoint: s3_gate.gate_leaf110
+                                         -44.8857   slack (VIOLATED)
+   Endpoint: s3_gate.gate_leaf121
+                                         -44.2117   slack (VIOLATED)
+
+The worst of them, in an excerpt of its report:
+
+::
+
+                               287.3180  287.3180   clock network delay (propagated)
+                      16.7028    0.0000  287.3180 ^ core_reset_sync.rst$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    2.2868   39.6545   70.5392  357.8571 v core_reset_sync.rst$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       10   25.2101   48.4356   34.8494  392.7066 v place8181/Y (BUFx6f_ASAP7_75t_L)
+       26   30.6793   38.7269   65.2995  458.0060 v place8176/Y (BUFx10_ASAP7_75t_SL)
+       72   48.7650   36.3462   54.8029  512.8089 v place8171/Y (BUFx16f_ASAP7_75t_SL)
+       77   43.6708   44.4925   64.9303  577.7392 v place8168/Y (BUFx12f_ASAP7_75t_SL)
+       12   11.0591   31.4480   54.2011  631.9403 v _083726_/Y (AND2x4_ASAP7_75t_SL)
+        2    5.1348   52.0635   27.3191  659.2595 ^ _121204_/Y (NAND2x2_ASAP7_75t_SL)
+       13   16.0921   23.4288   27.8655  687.1250 ^ wire8665/Y (BUFx12f_ASAP7_75t_SL)
+       13   15.6030   28.9040   39.1424  726.2675 ^ load_slew8664/Y (BUFx12f_ASAP7_75t_R)
+       10   14.9473   28.6945   36.9982  763.2657 ^ load_slew8663/Y (BUFx12f_ASAP7_75t_R)
+       11   13.7613   26.8653   43.5152  806.7809 ^ load_slew8661/Y (BUFx12f_ASAP7_75t_R)
+        8   10.6937   29.1706   30.9943  837.7751 ^ load_slew8660/Y (BUFx6f_ASAP7_75t_L)
+       12   15.8032   30.1055   38.5305  876.3056 ^ wire8659/Y (BUFx12f_ASAP7_75t_R)
+       10   14.6318   28.3431   44.7283  921.0339 ^ load_slew8658/Y (BUFx12f_ASAP7_75t_R)
+       11   13.9322   26.7811   37.4515  958.4854 ^ load_slew8657/Y (BUFx12f_ASAP7_75t_R)
+       12   14.8501   28.4707   35.0953  993.5807 ^ load_slew8656/Y (BUFx12f_ASAP7_75t_R)
+                      37.8432    8.8827 1002.4633 ^ s3_gate.gate_leaf126/ENA (ICGx5_ASAP7_75t_R)
+                               215.0834 1048.3834   clock network delay (propagated)
+                               -28.0000 1020.3834   clock uncertainty
+                               -71.4754  948.9080   library setup time
+                                         -53.5554   slack (VIOLATED)
+
+The worst hold path in func mode at FF (run D, fast corner) ends at a
+write-data pin of a codeword buffer. It is the same path as in release 1.5's
+sign-off run, and it rests on the SRAM's typical-only timing:
+
+::
+
+   Startpoint: recovery.cb_wdata[54]$_DFF_P_
+   Endpoint: codeword_buffers.g_buffer[3].sram.macro
+                               141.4718  141.4718   clock network delay (propagated)
+        2    1.7836   17.1991   32.7817  174.2535 ^ recovery.cb_wdata[54]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.5390    5.3089   14.2389  188.4924 ^ hold9392/Y (BUFx2_ASAP7_75t_R)
+        4    8.6146   26.9352   18.2523  206.7446 ^ place7995/Y (BUFx2_ASAP7_75t_L)
+        2    2.7718   11.9570   20.3800  227.1246 ^ hold9393/Y (BUFx2_ASAP7_75t_R)
+        1   10.4633   44.0283   18.6019  245.7265 v _097527_/Y (OAI22x1_ASAP7_75t_R)
+                      35.4817    6.0785  251.8050 v codeword_buffers.g_buffer[3].sram.macro/wd_in[54] (fakeram_256x64)
+                               191.6868  191.6868   clock network delay (propagated)
+                                 8.0000  199.6868   clock uncertainty
+                                -4.4950  195.1918   clock reconvergence pessimism
+                                50.0000  245.1918   library hold time
+                                           6.6131   slack (MET)
+
+2.3 Stage spread and threshold share
+------------------------------------
+
+The stage-slack spread is unchanged by the grade, since each group loses the
+same 104.2 ps. At 1,200 MHz it is 124.9 ps against 125.0 ps (15% of
+833.3 ps), and so passes by less than 0.2 ps. The following table gives the
+group slacks of run E in ps.
+
+=================  =========  ===========
+Group              1,200 MHz  1,066.7 MHz
+=================  =========  ===========
+recovery:1         162.6      266.8
+recovery:2         70.2       174.4
+recovery:3         184.7      288.9
+recovery:4         59.8       164.0
+reencoder:1        104.6      208.8
+reencoder:2        106.3      210.5
+stage2.evu0:1      82.0       186.2
+stage2.evu0:2      118.0      222.2
+stage2.evu1:1      128.6      232.8
+stage2.evu1:2      154.7      258.9
+Spread             124.9      124.9
+Limit              125.0      140.6
+=================  =========  ===========
+
+The spread runs from ``recovery:4`` to ``recovery:3`` at both grades. The
+check reads the flow's slow-corner Liberty, with the kit's SEQ files. Run F
+counts 11,047 SLVT cells of 77,522, or 14.25% against 28%.
+
+2.4 Static drop and power
+-------------------------
+
+Run B gives 30.16 mW on the workload at 833.3 ps against the grade's goal of
+32.5 mW, and fails on the static drop of VSS. The following table compares
+each rail with release 1.5's sign-off run at 1,066.7 MHz. The worst point of
+each rail is the same codeword buffer as before.
+
+====  ==================  ==================  =====  ====================================
+Rail  1,066.7 MHz         1,200 MHz           Limit  Worst point at 1,200 MHz
+====  ==================  ==================  =====  ====================================
+VDD   1.76% (11.1 mV)     1.96% (12.3 mV)     2.5%   ``codeword_buffers.g_buffer[2]``
+VSS   2.25% (14.2 mV)     2.51% (15.8 mV)     2.5%   ``codeword_buffers.g_buffer[0]``
+====  ==================  ==================  =====  ====================================
+
+The following table gives the power by group in mW, from release 1.5's
+sign-off run and run B.
+
+=======================  ==================  ==================
+Group                    1,066.7 MHz         1,200 MHz
+=======================  ==================  ==================
+Clock                    5.82                6.52
+Sequential               7.02                7.81
+Combinational            2.30                2.47
+Macros                   11.99               13.36
+Total                    27.13               30.16
+Leakage, all groups      2.25                2.25
+=======================  ==================  ==================
+
+The workload takes 31,184 ns instead of 34,774 ns for about the same energy
+(940.4 against 943.6 nJ), so the power scales with the clock. The macros'
+specified power rises from 9.8 to 11.04 mW with the grade's limits. Power and
+drop rest on the SRAM models and are estimates, and the activity comes from a
+run without cell delays.
+
+2.5 What was not checked
+------------------------
+
+The TT corner of run A was not tabulated by class. The 1,066.7 MHz grade was
+not run through sign-off again on this database, and its figures are release
+1.5's recorded run. The class of an endpoint follows its worst path's
+startpoint, so an endpoint that also has a failing path from another class is
+counted once.
+
+3 Measures
+==========
+
+To be filled in.
