@@ -63,9 +63,13 @@ set vss [$block findNet VSS]
 # ----------------------------------------------------------------------------
 # Strap positions
 # ----------------------------------------------------------------------------
-# One strap of each net every 2.7 um, VSS 1.35 um above VDD, which is five
-# rails and so a VSS rail. Strap k is centred at first + k * pitch / 2, VDD
-# for even k.
+# Two straps of each net every 2.7 um. Strap k is centred at
+# first + k * pitch / 2, VDD for even k, so VSS lies 1.35 um (five rails) above
+# VDD. Each strap from k = 1 on has a twin of its net 0.54 um below it, on the
+# next rail of that net, with the other net's rail stacks between the two.
+# The VSS bumps lie in the columns at 50, 100 and 150 um, so the current of the
+# west 47 um reaches them along M8, and with a single strap per net the static
+# drop at 1,200 MHz was 2.51% on VSS at the west codeword buffer (release 1.5).
 set first  [first_rail $vdd]
 set count  [expr {([$core yMax] - $width / 2 - $first) / ($pitch / 2) + 1}]
 
@@ -193,11 +197,20 @@ proc add_strap {net centre spans} {
   }
 }
 
+set twin_offset [expr {round(0.54 * $dbu)}]
+set mesh_straps 0
 for {set k 0} {$k < $count} {incr k} {
-  set centre [expr {$first + $k * $pitch / 2}]
-  add_strap [strap_net $k] $centre [strap_spans [expr {$centre - $width / 2}] [expr {$centre + $width / 2}]]
+  set centre  [expr {$first + $k * $pitch / 2}]
+  set centres [list $centre]
+  if {$k > 0} {
+    lappend centres [expr {$centre - $twin_offset}]
+  }
+  foreach y $centres {
+    add_strap [strap_net $k] $y [strap_spans [expr {$y - $width / 2}] [expr {$y + $width / 2}]]
+    incr mesh_straps
+  }
 }
-puts "M8 mesh: $count straps between the macros"
+puts "M8 mesh: $mesh_straps straps between the macros"
 
 # ----------------------------------------------------------------------------
 # Straps over the macros
