@@ -305,4 +305,91 @@ counted once.
 3 Measures
 ==========
 
-To be filled in.
+3.1 Trial builds
+----------------
+
+Each measure was judged at the clock-tree stage and at global route with the
+grade 1200 constraints before any detailed route. The following table lists
+the trial runs, each a full flow in a clone of its own with eight threads.
+
+===  ==========================================================================
+Run  What was run
+===  ==========================================================================
+G    The stock flow of release 1.5 against the grade 1200 constraints, at
+     3cd2691 (the first commit whose constraints read in the flow), in ``/var/cache/sabang_rsd/f1``, routed to the final database,
+     then ``signoff run signoff/sabang_rsd_1200.toml`` with the timing, power
+     and ir groups at 3c61520 (output ``build/signoff/t1200``).
+H    Run G with the enable trees (``flow/scripts/enable_tree.tcl``) at
+     d020489, to global route, in ``/var/cache/sabang_rsd/f2``.
+I    Grid variants drawn on release 1.5's final database (M8 and V8 only),
+     each judged by ``signoff run signoff/sabang_rsd_1200.toml --only
+     grid,power,ir`` and the best one by ``--only routing,drc``.
+===  ==========================================================================
+
+3.2 Enable trees
+----------------
+
+On release 1.5 the worst path ran from the core reset register through four
+levels of the reset's repair tree (about 220 ps), the enable logic, and nine
+repeaters strung along the S3 enable net (about 335 ps) into a leaf gate's
+enable, whose clock pin sits 72 ps earlier on the tree than the reset
+register's and whose setup is 71 ps. The expected gain was the series
+repeaters and the reset tree, over 100 ps on those paths. The table compares
+the repair after the tree and at global route in runs G and H; "before" is
+the worst slack that the repair started from.
+
+=============================  ===================  ===================
+Figure (ps, SS, estimated)     Run G (stock)        Run H (enable trees)
+=============================  ===================  ===================
+After the tree, before         -128.4, 140 ends     -21.7, 23 ends
+After the tree, repaired       +0.3                 +0.3
+Hold buffers after the tree    5,668                5,669
+Global route, before           -35.1, 63 ends       -30.4, 16 ends
+Global route, repaired         +2.4                 +3.7
+=============================  ===================  ===================
+
+The trees took the enables off the worst paths: run H's worst path after the
+tree is a codeword-buffer write-data pin, and the five enable nets got 87
+leaf and 11 middle buffers (``enable_trees.rpt``). Both runs ended the repair
+on the same write-data path (+0.3 ps), which the repair to a margin of 0 does
+not improve further.
+
+3.3 Setup margin
+----------------
+
+Run G routed to +15.0 ps setup at SS in sign-off, but the extracted routed
+database at the start of its ECO stage read -21.6 ps at
+``codeword_buffers.g_buffer[0].sram.macro/wd_in[40]``, 24 ps below its
+global-route estimate, which one threshold swap repaired. The flow now
+repairs setup to a margin of 15 ps after the tree and at global route
+(``SETUP_SLACK_MARGIN``), so that the route's loss on such pins falls inside
+the margin.
+
+3.4 Power grid
+--------------
+
+The VSS bumps lie in the columns at 50, 100 and 150 um, so the current of the
+west 47 um reaches them along M8, and the west codeword buffer is the worst
+point. The table gives the worst drop per rail of run I's variants at the
+1,200 MHz grade's power (30.16 mW) on release 1.5's layout.
+
+==============================================  =========  =========
+Variant                                         VDD        VSS
+==============================================  =========  =========
+Release 1.5 grid                                1.96%      2.51%
+Twin M8 strap of each net between the macros    1.73%      1.99%
+==============================================  =========  =========
+
+Run I also drew variants that only added straps or cuts over the macros
+(VSS 2.41% and 2.48%); the twin straps were taken. With them the routing and
+DRC checks passed on release 1.5's layout. The M9 straps, and so the
+abstract's supply pins, are unchanged.
+
+3.5 Run G at 1,200 MHz
+----------------------
+
+Run G, the stock flow at grade 1200 without the measures above, gave at
+1,200 MHz in sign-off: setup +15.0 ps, hold +5.0 ps at FF, power 30.17 mW,
+and a VSS drop of 2.52%, which fails. Every timing, clock, electrical and
+constraint check passed.
+
