@@ -316,7 +316,7 @@ the trial runs, each a full flow in a clone of its own with eight threads.
 Run  What was run
 ===  ==========================================================================
 G    The stock flow of release 1.5 against the grade 1200 constraints, at
-     3cd2691 (the first commit whose constraints read in the flow), in ``/var/cache/sabang_rsd/f1``, routed to the final database,
+     cc38e52 (the first commit whose constraints read in the flow), in ``/var/cache/sabang_rsd/f1``, routed to the final database,
      then ``signoff run signoff/sabang_rsd_1200.toml`` with the timing, power
      and ir groups at 3c61520 (output ``build/signoff/t1200``).
 H    Run G with the enable trees (``flow/scripts/enable_tree.tcl``) at
