@@ -486,23 +486,63 @@ channel mouths.
 --------------
 
 Signals route on M1 to M7. The supply mesh is on M8 (horizontal) and M9
-(vertical). Cell rails on M1 and M2 reach the M9 straps through stacked vias
-at each crossing, and the macro pins on M4 join the mesh the same way. Each
-stack's cut array is capped so that its landing pads block two or three tracks,
-because full-width stacks every 0.54 um would take over a fifth of the vertical
-tracks under the straps. Every pad in a stack has the minimum width of its
-layer and runs in the layer's routing direction. A wider pad counts as wide
-metal, whose spacing of 0.072 um on M5 and M6 would close three to five tracks
-round each of the 16,539 stacks. The M8 straps also run over the macros, one on
-every third supply pin, centred on it so that the pin's stacks land in the
-strap, with the nets alternating 1.152 um apart. Without them a macro's
-current can leave only along the M9 straps above it, and the drop at the
-codeword-buffer SRAMs, which lie between the bump columns, was 5%. The grid is fed as the chip's bumps land on M9, one
-VDD and one VSS bump every 50 um in each direction, each a set of points on the
-straps under a 16 um pad. Static drop must stay within 2.5% per rail. The
-analysis adds the specified macro powers (1.5 mW for each 256x64 and 128x64,
-0.4 mW for each 64x28, 9.8 mW in all) to the macros' own Liberty power, which
-stays small because every SRAM clock is gated by its access.
+(vertical). The M9 straps are 1.2 um wide, one of each net every 5.4 um, and
+are the block's supply pins. Cell rails on M1 and M2 reach the M9 straps
+through stacked vias at each crossing, and the macro pins on M4 join the mesh
+the same way. Each stack's cut array is capped so that its landing pads block
+two or three tracks, because full-width stacks every 0.54 um would take over a
+fifth of the vertical tracks under the straps. Every pad in a stack has the
+minimum width of its layer and runs in the layer's routing direction. A wider
+pad counts as wide metal, whose spacing of 0.072 um on M5 and M6 would close
+three to five tracks round each of the 16,539 stacks.
+
+Between the macros each net has two M8 straps every 2.7 um. They are 0.4 um
+wide, each centred on a rail of its net, and the two straps of a net lie
+0.54 um apart with a rail of the other net between them, whose stack pads
+clear both by 0.05 um. Each strap joins every M9 strap of its net that it
+crosses through two rows of V8 cuts at 0.114 um pitch. The M8 straps also run
+over the macros, one on every third supply pin, centred on it so that the
+pin's stacks land in the strap, with the nets alternating 1.152 um apart.
+Without them a macro's current can leave only along the M9 straps above it,
+and the drop at the codeword-buffer SRAMs, which lie between the bump columns,
+was 5%.
+
+The grid is fed as the chip's bumps land on M9, one VDD and one VSS bump every
+50 um in each direction, each a set of points on the straps under a 16 um pad.
+The VSS bumps lie in the columns at 50, 100 and 150 um, so the current of the
+west 47 um of the block, the west codeword buffer included, reaches them along
+M8. Static drop must stay within 2.5% per rail. The analysis adds the
+specified macro powers (1.5 mW for each 256x64 and 128x64 and 0.4 mW for each
+64x28, 9.8 mW in all, or 1.69 mW and 0.45 mW, 11.0 mW in all, at the
+1,200 MHz grade) to the macros' own Liberty power, which stays small because
+every SRAM clock is gated by its access.
+
+The second M8 strap of each net was added for the 1,200 MHz grade, at which
+release 1.5's grid, with one strap of each net every 2.7 um, read 2.51% on
+VSS. The table gives the drop of each grid that was tried. Each figure is
+sign-off's IR check (``signoff/sabang_rsd_1200.toml``, checks grid, power
+and ir, 30.16 mW) on release 1.5's final database. For each change the M8
+straps and V8 cuts of that database were removed and drawn again by the grid
+script with the change, which redraws release 1.5's grid exactly without it. In
+every row the worst point is the west codeword buffer on VSS and the third
+codeword buffer from the west on VDD.
+
+=========================================  ======  ======  ===============================
+Grid                                       VDD %   VSS %   Run folder
+=========================================  ======  ======  ===============================
+Release 1.5                                1.96    2.51    ``build/signoff/an1200_ir``
+Three rows of V8 cuts at each crossing     1.94    2.48    ``build/signoff/grid_vD``
+An M8 strap 0.3 um wide on each macro pin  1.88    2.41    ``build/signoff/grid_vB``
+Two M8 straps of each net every 2.7 um     1.73    1.99    ``build/signoff/grid_pair``
+Both of the last two                       1.65    1.89    ``build/signoff/grid_vAB``
+=========================================  ======  ======  ===============================
+
+The drop of the west codeword buffer is set by the path along M8 to the VSS
+bump column, and the straps over the macro itself take little of it, so the
+grid keeps one strap on every third macro pin. The ``grid_pair`` database also
+passed sign-off's routing and DRC checks (``build/signoff/grid_pair_rules``,
+the deck on 61 of the die's 304 windows), with markers only in the rule classes
+that a stock block breaks, the M8 width and spacing rules among them.
 
 7.4 Clock tree, scan and clones
 -------------------------------
