@@ -723,6 +723,15 @@ committed workload cases at the core period), with the macros' specified
 below release 1.4's 32.13 mW. The macros' share is fixed, so the target takes
 14% of the 22.3 mW that the cells draw.
 
+Release 1.6 keeps the 28.9 mW goal at grade 1066 on the layout that is
+implemented for grade 1200, and sets the goal of grade 1200 at 32.5 mW, the
+28.9 mW scaled by the clock ratio 1,200 / 1,066.7. At grade 1200 the workload
+runs at 833.3 ps, and the macros' specified power is 11.04 mW (1.69 mW for
+each 256x64 and 128x64, 0.45 mW for each 64x28). Both goals were set before
+the build, in ``signoff/sabang_rsd.toml`` and ``signoff/sabang_rsd_1200.toml``.
+Release 1.5's layout drew 30.16 mW at grade 1200 (``runs/speed.rst``, section
+2.4).
+
 Release 1.4 drew its power as follows (``power/breakdown.py`` on sign-off's
 instance table and activity of the release 1.4 run). Each stage gate is open
 in 59.2% of the workload's cycles, the symbol gate in 7.4% and the bank gate
