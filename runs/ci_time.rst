@@ -96,3 +96,15 @@ floorplan and placement of the release build. Its steps took 700 s (place),
 75 s (early), 75 s (check), 1 s (clones), 650 s (mutants), 11 s (crosscheck),
 2 s (xprop) and 51 s (own-counter_read). Later commits change no file that
 these steps read except the Makefile's sign-off target.
+
+7 Release 1.6
+=============
+
+Release 1.6 runs the early sign-off of both speed grades in the flow group,
+one after the other. A run of ``.ci/run`` with an empty HOME on a clean clone
+of 024d5d0 ended with ``8 passed, 0 failed, 0 not run, 1088 s``, sharing the
+machine with the floorplan, placement and clock tree of the release build
+(eight threads). Its steps took 834 s (place), 170 s (early, both grades), 83 s
+(check), 1 s (clones), 684 s (mutants), 12 s (crosscheck), 3 s (xprop) and
+61 s (own-counter_read). The flow group stays the critical path, and the second
+early run adds about 90 s to it.
