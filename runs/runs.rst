@@ -83,4 +83,13 @@ estimated
 release 1.5, fddf8f7 build,     GDS, make       +50.6    0.0      +6.6 (worst,    0           0       11,220      ``power.rst``
 630046b and 1559fc0 sign-off,   signoff, see    (extr.)           extracted)
 clean clone, 27.14 mW           README
+release 1.5 at 1,200 MHz,       sign-off        -53.6    -1,095   +6.6 (FF,       \-          \-      \-          ``speed.rst``
+1559fc0 database, grade 1200    timing, power,  (63                sign-off)
+constraints, VSS drop 2.51%     ir (run A, B)   ends)
+run G: stock flow at grade      GDS, sign-off   +15.0    0.0      +5.0 (FF,       0           \-      \-          ``speed.rst``
+1200, cc38e52, 30.17 mW,        timing, power,                    sign-off)
+VSS drop 2.52% (fails)          ir
+run H: G with enable trees,     global route    +3.7     0.0      +15.0 (flow,    0           \-      \-          ``speed.rst``
+d020489 (G: +2.4 at global      (repaired)      (est.)            estimated)
+route)
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================
