@@ -24,7 +24,7 @@ CTS_SCRIPTS       = flow/scripts/clock_prepare.tcl flow/scripts/clock_attach.tcl
                     flow/scripts/enable_tree.tcl flow/scripts/groups.tcl flow/scripts/spare_guard.tcl
 ROUTE_SCRIPTS     = flow/scripts/fastroute.tcl flow/scripts/grt_layers.tcl flow/scripts/grt_start.tcl \
                     flow/scripts/grt_end.tcl flow/scripts/spare_guard.tcl
-ECO_SCRIPTS       = flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/layer_rc.tcl \
+ECO_SCRIPTS       = flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/layer_rc.tcl flow/scripts/groups.tcl \
                     flow/scripts/spare_guard.tcl
 FINAL_SCRIPTS     = flow/scripts/layer_rc.tcl
 

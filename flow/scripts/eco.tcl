@@ -17,6 +17,7 @@ source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
+source $::env(FLOW_SCRIPTS)/groups.tcl
 
 # ----------------------------------------------------------------------------
 # Extracted timing
@@ -42,11 +43,28 @@ set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
 puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
 
+# Pins over their slew limit at either corner. On the build of 024d5d0 the
+# extracted routed database had one SRAM write-data inverter at 342 ps at SS
+# and eight scan-enable pins at 326 ps at FF, against 320 ps, which the repairs
+# on estimated wires had not seen.
+proc slew_violators {} {
+  set text [sta::redirect_string_begin; report_check_types -max_slew -violators; sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set slew_pins [slew_violators]
+puts "eco: [llength $slew_pins] pins over their slew limit"
+
 # Hold must end above the specification's floor at FF, less the difference
 # seen between this timing and sign-off's, so a positive slack below the
 # target is repaired too.
 set hold_target $::env(ECO_HOLD_TARGET)
-if {$setup_slack >= 0 && $hold_slack >= $hold_target} {
+if {$setup_slack >= 0 && $hold_slack >= $hold_target && [llength $slew_pins] == 0} {
   puts "eco: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
@@ -129,7 +147,7 @@ report_worst_slack -max
 report_worst_slack -min
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
-if {$setup_slack >= 0 && $hold_slack >= $hold_target} {
+if {$setup_slack >= 0 && $hold_slack >= $hold_target && [llength $slew_pins] == 0} {
   puts "eco: met by threshold swaps, no wire changed"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
@@ -151,6 +169,70 @@ global_route -start_incremental
 
 source $::env(FLOW_SCRIPTS)/spare_guard.tcl
 spare_flops_release
+# Slew first. A driver whose own output is over its limit is sized up one
+# step in its family; where the driver has no larger size, or its loads are
+# over the limit at the end of a long wire, a buffer at the centre of those
+# loads takes them over. Each change touches only its own nets.
+set slew_buffers 0
+for {set round 0} {$round < 4 && [llength $slew_pins] > 0} {incr round} {
+  set by_net  {}
+  set sta_pin {}
+  foreach name $slew_pins {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      error "eco: slew pin $name not found"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    dict lappend by_net [$net getName] $iterm
+    dict set sta_pin $iterm $pin
+  }
+  dict for {net_name iterms} $by_net {
+    set net    [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set larger ""
+    if {[regexp {^(.*?x)([0-9]+)(f?)(_ASAP7_75t_\w+)$} $master -> stem size suffix flavour]} {
+      for {set next [expr {$size + 1}]} {$next <= 16 && $larger eq ""} {incr next} {
+        foreach candidate [list $stem$next$suffix$flavour ${stem}${next}f$flavour] {
+          if {$larger eq "" && [[ord::get_db] findMaster $candidate] ne "NULL"} {
+            set larger $candidate
+          }
+        }
+      }
+    }
+    set loads [lmap iterm $iterms {if {[$iterm isOutputSignal]} continue; set iterm}]
+    if {$larger ne "" && ([llength $loads] < [llength $iterms] || $round == 0)} {
+      puts "eco: size [$inst getName] $master -> $larger for slew"
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+    } elseif {[llength $loads] > 0} {
+      set x 0
+      set y 0
+      foreach iterm $loads {
+        lassign [centre [$iterm getInst]] cx cy
+        incr x $cx
+        incr y $cy
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set x [expr {double($x) / [llength $loads] / $dbu}]
+      set y [expr {double($y) / [llength $loads] / $dbu}]
+      incr slew_buffers
+      set pins [lmap iterm $loads {dict get $sta_pin $iterm}]
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -net [get_nets -of_objects [lindex $pins 0]] \
+        -load_pins $pins -location [list $x $y] -buffer_name eco_slew_buffer_$slew_buffers \
+        -net_name eco_slew_net_$slew_buffers
+      puts "eco: buffer eco_slew_buffer_$slew_buffers for [llength $loads] loads of $net_name at ([format %.2f $x], [format %.2f $y]) um"
+    } else {
+      puts "eco: no larger size of $master on $net_name"
+    }
+  }
+  sta::delays_invalid
+  set slew_pins [slew_violators]
+}
+if {[llength $slew_pins] > 0} {
+  error "eco: [llength $slew_pins] pins still over their slew limit: [lrange $slew_pins 0 9]"
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
