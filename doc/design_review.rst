@@ -537,3 +537,156 @@ and FF. Figures are therefore from before the route.
      - Wording corrected in section 3.7.
      - model assertion on every decoded codeword; ``make bench`` mode cases;
        planted fault ``disabled_writes_hard``
+
+5 Speed-grade findings
+======================
+
+The plan for the 1,200 MHz grade (sections 6.1, 7.3, 7.6 and 8, the mode
+constraints, the enable trees and the two sign-off configurations) was
+reviewed by working cases through it at 833.3 ps. Two builds were timed. The
+build of cc38e52 runs the flow at grade 1200 without the enable trees, and was
+timed after the route and the ECO stage with the flow's extracted parasitics
+(for release 1.5 that extraction equalled sign-off's line for line). The build
+of d020489 has the enable trees but not the 15 ps setup margin of 7b4e6f1. It
+was timed on its clock-tree and global-route databases with wires estimated
+from placement (M5 for clock nets). Timing used sign-off's Liberty files and
+the project's constraints with ``SABANG_GRADE`` 1200, in functional mode unless
+stated. Power and static drop come from sign-off's power and ir groups run on
+the routed build at both grades. No build of the planned flow has been routed,
+so the enable trees, the setup margin and the ECO stage together are not yet
+measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - Stage gate enables at 833.3 ps. The enable is high before the first edge
+       of each window. ``cw_done`` is registered in cycle T+1 and enters
+       ``s1_active`` directly, and ``s2_start_q`` and ``s3_start_q`` do the same
+       for S2 and S3, so the edge that ends the start cycle reaches the unit.
+       The worst ENA setup at SS, from the reset term and from the window term,
+       was as follows on the routed build without trees: S1 71.8 and 91.2 ps, S2
+       44.2 and 89.8 ps, S3 40.6 and 177.0 ps, the EVU copies 112.9 and 158.4
+       ps, and the SRAM access gates 195.3 and 103.0 ps. The symbol and bank
+       gates have no reset term and met by 168.2 and 244.7 ps. On the
+       global-route database with the trees (its clock-tree database gave the
+       same figures), the reset terms were 71.7, 86.6 and 192.9 ps, against 5.5,
+       14.5 and 34.4 ps on the global-route database without them. The S1 window
+       term fell from 39.4 to 32.1 ps. ENA hold at FF is at least 57.3 ps. Every
+       enable path also loses the leaf gate's clock lead over the registers
+       (about 65 ps) and the gate's setup time. That setup is 108 to 117 ps for
+       ICGx8DC (every S2 leaf, the bank gates and the S1 leaves of more than 16
+       registers) against 61 to 66 ps for ICGx5. Section 8.1 gives no budget for
+       enables.
+     - minor
+     - Section 8.1 should give the enable budget at grade 1200 (833.3 ps less 28
+       ps, the clock lead and up to 117 ps of gate setup, about 620 ps). Section
+       8.2 should say that the build without trees met every enable after the
+       route. If the route takes the S1 window term below zero, the largest
+       leaves should be split to 16 registers and ICGx5 instead.
+     - sign-off slack of the routed build with the trees (clock-gating checks on
+       ENA at SS and FF); ``core_reset``, ``workload``
+   * - G2
+     - The constraints hold 13 exceptions. Functional mode has the reset ports'
+       bound and hold cut, two crossing bounds, two crossing hold cuts and the
+       flow's setup cut from ``scan_en``. Shift mode has the same six without
+       the last, with its crossing bounds starting at registers. There is no
+       multicycle path. The only exception inside one clock is the setup cut
+       from ``scan_en``, which sign-off never reads. Functional sign-off holds
+       ``scan_en`` at 0 by case analysis, and shift mode times its edge over the
+       10 ns period at which it changes (section 6.5). Every bound is 833.3 ps,
+       equal to the locked 0.8333 ns. On the routed build at SS the worst slack
+       under them was 382.5 ps from ``clk_core`` to ``clk_reg``
+       (``core_reset_sync.rst`` into the register side's synchronizer), 428.8 ps
+       from ``clk_reg`` to ``clk_core`` and 768.4 ps from the reset ports, in
+       both modes.
+     - none
+     - None.
+     - sign-off groups exceptions, constrained, crossings and slack of
+       ``signoff/sabang_rsd_1200.toml``; ``reg_reset``, ``core_reset_access``
+   * - G3
+     - Port budgets at grade 1200. On the routed build at SS, ``in_*`` met by
+       272.7 ps, ``out_*`` by 223.1 ps, ``scan_in`` by 258.4 ps, ``scan_out`` by
+       252.4 ps and the register port by over 2,300 ps. Port hold at FF was at
+       least 13.6 ps. The ``in_*`` registers sit 9.2 to 20.8 ps and the
+       ``out_*`` registers 15.0 to 19.5 ps before the mean arrival of 252.9 ps.
+       This is within the specification's 30 ps and sign-off's 41.7 ps (5% of
+       the period). The global-route databases read 16.5 to 21.9 ps. The
+       ``out_*`` budget of 418 ps is derived as a share of the period. However,
+       the 470 ps it replaces is the wire to a buffer manager across the die,
+       which does not get shorter with the clock. The block would still meet 470
+       ps at grade 1200, by about 171 ps.
+     - minor
+     - The integration notes should give both figures for ``out_*`` at grade
+       1200: the locked 418 ps and the margin at 470 ps. The limits stay as
+       locked.
+     - sign-off port budgets and port skew at grade 1200; timing of ``out_*``
+       with a 470 ps output delay on the release database
+   * - G4
+     - Hold after setup moves. On the routed build, hold at FF was +5.0 ps in
+       both modes, with 660 endpoints below 15 ps, 14 below 10 ps and none below
+       5 ps. One threshold swap to SLVT on a cell of these paths cost 1.2 to
+       10.3 ps of hold (median 2.3 ps over 58 cells). An OA22x2 on the worst
+       hold path went from +5.0 to -3.6 ps. A BUFx2 upsized to BUFx3 went from
+       +7.4 to -3.9 ps. The ECO stage repairs hold first and setup afterwards,
+       and it does not time hold again on extracted wires. On this build, its
+       setup swap of ``_097952_`` (INVx1, regular to SLVT) gained 49.6 ps of
+       setup and cost 11.0 ps of hold on its paths. Nothing failed there,
+       because the hold-critical paths share no data cell with setup paths below
+       30 ps. Only clock buffers are shared.
+     - minor
+     - The ECO stage should repair setup first and hold last, or time hold again
+       after its setup repair and repair anything below 3 ps.
+     - ECO log (hold after the last repair, extracted); sign-off hold at FF
+   * - G5
+     - Stage spread at 833.3 ps. Section 8.3 treats release 1.5's 124.9 ps as
+       the figure of both grades, which leaves 0.1 ps of margin. The routed
+       build gives 147.3 ps, from ``recovery:4`` (61.7 ps) to ``stage2.evu1:2``
+       (209.0 ps). This fails the 125.0 ps limit and also the 140.6 ps limit of
+       grade 1066. The same build read 111.6 ps at global route. In the route,
+       ``recovery:4`` lost 28.5 ps and ``stage2.evu1:2`` gained 16.4 ps. Against
+       release 1.5, ``evu1:2`` gained 54.3 ps from a changed placement. Its
+       worst path now starts at ``value_s1`` instead of ``choice_s1``, with 51.2
+       ps less data delay. ``recovery:4`` is a read stage of 639.8 ps from the
+       macro clock (239.8 ps of it the read), against the 450 to 550 ps of
+       section 8.3, and the macro clock arrives 65 ps after the mean.
+     - serious
+     - Recovery stage 4 should be cut to the sizing of section 8.3, and its
+       macro clock brought back to its registers' mean (finding F1). Section 8.3
+       should set a target at global route that keeps the route's measured shift
+       as margin.
+     - own check ``stage_balance`` on the routed database at both grades (``make
+       signoff``); global-route figure in the run record
+   * - G6
+     - Static drop at the scaled macro power (11.04 mW). The routed build read
+       2.517% (15.9 mV) on VSS at grade 1200 and 2.257% at grade 1066. VDD read
+       1.961% and 1.757%. The worst point is the same as on release 1.5
+       (``codeword_buffers.g_buffer[0]``). The new layout therefore leaves the
+       2.51% miss where it was. VSS is fed at 56 points and VDD at 108.
+     - serious
+     - The grid revision of section 7.3 must bring VSS below 2.5% at 11.04 mW.
+     - ``signoff run signoff/sabang_rsd_1200.toml --only power,ir`` on the
+       routed database (drop per rail)
+   * - G7
+     - Power on the routed build. The base grade read 27.14 mW against the 28.9
+       mW goal, and the 1,200 MHz grade read 30.17 mW against 32.5 mW (943.9 and
+       940.7 nJ for the workload). Both equal release 1.5 within 0.02 mW. The
+       enable trees add 98 buffers, which were not routed or measured.
+     - none
+     - None.
+     - power group of both configurations on the routed build with the trees
+   * - G8
+     - Finding P8 records that the two S2 gate copies for the EVU memories stay
+       ICGx4. On the clock-tree database with the trees, both are ICGx8DC, the
+       size that leaf gate 0 got from the leaf sizing. Each drives one access
+       gate's clock pin, and each costs about 50 ps of ENA setup over an ICGx4.
+     - minor
+     - The copies should be sized for one load (ICGx3), and P8's record
+       corrected.
+     - post-tree log of ``clock_attach``; ENA slack of the copies in sign-off
