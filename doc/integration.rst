@@ -11,16 +11,40 @@ Sabang-RSD integration notes
 
 Sabang-RSD is a hardened ASAP7 block (``sabang_rsd``) of 189.000 x 151.200 um
 that decodes the RS(458,410) soft-decision stream of one read-channel group. It
-runs from two clocks, ``clk_core`` at 1,066.7 MHz and ``clk_reg`` at 200 MHz,
-and holds eight SRAM macros. Signals are routed on M1 to M7 and the supply
-mesh is on M8 and M9. The ports, registers and reset behaviour are specified
-in ``doc/interface.rst``, and the hand-off report (``doc/handoff.rst``) gives
-the sign-off status.
+runs from two clocks, ``clk_core`` at one of two speed grades and ``clk_reg``
+at 200 MHz, and holds eight SRAM macros. Signals are routed on M1 to M7 and
+the supply mesh is on M8 and M9. The ports, registers and reset behaviour are
+specified in ``doc/interface.rst``, and the hand-off report
+(``doc/handoff.rst``) gives the sign-off status.
+
+One layout serves two speed grades of ``clk_core``, each eight times the read
+channel's symbol clock. The chip runs the block at one of them and uses that
+grade's mode constraints, and the function, the latency and every cycle count
+are the same at both. The table gives what differs between the grades. The
+budgets are the locked limits of each grade's sign-off configuration, and the
+power and drop were measured by that grade's sign-off run on the workload at
+SS.
+
+======================  ========================  =============================
+Item                    Grade 1066                Grade 1200
+======================  ========================  =============================
+``clk_core``            1,066.7 MHz (937.5 ps)    1,200 MHz (833.3 ps)
+Symbol clock            133.33 Msymbol/s          150 Msymbol/s
+``in_*`` input delay    375 ps                    334 ps
+``out_*`` output delay  470 ps                    418 ps
+``reg_*`` each way      2,250 ps                  2,250 ps
+Mode constraints        ``sabang_rsd_func.sdc``,  ``sabang_rsd_1200_func.sdc``,
+                        ``sabang_rsd_shift.sdc``  ``sabang_rsd_1200_shift.sdc``
+Macro power assumed     9.8 mW                    11.04 mW
+Power at SS             27.15 mW                  30.18 mW
+Static drop, VDD        1.55% (9.75 mV)           1.73% (10.9 mV)
+Static drop, VSS        1.78% (11.2 mV)           1.99% (12.5 mV)
+======================  ========================  =============================
 
 Each figure in these notes is either a design value of the floorplan and
 constraints, or is named with the run and the script that measured it. The
-signed-off build is release 1.3, built in a clean clone and signed off by one
-``make signoff`` of 8d9b5ad (``runs/release13.rst``).
+current build is release 1.6, implemented against grade 1200 and judged at
+both grades by one ``make signoff`` of 4a914a3 (``runs/speed.rst``).
 
 2 Pins
 ======
@@ -57,39 +81,49 @@ south edge. ``checks/views_check.py`` holds every pin of the LEF to this plan.
 
 The specification's budgets are counted from the mean clock arrival at the
 block's registers, so the chip sees them relative to its clock at the block's
-pin plus that mean arrival (section 3). The table gives the budgets.
+pin plus that mean arrival (section 3). The table gives the budgets of each
+grade, which are the locked limits of its sign-off configuration.
 
-==========================  ========  ===========  ===========
-Ports                       Clock     Max (ps)     Min (ps)
-==========================  ========  ===========  ===========
-``in_*`` inputs             clk_core  375          0
-``out_*`` outputs           clk_core  470          0
-``reg_*`` inputs            clk_reg   2,250        0
-``reg_*`` outputs           clk_reg   2,250        0
-==========================  ========  ===========  ===========
+==========================  ========  ==========  ==========  ========
+Ports                       Clock     Grade 1066  Grade 1200  Min (ps)
+                                      max (ps)    max (ps)
+==========================  ========  ==========  ==========  ========
+``in_*`` inputs             clk_core  375         334         0
+``out_*`` outputs           clk_core  470         418         0
+``reg_*`` inputs            clk_reg   2,250       2,250       0
+``reg_*`` outputs           clk_reg   2,250       2,250       0
+==========================  ========  ==========  ==========  ========
 
 The budgets leave the specification's uncertainty of 28 ps for setup and 8 ps
-for hold to the block. ``checks/views_check.py`` gives, for each port group and
-corner, the least setup and hold margin left by the block against these
-budgets, once from each Liberty model and once from the layout with its 5%
-derates. The table gives the least margin of each group on the signed-off build's
-final database, from the models and from the layout with derates.
+for hold to the block at both grades. ``checks/views_check.py`` gives, for
+each grade, port group and corner, the least setup and hold margin left by the
+block against these budgets, once from each Liberty model and once from the
+layout with its 5% derates. The table gives the least margin of each group on
+the final database of release 1.6, from the models and from the layout with
+derates.
 
-======  ==================  =========  ==========  ==========  ================
-Corner  Group               Budget     Model (ps)  Layout      Least port
-                            (ps)                   (ps)
-======  ==================  =========  ==========  ==========  ================
-SS      ``in_*`` setup      375        380.5       360.3       ``in_data[13]``
-SS      ``in_*`` hold       375        79.7        61.5        ``in_valid``
-SS      ``out_*`` setup     470        243.4       220.6       ``out_data[2]``
-SS      ``reg_*`` in hold   2,250      41.1        35.8        ``reg_write``
-FF      ``in_*`` hold       375        31.1        20.4        ``in_data[42]``
-FF      ``out_*`` setup     470        334.2       321.0       ``out_data[2]``
-FF      ``reg_*`` in hold   2,250      15.8        12.7        ``reg_addr[2]``
-======  ==================  =========  ==========  ==========  ================
+=====  ======  ==================  ======  ==========  ========  ================
+Grade  Corner  Group               Budget  Model (ps)  Layout    Least port
+                                   (ps)                (ps)
+=====  ======  ==================  ======  ==========  ========  ================
+1200   SS      ``in_*`` setup      334     317.4       302.0     ``in_data[38]``
+1200   SS      ``in_*`` hold       334     83.0        68.1      ``in_valid``
+1200   SS      ``out_*`` setup     418     231.2       212.0     ``out_data[0]``
+1200   SS      ``reg_*`` in hold   2,250   36.0        30.7      ``reg_addr[4]``
+1200   FF      ``in_*`` hold       334     39.2        30.4      ``in_data[3]``
+1200   FF      ``out_*`` setup     418     309.7       299.0     ``out_data[14]``
+1200   FF      ``reg_*`` in hold   2,250   14.9        11.7      ``reg_addr[4]``
+1066   SS      ``in_*`` setup      375     380.6       365.2     ``in_data[38]``
+1066   SS      ``in_*`` hold       375     83.0        68.1      ``in_valid``
+1066   SS      ``out_*`` setup     470     283.4       264.2     ``out_data[0]``
+1066   SS      ``reg_*`` in hold   2,250   36.0        30.7      ``reg_addr[4]``
+1066   FF      ``in_*`` hold       375     39.2        30.4      ``in_data[3]``
+1066   FF      ``out_*`` setup     470     361.9       351.2     ``out_data[14]``
+1066   FF      ``reg_*`` in hold   2,250   14.9        11.7      ``reg_addr[4]``
+=====  ======  ==================  ======  ==========  ========  ================
 
-Every setup margin of the ``reg_*`` ports exceeds 2,400 ps. The
-output hold margin against the minimum budget is not checked, because the
+Every setup margin of the ``reg_*`` ports exceeds 2,385 ps at both grades.
+The output hold margin against the minimum budget is not checked, because the
 models give no minimum clock-to-output. ``reg_wdata[31:1]`` are not read (MODE
 holds one bit, and a counter write clears whatever the data), so they have no
 timing arc. The scan and reset ports are timed in the sign-off modes only
@@ -107,21 +141,23 @@ and late arrival under the 5% derates, which is the arrival that the port
 budgets count from. ``checks/clock_insertion.tcl`` measures it in one session
 a corner and prints, for ``clk_core`` and ``clk_reg``, the count, least, mean
 and largest arrival at the registers, and for ``clk_core`` also at the eight
-SRAM clock pins. The table gives its figures on the final database of release
-1.5. Release 1.4's means were 259.6 ps at SS and 156.6 ps at FF for the
-``clk_core`` registers, so the chip's balance point moves about 20 ps
-earlier.
+SRAM clock pins. The insertion delay does not depend on the core period
+(the two grades gave equal figures on release 1.5's database), so ``make
+views-check`` measures it at grade 1200, against which the layout is
+implemented. The table gives its figures on the final database of release
+1.6. Release 1.5's means were 239.8 ps at SS and 142.1 ps at FF for the
+``clk_core`` registers.
 
-======  ====================  =====  ========  =========  ========
-Corner  Sinks                 Count  Min (ps)  Mean (ps)  Max (ps)
-======  ====================  =====  ========  =========  ========
-SS      ``clk_core`` regs     12321  218.8     239.8      264.8
-SS      SRAM clock pins       8      259.8     275.2      293.2
-SS      ``clk_reg`` regs      49     51.8      53.1       54.3
-FF      ``clk_core`` regs     12321  129.8     142.1      156.5
-FF      SRAM clock pins       8      148.3     158.8      170.1
-FF      ``clk_reg`` regs      49     31.8      33.3       34.4
-======  ====================  =====  ========  =========  ========
+======  ====================  =======  ========  =========  ========
+Corner  Sinks                 Count    Min (ps)  Mean (ps)  Max (ps)
+======  ====================  =======  ========  =========  ========
+SS      ``clk_core`` regs     12321    193.6     227.4      256.3
+SS      SRAM clock pins       8        239.0     254.7      270.2
+SS      ``clk_reg`` regs      49       51.1      53.0       53.8
+FF      ``clk_core`` regs     12321    118.7     137.3      154.5
+FF      SRAM clock pins       8        139.0     149.7      161.1
+FF      ``clk_reg`` regs      49       31.7      33.0       33.8
+======  ====================  =======  ========  =========  ========
 
 The chip balances its clock to the mean arrival at the registers, because the
 port budgets of section 2.2 count from it. Every SRAM clock is gated at its
@@ -165,15 +201,16 @@ Full scan is stitched in the layout in eight chains. In shift mode
 The scan flip-flop of the kit has only an inverted output, so the chains are
 stitched from QN to the next scan input and each flip-flop holds the
 inversion of its predecessor. A chain of an even length passes data through
-uninverted. Chains 0 to 6 are balanced strips of core flip-flops, with 1,744
-flip-flops each, and chain 7 holds 49. The order of
-every flip-flop is in the flow's chain report (``scan_chains.rpt``).
+uninverted. Chains 0 to 6 are balanced strips of core flip-flops, spare
+flip-flops included, with 1,760 or 1,761 flip-flops each in release 1.6, and
+chain 7 holds the 49 flip-flops of the ``clk_reg`` domain. The order of every
+flip-flop is in the flow's chain report (``scan_chains.rpt``).
 
 Chains 0 to 6 hold the ``clk_core`` domain and chain 7 the ``clk_reg`` domain,
 so a shift needs both clocks. No chain ends on the first stage of a
 synchronizer. ``scan_en`` also drives the test enable of every stage clock
-gate. The shift simulation of the final netlist (``checks/scan_shift.sh``)
-passes on all eight chains of the signed-off build's final netlist.
+gate. The shift simulation (``checks/scan_shift.sh``) on release 1.6's final
+netlist passes on all eight chains, with no wrong bit at any scan output.
 
 6 Register port
 ===============
@@ -189,29 +226,36 @@ outcome of accesses that meet a reset are specified in ``doc/interface.rst``
 
 The block has one supply pair, ``VDD`` and ``VSS``, with pins on M9 only. Each
 net has vertical straps of 1.2 um at a pitch of 5.4 um over the whole core
-(``flow/scripts/pdn.tcl``), and the two nets alternate 2.7 um apart. M8 straps inside the block
-join them, so the chip connects only on M9.
+(``flow/scripts/pdn.tcl``), and the two nets alternate 2.7 um apart. M8
+straps inside the block join them, so the chip connects only on M9. In
+release 1.6 the M8 grid between the macros has two straps of each net every
+2.7 um (specification, section 7.3). The M9 straps, and so the supply pins of
+the abstract, are those of release 1.5.
 
 The block's static drop was analysed with the chip's bumps landing on M9, one
 VDD and one VSS bump every 50 um in each direction (VDD at (25 + 50i,
 25 + 50j) um, VSS offset by 25 um in both directions), each fed as a set of
 points on the straps under its 16 um pad (``signoff/power_sources.toml``). The
-SRAMs were counted at the specification's macro power on top of their own
-Liberty power. The table gives the result of the whole sign-off run of the
-signed-off build, at SS with the workload's power of 32.12 mW.
+SRAMs were counted at each grade's macro power (9.8 mW at grade 1066, 11.04 mW
+at grade 1200) on top of their own Liberty power. The table gives the result
+of each grade's whole sign-off run of release 1.6, at SS with the workload's
+power at that grade.
 
-=====  ================  ======  ======  ==============================
-Rail   Block drop        Limit   Left    Worst point
-=====  ================  ======  ======  ==============================
-VDD    1.78% (11.2 mV)   2.5%    0.72%   codeword buffer ``g_buffer[2]``
-VSS    2.28% (14.4 mV)   2.5%    0.22%   codeword buffer ``g_buffer[0]``
-=====  ================  ======  ======  ==============================
+=====  ========  ====  ================  =====  =====  ==============================
+Grade  Power     Rail  Block drop        Limit  Left   Worst point
+=====  ========  ====  ================  =====  =====  ==============================
+1200   30.18 mW  VDD   1.73% (10.9 mV)   2.5%   0.77%  codeword buffer ``g_buffer[2]``
+                 VSS   1.99% (12.5 mV)   2.5%   0.51%  codeword buffer ``g_buffer[0]``
+1066   27.15 mW  VDD   1.55% (9.75 mV)   2.5%   0.95%  codeword buffer ``g_buffer[2]``
+                 VSS   1.78% (11.2 mV)   2.5%   0.72%  codeword buffer ``g_buffer[0]``
+=====  ========  ====  ================  =====  =====  ==============================
 
 In a hierarchy the drops of the levels add, so the limit of 2.5% per rail is
 shared between the block and the chip. The chip's grid, from its supply to the
-bumps over the block, may therefore drop no more than 0.72% on VDD (4.5 mV)
-and 0.22% on VSS (1.4 mV) at 0.63 V, unless the chip's analysis is run flat. The
-block's figures hold only for bumps at the assumed pitch and positions.
+bumps over the block, may therefore drop no more than the room left in the
+table at the grade that the chip runs, at 0.63 V, unless the chip's analysis
+is run flat. The block's figures hold only for bumps at the assumed pitch and
+positions.
 
 8 Monitor keep-out
 ==================
@@ -232,25 +276,34 @@ that no obstruction or pin of the LEF on M1 to M4 enters the square.
 ``make views`` writes the hand-off views into ``build/views`` from the final
 database of the run. Each timing model is written in a session of its own,
 with that corner's libraries alone, from the final constraints without input
-driving cells. ``make release-views`` copies the abstract, both models and
-both mode constraints into ``handoff/``, where each file's first line names the
-script that wrote it. The table gives the views and their use.
+driving cells. One pair of models serves both grades. They are written from
+the constraints of grade 1200, and on release 1.5's final database models
+written at the two grades had 611 of their 612 tables equal in every value and
+the last one within 0.13 fs (``flow/scripts/views.tcl``). The mode
+constraints are written once for each grade. ``make release-views`` copies
+the abstract, both models and the four mode constraints into ``handoff/``,
+where each file's first line names the script that wrote it. The table gives
+the views and their use.
 
-==========================  ==============================================================
-View                        Use
-==========================  ==============================================================
-``sabang_rsd.gds``          layout, merged into the chip's GDS
-``sabang_rsd.lef``          abstract for the chip's placement and routing, with the
-                            keep-out open on M1 to M4
-``sabang_rsd_slow.lib``     timing model at SS (0.63 V, 100 C) for chip-level setup
-``sabang_rsd_fast.lib``     timing model at FF (0.77 V, 0 C) for chip-level hold
-``sabang_rsd.v``            netlist for gate-level simulation, LVS and flat timing
-``sabang_rsd.spef``         parasitics for flat timing, at both corners (the kit has
-                            one set of extraction rules)
-``sabang_rsd_func.sdc``     functional constraints as signed off, with each port
-                            budget's reference pin resolved
-``sabang_rsd_shift.sdc``    shift-mode constraints, written the same way
-==========================  ==============================================================
+==============================  ==============================================================
+View                            Use
+==============================  ==============================================================
+``sabang_rsd.gds``              layout, merged into the chip's GDS
+``sabang_rsd.lef``              abstract for the chip's placement and routing, with the
+                                keep-out open on M1 to M4
+``sabang_rsd_slow.lib``         timing model at SS (0.63 V, 100 C) for chip-level setup,
+                                both grades
+``sabang_rsd_fast.lib``         timing model at FF (0.77 V, 0 C) for chip-level hold,
+                                both grades
+``sabang_rsd.v``                netlist for gate-level simulation, LVS and flat timing
+``sabang_rsd.spef``             parasitics for flat timing, at both corners (the kit has
+                                one set of extraction rules)
+``sabang_rsd_func.sdc``         functional constraints of grade 1066 as signed off, with
+                                each port budget's reference pin resolved
+``sabang_rsd_shift.sdc``        shift-mode constraints of grade 1066, written the same way
+``sabang_rsd_1200_func.sdc``    functional constraints of grade 1200, written the same way
+``sabang_rsd_1200_shift.sdc``   shift-mode constraints of grade 1200, written the same way
+==============================  ==============================================================
 
 The timing models are nominal at their corner. ``write_timing_model`` leaves
 the derates out of setup and hold but counts them into clock-to-output once
@@ -263,8 +316,10 @@ on ``out_*``, 5 fF on ``reg_*``). At other loads the shift is an
 approximation, and the output transition tables are those of the driver.
 
 ``checks/views_check.py`` compares each model with a timing session of its
-own on the final database and its SPEF at the same corner, and holds the LEF to
-the pin plan, the keep-out and the supply layers.
+own on the final database and its SPEF at the same corner, once at each
+grade, holds each grade's mode constraints to its period and port budgets,
+and holds the LEF to the pin plan, the keep-out, the supply layers and
+release 1.5's abstract.
 
 10 What was not checked
 =======================
@@ -376,7 +431,9 @@ power budget for the block can fall by 5.0 mW. No pin, port budget or
 supply changes:
 
 - Ports, pins, outline and the port budgets are those of release 1.4. The
-  abstract is byte-equal to release 1.4's, and the mode constraints keep
+  abstract holds the same 187 pins, shapes and obstructions as release 1.4's
+  (the views check compares them pin for pin). It is not byte-equal to
+  release 1.4's, which lists the supply pins first. The mode constraints keep
   their port delays.
 - The timing models now carry pg_pin groups for VDD and VSS with a voltage
   map, and the die area as the cell area. A tool that read VDD and VSS as
@@ -387,3 +444,35 @@ supply changes:
 - The block's clock insertion delay changes with the new tree: the mean
   arrival at the ``clk_core`` registers is 239.8 ps at SS and 142.1 ps at FF,
   about 20 and 15 ps earlier than release 1.4's (section 3).
+
+15 Release 1.6
+==============
+
+Release 1.6 adds a 1,200 MHz grade to the 1,066.7 MHz grade on one layout,
+for a read channel at 150 Msymbol/s. The chip chooses the grade by the clock
+it gives ``clk_core`` and the mode constraints it reads (section 1). The
+function, the latency in cycles, the ports and the registers are those of
+release 1.5, and firmware needs no change. For the chip the following
+changes:
+
+- The mode constraints come in two pairs. ``sabang_rsd_func.sdc`` and
+  ``sabang_rsd_shift.sdc`` keep their names and hold grade 1066, with the
+  port budgets of release 1.5. ``sabang_rsd_1200_func.sdc`` and
+  ``sabang_rsd_1200_shift.sdc`` hold grade 1200, with 334 ps on ``in_*``,
+  418 ps on ``out_*`` and a crossing bound of 833.3 ps. The register port
+  keeps 2,250 ps each way at both grades.
+- One pair of timing models serves both grades (section 9). The models
+  and the clock tree are new, so chip timing must be run again with the
+  release 1.6 views at the chosen grade.
+- The abstract is compared pin for pin with release 1.5's: 187 of 187 pins
+  are equal, and the file is byte-equal to release 1.5's. The supply pins are
+  those of release 1.5, since the grid changes on M8 only (section 7).
+- The workload's power at SS is 27.15 mW at grade 1066 and 30.18 mW at grade
+  1200, against 27.14 mW for release 1.5. The static drop and the room left
+  to the chip's grid are given for each grade in section 7.
+- The netlist and the scan chains are new. The chains keep their ports and
+  count, so test patterns must be generated again on the release 1.6
+  netlist.
+- The clock insertion delay is given in section 3. The mean arrival at the
+  ``clk_core`` registers is 227.4 ps at SS and 137.3 ps at FF, against 239.8 ps
+  and 142.1 ps for release 1.5.

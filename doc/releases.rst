@@ -11,11 +11,13 @@ Sabang-RSD release notes
 
 Sabang-RSD is a re-encoded low-complexity Chase soft-decision decoder for
 RS(458,410) over GF(2^10), hardened as one flat ASAP7 block (``sabang_rsd``)
-with a 1,066.7 MHz core clock and eight SRAM macros. Each release is one
-commit of this repository with its build, its sign-off run and its release
-run. Releases 1.1 to 1.4 are signed off: the machine's ``signoff`` command
-gave SIGNOFF PASS on every configuration of the release, and every own check
-passed on the same database. Only SIGNOFF PASS is signed off.
+with eight SRAM macros. Up to release 1.5 it had one core clock of
+1,066.7 MHz. From release 1.6 one layout is judged at two speed grades of the
+core clock, 1,066.7 MHz and 1,200 MHz. Each release is one commit of this
+repository with its build, its sign-off runs and its release run. Releases
+1.1 to 1.5 are signed off: the machine's ``signoff`` command gave SIGNOFF PASS
+on every configuration of the release, and every own check passed on the
+same database. Only SIGNOFF PASS is signed off.
 
 The table lists the releases, newest first, with the run record that holds
 each one's build and sign-off.
@@ -29,11 +31,17 @@ each one's build and sign-off.
      - Content
      - Sign-off
      - Record
+   * - 1.6
+     - 4a914a3
+     - A 1,200 MHz speed grade, judged with the 1,066.7 MHz grade on one
+       layout
+     - SIGNOFF PASS at both grades; release run not finished at this commit
+     - ``runs/speed.rst``
    * - 1.5
-     - 
+     - 1559fc0
      - Power recovery on a new base with release 1.4's function
-     - in progress
-     - 
+     - SIGNOFF PASS, release run PASS
+     - ``runs/power.rst``
    * - 1.4
      - e4c60d2
      - Release 1.3 with ECO 2 made in metal alone
@@ -67,10 +75,270 @@ the CI run at 444c011 (``runs/place_ci.rst``): die 189.000 um wide and
 a review finding or a failing test. The changes made under that rule are
 given with the release that took them.
 
-2 Release 1.5
+2 Release 1.6
 =============
 
-Release 1.5 recovers power on a new base that has release 1.4's function.
+2.1 Content
+-----------
+
+Release 1.6 (4a914a3) adds a 1,200 MHz grade of the core clock to the
+1,066.7 MHz grade, and both grades are judged on one layout. The core clock
+is eight times the read channel's symbol clock at both grades (150 Msymbol/s
+at the new one), so the function, the decode latency and every cycle count
+are those of release 1.5. The RTL, the testbench and the cases are
+unchanged since 1559fc0. Each grade has its own sign-off configuration,
+``signoff/sabang_rsd.toml`` at 1,066.7 MHz and ``signoff/sabang_rsd_1200.toml``
+at 1,200 MHz, and both include ``signoff/sabang_rsd_common.toml`` for the
+views, macros, crossings and structure that they share. The mode constraints
+of both grades come from one source. ``constraints/grade.tcl`` gives each
+grade's core period and port budgets to ``constraints/func.sdc`` and
+``constraints/shift.sdc``, selected by ``SABANG_GRADE``, and the flow
+implements against grade 1200 (specification, sections 6.1 and 8.1).
+
+The table gives the locked limits and goals that differ between the grades.
+Uncertainty, the register port, the scan budgets as shares of the period and
+the static drop limit of 2.5% per rail are the same at both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Limit
+     - 1,066.7 MHz (``sabang_rsd.toml``)
+     - 1,200 MHz (``sabang_rsd_1200.toml``)
+   * - Core period
+     - 937.5 ps
+     - 833.3 ps
+   * - ``in_*`` input delay
+     - 375 ps
+     - 334 ps
+   * - ``out_*`` output delay
+     - 470 ps
+     - 418 ps
+   * - Crossing and reset bound
+     - 0.9375 ns
+     - 0.8333 ns
+   * - Macro power (256x64, 128x64, 64x28)
+     - 1.5, 1.5 and 0.4 mW
+     - 1.69, 1.69 and 0.45 mW
+   * - Power on the workload at SS
+     - at most 28.9 mW
+     - at most 32.5 mW (28.9 mW x 1,200 / 1,066.7)
+   * - Stage-slack spread
+     - at most 140.6 ps
+     - at most 125.0 ps
+
+Release 1.5's layout, timed at 1,200 MHz, missed setup at SS by 53.6 ps on
+63 endpoints, 52 of them stage clock-gate enables driven from the core reset,
+and its VSS drop at the grade's macro power was 2.51% with 30.16 mW on the
+workload (``runs/speed.rst``, section 2). A first build of the stock flow at
+grade 1200, without the measures below, gave setup +15.0 ps, hold +5.0 ps at
+FF and 30.17 mW at 1,200 MHz, and a VSS drop of 2.52%, which fails
+(``runs/speed.rst``, section 3.5). Release 1.6 takes these measures:
+
+- The enable nets of the split stage gates get buffer trees by location at
+  the clock-tree stage, and the core reset's branch into the enables' logic
+  starts at the reset register's own output (``flow/scripts/enable_tree.tcl``,
+  specification section 8.2).
+- Setup is repaired to a margin of 15 ps after the tree and at global route,
+  so that the route's loss on SRAM write-data pins falls inside the margin
+  (``runs/speed.rst``, section 3.3).
+- The hold margin stays at 15 ps, now derived from the route's measured hold
+  loss on release 1.5 (specification, section 8.2).
+- The M8 grid between the macros has two straps of each net every 2.7 um
+  (specification, section 7.3). The VSS drop at 1,200 MHz is 1.99%, against
+  2.51% on release 1.5's layout.
+- The ECO stage also repairs slew on the extracted routed database. Drivers of
+  pins over their limit at either corner are sized up, and loads at the end of
+  a long wire get a buffer at their centre. In the release build it sized up
+  one SRAM write-data inverter and buffered eight scan-enable pins
+  (``5_4_eco.log``).
+
+The views are one abstract, one pair of timing models (SS and FF) for both
+grades, and four mode constraints. ``sabang_rsd_func.sdc`` and
+``sabang_rsd_shift.sdc`` keep their names and hold grade 1066, and
+``sabang_rsd_1200_func.sdc`` and ``sabang_rsd_1200_shift.sdc`` hold grade
+1200. The models are written once, since models written at both grades on
+release 1.5's final database had 611 of their 612 tables equal in every value
+and the last one within 0.13 fs (``flow/scripts/views.tcl``). The views check
+compares the abstract pin for pin with release 1.5's
+(``handoff/release_1.5/sabang_rsd.lef``) and judges each grade's SDC periods
+and port budgets.
+
+2.2 Sign-off and rebuild
+------------------------
+
+The release was built in a clean clone of 024d5d0 with an empty build
+folder. ``make views`` ran the flow to GDS and wrote the views. At 08fec39,
+which adds the slew repair to the ECO stage, ``make views`` in the same clone
+ran the ECO, final and GDS stages again on the same route and wrote the views
+again, and 4a914a3 commits them. ``make signoff`` of 4a914a3 then judged the
+one layout with both configurations, first the 1,200 MHz one, which carries
+the planted faults and the release run. It gave SIGNOFF PASS on
+``signoff/sabang_rsd_1200.toml`` (30 checks, 9 of 9 planted faults caught)
+and SIGNOFF PASS on ``signoff/sabang_rsd.toml`` (29 checks). The own checks,
+with the stage balance at each grade, gave 9 of 9, and the views check passed
+at both grades. The release run of the 1,200 MHz configuration
+(the command of ``make signoff-release`` with six jobs) had not finished
+when this was written.
+Figures are in ``runs/signoff.csv``.
+
+The release commit holds every locked file, so it is rebuilt without the
+steps of section 9.2. In a clean clone checked out at 4a914a3, with an empty
+build folder, the commands are:
+
+.. code-block:: sh
+
+    make views
+    make signoff
+    make signoff-release
+
+``make signoff-release`` compares its figures with the record that
+``make signoff`` wrote, so it must follow a recorded run of the same build.
+
+2.3 Targets
+-----------
+
+The figures come from the recorded sign-off runs of 4a914a3 and the own
+checks and views check of the same ``make signoff``. The table gives the
+targets that are judged at each grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Target
+     - Required
+     - 1,200 MHz
+     - 1,066.7 MHz
+   * - Power at SS on the workload
+     - at most 32.5 mW and 28.9 mW
+     - 30.18 mW
+     - 27.15 mW
+   * - Limits
+     - every limit of the grade's limits file
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 29 checks
+   * - Static drop
+     - at most 2.5% per rail
+     - VDD 1.73%, VSS 1.99%
+     - VDD 1.55%, VSS 1.78%
+   * - Setup at SS, ``func``
+     - not negative
+     - +36.3 ps
+     - +140.5 ps
+   * - Setup at SS, ``shift``
+     - not negative
+     - +353.8 ps
+     - +458.0 ps
+   * - Hold at SS and FF
+     - not negative, and at least +2 ps at FF
+     - +27.1 ps at SS, +6.3 ps at FF
+     - +27.1 ps at SS, +6.3 ps at FF
+   * - Function
+     - the locked testbench passes, decode interval at most 3,600 cycles
+     - 16 of 16 items, 2,102 cycles. Gate-level 24 of 24
+     - 16 of 16 items, 2,102 cycles. Gate-level 24 of 24
+   * - Coverage, mutants
+     - 90%, and 85% and 70%
+     - 99.7% and 98.8%. 28 of 30 and 18 of 20
+     - 99.7% and 98.8%. 28 of 30 and 18 of 20
+   * - Stage-slack spread
+     - at most 125.0 ps and 140.6 ps
+     - 116.6 ps
+     - 116.6 ps
+   * - Mode constraints
+     - the grade's period and port budgets (views check)
+     - views check passes
+     - views check passes
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 checks)
+     - SIGNOFF PASS (29 checks)
+
+The next table gives the targets of the layout itself, which do not depend
+on the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 24 18
+
+   * - Target
+     - Required
+     - Measured
+     - Run
+   * - Own checks
+     - every one passes
+     - 9 of 9
+     - ``make own-checks``
+   * - SLVT share
+     - at most 28% of cells
+     - 14.27% (11,072 of 77,584 cells)
+     - own checks
+   * - Clones
+     - at most 24 loads each
+     - 57 registers with 191 clones, at most 23 loads on a copy
+     - own checks
+   * - Scan
+     - shift simulation passes on every chain
+     - 8 of 8 chains shift (1,760 or 1,761 flip-flops in chains 0 to 6, 49
+       in chain 7)
+     - own checks
+   * - Spare cells
+     - every cell within 20 um of a cluster, at most 2% of the cell area
+     - 17.68 um, 1.72% (1,550 cells in 62 clusters)
+     - own checks
+   * - Abstract
+     - equal pin for pin to release 1.5's
+     - 187 of 187 pins equal. The file is byte-equal to release 1.5's
+     - ``make views-check``
+   * - Cell count
+     - at most 96,000
+     - 72,304 after synthesis, 77,584 placed
+     - sign-off run
+   * - Release run
+     - SIGNOFF PASS with ``--release`` on ``sabang_rsd_1200.toml``
+     - not finished at this commit
+     - ``make signoff-release``
+
+2.4 Work closed in release 1.6
+------------------------------
+
+Release 1.6 closed the following:
+
+- the timing, drop and power of release 1.5's layout at 1,200 MHz, with the
+  tools that class its endpoints, report its worst paths and trace the hold
+  lost through the route (``speed/``, ``runs/speed.rst``)
+- the grade table in ``constraints/grade.tcl``, the configuration of each
+  grade with their shared settings, the 1,200 MHz grade's locked limits, and
+  the workload run at each grade's own core period
+- ``make signoff`` at both grades on one layout, with the stage-balance own
+  check at each grade, and the early sign-off of CI for both configurations
+- the enable trees at the clock-tree stage, the setup margin of 15 ps, and
+  the hold margin of 15 ps derived from the route's measured loss
+- the M8 grid between the macros
+- the ECO stage's slew repair
+- the clocks and timing budgets of both grades in the specification
+  (sections 6.1 and 8)
+- the views of both grades (four mode constraints, one pair of timing models),
+  the views check at each grade's budgets, and release 1.5's abstract as the
+  reference
+
+3 Release 1.5
+=============
+
+3.1 Content
+-----------
+
+Release 1.5 (1559fc0) recovers power on a new base that has release 1.4's
+function, at 27.14 mW on the workload against release 1.4's 32.13 mW. The
+tree builder builds trees for the clock ports only, so each of the 681 leaf
+clock gates drives its registers directly instead of through three BUFx12,
+and the tree has no dummy loads (``runs/power.rst``, specification section
+7.6). With correction disabled, stage 3 writes nothing into the codeword
+buffer, which a proof in the specification (section 3.7) shows changes no
+output.
+
 ECO 2 joins the main sources (RTL, model, cases, interface document and
 specification), and its configuration ``signoff/sabang_rsd_eco2.toml``, its
 patches in ``eco/``, its make targets and its CI group leave main.
@@ -80,46 +348,121 @@ testbench ``tb/sabang_rsd_tb.sv``, its pending list ``tb/pending`` and the
 workload's cases ``tests/cases/workload.hex`` are locked copies, which the
 lock check of every sign-off run compares.
 
-The build ran from an empty build folder in a clean clone (``make views`` at
-fddf8f7), and ``make signoff`` at 1559fc0, which changed no flow input, kept
-its stages and gave SIGNOFF PASS with 30 checks, the own checks 8 of 8 and
-the views check passing. The release run of the same commit (``make signoff-release``) gave SIGNOFF PASS with 31 checks, 10 of 10 planted faults caught and 16 of 16 figures matching the record. The power recovery, its analysis and
-measures are in ``runs/power.rst``. The table gives the targets of release
-1.5 against that run.
+3.2 Sign-off
+------------
+
+In a clean clone with an empty build folder, ``make views`` built the flow at
+fddf8f7, and ``make signoff`` at 1559fc0, which changed no flow input, kept
+those stages and gave SIGNOFF PASS with 30 checks, every own check passing
+(8 of 8) and the views check passing. The release run of the same commit
+(``make signoff-release``, about 46 minutes) then ended in SIGNOFF PASS with
+31 checks, 10 of 10 planted faults caught and 16 of 16 figures matching the
+record. The power recovery, its analysis and measures are in
+``runs/power.rst``.
+
+3.3 Targets
+-----------
+
+The figures come from the recorded sign-off run of 1559fc0 in a clean clone
+and the own checks of the same ``make signoff`` (``runs/signoff.csv`` at
+9eaef78).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 20 27 38 15
 
    * - Target
      - Required
-     - Release 1.5
+     - Measured
+     - Run
    * - Power at SS on the workload
      - at most 28.9 mW (release 1.4: 32.13 mW)
      - 27.14 mW
+     - sign-off run
    * - Limits
      - every limit of ``signoff/sabang_rsd.limits.toml``
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks. Static drop 2.25% (limit 2.5%)
+     - sign-off run
    * - Setup at SS
      - not negative
-     - +50.6 ps
+     - +50.6 ps (release 1.4: +43.4 ps)
+     - sign-off run
    * - Hold at SS and FF
-     - not negative, and at least +2 ps at FF
-     - +15.3 ps at SS, +6.6 ps at FF
+     - not negative, at least +2 ps at FF
+     - +15.3 ps at SS, +6.6 ps at FF (release 1.4: +0.1 ps)
+     - sign-off run
+   * - Function
+     - the locked testbench passes, decode interval at most 3,600 cycles
+     - 16 of 16 items, 2,102 cycles. Gate-level 24 of 24
+     - sign-off run
    * - Own checks
      - every one passes
-     - 8 of 8
-   * - Function
-     - the locked testbench passes
-     - 16 of 16 items, decode interval 2,102 cycles
+     - 8 of 8 (stage spread 124.9 ps, SLVT 14.25%, clones at most 23 loads)
+     - ``make own-checks``
    * - Abstract
      - equal pin for pin to release 1.4's
-     - byte-equal, 187 of 187 pins
+     - 187 of 187 pins equal. Not byte-equal, since release 1.4's abstract
+       lists the supply pins first. The file is byte-equal to release 1.3's
+     - ``make views-check``
+   * - Sign-off
+     - SIGNOFF PASS, then the release run
+     - SIGNOFF PASS (30 checks). Release run SIGNOFF PASS (31 checks, faults
+       10 of 10, record 16 of 16)
+     - sign-off and release runs
 
-3 Release 1.4
+3.4 Work closed in release 1.5
+------------------------------
+
+Release 1.5 closed the following:
+
+- ECO 2 in the RTL, model, cases, interface document and specification, with
+  its configuration, patches, make targets and CI group out of main
+- the proof that with correction disabled stage 3 need write nothing into the
+  codeword buffer (specification, section 3.7), asserted by the model on
+  every decoded codeword
+- the power analysis tools (``power/``) and the power goal of 28.9 mW
+- the clock tree built for the clock ports alone, with no dummy loads, leaf
+  gates sized ICGx3, ICGx5 or ICGx8DC by register count, and a hold margin of
+  15 ps after the tree
+- the power-plan review (ten findings, none serious) and review finding P7
+  on sign-off's clock-pin slew bar of 60 ps at TT, with their fixes and cover
+  (design review)
+- timing models with pg_pin supplies, the corner's voltage map and the die
+  area, and the views check comparing the abstract pin for pin with release
+  1.4's
+- the spare-cell check tracing ``scan_en`` through up to 64 repeaters
+- the short README, with the history of releases moved into these notes
+
+3.5 Open items at release 1.5
+-----------------------------
+
+These items were open when release 1.5 was signed off.
+
+- ``tb/pending`` was empty.
+- Four mutants survive the locked bench (``s1_active`` stuck at 1 in the S1
+  gate enable, ``rb_addr[4]`` stuck at 0, ``~first_q`` stuck at 1 in
+  ``live``, ``s2_start`` stuck at 1 in stage 2), within the mutant bars
+  (93.3% and 90.0%). The bench is locked, so no case was added.
+- A second mutant draw (``--seed 2``) catches 25 of 30, below the 85% bar
+  (``runs/bench_reset.rst``).
+- The proof of specification section 3.7 rests on the truncation claim of
+  section 3.3, which was checked on samples only.
+- Minor review findings left as they are: the leaf-gate split counts the two
+  EVU access gates' clock pins, and their stage-gate copies are oversized
+  (design review, P8).
+- The detailed route took 15.1 ps of hold against the 9 ps that the
+  specification allowed, and the ECO stage restored it by three threshold
+  swaps (+6.6 ps at FF). The repair's buffer tree on ``scan_en`` is 21
+  repeaters deep, which the spare-cell check's trace first missed.
+- Gates on each unit's branch of the tree above the leaf gates (about 1.4 mW)
+  and threshold recovery were not tried (``runs/power.rst``).
+- Figures that rest on the SRAM models are estimates, since the kit gives
+  those macros typical timing only.
+
+4 Release 1.4
 =============
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 1.4 (e4c60d2) is release 1.3 with ECO 2 made in metal alone. With
@@ -143,7 +486,7 @@ used spares highlighted.
    Region of ECO 2 on the release 1.4 database: rerouted nets and used spare
    cells highlighted, wires of other nets hidden
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 In a clean clone, ``make views`` at 7c8daed built release 1.3 from an empty
@@ -161,12 +504,12 @@ record. Figures are in ``runs/signoff.csv``, and ``signoff/pending`` was
 empty. CI with the ECO 2 group took 895 s on a loaded machine
 (``runs/ci_time.rst``).
 
-3.3 Targets
+4.3 Targets
 -----------
 
 The figures come from the recorded sign-off runs of e4c60d2 and the own
 checks of the same ``make signoff`` (``runs/eco2.rst``). Every other target
-of release 1.3 (section 4.3) holds on the ECO database with the same or
+of release 1.3 (section 5.3) holds on the ECO database with the same or
 nearly the same figure.
 
 .. list-table::
@@ -239,7 +582,7 @@ nearly the same figure.
      - 32 checks passed, record 16 of 16
      - ECO 2 release run
 
-3.4 Work closed in release 1.4
+4.4 Work closed in release 1.4
 ------------------------------
 
 ECO 2 was closed with the following:
@@ -258,7 +601,7 @@ ECO 2 was closed with the following:
 - the ECO 2 configuration with its frozen layers, goals and two planted
   faults, and CI running the patched copy's lock, design and bench
 
-3.5 Open items at release 1.4
+4.5 Open items at release 1.4
 -----------------------------
 
 These items were open when release 1.4 was signed off. Those of ECO 2 come
@@ -329,10 +672,10 @@ first.
 - Figures that rest on the SRAM models are estimates, since the kit gives
   those macros typical timing only.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Content
+5.1 Content
 -----------
 
 Release 1.3 (8d9b5ad) is the base of release 1.4. The read restart of ECO 1
@@ -348,7 +691,7 @@ with the 62 spare-cell clusters highlighted.
    Cells of the release 1.3 final database with the spare-cell clusters
    highlighted
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The database was built from an empty build folder in a clean clone
@@ -360,7 +703,7 @@ clean clone ended in SIGNOFF PASS with 31 checks, 9 of 9 planted faults
 caught (the new ``restart_drops_event``, its proof and ``spare_moved`` among
 them) and the record 16 of 16.
 
-4.3 Targets
+5.3 Targets
 -----------
 
 The figures come from the recorded sign-off run of 8d9b5ad and the own checks
@@ -483,7 +826,7 @@ placement 356 s, clock tree 581 s, global route 361 s, detailed route 3,093 s
 route took 48 min in the router against 1 h 41 min (``runs/release13.rst``,
 section 6).
 
-4.4 Work closed in release 1.3
+5.4 Work closed in release 1.3
 ------------------------------
 
 Release 1.3 closed the following:
@@ -507,10 +850,10 @@ On the release 1.3 final database the SRAM clocks average 276.9 ps against
 259.6 ps for the registers at SS, and 161.3 against 156.6 ps at FF
 (``checks/clock_insertion.tcl``).
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Content and sign-off
+6.1 Content and sign-off
 ------------------------
 
 Release 1.2 (65370a6) is release 1.1 with ECO 1 made on its routed database
@@ -527,7 +870,7 @@ configurations, and the release run of ``signoff/sabang_rsd_eco1.toml``
 ended in SIGNOFF PASS with 32 checks, 4 of 4 faults caught and the record 16
 of 16.
 
-5.2 Targets
+6.2 Targets
 -----------
 
 The table gives the main figures of the ECO database as recorded at the
@@ -581,7 +924,7 @@ stage's log (``runs/eco1.rst``, section 5).
      - views check passes. 187 of 187 pins equal, supply pins listed first
      - views check, ``checks/lef_compare.py``
 
-5.3 Work closed in release 1.2
+6.3 Work closed in release 1.2
 ------------------------------
 
 Release 1.2 closed the following:
@@ -604,10 +947,10 @@ Release 1.2 closed the following:
   ``signoff/sabang_rsd_eco1.toml`` (SIGNOFF PASS, 32 checks, 4 of 4 faults
   caught, record 16 of 16)
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Content and sign-off
+7.1 Content and sign-off
 ------------------------
 
 Release 1.1 (73a3170) is the first signed-off build (``runs/stage_clone.rst``).
@@ -621,7 +964,7 @@ entries and picks the operand at the multiplier (4801190,
 ``runs/closure_trial.rst``). Neither changes a unit's cycle behaviour or
 latency.
 
-6.2 Targets
+7.2 Targets
 -----------
 
 The table gives the main figures of release 1.1 as recorded at the release,
@@ -677,7 +1020,7 @@ from the recorded sign-off run and ``make own-checks`` of its build.
      - 72,178 after synthesis, 76,006 placed
      - sign-off run
 
-6.3 Work closed in release 1.1
+7.3 Work closed in release 1.1
 ------------------------------
 
 The work that releases 1.0 and 1.1 closed is the base of every later
@@ -708,7 +1051,7 @@ release:
   and the hand-off views (``handoff/``), with their checks, the hand-off
   report and the integration notes
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 (b2a4eb2) was the first release build, made from an empty build
@@ -754,22 +1097,25 @@ release.
      - 180 clones, at most 23 loads
      - ``make own-checks``
 
-8 Rebuilding a release
+9 Rebuilding a release
 ======================
 
-8.1 The locked files
+9.1 The locked files
 --------------------
 
-Sign-off's lock check compares five files with the copies locked for the
-project: the three limits files, the testbench ``tb/sabang_rsd_tb.sv`` and
-the workload's cases ``tests/cases/workload.hex``. The locked pending list
+Sign-off's lock check compares six files with the copies locked for the
+project: the four limits files, the testbench ``tb/sabang_rsd_tb.sv`` and
+the workload's cases ``tests/cases/workload.hex``. The fourth limits file,
+``sabang_rsd_1200.limits.toml``, was locked for release 1.6, and until then
+the check compared five. The locked pending list
 lets the project's own list narrow it to any item, given with its figure and
 cause. A release commit checked out as it was fails the lock check for two
 reasons:
 
 - the limits files locked after the commit are missing from it
   (``sabang_rsd_eco1.limits.toml`` at 73a3170, ``sabang_rsd_eco2.limits.toml``
-  at 73a3170, 65370a6 and 8d9b5ad)
+  at 73a3170, 65370a6 and 8d9b5ad, ``sabang_rsd_1200.limits.toml`` at every
+  release commit up to 1559fc0)
 - the locked testbench is release 1.4's, which is the release 1.3 testbench
   with ECO 2's bench patch applied, and no release commit holds it as a file
 
@@ -796,7 +1142,13 @@ with SIGNOFF OPEN at best, and are not signed off again by this route. Their
 sign-off stays the recorded run of their own commit. Only the ECO 2
 configuration of release 1.4 can reach SIGNOFF PASS again.
 
-8.2 Steps
+Release 1.5's commit (1559fc0) holds the locked testbench, cases and the
+three older limits files unchanged, so only ``sabang_rsd_1200.limits.toml``
+is missing from it. This was found by comparing the files with git, and the
+lock check was not run at that commit. Release 1.6 is rebuilt as its own
+commit stands (section 2.2).
+
+9.2 Steps
 ---------
 
 Each release is rebuilt in a clean clone, checked out at its commit. The
@@ -807,13 +1159,16 @@ Every other case file is the same at every release commit.
 
 .. code-block:: sh
 
-    git checkout main -- signoff/sabang_rsd_eco1.limits.toml signoff/sabang_rsd_eco2.limits.toml
+    git checkout main -- signoff/sabang_rsd_eco1.limits.toml signoff/sabang_rsd_eco2.limits.toml \
+        signoff/sabang_rsd_1200.limits.toml
     git checkout e4c60d2 -- tb/sabang_rsd_tb.sv tests/cases/mode.hex
     git show e4c60d2:eco/eco2_bench.patch | patch -p1
     signoff lock
 
-The last command must print ``LOCK PASS``. The rows of section 8.3 are then
-added to the commit's own ``signoff/pending``. Sign-off accepts one pending
+The last command must print ``LOCK PASS``. The trial of section 9.4 was
+made while five files were locked, without ``sabang_rsd_1200.limits.toml``.
+The rows of section 9.3 are then added to the commit's own
+``signoff/pending``. Sign-off accepts one pending
 list only: with both ``signoff/pending`` and ``tb/pending`` present every run
 stops with SIGNOFF ERROR, so ``tb/pending`` is not taken from main.
 
@@ -855,12 +1210,12 @@ under ``build/eco2/src`` is then byte-equal to the one that the release build
 made. Its design file reads the cases from ``tests/cases``, which hold the
 same files, instead of from the copy's folder.
 
-8.3 Pending rows
+9.3 Pending rows
 ----------------
 
 Each row names its configuration, so rows of one configuration leave the
 other alone. The table gives the rows with the figures of the bench runs of
-section 8.4.
+section 9.4.
 
 .. list-table::
    :header-rows: 1
@@ -914,13 +1269,13 @@ section 8.4.
      - ``sabang_rsd:coverage:run``, ``sabang_rsd:mutants:run``
      - not measured, since five bench runs fail on the release 1.1 RTL
 
-8.4 Trial of the steps
+9.4 Trial of the steps
 ----------------------
 
 The steps were tried in a fresh clone of each release commit with an empty
-build folder. After the steps of section 8.2 the lock check passed at every
+build folder. After the steps of section 9.2 the lock check passed at every
 commit, and the patched copies of 65370a6 and e4c60d2 were made with the
-patch lists of the table in that section. With the rows of section 8.3 in
+patch lists of the table in that section. With the rows of section 9.3 in
 ``signoff/pending``, each configuration then ran with
 ``signoff run CONFIG --only lock,design,bench,coverage,mutants`` on two jobs.
 The table gives the results. Every run ended in SIGNOFF PARTIAL, as every
@@ -976,7 +1331,7 @@ The ``mode`` run fails the same way on the RTL of every earlier release:
     fail run/test=mode: BENCH FAIL mode: codeword 1 beat 0 at edge 29370: out_data bf908
     fail 0 count 0, expected bf908 fail 0 count 20 (correction off) (10 errors)
 
-The flow, the whole sign-off runs and the own checks of section 8.2 were not
+The flow, the whole sign-off runs and the own checks of section 9.2 were not
 run, so the gate-level rows and the expected verdicts rest on the bench
 results above. The faults check was not run either. Where the ``workload``
 run fails (configuration ``sabang_rsd.toml`` of releases 1.1 and 1.2) the

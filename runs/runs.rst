@@ -92,4 +92,8 @@ VSS drop 2.52% (fails)          ir
 run H: G with enable trees,     global route    +3.7     0.0      +15.0 (flow,    0           \-      \-          ``speed.rst``
 d020489 (G: +2.4 at global      (repaired)      (est.)            estimated)
 route)
+release 1.6, 024d5d0 build,     GDS, make       +36.3    0.0      +6.3 (FF,       0           0       11,225      ``speed.rst``
+ECO 08fec39, sign-off 4a914a3,  signoff, both   (1,200            sign-off)
+clean clone, 30.18 mW at 1,200  grades          MHz)
+MHz, spread 116.6 ps
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================

@@ -393,3 +393,205 @@ Run G, the stock flow at grade 1200 without the measures above, gave at
 and a VSS drop of 2.52%, which fails. Every timing, clock, electrical and
 constraint check passed.
 
+4 Release build
+===============
+
+4.1 Flow
+--------
+
+The release build ran in a clean clone with an empty build folder. ``make
+views`` at 024d5d0 built the flow to GDS with the enable trees, the 15 ps setup
+margin and the twin M8 straps. The table gives each stage's repair as the
+flow's log reports it (estimated wires before the route, extracted after).
+
+==========================  ==============  =============  ==============
+Stage                       Setup, before   Setup, after   Hold buffers
+==========================  ==============  =============  ==============
+Clock tree (margin 15 ps)   -21.7 ps        +16.7 ps       5,668
+Global route                -17.0 ps        +18.4 ps       219
+ECO stage, extracted        +26.6 ps        +36.3 ps       0
+==========================  ==============  =============  ==============
+
+The stage spread of that database was 116.1 ps against 125.0 ps
+(``checks/stage_balance.tcl`` with ``SABANG_GRADE=1200``), and the ECO stage
+found setup +26.6 ps and hold +6.4 ps on the extracted routed database, with
+nothing to repair. Its first ``make signoff`` (at 0711043) failed the
+electrical check of the 1,200 MHz configuration: ``_097937_/Y``, an INVx1
+driving a codeword-buffer write-data pin, at 342 ps at SS, and eight
+scan-enable pins of interpolator 2 at 326 ps at FF, against the 320 ps limit;
+its other checks that had finished passed, and the run was stopped. The
+flow's repairs judge slew on estimated wires, and the ECO stage judged only
+setup and hold. The ECO stage now also repairs slew on the extracted
+database at both corners (08fec39): it sized ``_097937_`` to INVx2, and put a
+BUFx8 at the centre of the eight scan-enable loads, whose driver was already a
+BUFx16f at the end of a long wire. The router then took 1,661 s for the four
+rerouted nets, since each detailed route passes over the whole die.
+
+4.2 Sign-off
+------------
+
+``make signoff`` at 4a914a3 in the same clone, which changed no flow input
+and kept every stage, judged the layout with both configurations, then ran
+the own checks and the views check. The 1,200 MHz configuration gave SIGNOFF
+PASS with 30 checks (frozen, antenna, levels and record not applicable). The
+table gives its slack by endpoint class in functional mode
+(``speed/endpoint_classes.py`` on its output folder), against release 1.5's
+layout at the same grade (section 2.1).
+
+===============================  ==================  ==================
+Class (func, setup at SS)        Release 1.5, WNS    Release 1.6, WNS
+===============================  ==================  ==================
+SRAM enables and pins            +1.6 ps             +36.3 ps
+Stage clock-gate enables         -53.6 ps (52 ends)  +78.2 ps
+Discrepancy broadcast            -9.8 ps (9 ends)    +55.2 ps
+GF arrays                        +58.6 ps            +60.5 ps
+Recovery stages                  -16.1 ps (2 ends)   +65.4 ps
+Input stage                      +5.5 ps             +94.8 ps
+Re-encoder                       +10.6 ps            +68.0 ps
+Ports                            +195.6 ps           +231.9 ps
+Crossings                        +464.5 ps           +353.8 ps
+Multicycle                       none                none
+===============================  ==================  ==================
+
+No endpoint fails in either mode at either corner. The worst setup path at SS
+runs from ``reencoder.rb_buf[0]`` to the write data of codeword buffer 0
+(+36.3 ps), and the worst hold path at FF from ``recovery.cb_wdata[59]`` to
+the write data of codeword buffer 3 (+6.3 ps), an SRAM pin as the hold
+analysis of section 8.2 of the specification expects.
+
+4.3 Worst paths at 1,200 MHz
+----------------------------
+
+The blocks below are sign-off's own report lines (timing/MODE/CORNER/setup.rpt
+and hold.rpt of the 1,200 MHz run), the path with the least slack of each
+file: setup in functional and shift mode at SS, and hold in functional mode at
+FF.
+
+Setup, func, SS (slack +36.3 ps)::
+
+   Startpoint: reencoder.rb_buf[0]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: codeword_buffers.g_buffer[0].sram.macro
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: clk_core
+   Path Type: max
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk_core (rise edge)
+                                 0.0000    0.0000   clock source latency
+        2    9.9600    0.0499    0.0262    0.0262 ^ clk_core (in)
+        2   10.1869    0.0218    0.0407    0.0669 ^ clkbuf_0_clk_core/Y (BUFx12_ASAP7_75t_L)
+        4   10.7640    0.0271    0.0366    0.1035 ^ clkbuf_1_0_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+        2    7.7153    0.0217    0.0378    0.1413 ^ clkbuf_3_3_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+        8   19.9582    0.0315    0.0395    0.1809 ^ clkbuf_4_6__f_clk_core/Y (BUFx12_ASAP7_75t_L)
+        4   21.4927    0.0331    0.0431    0.2239 ^ clkbuf_leaf_30_clk_core/Y (BUFx12_ASAP7_75t_L)
+       12   19.3222    0.0689    0.0646    0.2885 ^ s1_gate.gate_leaf40/GCLK (ICGx5_ASAP7_75t_R)
+                       0.0705    0.0061    0.2947 ^ reencoder.rb_buf[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+        6    8.6835    0.1174    0.1180    0.4127 ^ reencoder.rb_buf[0]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+        2    1.2613    0.0368    0.0377    0.4504 v _080449_/Y (NAND2x1_ASAP7_75t_R)
+        3   22.6677    0.0967    0.1170    0.5674 v _097009_/Y (OR3x4_ASAP7_75t_R)
+        3    8.6527    0.0486    0.0647    0.6321 v place7000/Y (BUFx2_ASAP7_75t_L)
+       30   64.3398    0.1327    0.0703    0.7024 v place6999/Y (BUFx5_ASAP7_75t_L)
+        1    6.2664    0.0513    0.1368    0.8393 v _097951_/Y (OA222x2_ASAP7_75t_R)
+        1   16.0073    0.2513    0.1256    0.9649 ^ _097952_/Y (INVx1_ASAP7_75t_R)
+                       0.1907    0.0160    0.9808 ^ codeword_buffers.g_buffer[0].sram.macro/wd_in[40] (fakeram_256x64)
+                                           0.9808   data arrival time
+
+                                 0.8333    0.8333   clock clk_core (rise edge)
+                                 0.0000    0.8333   clock source latency
+        2    9.3749    0.0474    0.0224    0.8557 ^ clk_core (in)
+        2    9.7885    0.0211    0.0360    0.8917 ^ clkbuf_0_clk_core/Y (BUFx12_ASAP7_75t_L)
+        4    9.9673    0.0258    0.0324    0.9241 ^ clkbuf_1_0_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+        2    8.2297    0.0226    0.0340    0.9581 ^ clkbuf_3_2_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+       13   30.9679    0.0438    0.0401    0.9983 ^ clkbuf_4_5__f_clk_core/Y (BUFx12_ASAP7_75t_L)
+        1   25.4356    0.1038    0.0800    1.0783 ^ codeword_buffers.g_buffer[0].sram.clock_gate.gate/GCLK (ICGx4_ASAP7_75t_R)
+                       0.0783    0.0042    1.0824 ^ codeword_buffers.g_buffer[0].sram.macro/clk (fakeram_256x64)
+                                -0.0280    1.0544   clock uncertainty
+                                 0.0127    1.0671   clock reconvergence pessimism
+                                -0.0500    1.0171   library setup time
+                                           1.0171   data required time
+   -------------------------------------------------------------------------------------
+                                           1.0171   data required time
+                                          -0.9808   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0363   slack (MET)
+
+Setup, shift, SS (slack +353.8 ps)::
+
+   Startpoint: core_reset_sync.rst$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: registers.core_reset_sync.meta_q$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk_reg)
+   Path Group: path delay
+   Path Type: max
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                       0.0141    0.0000    0.0000 ^ core_reset_sync.rst$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    3.4425    0.0499    0.0769    0.0769 v core_reset_sync.rst$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        3   10.3487    0.0258    0.0364    0.1133 v wire9062/Y (BUFx6f_ASAP7_75t_L)
+        4    8.6059    0.0211    0.0322    0.1455 v load_slew9061/Y (BUFx6f_ASAP7_75t_L)
+       18   29.3942    0.0660    0.0485    0.1940 v place8577/Y (BUFx5_ASAP7_75t_L)
+        9   30.5372    0.1024    0.0683    0.2623 ^ _070005_/Y (INVx4_ASAP7_75t_SL)
+       16   26.9949    0.0782    0.0789    0.3413 ^ place7665/Y (BUFx5_ASAP7_75t_L)
+       15   21.7615    0.1378    0.0924    0.4337 ^ place7663/Y (BUFx2_ASAP7_75t_L)
+                       0.1381    0.0043    0.4380 ^ registers.core_reset_sync.meta_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           0.4380   data arrival time
+
+                                 0.8333    0.8333   max_delay
+                                -0.0415    0.7918   library setup time
+                                           0.7918   data required time
+   -------------------------------------------------------------------------------------
+                                           0.7918   data required time
+                                          -0.4380   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.3538   slack (MET)
+
+Hold, func, FF (slack +6.3 ps)::
+
+   Startpoint: recovery.cb_wdata[59]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: codeword_buffers.g_buffer[3].sram.macro
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: clk_core
+   Path Type: min
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk_core (rise edge)
+                                 0.0000    0.0000   clock source latency
+        2    9.8497    0.0221    0.0129    0.0129 ^ clk_core (in)
+        2   10.1036    0.0118    0.0196    0.0325 ^ clkbuf_0_clk_core/Y (BUFx12_ASAP7_75t_L)
+        4   11.8277    0.0147    0.0188    0.0513 ^ clkbuf_1_1_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+        2    8.5603    0.0123    0.0218    0.0731 ^ clkbuf_3_6_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+       11   24.7846    0.0195    0.0210    0.0941 ^ clkbuf_4_13__f_clk_core/Y (BUFx12_ASAP7_75t_L)
+        4   11.4673    0.0119    0.0218    0.1159 ^ clkbuf_leaf_61_clk_core/Y (BUFx12_ASAP7_75t_L)
+       12    7.4232    0.0142    0.0213    0.1371 ^ s3_gate.gate_leaf90/GCLK (ICGx5_ASAP7_75t_R)
+                       0.0142    0.0005    0.1376 ^ recovery.cb_wdata[59]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    1.2856    0.0143    0.0311    0.1687 ^ recovery.cb_wdata[59]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.5511    0.0052    0.0135    0.1822 ^ hold9787/Y (BUFx2_ASAP7_75t_R)
+        5   21.7399    0.0666    0.0270    0.2092 ^ place8391/Y (BUFx2_ASAP7_75t_L)
+        1    9.4991    0.0422    0.0330    0.2422 v _097522_/Y (OAI22x1_ASAP7_75t_R)
+                       0.0330    0.0045    0.2467 v codeword_buffers.g_buffer[3].sram.macro/wd_in[59] (fakeram_256x64)
+                                           0.2467   data arrival time
+
+                                 0.0000    0.0000   clock clk_core (rise edge)
+                                 0.0000    0.0000   clock source latency
+        2   10.4200    0.0232    0.0152    0.0152 ^ clk_core (in)
+        1    1.4396    0.0073    0.0199    0.0351 ^ clkbuf_regs_0_/Y (BUFx12_ASAP7_75t_L)
+        2   10.5523    0.0114    0.0166    0.0516 ^ clkbuf_0_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+        2    7.3382    0.0108    0.0204    0.0720 ^ clkbuf_1_0_0_clk_core_regs/Y (BUFx8_ASAP7_75t_L)
+        2   11.9974    0.0149    0.0194    0.0914 ^ clkbuf_2_1_0_clk_core_regs/Y (BUFx8_ASAP7_75t_L)
+       10   37.7583    0.0254    0.0257    0.1171 ^ clkbuf_3_2__f_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+        1   25.3562    0.0454    0.0619    0.1790 ^ codeword_buffers.g_buffer[3].sram.clock_gate.gate/GCLK (ICGx4_ASAP7_75t_R)
+                       0.0346    0.0033    0.1823 ^ codeword_buffers.g_buffer[3].sram.macro/clk (fakeram_256x64)
+                                 0.0080    0.1903   clock uncertainty
+                                 0.0000    0.1903   clock reconvergence pessimism
+                                 0.0500    0.2403   library hold time
+                                           0.2403   data required time
+   -------------------------------------------------------------------------------------
+                                           0.2403   data required time
+                                          -0.2467   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0063   slack (MET)
