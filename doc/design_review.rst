@@ -690,3 +690,11 @@ measured.
      - The copies should be sized for one load (ICGx3), and P8's record
        corrected.
      - post-tree log of ``clock_attach``; ENA slack of the copies in sign-off
+
+The release build of the planned flow (024d5d0, ECO stage of 08fec39, sign-off
+of 4a914a3) covers the two serious findings. The stage-balance own check gave
+116.6 ps at both grades, against 125.0 ps and 140.6 ps (G5), and the ir group
+of the 1,200 MHz configuration gave 1.99% on VSS and 1.73% on VDD with the
+twin M8 straps, 1.78% and 1.55% at 1,066.7 MHz (G6). Its stage clock-gate
+enables met setup at SS by at least 78.2 ps at 1,200 MHz. G1, G3, G4 and G8
+stay open as minor findings.

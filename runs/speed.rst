@@ -595,3 +595,46 @@ Hold, func, FF (slack +6.3 ps)::
                                           -0.2467   data arrival time
    -------------------------------------------------------------------------------------
                                            0.0063   slack (MET)
+
+4.4 Before and after
+--------------------
+
+The table compares release 1.5 (its recorded run at 1,066.7 MHz, and runs A
+and B at 1,200 MHz) with release 1.6 (the recorded runs of 4a914a3 at both
+grades and the own checks of the same ``make signoff``). Hold buffers are the
+flow's counts after the tree and at global route.
+
+==============================  ==================  ==================
+Figure                          Release 1.5         Release 1.6
+==============================  ==================  ==================
+Setup WNS at SS, 1,200 MHz      -53.6 ps            +36.3 ps
+Setup TNS at SS, 1,200 MHz      -1,095 ps           0
+Violating endpoints, 1,200 MHz  63 (52 enables, 9   0
+                                broadcast, 2
+                                recovery)
+Setup WNS at SS, 1,066.7 MHz    +50.6 ps            +140.5 ps
+Hold at FF (both grades)        +6.6 ps             +6.3 ps
+Stage spread                    124.9 ps            116.6 ps
+SLVT share                      14.25%              14.27%
+Placed cells                    77,522              77,584
+Cell area                       11,220 um2          11,225 um2
+Hold buffers                    5,981               5,887
+Power, 1,200 MHz                30.16 mW            30.18 mW
+Power, 1,066.7 MHz              27.14 mW            27.15 mW
+Drop VSS / VDD, 1,200 MHz       2.51% / 1.96%       1.99% / 1.73%
+Drop VSS / VDD, 1,066.7 MHz     2.25% / 1.76%       1.78% / 1.55%
+==============================  ==================  ==================
+
+4.5 What failed or went unchecked
+---------------------------------
+
+- The first ``make signoff`` of the release build failed the electrical
+  check (section 4.1); the ECO stage's slew repair followed, and the stages
+  from the ECO stage on were built again.
+- The expected gain of the enable trees was measured before the route only
+  (section 3.2); no routed build without them but with the other measures
+  was made, so their share of the routed +36.3 ps is not separated.
+- The function runs of both configurations drive the core clock at 0.9375 ns
+  (design.json); only the power workload runs at 0.8333 ns.
+- The TT corner was not tabulated by class.
+
