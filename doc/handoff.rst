@@ -53,7 +53,7 @@ route and the ECO stage, and one ``make signoff`` of 4a914a3 judged it with
 the own checks with the stage balance at each grade, and ran the views check
 at both grades. It gave SIGNOFF PASS at grade 1200 (30 checks) and at grade
 1066 (29 checks), with 9 of 9 own checks passing and the views check
-passing. The release run of the grade 1200 configuration had not finished when this was written.
+passing. The release run of the grade 1200 configuration gave SIGNOFF PASS with 31 checks, 10 of 10 planted faults caught and 16 of 16 figures matching the record (about 55 minutes, beside the recorded run of the base grade).
 ``tb/pending`` is empty. Releases 1.1 to 1.5 were signed off before it
 (``doc/releases.rst``). Release 1.0 was an earlier build that missed the
 stage-slack spread (``runs/clean_release.rst``).

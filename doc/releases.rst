@@ -35,7 +35,7 @@ each one's build and sign-off.
      - 4a914a3
      - A 1,200 MHz speed grade, judged with the 1,066.7 MHz grade on one
        layout
-     - SIGNOFF PASS at both grades; release run not finished at this commit
+     - SIGNOFF PASS at both grades; release run SIGNOFF PASS (31 checks)
      - ``runs/speed.rst``
    * - 1.5
      - 1559fc0
@@ -179,8 +179,8 @@ the planted faults and the release run. It gave SIGNOFF PASS on
 and SIGNOFF PASS on ``signoff/sabang_rsd.toml`` (29 checks). The own checks,
 with the stage balance at each grade, gave 9 of 9, and the views check passed
 at both grades. The release run of the 1,200 MHz configuration
-(the command of ``make signoff-release`` with six jobs) had not finished
-when this was written.
+(the command of ``make signoff-release`` with six jobs) gave
+SIGNOFF PASS with 31 checks, 10 of 10 planted faults caught and 16 of 16 figures matching the record (about 55 minutes, beside the recorded run of the base grade).
 Figures are in ``runs/signoff.csv``.
 
 The release commit holds every locked file, so it is rebuilt without the
@@ -298,7 +298,7 @@ on the grade.
      - sign-off run
    * - Release run
      - SIGNOFF PASS with ``--release`` on ``sabang_rsd_1200.toml``
-     - not finished at this commit
+     - SIGNOFF PASS, 31 checks, faults 10 of 10, record 16 of 16
      - ``make signoff-release``
 
 2.4 Work closed in release 1.6

@@ -50,7 +50,7 @@ checks and the views check of that `make signoff` (`runs/signoff.csv`).
 | Function | the locked testbench passes, decode interval at most 3,600 cycles | 12 of 12 runs, 2,102 cycles | 12 of 12 runs, 2,102 cycles |
 | Own checks | every one passes, stage spread at most 125.0 ps and 140.6 ps | 9 of 9, spread 116.6 ps | 9 of 9, spread 116.6 ps |
 | Abstract and views | abstract equal pin for pin to release 1.5's, each grade's SDC period and budgets | 187 of 187 pins, check passes | 187 of 187 pins, check passes |
-| Sign-off | SIGNOFF PASS at both grades, then the release run at 1,200 MHz | SIGNOFF PASS (30 checks), release run running at this commit | SIGNOFF PASS (29 checks) |
+| Sign-off | SIGNOFF PASS at both grades, then the release run at 1,200 MHz | SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks, faults 10 of 10, record 16 of 16) | SIGNOFF PASS (29 checks) |
 
 Release 1.5 (1559fc0) is the last signed-off release before it. Its status
 and targets, and the history of releases 1.0 to 1.4, are in
