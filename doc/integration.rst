@@ -181,8 +181,10 @@ Domain          Sequence
 ==============  ==================================================================
 ``clk_core``    Start ``clk_core`` and ``clk_reg``, hold ``rst_core_n`` low for
                 its minimum width in both clocks, then release it. Keep
-                ``in_valid`` low for 32 cycles after the release, because
-                framing starts only after such a gap.
+                ``in_valid`` low until the 35th rising ``clk_core`` edge after
+                ``rst_core_n`` rises, the first edge at which a beat is
+                accepted, because framing starts only after a 32-cycle gap
+                that begins once the logic has left reset.
 ``clk_reg``     Start ``clk_reg``, hold ``rst_reg_n`` low for its minimum width,
                 then release it. Start register accesses after the release
                 latency.

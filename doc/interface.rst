@@ -64,8 +64,10 @@ accepted beat
 ``in_valid`` at 0
 Beat less than 16 cycles after the last    discarded, STATUS.SPACING_ERROR set, the partial codeword
 accepted beat                              discarded, no beat accepted until 32 idle cycles have passed
-Core reset                                 every codeword in flight is dropped, no beat accepted until
-                                           32 idle cycles have passed after the reset ends
+Core reset                                 every codeword in flight is dropped. The first beat that can
+                                           be accepted is sampled at the 35th rising ``clk_core`` edge
+                                           after ``rst_core_n`` rises, with ``in_valid`` at 0 at every
+                                           edge before it from the third on (section 6)
 229th beat accepted                        the codeword is complete and the next beat is beat 0
 =========================================  ===========================================================
 
@@ -121,15 +123,17 @@ algorithm of the specification.
 The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and holds all four until it samples ``reg_ack`` at 1.
 ``reg_ack`` is 1 for exactly one cycle per access. For a read, ``reg_rdata``
-holds the value in that cycle. ``reg_rdata`` is 0 whenever ``reg_ack`` is 0.
+holds the value in that cycle. For a write, ``reg_rdata`` is 0 in that cycle.
+``reg_rdata`` is 0 whenever ``reg_ack`` is 0.
 A ``reg_req`` still at 1 in the cycle after ``reg_ack`` starts a new access.
 Only one access is in progress at a time.
 
 4.2 Register map
 ----------------
 
-Registers are 32 bits at byte addresses. Unmapped addresses read 0 and ignore
-writes, and both are acknowledged.
+Registers are 32 bits at byte addresses. Every address that the table does
+not list is unmapped, 0x0001 to 0x0003 among them. Unmapped addresses read 0
+and ignore writes, and both are acknowledged.
 
 ========  ===================  ==========  ============================================================
 Address   Register             Access      Content
@@ -180,6 +184,8 @@ DECODE_INTERVAL          clk_core    0                       unchanged
 Reads of MODE, STATUS and unmapped addresses, and writes to MODE and unmapped
 addresses, are answered in the register domain at any time, also while the core
 is in reset. STATUS is read from register-domain copies of the core's values.
+A STATUS read that starts after the ``reg_ack`` of a STATUS write shows
+SPACING_ERROR at 0 unless a spacing error has come since.
 Reads of CORRECTED, FAILURES and DECODE_INTERVAL, and writes to STATUS,
 CORRECTED, FAILURES and DECODE_INTERVAL, cross to the core and return a value
 taken in the core domain at the moment the core serves them.
@@ -193,11 +199,17 @@ or reset.
 =================================================  ===============================================
 Case                                               Outcome
 =================================================  ===============================================
-Core-held register accessed while the core is      no ``reg_ack`` until the core reset has ended;
-in reset                                           then the access is served with the post-reset
+Core-held register accessed while the core is      no ``reg_ack`` until the core reset has ended,
+in reset                                           except for an access that the core served
+                                                   before its reset took effect (next row). The
+                                                   access is then served with the post-reset
                                                    state (a read returns 0)
-Core reset while a crossing access waits for       the access is served once after the reset ends,
-the core                                           with the post-reset state. It is never
+Core reset while a crossing access waits for       an access that the core served before its
+the core                                           reset took effect may still be acknowledged
+                                                   with that value within three ``clk_reg``
+                                                   cycles after ``rst_core_n`` falls; otherwise
+                                                   it is served once after the reset ends, with
+                                                   the post-reset state. It is never
                                                    acknowledged twice and never lost
 Register reset during an access                    the access is abandoned without ``reg_ack``.
                                                    The first access after the reset returns its
@@ -219,9 +231,10 @@ Counter clear while a codeword is decoding         counts restart from 0; a code
                                                    output beat leaves after the clear is counted
 DECODE_INTERVAL clear while a stage is busy        that stage's busy time is recorded when it ends
 MODE write while a codeword is arriving            applies from the next codeword whose first beat
-                                                   is accepted 16 or more core cycles after
-                                                   ``reg_ack``. A first beat within 16 cycles of
-                                                   ``reg_ack`` may take either value (order free)
+                                                   is accepted 16 or more core cycles after the
+                                                   ``clk_reg`` edge at which ``reg_ack`` rises. A
+                                                   first beat within those 16 cycles may take
+                                                   either value (order free)
 MODE write or register reset while a codeword is   the codeword keeps the value taken at its first
 in stage 1, 2 or 3                                 beat until its last output beat
 Register reset while codewords arrive              MODE is 1 from the first codeword whose first
@@ -244,8 +257,27 @@ Beat in the first cycle after a core reset ends    not accepted (framing waits f
 Both reset ports are asynchronous and active low. ``rst_core_n`` must stay low
 for at least 16 ``clk_core`` cycles and at least 3 ``clk_reg`` cycles.
 ``rst_reg_n`` must stay low for at least 3 ``clk_reg`` cycles. Each is
-synchronized in its own domain, and its release takes effect two cycles of its
-clock after the port rises.
+synchronized in its own domain by two flip-flops without an asynchronous
+clear, so both edges of the port act at the third rising edge of its clock
+after the port changes. Counting from E1, the first rising edge after the
+port falls, the logic is reset from E3 on, and after the port rises it runs
+normally from E3 on.
+
+Until the reset acts, the ports keep working. The table gives what the first
+two edges after a fall can still carry.
+
+==============================  ================================================================
+Port                            At E1 and E2 after the reset port falls
+==============================  ================================================================
+``in_valid``, ``in_data``       a beat sampled at E1 or E2 can still be accepted, into a codeword
+                                that the reset then drops
+``out_*``                       an output beat that is due still leaves in the cycles up to E3,
+                                and ``out_valid`` is 0 from E3 on
+``reg_ack``, ``reg_rdata``      after a ``rst_reg_n`` fall, an access can still be acknowledged
+                                at E1 or E2 of ``clk_reg``. After a ``rst_core_n`` fall, an
+                                access that the core served before E3 may still be acknowledged
+                                (section 5)
+==============================  ================================================================
 
 During a core reset ``out_valid`` is 0, no beat is accepted and every codeword
 in flight is dropped. During a register reset ``reg_ack`` is 0, no access is
