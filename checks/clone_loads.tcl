@@ -157,6 +157,48 @@ foreach row $rows {
     item "$register: listed register in the database" no FAIL
   }
 }
+# ----------------------------------------------------------------------------
+# Registers named for cloning
+# ----------------------------------------------------------------------------
+# Every bit of a named register must be in the list, so that its loads are
+# judged below, counted through the repair's buffers. A register that the
+# clone step never selected fails here even when no clone of it exists.
+set named_registers {
+  stage2.interpolator1.disc_keep_q  stage2.interpolator2.disc_keep_q
+  stage2.interpolator1.disc_other_q stage2.interpolator2.disc_other_q
+  stage2.interpolator1.select_q     stage2.interpolator2.select_q
+  stage2.interpolator1.xp_q         stage2.interpolator2.xp_q
+  stage2.state_idle_q               stage2.state_common_q
+  stage2.state_drain_q              stage2.state_walk_q
+  stage2.state_select_q
+  stage2.phase_fetch_q              stage2.phase_evaluate_q
+  stage2.phase_wait_q
+  codeword_buffers.cb_last_q
+}
+proc named_bit {named base} {
+  return [expr {[string first $named $base] == 0
+                && [regexp {^(\\?\[[0-9]+\\?\])?$} [string range $base [string length $named] end]]}]
+}
+
+set listed_registers [lsort -unique [lmap row $rows {lindex $row 0}]]
+set unlisted {}
+foreach named $named_registers {
+  set bits {}
+  dict for {base insts} $by_base {
+    if {[named_bit $named $base]} {
+      lappend bits {*}[lmap inst $insts {$inst getName}]
+    }
+  }
+  set listed  [llength [lmap bit $bits {if {$bit in $listed_registers} {set bit} else continue}]]
+  set clones  [llength [lmap {clone base} $db_clones {if {[named_bit $named $base]} {set clone} else continue}]]
+  item "$named: bits" [llength $bits] [expr {[llength $bits] > 0 ? "PASS" : "FAIL"}]
+  item "$named: bits in the clone list ($clones clones)" $listed \
+    [expr {[llength $bits] > 0 && $listed == [llength $bits] ? "PASS" : "FAIL"}]
+  if {[llength $bits] == 0 || $listed != [llength $bits]} {
+    lappend unlisted $named
+  }
+}
+
 set listed_count [dict size $listed_clones]
 item "clones in the database" [dict size $db_clones] \
   [expr {[dict size $db_clones] == $listed_count ? "PASS" : "FAIL"}]
@@ -242,5 +284,5 @@ item "most loads on a driver (limit $limit)" $most [expr {$most <= $limit ? "PAS
 
 set result [expr {$failed ? "FAIL" : "PASS"}]
 puts "CLONE LOADS $result: [dict size $db_clones] clones in the database, $listed_count in [file tail $list_file],\
-  at most $most loads on a driver (limit $limit)"
+  at most $most loads on a driver (limit $limit)[expr {[llength $unlisted] ? ", named registers not in the list: $unlisted" : ""}]"
 exit [expr {$failed ? 1 : 0}]

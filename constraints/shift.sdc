@@ -106,7 +106,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_reg]
 # Same bound for the requests and held data going into the core domain.
 set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk_reg] -to [get_clocks clk_core]
-# The handshake, not the clock edges, orders the capture, so hold is not checked.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
-# Same for the crossings into the core domain.
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# A capture cycle clocks both domains on one tester edge, so hold is checked
+# between their registers. Scan enable's delay on each clock stands for the
+# tester's edge as that clock's registers see it, so its hold is checked
+# against each clock's own registers only.
+set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]

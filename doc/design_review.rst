@@ -209,9 +209,12 @@ checks.
    * - F4
      - The netlist-against-RTL check paired none of the register clones.
      - serious
-     - Clones of the stage-2 state bits are never paired by the check, and
-       then no other clone is. Those registers are no longer cloned.
-     - ``clean_release.rst``, sign-off ``rtl``
+     - The S2 state and phase are scalar one-hot flip-flops that keep their
+       RTL names through synthesis, and they are cloned from placed timing
+       with the other broadcast registers. The check pairs every clone, and
+       the clone check fails when a register named for cloning is missing
+       from the clone report. Closed.
+     - ``clone_crossing.rst``, sign-off ``rtl``, own check ``clone_loads``
    * - F5
      - Scan enable is held by case analysis in both modes, so it is never
        timed.

@@ -428,8 +428,9 @@ SRAM access gates have their test enable tied low and follow the access
 enable in every mode, so ``scan_en`` does not reach them. Eight scan
 chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain 7 holds the
 ``clk_reg`` domain, and no chain ends on the first stage of a synchronizer.
-Capture cycles also run at the shift clock, with ``scan_en`` low for one cycle.
-No at-speed capture is supported.
+Capture cycles also run at the shift clock, with ``scan_en`` low for one cycle,
+and one tester edge clocks both domains, so hold between their registers is
+checked in this mode (section 8.3). No at-speed capture is supported.
 
 7 Floorplan
 ===========
@@ -578,15 +579,26 @@ flip-flop. A synchronizer's first stage sits directly ahead of its second, so
 no chain ends on one. After global placement the registers broadcast to every
 coefficient lane of the interpolators (the discrepancy registers
 ``disc_keep_q`` and ``disc_other_q``, and with them the selection and point
-registers ``select_q`` and ``xp_q``) and the number of the buffer that the
-recovery unit read last (``cb_last_q``, which selects the read data of recovery
-stages 2 and 4) are cloned from placed timing, so that no register or clone
-drives more than 24 loads. The stage-control registers of S2 (``state_q``,
-``phase_q``) are not cloned, because the netlist-against-RTL check pairs no
-clone of them. Each clone takes a group of at most 22
+registers ``select_q`` and ``xp_q``), the stage-control flip-flops of S2
+(``state_*_q`` and ``phase_*_q``) and the number of the buffer that the recovery
+unit read last (``cb_last_q``, which selects the read data of recovery stages
+2 and 4) are cloned from placed timing, so that no register or clone drives
+more than 24 loads. Every bit of these registers is judged, and a bit is
+cloned when its loads, counted through repair buffers, exceed one group.
+Each clone takes a group of at most 22
 loads by location, leaving room for its scan successor and one inverter, is
 placed at the centre of its loads, is named ``<register>_clone<n>``, joins the
 scan chains and is listed in the run's clone report.
+
+The S2 state and phase are one-hot, one scalar flip-flop a state:
+``state_idle_q``, ``state_common_q``, ``state_drain_q``, ``state_walk_q`` and
+``state_select_q``, and ``phase_fetch_q``, ``phase_evaluate_q`` and
+``phase_wait_q`` (the last phase, ``ITERATE``, is the one with none of these
+set). Synthesis keeps each flip-flop under its RTL name, so that it and its
+clones are paired by the netlist-against-RTL check. Only ``state_select_q`` is
+broadcast: it selects the operands of both interpolators' lanes, about 95
+loads, and gets four clones. The other state and phase flip-flops drive 5 to
+10 loads within a few micrometres of themselves, which is one group.
 
 
 7.5 Spare cells
@@ -892,7 +904,15 @@ the same 104.2 ps between the grades, so the spread is the same figure at
 both and is judged against the tighter limit.
 
 Crossings and reset inputs are bounded by a maximum delay of one core period
-of the grade with the hold check cut.
+of the grade. Functional mode cuts the hold check between the clocks, since the
+handshake orders each capture. A shift-mode capture cycle clocks both domains
+on one tester edge (section 6.5), so shift mode checks hold between the
+registers of the two clocks. The flow's form of the functional constraints
+keeps that check too: with both clocks' first edges at 0, its tightest
+crossing hold is the capture cycle's, and repair meets it. The ``clk_reg``
+registers are clocked about 100 ps earlier than the ``clk_core`` ones at FF,
+so hold buffers are placed on the short paths from ``request_q``,
+``mode_q`` and the held data into the core domain.
 
 In shift mode ``scan_en`` is timed like any other input instead of being held
 at 1 by case analysis, so that its rise and fall are checked at the scan

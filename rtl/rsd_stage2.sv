@@ -25,21 +25,6 @@ module rsd_stage2 #(
   output logic [499:0] cand_lambda
 );
 
-  typedef enum logic [2:0] {
-    STATE_IDLE,
-    STATE_COMMON,
-    STATE_DRAIN,
-    STATE_WALK,
-    STATE_SELECT
-  } state_t;
-
-  typedef enum logic [1:0] {
-    PHASE_FETCH,
-    PHASE_EVALUATE,
-    PHASE_WAIT,
-    PHASE_ITERATE
-  } phase_t;
-
   localparam logic [5:0] WORD_TEST      = 6'd20;
   localparam logic [5:0] ITERATION_LAST = 6'd39;
 
@@ -47,8 +32,17 @@ module rsd_stage2 #(
   // Stage control registers
   // ==========================================================================
 
-  state_t       state_q;
-  phase_t       phase_q;
+  // One-hot state and phase, one scalar flip-flop a state, so that synthesis
+  // keeps each under its own name and its placed clones carry that name. The
+  // last phase, ITERATE, is the one with none of the phase bits set.
+  logic         state_idle_q;
+  logic         state_common_q;
+  logic         state_drain_q;
+  logic         state_walk_q;
+  logic         state_select_q;
+  logic         phase_fetch_q;
+  logic         phase_evaluate_q;
+  logic         phase_wait_q;
   logic         half_q;
   logic [5:0]   iteration_q;
   logic         clear_q;
@@ -132,7 +126,6 @@ module rsd_stage2 #(
   logic [9:0]   select_it2_d1;
   logic         select_done;
 
-  logic         selecting;
   logic         it1_valid;
   logic [9:0]   it1_xp;
   logic [9:0]   it1_d0;
@@ -151,7 +144,7 @@ module rsd_stage2 #(
   logic granted;
 
   assign granted       = read_req_q & sr_grant;
-  assign point_request = (state_q == STATE_COMMON) & ~word_ready_q & (fetch_word_q != 5'd20)
+  assign point_request = state_common_q & ~word_ready_q & (fetch_word_q != 5'd20)
                        & ~(read_wait_q & ~read_wait_load_q);
   assign load_request  = load_busy_q & ~(read_wait_q & read_wait_load_q);
 
@@ -256,8 +249,14 @@ module rsd_stage2 #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state_q        <= STATE_IDLE;
-      phase_q        <= PHASE_FETCH;
+      state_idle_q   <= 1'b1;
+      state_common_q <= 1'b0;
+      state_drain_q  <= 1'b0;
+      state_walk_q   <= 1'b0;
+      state_select_q <= 1'b0;
+      phase_fetch_q    <= 1'b1;
+      phase_evaluate_q <= 1'b0;
+      phase_wait_q     <= 1'b0;
       half_q         <= 1'b0;
       iteration_q    <= 6'd0;
       clear_q        <= 1'b0;
@@ -278,83 +277,74 @@ module rsd_stage2 #(
         fetch_word_q <= fetch_word_q + 5'd1;
       end
 
-      case (state_q)
-        STATE_IDLE: begin
-          if (s2_start) begin
-            state_q      <= STATE_COMMON;
-            phase_q      <= PHASE_FETCH;
-            half_q       <= s2_half;
-            iteration_q  <= 6'd0;
-            clear_q      <= 1'b1;
-            word_ready_q <= 1'b0;
-            fetch_word_q <= 5'd0;
+      if (state_idle_q) begin
+        if (s2_start) begin
+          state_idle_q   <= 1'b0;
+          state_common_q <= 1'b1;
+          phase_fetch_q    <= 1'b1;
+          phase_evaluate_q <= 1'b0;
+          phase_wait_q     <= 1'b0;
+              half_q       <= s2_half;
+          iteration_q  <= 6'd0;
+          clear_q      <= 1'b1;
+          word_ready_q <= 1'b0;
+          fetch_word_q <= 5'd0;
+        end
+      end else if (state_common_q) begin
+        if (phase_fetch_q) begin
+          if (word_ready_q) begin
+            pe_valid_q <= 1'b1;
+            pe_xp_q    <= iteration_q[0] ? point_word_q[29:20] : point_word_q[9:0];
+            pe_yp_q    <= iteration_q[0] ? point_word_q[39:30] : point_word_q[19:10];
+            phase_fetch_q    <= 1'b0;
+            phase_evaluate_q <= 1'b1;
+            if (iteration_q[0]) begin
+              word_ready_q <= 1'b0;
+            end
+          end
+        end else if (phase_evaluate_q) begin
+          if (it1_ready) begin
+            pe_valid_q       <= 1'b0;
+            phase_evaluate_q <= 1'b0;
+            phase_wait_q     <= 1'b1;
+          end
+        end else if (phase_wait_q) begin
+          if (pe_done) begin
+            common_xp_q <= pe_xp_q;
+            common_d0_q <= pe_d0;
+            common_d1_q <= pe_d1;
+            pending_q   <= 4'b1111;
+            phase_wait_q <= 1'b0;
+          end
+        end else begin  // ITERATE
+          pending_q <= pending_q & ~accepted;
+          if ((pending_q & ~accepted) == 4'b0000) begin
+            iteration_q   <= iteration_q + 6'd1;
+            phase_fetch_q <= 1'b1;
+            if (iteration_q == ITERATION_LAST) begin
+              state_common_q <= 1'b0;
+              state_drain_q  <= 1'b1;
+            end
           end
         end
-
-        STATE_COMMON: begin
-          case (phase_q)
-            PHASE_FETCH: begin
-              if (word_ready_q) begin
-                pe_valid_q <= 1'b1;
-                pe_xp_q    <= iteration_q[0] ? point_word_q[29:20] : point_word_q[9:0];
-                pe_yp_q    <= iteration_q[0] ? point_word_q[39:30] : point_word_q[19:10];
-                phase_q    <= PHASE_EVALUATE;
-                if (iteration_q[0]) begin
-                  word_ready_q <= 1'b0;
-                end
-              end
-            end
-
-            PHASE_EVALUATE: begin
-              if (it1_ready) begin
-                pe_valid_q <= 1'b0;
-                phase_q    <= PHASE_WAIT;
-              end
-            end
-
-            PHASE_WAIT: begin
-              if (pe_done) begin
-                common_xp_q <= pe_xp_q;
-                common_d0_q <= pe_d0;
-                common_d1_q <= pe_d1;
-                pending_q   <= 4'b1111;
-                phase_q     <= PHASE_ITERATE;
-              end
-            end
-
-            default: begin
-              pending_q <= pending_q & ~accepted;
-              if ((pending_q & ~accepted) == 4'b0000) begin
-                iteration_q <= iteration_q + 6'd1;
-                phase_q     <= PHASE_FETCH;
-                if (iteration_q == ITERATION_LAST) begin
-                  state_q <= STATE_DRAIN;
-                end
-              end
-            end
-          endcase
+      end else if (state_drain_q) begin
+        if (idle0 & idle1) begin
+          walk_start_q <= 1'b1;
+          state_drain_q  <= 1'b0;
+          state_walk_q   <= 1'b1;
         end
-
-        STATE_DRAIN: begin
-          if (idle0 & idle1) begin
-            walk_start_q <= 1'b1;
-            state_q      <= STATE_WALK;
-          end
+      end else if (state_walk_q) begin
+        if (walk_done0 & walk_done1) begin
+          select_start_q <= 1'b1;
+          state_walk_q   <= 1'b0;
+          state_select_q <= 1'b1;
         end
-
-        STATE_WALK: begin
-          if (walk_done0 & walk_done1) begin
-            select_start_q <= 1'b1;
-            state_q        <= STATE_SELECT;
-          end
+      end else begin  // state_select_q
+        if (select_done) begin
+          state_select_q <= 1'b0;
+          state_idle_q   <= 1'b1;
         end
-
-        default: begin
-          if (select_done) begin
-            state_q <= STATE_IDLE;
-          end
-        end
-      endcase
+      end
     end
   end
 
@@ -362,15 +352,14 @@ module rsd_stage2 #(
   // Interpolators
   // ==========================================================================
 
-  assign selecting = (state_q == STATE_SELECT);
-  assign it1_valid = selecting ? select_it1_valid : pending_q[0];
-  assign it1_xp    = selecting ? select_it1_xp : common_xp_q;
-  assign it1_d0    = selecting ? select_it1_d0 : common_d0_q;
-  assign it1_d1    = selecting ? select_it1_d1 : common_d1_q;
-  assign it2_valid = selecting ? select_it2_valid : pending_q[1];
-  assign it2_xp    = selecting ? select_it2_xp : common_xp_q;
-  assign it2_d0    = selecting ? select_it2_d0 : common_d0_q;
-  assign it2_d1    = selecting ? select_it2_d1 : common_d1_q;
+  assign it1_valid = state_select_q ? select_it1_valid : pending_q[0];
+  assign it1_xp    = state_select_q ? select_it1_xp : common_xp_q;
+  assign it1_d0    = state_select_q ? select_it1_d0 : common_d0_q;
+  assign it1_d1    = state_select_q ? select_it1_d1 : common_d1_q;
+  assign it2_valid = state_select_q ? select_it2_valid : pending_q[1];
+  assign it2_xp    = state_select_q ? select_it2_xp : common_xp_q;
+  assign it2_d0    = state_select_q ? select_it2_d0 : common_d0_q;
+  assign it2_d1    = state_select_q ? select_it2_d1 : common_d1_q;
 
   rsd_interpolator #(
     .LANES   (LANES),
@@ -531,7 +520,7 @@ module rsd_stage2 #(
       // Both units run the root edge in step
       assert (edge0_issue0 == edge0_issue1);
       // Both interpolators hold the same state after the common points
-      assert (state_q != STATE_DRAIN || !(it1_ready & it2_ready)
+      assert (!state_drain_q || !(it1_ready & it2_ready)
               || ((weight1_0 == weight2_0) && (weight1_1 == weight2_1)));
       // Unused top bits of the re-encoded words stay zero
       assert (!read_wait_q || (sr_rdata[63:60] == 4'd0));

@@ -70,6 +70,15 @@ command = "DATABASE=build/flow/results/asap7/sabang_rsd/base/3_place.odb openroa
 says    = "CLONE LOADS FAIL"
 needs   = ["build/flow/results/asap7/sabang_rsd/base/3_place.odb"]
 
+# The copies of the S2 state registers lose their clone names and rows.
+[[fault]]
+name    = "clone_missing"
+build   = "DATABASE=build/flow/results/asap7/sabang_rsd/base/3_place.odb CLONE_LIST=build/flow/reports/asap7/sabang_rsd/base/clones.rpt openroad -no_init -no_splash -exit tests/faults/clone_missing.tcl"
+command = "DATABASE=build/flow/results/asap7/sabang_rsd/base/3_place.odb openroad -no_init -no_splash -exit checks/clone_loads.tcl"
+says    = "named registers not in the list: stage2.state_idle_q stage2.state_common_q"
+needs   = ["build/flow/results/asap7/sabang_rsd/base/3_place.odb",
+           "build/flow/reports/asap7/sabang_rsd/base/clones.rpt"]
+
 # make -o place keeps the stage stamps from starting the flow again in the copy.
 [[fault]]
 name    = "pin_side"

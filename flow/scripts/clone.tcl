@@ -46,16 +46,12 @@ proc slack_text {slack} {
 # Selection
 # ----------------------------------------------------------------------------
 # Discrepancy registers of both interpolators, the select and point
-# registers that drive every lane, and the recovery client's read-buffer
-# number, which selects the 64 bits of read data returned to recovery
-# stages 2 and 4 (about 100 loads a bit, reached through two repair buffers
-# that made those the two longest stage groups).
-set register_pattern {(^|\.)(disc_keep_q|disc_other_q|interpolator[0-9]*\.select_q|interpolator[0-9]*\.xp_q|codeword_buffers\.cb_last_q)(\\\[|\$|$)}
-
-# The state registers of S2 (state_q, phase_q) are left to the repair's
-# buffers. The netlist-against-RTL check pairs no clone of a state bit, even
-# one equal to its original pin for pin, and then no clone of any other
-# register either.
+# registers that drive every lane, the one-hot state and phase flip-flops
+# of S2, and the recovery client's read-buffer number, which selects the 64 bits
+# of read data returned to recovery stages 2 and 4 (about 100 loads a bit,
+# reached through two repair buffers that made those the two longest stage
+# groups).
+set register_pattern {(^|\.)(disc_keep_q|disc_other_q|interpolator[0-9]*\.select_q|interpolator[0-9]*\.xp_q|stage2\.state_[a-z]+_q|stage2\.phase_[a-z]+_q|codeword_buffers\.cb_last_q)(\\\[|\$|$)}
 
 set registers {}
 foreach inst [$block getInsts] {
