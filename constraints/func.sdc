@@ -121,15 +121,11 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Same bound for the requests and held data going into the core domain.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# The handshake, not the clock edges, orders each capture, so functional mode
+# does not check hold between the clocks. The flow keeps that check, with both
+# clocks' first edges at 0 as in a shift-mode capture cycle, so that repair
+# meets that mode's crossing hold.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # The handshake, not the clock edges, orders the capture, so hold is not
-  # checked between the clocks.
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
   set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-} else {
-  # The flow keeps hold between the clocks, whose first edges meet at 0 as
-  # both do in a shift-mode capture cycle, so that repair meets that mode's
-  # crossing hold. Scan enable is held against each clock's own registers, as
-  # in shift mode.
-  set_false_path -hold -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
 }

@@ -106,9 +106,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_reg]
 # Same bound for the requests and held data going into the core domain.
 set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk_reg] -to [get_clocks clk_core]
-# A capture cycle clocks both domains on one tester edge, so hold is checked
-# between their registers. Scan enable's delay on each clock stands for the
-# tester's edge as that clock's registers see it, so its hold is checked
-# against each clock's own registers only.
-set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
+# A capture cycle clocks both domains on one tester edge, so hold between
+# their registers is checked, with no exception. Scan enable has the same
+# minimum delay on both clocks, so its hold into either domain is that
+# domain's own check.
