@@ -10,13 +10,10 @@ read_db $database
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# RVT to SLVT twins
-# Twelve thousand swaps lift a share near 16% to about 33%, past the 28% bar.
+# Every RVT cell with an SLVT twin is swapped, which lifts the share past the
+# 28% bar from any build (RVT is about half of the cells).
 set swapped 0
 foreach inst [$block getInsts] {
-  if {$swapped >= 12000} {
-    break
-  }
   if {![regexp {^(.*_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} {
     continue
   }
