@@ -37,8 +37,8 @@ Layers                     signals M1 to M7, supply M8 and M9
 Scan                       eight chains, chain 7 on ``clk_reg``
 =========================  ====================================================
 
-The current build is release 1.6, implemented against grade 1200: 72,304
-cells after synthesis and 77,584 placed cells with 11,225.5 um2 of cell
+The current build is release 1.7, implemented against grade 1200: 72,274
+cells after synthesis and 77,436 placed cells with 11,219.6 um2 of cell
 area, 1,550 of them spare cells in 62 clusters, and scan chains of 1,760 or
 1,761 flip-flops (chains 0 to 6) and 49 (chain 7). These figures come from
 its sign-off runs and own checks.
@@ -46,17 +46,19 @@ its sign-off runs and own checks.
 2 Sign-off status
 =================
 
-Release 1.6 adds grade 1200 to grade 1066 on one layout. Its database was
-built from an empty build folder in a clean clone through a full detailed
-route and the ECO stage, and one ``make signoff`` of 4a914a3 judged it with
+Release 1.7 clones the S2 stage-control registers and checks hold between the
+two clocks in shift mode, on a new layout judged at both grades. Its database
+was built from an empty build folder in a clean clone through a full detailed
+route and the ECO stage, and one ``make signoff`` of a61c298 judged it with
 ``signoff/sabang_rsd_1200.toml`` and then ``signoff/sabang_rsd.toml``, ran
 the own checks with the stage balance at each grade, and ran the views check
-at both grades. It gave SIGNOFF PASS at grade 1200 (30 checks) and at grade
-1066 (29 checks), with 9 of 9 own checks passing and the views check
-passing. The release run of the grade 1200 configuration gave SIGNOFF PASS with 31 checks, 10 of 10 planted faults caught and 16 of 16 figures matching the record (about 55 minutes, beside the recorded run of the base grade).
-``tb/pending`` is empty. Releases 1.1 to 1.5 were signed off before it
-(``doc/releases.rst``). Release 1.0 was an earlier build that missed the
-stage-slack spread (``runs/clean_release.rst``).
+at both grades. Its grade 1200 run was made again at 46a1ddc, whose planted
+fault ``slvt_swap`` is strengthened (``doc/releases.rst``, section 2.2). The
+runs gave SIGNOFF PASS (30 checks, faults 10 of 10) at grade 1200 and SIGNOFF PASS (29 checks) at grade 1066,
+with 9 of 9 own checks passing and the views check passing. The release run
+was not run on release 1.7. ``tb/pending`` is empty. Releases 1.1 to 1.6 were
+signed off before it (``doc/releases.rst``). Release 1.0 was an earlier build
+that missed the stage-slack spread (``runs/clean_release.rst``).
 
 The table gives the targets of the specification that are judged at each
 grade, with the figures of the recorded sign-off runs.
@@ -67,14 +69,14 @@ Target                     Required                     Grade 1200        Grade 
 Core period                                             833.3 ps          937.5 ps
 Function                   bit-exact against the model  12 of 12 runs     12 of 12 runs
 Decode interval            at most 3,600 cycles         2,102 cycles      2,102 cycles
-Setup at SS, ``func``      0 ps or more                 +36.3 ps          +140.5 ps
-Setup at SS, ``shift``     0 ps or more                 +353.8 ps         +458.0 ps
-Hold at SS and FF          0 ps or more, FF +2 ps       +27.1, +6.3 ps    +27.1, +6.3 ps
+Setup at SS, ``func``      0 ps or more                 +49.4 ps          +153.6 ps
+Setup at SS, ``shift``     0 ps or more                 +235.2 ps         +339.4 ps
+Hold at SS and FF          0 ps or more, FF +2 ps       +26.9, +8.3 ps    +26.9, +8.3 ps
 Routing, DRC, LVS          clean                        pass              pass
 Netlist against RTL        every register matched       pass              pass
-Static drop                at most 2.5% per rail        1.99% (VSS)       1.78% (VSS)
-Power at SS (workload)     at most 32.5 and 28.9 mW     30.18 mW          27.15 mW
-Stage-slack spread         at most 125.0 and 140.6 ps   116.6 ps          116.6 ps
+Static drop                at most 2.5% per rail        1.98% (VSS)       1.77% (VSS)
+Power at SS (workload)     at most 32.5 and 28.9 mW     29.90 mW          26.88 mW
+Stage-slack spread         at most 125.0 and 140.6 ps   78.5 ps           78.5 ps
 Views check                each grade's SDC and budget  pass              pass
 =========================  ===========================  ================  ================
 
@@ -84,10 +86,10 @@ their figures.
 =========================  ===========================  ==================================
 Target                     Required                     Own checks
 =========================  ===========================  ==================================
-SLVT share                 at most 28% of cells         14.27%
+SLVT share                 at most 28% of cells         9.48%
 Clone loads                at most 24 on any copy       23
 Scan shift                 every chain                  eight chains pass
-Spare cells                every cell within 20 um,     17.68 um, 1.72%
+Spare cells                every cell within 20 um,     17.71 um, 1.72%
                            at most 2% of the area
 Abstract                   pin for pin as release 1.5   187 of 187 pins, byte-equal
 =========================  ===========================  ==================================
@@ -103,7 +105,7 @@ period, 125.0 ps at grade 1200 and 140.6 ps at grade 1066. Every group's
 slack moves by the same 104.2 ps between the grades, so the spread is the
 same figure at both and the tighter limit of grade 1200 binds (specification,
 section 8.3). The tables give each group's worst setup slack at SS on the
-extracted final database of release 1.6, and how far it lies above the least
+extracted final database of release 1.7, and how far it lies above the least
 of them. They were written by ``checks/handoff_tables.py``
 (``make views-check``).
 
@@ -115,19 +117,19 @@ The table gives the groups at grade 1200 (833.3 ps).
 ==========  =====  =========  ================  ================  ===============
 Unit        Stage  Endpoints  Worst slack (ps)  Above least (ps)  Within 125.0 ps
 ==========  =====  =========  ================  ================  ===============
-Re-encoder  _s1           80             155.1              62.2  yes
-Re-encoder  _s2           10             125.8              32.9  yes
-Recovery    _s1           57             170.2              77.3  yes
-Recovery    _s2           71              92.9               0.0  yes
-Recovery    _s3           17             195.3             102.4  yes
-Recovery    _s4           11              96.0               3.1  yes
-EVU 0       _s1           76             154.6              61.7  yes
-EVU 0       _s2           42             134.9              42.0  yes
-EVU 1       _s1           76             141.3              48.4  yes
-EVU 1       _s2           42             209.5             116.6  yes
+Re-encoder  _s1    80         131.0             14.6              yes
+Re-encoder  _s2    10         139.1             22.7              yes
+Recovery    _s1    57         194.9             78.5              yes
+Recovery    _s2    71         118.8             2.4               yes
+Recovery    _s3    17         170.1             53.7              yes
+Recovery    _s4    11         127.1             10.7              yes
+EVU 0       _s1    76         116.4             0.0               yes
+EVU 0       _s2    42         180.7             64.3              yes
+EVU 1       _s1    76         179.1             62.7              yes
+EVU 1       _s2    42         125.0             8.6               yes
 ==========  =====  =========  ================  ================  ===============
 
-Grade 1200: spread 116.6 ps against 125.0 ps (15% of 833.3 ps): PASS. Source: final database.
+Grade 1200: spread 78.5 ps against 125.0 ps (15% of 833.3 ps): PASS. Source: final database.
 
 3.2 Grade 1066
 --------------
@@ -137,24 +139,25 @@ The table gives the groups at grade 1066 (937.5 ps).
 ==========  =====  =========  ================  ================  ===============
 Unit        Stage  Endpoints  Worst slack (ps)  Above least (ps)  Within 140.6 ps
 ==========  =====  =========  ================  ================  ===============
-Re-encoder  _s1           80             259.3              62.2  yes
-Re-encoder  _s2           10             230.0              32.9  yes
-Recovery    _s1           57             274.4              77.3  yes
-Recovery    _s2           71             197.1               0.0  yes
-Recovery    _s3           17             299.5             102.4  yes
-Recovery    _s4           11             200.2               3.1  yes
-EVU 0       _s1           76             258.8              61.7  yes
-EVU 0       _s2           42             239.1              42.0  yes
-EVU 1       _s1           76             245.5              48.4  yes
-EVU 1       _s2           42             313.7             116.6  yes
+Re-encoder  _s1    80         235.2             14.6              yes
+Re-encoder  _s2    10         243.3             22.7              yes
+Recovery    _s1    57         299.1             78.5              yes
+Recovery    _s2    71         223.0             2.4               yes
+Recovery    _s3    17         274.3             53.7              yes
+Recovery    _s4    11         231.3             10.7              yes
+EVU 0       _s1    76         220.6             0.0               yes
+EVU 0       _s2    42         284.9             64.3              yes
+EVU 1       _s1    76         283.3             62.7              yes
+EVU 1       _s2    42         229.2             8.6               yes
 ==========  =====  =========  ================  ================  ===============
 
-Grade 1066: spread 116.6 ps against 140.6 ps (15% of 937.5 ps): PASS. Source: final database.
+Grade 1066: spread 78.5 ps against 140.6 ps (15% of 937.5 ps): PASS. Source: final database.
 
 3.3 Earlier releases
 --------------------
 
-In release 1.6 the spread runs from recovery stage 2 to EVU 1 stage 2. In
+In release 1.7 the spread runs from EVU 0 stage 1 to recovery stage 1. It
+was 116.6 ps in release 1.6, from recovery stage 2 to EVU 1 stage 2. In
 release 1.5 it was 124.9 ps at grade 1066, from recovery stage 4 to recovery
 stage 3, and the same figure at 1,200 MHz on that layout (``runs/speed.rst``,
 section 2.3). It was 103.9 ps in release 1.3, from re-encoder stage 2 to
@@ -168,12 +171,13 @@ its loads (``runs/stage_clone.rst``).
 =================
 
 The discrepancy registers of both interpolators, their selection and point
-registers, and the recovery read-buffer number ``cb_last_q`` are cloned from
-placed timing so that no copy drives more than 24 loads. Each clone is placed
+registers, the S2 state and phase flip-flops (``stage2.state_*_q`` and
+``stage2.phase_*_q``) and the recovery read-buffer number ``cb_last_q`` are
+cloned from placed timing so that no copy drives more than 24 loads. Each clone is placed
 at the centre of its loads, named ``<register>_clone<n>``, and joins the scan
 chains. The clones belong to the layout, so one list serves both grades. The
 table lists every cloned register with its original and its clones, the
-loads of each in the final database of release 1.6 (counted through buffers
+loads of each in the final database of release 1.7 (counted through buffers
 and inverters) and the centre of each copy in die coordinates. It was
 written by ``checks/handoff_tables.py`` from that database and the flow's
 clone report.
@@ -181,319 +185,321 @@ clone report.
 +----------------------------------------+------------+-------+----------+----------+
 | Register                               | Copy       | Loads | x (um)   | y (um)   |
 +========================================+============+=======+==========+==========+
-| | codeword_buffers.cb_last_q[0]        | | original | | 22  | | 111.64 | | 103.00 |
-|                                        | | clone1   | | 23  | | 67.26  | | 100.84 |
-|                                        | | clone2   | | 23  | | 89.83  | | 103.28 |
-|                                        | | clone3   | | 23  | | 70.71  | | 104.89 |
-|                                        | | clone4   | | 23  | | 80.59  | | 103.55 |
-|                                        | | clone5   | | 23  | | 75.41  | | 101.39 |
+| | codeword_buffers.cb_last_q[0]        | | original | | 23  | | 109.97 | | 103.81 |
+|                                        | | clone1   | | 23  | | 78.38  | | 104.08 |
+|                                        | | clone2   | | 23  | | 113.16 | | 114.08 |
+|                                        | | clone3   | | 23  | | 83.83  | | 102.19 |
+|                                        | | clone4   | | 23  | | 67.15  | | 101.39 |
+|                                        | | clone5   | | 23  | | 67.31  | | 104.89 |
 +----------------------------------------+------------+-------+----------+----------+
-| | codeword_buffers.cb_last_q[1]        | | original | | 22  | | 111.05 | | 102.73 |
-|                                        | | clone1   | | 21  | | 89.02  | | 103.00 |
-|                                        | | clone2   | | 23  | | 57.70  | | 102.19 |
-|                                        | | clone3   | | 23  | | 78.00  | | 101.92 |
-|                                        | | clone4   | | 23  | | 66.23  | | 104.36 |
-|                                        | | clone5   | | 23  | | 95.93  | | 103.55 |
-|                                        | | clone6   | | 21  | | 51.70  | | 103.55 |
-|                                        | | clone7   | | 23  | | 73.74  | | 103.81 |
-|                                        | | clone8   | | 23  | | 84.16  | | 103.28 |
-|                                        | | clone9   | | 23  | | 68.44  | | 105.70 |
-|                                        | | clone10  | | 23  | | 67.04  | | 98.69  |
-|                                        | | clone11  | | 23  | | 70.98  | | 100.03 |
+| | codeword_buffers.cb_last_q[1]        | | original | | 22  | | 109.22 | | 103.28 |
+|                                        | | clone1   | | 23  | | 82.48  | | 102.19 |
+|                                        | | clone2   | | 15  | | 124.50 | | 120.56 |
+|                                        | | clone3   | | 23  | | 79.46  | | 103.55 |
+|                                        | | clone4   | | 23  | | 116.07 | | 119.75 |
+|                                        | | clone5   | | 23  | | 91.61  | | 103.28 |
+|                                        | | clone6   | | 18  | | 68.61  | | 99.77  |
+|                                        | | clone7   | | 23  | | 87.89  | | 103.55 |
+|                                        | | clone8   | | 23  | | 68.55  | | 105.17 |
+|                                        | | clone9   | | 23  | | 96.58  | | 103.00 |
+|                                        | | clone10  | | 23  | | 60.56  | | 103.81 |
+|                                        | | clone11  | | 23  | | 85.45  | | 102.73 |
+|                                        | | clone12  | | 23  | | 105.22 | | 104.08 |
+|                                        | | clone13  | | 23  | | 75.73  | | 104.08 |
+|                                        | | clone14  | | 23  | | 51.81  | | 103.81 |
 +----------------------------------------+------------+-------+----------+----------+
-| | codeword_buffers.cb_last_q[2]        | | original | | 18  | | 112.72 | | 102.73 |
-|                                        | | clone1   | | 23  | | 72.12  | | 103.55 |
-|                                        | | clone2   | | 10  | | 92.53  | | 103.00 |
-|                                        | | clone3   | | 23  | | 81.35  | | 102.47 |
+| | codeword_buffers.cb_last_q[2]        | | original | | 16  | | 112.02 | | 102.47 |
+|                                        | | clone1   | | 23  | | 86.97  | | 103.28 |
+|                                        | | clone2   | | 15  | | 113.75 | | 120.02 |
+|                                        | | clone3   | | 22  | | 98.63  | | 103.81 |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[0]  | | original | | 22  | | 114.61 | | 43.06  |
-|                                        | | clone1   | | 20  | | 63.91  | | 48.73  |
+| | stage2.interpolator1.disc_keep_q[0]  | | original | | 21  | | 111.00 | | 38.48  |
+|                                        | | clone1   | | 23  | | 66.99  | | 51.44  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[1]  | | original | | 20  | | 110.89 | | 42.52  |
-|                                        | | clone1   | | 19  | | 66.07  | | 49.27  |
+| | stage2.interpolator1.disc_keep_q[1]  | | original | | 20  | | 114.72 | | 40.09  |
+|                                        | | clone1   | | 23  | | 63.69  | | 52.52  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[2]  | | original | | 23  | | 113.53 | | 41.72  |
-|                                        | | clone1   | | 22  | | 68.72  | | 49.55  |
+| | stage2.interpolator1.disc_keep_q[2]  | | original | | 15  | | 115.69 | | 38.48  |
+|                                        | | clone1   | | 20  | | 74.28  | | 51.44  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[3]  | | original | | 23  | | 117.69 | | 41.45  |
-|                                        | | clone1   | | 20  | | 62.94  | | 49.27  |
+| | stage2.interpolator1.disc_keep_q[3]  | | original | | 23  | | 114.29 | | 38.74  |
+|                                        | | clone1   | | 21  | | 66.28  | | 51.98  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[4]  | | original | | 23  | | 112.02 | | 43.06  |
-|                                        | | clone1   | | 17  | | 63.48  | | 48.47  |
+| | stage2.interpolator1.disc_keep_q[4]  | | original | | 23  | | 123.20 | | 39.55  |
+|                                        | | clone1   | | 21  | | 65.20  | | 52.24  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[5]  | | original | | 22  | | 107.70 | | 41.45  |
-|                                        | | clone1   | | 14  | | 61.37  | | 49.55  |
+| | stage2.interpolator1.disc_keep_q[5]  | | original | | 21  | | 113.53 | | 38.20  |
+|                                        | | clone1   | | 18  | | 63.10  | | 53.87  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[6]  | | original | | 19  | | 106.84 | | 43.34  |
-|                                        | | clone1   | | 12  | | 52.68  | | 51.98  |
-|                                        | | clone2   | | 17  | | 82.32  | | 47.66  |
+| | stage2.interpolator1.disc_keep_q[6]  | | original | | 12  | | 119.69 | | 40.91  |
+|                                        | | clone1   | | 23  | | 62.61  | | 52.24  |
+|                                        | | clone2   | | 14  | | 92.42  | | 44.15  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[7]  | | original | | 23  | | 107.92 | | 43.88  |
-|                                        | | clone1   | | 23  | | 65.04  | | 49.01  |
+| | stage2.interpolator1.disc_keep_q[7]  | | original | | 23  | | 106.14 | | 41.45  |
+|                                        | | clone1   | | 22  | | 65.58  | | 51.70  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[8]  | | original | | 23  | | 120.02 | | 42.52  |
-|                                        | | clone1   | | 13  | | 57.21  | | 51.44  |
+| | stage2.interpolator1.disc_keep_q[8]  | | original | | 22  | | 106.52 | | 40.91  |
+|                                        | | clone1   | | 12  | | 64.50  | | 50.90  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_keep_q[9]  | | original | | 17  | | 115.80 | | 42.80  |
-|                                        | | clone1   | | 15  | | 61.37  | | 49.81  |
+| | stage2.interpolator1.disc_keep_q[9]  | | original | | 23  | | 120.72 | | 38.48  |
+|                                        | | clone1   | | 17  | | 74.55  | | 51.16  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_other_q[2] | | original | | 15  | | 113.81 | | 41.45  |
-|                                        | | clone1   | | 11  | | 71.90  | | 54.95  |
+| | stage2.interpolator1.disc_other_q[9] | | original | | 15  | | 119.96 | | 39.02  |
+|                                        | | clone1   | | 11  | | 79.84  | | 52.78  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.disc_other_q[9] | | original | | 16  | | 116.50 | | 41.72  |
-|                                        | | clone1   | | 11  | | 75.68  | | 53.05  |
+| | stage2.interpolator1.select_q        | | original | | 23  | | 122.77 | | 42.52  |
+|                                        | | clone1   | | 23  | | 56.46  | | 61.97  |
+|                                        | | clone2   | | 23  | | 93.88  | | 56.56  |
+|                                        | | clone3   | | 23  | | 79.73  | | 65.47  |
+|                                        | | clone4   | | 23  | | 102.57 | | 42.26  |
+|                                        | | clone5   | | 23  | | 62.94  | | 52.78  |
+|                                        | | clone6   | | 23  | | 108.24 | | 52.52  |
+|                                        | | clone7   | | 20  | | 68.12  | | 58.99  |
+|                                        | | clone8   | | 23  | | 89.78  | | 66.83  |
+|                                        | | clone9   | | 23  | | 91.94  | | 50.09  |
+|                                        | | clone10  | | 23  | | 69.80  | | 66.56  |
+|                                        | | clone11  | | 17  | | 115.69 | | 46.30  |
+|                                        | | clone12  | | 23  | | 101.82 | | 57.65  |
+|                                        | | clone13  | | 23  | | 101.49 | | 50.09  |
+|                                        | | clone14  | | 23  | | 91.07  | | 62.77  |
+|                                        | | clone15  | | 23  | | 121.42 | | 49.01  |
+|                                        | | clone16  | | 23  | | 76.76  | | 60.34  |
+|                                        | | clone17  | | 23  | | 98.52  | | 60.88  |
+|                                        | | clone18  | | 23  | | 58.78  | | 52.52  |
+|                                        | | clone19  | | 23  | | 72.82  | | 65.75  |
+|                                        | | clone20  | | 23  | | 61.80  | | 62.77  |
+|                                        | | clone21  | | 23  | | 104.03 | | 47.12  |
+|                                        | | clone22  | | 23  | | 120.72 | | 46.30  |
+|                                        | | clone23  | | 23  | | 118.72 | | 42.52  |
+|                                        | | clone24  | | 21  | | 99.50  | | 46.58  |
+|                                        | | clone25  | | 23  | | 93.83  | | 52.52  |
+|                                        | | clone26  | | 23  | | 91.34  | | 54.95  |
+|                                        | | clone27  | | 23  | | 83.56  | | 67.36  |
+|                                        | | clone28  | | 23  | | 106.62 | | 56.30  |
+|                                        | | clone29  | | 23  | | 55.65  | | 58.99  |
+|                                        | | clone30  | | 23  | | 67.36  | | 65.75  |
+|                                        | | clone31  | | 23  | | 61.91  | | 56.84  |
+|                                        | | clone32  | | 23  | | 120.02 | | 44.69  |
+|                                        | | clone33  | | 23  | | 75.57  | | 64.12  |
+|                                        | | clone34  | | 23  | | 59.32  | | 61.70  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.select_q        | | original | | 23  | | 116.67 | | 43.06  |
-|                                        | | clone1   | | 23  | | 53.87  | | 61.70  |
-|                                        | | clone2   | | 23  | | 93.07  | | 61.70  |
-|                                        | | clone3   | | 23  | | 61.70  | | 50.35  |
-|                                        | | clone4   | | 23  | | 105.97 | | 54.95  |
-|                                        | | clone5   | | 23  | | 77.84  | | 65.75  |
-|                                        | | clone6   | | 23  | | 52.68  | | 50.35  |
-|                                        | | clone7   | | 23  | | 60.62  | | 52.24  |
-|                                        | | clone8   | | 23  | | 121.42 | | 51.98  |
-|                                        | | clone9   | | 23  | | 63.10  | | 65.75  |
-|                                        | | clone10  | | 23  | | 89.07  | | 52.24  |
-|                                        | | clone11  | | 23  | | 103.55 | | 60.34  |
-|                                        | | clone12  | | 23  | | 57.38  | | 53.59  |
-|                                        | | clone13  | | 23  | | 65.20  | | 65.75  |
-|                                        | | clone14  | | 23  | | 111.05 | | 47.38  |
-|                                        | | clone15  | | 23  | | 89.34  | | 64.67  |
-|                                        | | clone16  | | 23  | | 55.43  | | 56.02  |
-|                                        | | clone17  | | 23  | | 121.58 | | 46.58  |
-|                                        | | clone18  | | 23  | | 69.09  | | 65.47  |
-|                                        | | clone19  | | 23  | | 119.26 | | 50.35  |
-|                                        | | clone20  | | 23  | | 101.82 | | 54.41  |
-|                                        | | clone21  | | 23  | | 76.38  | | 52.52  |
-|                                        | | clone22  | | 23  | | 58.78  | | 62.77  |
-|                                        | | clone23  | | 23  | | 55.11  | | 49.81  |
-|                                        | | clone24  | | 23  | | 85.45  | | 58.73  |
-|                                        | | clone25  | | 23  | | 79.03  | | 50.09  |
-|                                        | | clone26  | | 23  | | 54.24  | | 55.22  |
-|                                        | | clone27  | | 23  | | 88.05  | | 59.27  |
-|                                        | | clone28  | | 23  | | 108.35 | | 58.99  |
-|                                        | | clone29  | | 23  | | 93.93  | | 53.59  |
-|                                        | | clone30  | | 23  | | 120.93 | | 48.20  |
-|                                        | | clone31  | | 23  | | 104.14 | | 51.16  |
-|                                        | | clone32  | | 23  | | 83.56  | | 65.75  |
-|                                        | | clone33  | | 23  | | 79.30  | | 58.99  |
-|                                        | | clone34  | | 21  | | 62.94  | | 59.27  |
-|                                        | | clone35  | | 23  | | 76.38  | | 56.30  |
-|                                        | | clone36  | | 23  | | 103.98 | | 47.38  |
+| | stage2.interpolator1.xp_q[0]         | | original | | 22  | | 105.60 | | 43.06  |
+|                                        | | clone1   | | 22  | | 72.71  | | 60.08  |
+|                                        | | clone2   | | 20  | | 88.32  | | 61.70  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[0]         | | original | | 23  | | 94.09  | | 52.24  |
-|                                        | | clone1   | | 17  | | 85.13  | | 55.76  |
-|                                        | | clone2   | | 23  | | 68.93  | | 59.53  |
-|                                        | | clone3   | | 23  | | 74.87  | | 61.70  |
+| | stage2.interpolator1.xp_q[1]         | | original | | 21  | | 108.03 | | 44.41  |
+|                                        | | clone1   | | 23  | | 70.23  | | 58.73  |
+|                                        | | clone2   | | 22  | | 92.80  | | 59.27  |
+|                                        | | clone3   | | 22  | | 78.60  | | 62.51  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[1]         | | original | | 20  | | 95.93  | | 53.59  |
-|                                        | | clone1   | | 23  | | 65.15  | | 57.65  |
-|                                        | | clone2   | | 11  | | 111.32 | | 54.95  |
-|                                        | | clone3   | | 17  | | 81.51  | | 62.23  |
-|                                        | | clone4   | | 23  | | 72.12  | | 60.34  |
+| | stage2.interpolator1.xp_q[2]         | | original | | 23  | | 103.81 | | 45.23  |
+|                                        | | clone1   | | 14  | | 85.13  | | 57.65  |
+|                                        | | clone2   | | 23  | | 69.47  | | 58.99  |
+|                                        | | clone3   | | 23  | | 88.37  | | 62.77  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[2]         | | original | | 18  | | 94.04  | | 55.22  |
-|                                        | | clone1   | | 23  | | 67.09  | | 59.27  |
-|                                        | | clone2   | | 17  | | 109.05 | | 56.30  |
-|                                        | | clone3   | | 23  | | 76.06  | | 60.88  |
+| | stage2.interpolator1.xp_q[3]         | | original | | 23  | | 106.41 | | 50.62  |
+|                                        | | clone1   | | 23  | | 69.85  | | 60.08  |
+|                                        | | clone2   | | 23  | | 89.78  | | 61.16  |
+|                                        | | clone3   | | 21  | | 80.33  | | 56.56  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[3]         | | original | | 20  | | 92.15  | | 57.38  |
-|                                        | | clone1   | | 23  | | 99.93  | | 57.38  |
-|                                        | | clone2   | | 23  | | 64.18  | | 59.80  |
-|                                        | | clone3   | | 23  | | 73.47  | | 60.34  |
+| | stage2.interpolator1.xp_q[4]         | | original | | 23  | | 106.25 | | 43.34  |
+|                                        | | clone1   | | 23  | | 69.09  | | 60.62  |
+|                                        | | clone2   | | 23  | | 86.97  | | 61.70  |
+|                                        | | clone3   | | 19  | | 89.07  | | 53.87  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[4]         | | original | | 23  | | 97.61  | | 53.87  |
-|                                        | | clone1   | | 23  | | 65.31  | | 58.99  |
-|                                        | | clone2   | | 23  | | 73.14  | | 61.16  |
-|                                        | | clone3   | | 20  | | 89.45  | | 58.99  |
+| | stage2.interpolator1.xp_q[5]         | | original | | 12  | | 108.41 | | 43.06  |
+|                                        | | clone1   | | 23  | | 71.85  | | 62.23  |
+|                                        | | clone2   | | 23  | | 88.10  | | 61.16  |
+|                                        | | clone3   | | 19  | | 98.58  | | 54.67  |
+|                                        | | clone4   | | 17  | | 68.82  | | 56.02  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[5]         | | original | | 23  | | 94.42  | | 54.67  |
-|                                        | | clone1   | | 23  | | 63.53  | | 59.53  |
-|                                        | | clone2   | | 20  | | 88.16  | | 57.65  |
-|                                        | | clone3   | | 23  | | 75.30  | | 60.62  |
+| | stage2.interpolator1.xp_q[6]         | | original | | 23  | | 97.28  | | 50.62  |
+|                                        | | clone1   | | 23  | | 103.44 | | 53.33  |
+|                                        | | clone2   | | 23  | | 67.69  | | 60.08  |
+|                                        | | clone3   | | 23  | | 83.24  | | 62.51  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[6]         | | original | | 19  | | 94.74  | | 52.78  |
-|                                        | | clone1   | | 23  | | 62.29  | | 58.73  |
-|                                        | | clone2   | | 23  | | 101.22 | | 56.56  |
-|                                        | | clone3   | | 23  | | 76.33  | | 61.70  |
+| | stage2.interpolator1.xp_q[7]         | | original | | 23  | | 104.30 | | 50.09  |
+|                                        | | clone1   | | 20  | | 96.90  | | 56.30  |
+|                                        | | clone2   | | 17  | | 68.34  | | 62.51  |
+|                                        | | clone3   | | 23  | | 85.19  | | 63.05  |
+|                                        | | clone4   | | 17  | | 67.26  | | 56.30  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[7]         | | original | | 22  | | 92.10  | | 54.13  |
-|                                        | | clone1   | | 23  | | 62.77  | | 59.80  |
-|                                        | | clone2   | | 23  | | 101.33 | | 56.30  |
-|                                        | | clone3   | | 23  | | 71.58  | | 60.08  |
+| | stage2.interpolator1.xp_q[8]         | | original | | 23  | | 107.70 | | 44.69  |
+|                                        | | clone1   | | 23  | | 91.67  | | 56.56  |
+|                                        | | clone2   | | 23  | | 67.58  | | 57.91  |
+|                                        | | clone3   | | 23  | | 79.41  | | 63.85  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[8]         | | original | | 22  | | 95.77  | | 54.41  |
-|                                        | | clone1   | | 23  | | 63.64  | | 60.88  |
-|                                        | | clone2   | | 23  | | 70.66  | | 58.99  |
-|                                        | | clone3   | | 23  | | 102.68 | | 57.38  |
+| | stage2.interpolator1.xp_q[9]         | | original | | 20  | | 107.33 | | 49.55  |
+|                                        | | clone1   | | 19  | | 96.90  | | 56.56  |
+|                                        | | clone2   | | 23  | | 67.26  | | 62.23  |
+|                                        | | clone3   | | 23  | | 85.08  | | 62.23  |
+|                                        | | clone4   | | 15  | | 67.26  | | 55.48  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator1.xp_q[9]         | | original | | 23  | | 94.42  | | 55.48  |
-|                                        | | clone1   | | 23  | | 63.10  | | 58.99  |
-|                                        | | clone2   | | 18  | | 105.60 | | 55.76  |
-|                                        | | clone3   | | 23  | | 75.30  | | 60.08  |
+| | stage2.interpolator2.disc_keep_q[0]  | | original | | 22  | | 176.72 | | 36.05  |
+|                                        | | clone1   | | 21  | | 179.74 | | 87.89  |
+|                                        | | clone2   | | 21  | | 180.33 | | 63.05  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[0]  | | original | | 22  | | 173.37 | | 35.77  |
-|                                        | | clone1   | | 21  | | 181.09 | | 84.92  |
-|                                        | | clone2   | | 21  | | 174.82 | | 62.51  |
+| | stage2.interpolator2.disc_keep_q[1]  | | original | | 22  | | 172.34 | | 38.20  |
+|                                        | | clone1   | | 21  | | 178.98 | | 88.42  |
+|                                        | | clone2   | | 21  | | 179.69 | | 63.31  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[1]  | | original | | 22  | | 167.32 | | 34.16  |
-|                                        | | clone1   | | 21  | | 180.82 | | 86.00  |
-|                                        | | clone2   | | 21  | | 174.82 | | 62.23  |
+| | stage2.interpolator2.disc_keep_q[2]  | | original | | 23  | | 175.31 | | 37.12  |
+|                                        | | clone1   | | 22  | | 180.33 | | 88.42  |
+|                                        | | clone2   | | 21  | | 181.68 | | 63.85  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[2]  | | original | | 23  | | 168.51 | | 39.55  |
-|                                        | | clone1   | | 23  | | 181.90 | | 85.45  |
-|                                        | | clone2   | | 23  | | 177.20 | | 63.05  |
+| | stage2.interpolator2.disc_keep_q[3]  | | original | | 22  | | 175.74 | | 36.31  |
+|                                        | | clone1   | | 21  | | 178.82 | | 88.69  |
+|                                        | | clone2   | | 21  | | 179.69 | | 64.94  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[3]  | | original | | 22  | | 167.21 | | 38.74  |
-|                                        | | clone1   | | 21  | | 182.12 | | 85.72  |
-|                                        | | clone2   | | 21  | | 176.61 | | 63.59  |
+| | stage2.interpolator2.disc_keep_q[4]  | | original | | 20  | | 174.88 | | 33.88  |
+|                                        | | clone1   | | 22  | | 178.28 | | 87.89  |
+|                                        | | clone2   | | 22  | | 181.90 | | 62.51  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[4]  | | original | | 22  | | 164.89 | | 36.31  |
-|                                        | | clone1   | | 19  | | 180.22 | | 87.34  |
-|                                        | | clone2   | | 23  | | 176.99 | | 65.20  |
+| | stage2.interpolator2.disc_keep_q[5]  | | original | | 23  | | 176.07 | | 36.85  |
+|                                        | | clone1   | | 21  | | 179.15 | | 88.97  |
+|                                        | | clone2   | | 20  | | 179.74 | | 65.20  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[5]  | | original | | 22  | | 171.91 | | 38.20  |
-|                                        | | clone1   | | 21  | | 181.84 | | 85.19  |
-|                                        | | clone2   | | 21  | | 176.66 | | 64.39  |
+| | stage2.interpolator2.disc_keep_q[6]  | | original | | 23  | | 176.50 | | 35.23  |
+|                                        | | clone1   | | 21  | | 180.33 | | 88.16  |
+|                                        | | clone2   | | 20  | | 180.71 | | 64.39  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[6]  | | original | | 22  | | 169.64 | | 35.51  |
-|                                        | | clone1   | | 21  | | 178.55 | | 84.38  |
-|                                        | | clone2   | | 21  | | 176.66 | | 63.85  |
+| | stage2.interpolator2.disc_keep_q[7]  | | original | | 22  | | 176.34 | | 37.94  |
+|                                        | | clone1   | | 23  | | 179.52 | | 86.00  |
+|                                        | | clone2   | | 19  | | 181.31 | | 62.77  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[7]  | | original | | 22  | | 171.91 | | 37.12  |
-|                                        | | clone1   | | 21  | | 180.71 | | 84.11  |
-|                                        | | clone2   | | 21  | | 176.44 | | 64.12  |
+| | stage2.interpolator2.disc_keep_q[8]  | | original | | 22  | | 176.82 | | 34.97  |
+|                                        | | clone1   | | 22  | | 179.69 | | 85.45  |
+|                                        | | clone2   | | 20  | | 181.14 | | 63.31  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[8]  | | original | | 22  | | 173.21 | | 35.51  |
-|                                        | | clone1   | | 21  | | 180.39 | | 85.72  |
-|                                        | | clone2   | | 21  | | 178.12 | | 63.85  |
+| | stage2.interpolator2.disc_keep_q[9]  | | original | | 17  | | 174.82 | | 38.20  |
+|                                        | | clone1   | | 23  | | 178.44 | | 86.53  |
+|                                        | | clone2   | | 14  | | 177.63 | | 69.53  |
+|                                        | | clone3   | | 19  | | 178.66 | | 53.59  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_keep_q[9]  | | original | | 22  | | 171.42 | | 35.77  |
-|                                        | | clone1   | | 16  | | 179.25 | | 89.78  |
-|                                        | | clone2   | | 15  | | 171.42 | | 62.77  |
-|                                        | | clone3   | | 22  | | 182.33 | | 70.61  |
+| | stage2.interpolator2.disc_other_q[0] | | original | | 22  | | 175.42 | | 34.70  |
+|                                        | | clone1   | | 21  | | 179.04 | | 86.27  |
+|                                        | | clone2   | | 21  | | 179.74 | | 62.51  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[0] | | original | | 22  | | 170.83 | | 36.85  |
-|                                        | | clone1   | | 21  | | 181.31 | | 83.56  |
-|                                        | | clone2   | | 21  | | 174.39 | | 61.70  |
+| | stage2.interpolator2.disc_other_q[1] | | original | | 22  | | 177.31 | | 34.42  |
+|                                        | | clone1   | | 21  | | 179.90 | | 87.34  |
+|                                        | | clone2   | | 21  | | 180.01 | | 61.97  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[1] | | original | | 22  | | 172.12 | | 36.31  |
-|                                        | | clone1   | | 21  | | 180.82 | | 84.64  |
-|                                        | | clone2   | | 21  | | 175.53 | | 61.42  |
+| | stage2.interpolator2.disc_other_q[2] | | original | | 23  | | 173.69 | | 46.58  |
+|                                        | | clone1   | | 20  | | 178.66 | | 88.16  |
+|                                        | | clone2   | | 19  | | 179.96 | | 62.77  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[2] | | original | | 22  | | 167.05 | | 38.48  |
-|                                        | | clone1   | | 19  | | 180.50 | | 85.19  |
-|                                        | | clone2   | | 19  | | 175.20 | | 62.77  |
+| | stage2.interpolator2.disc_other_q[3] | | original | | 22  | | 176.66 | | 35.77  |
+|                                        | | clone1   | | 21  | | 180.60 | | 87.08  |
+|                                        | | clone2   | | 21  | | 181.47 | | 64.12  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[3] | | original | | 22  | | 168.45 | | 39.28  |
-|                                        | | clone1   | | 21  | | 181.36 | | 83.30  |
-|                                        | | clone2   | | 21  | | 176.18 | | 62.23  |
+| | stage2.interpolator2.disc_other_q[4] | | original | | 23  | | 175.96 | | 34.42  |
+|                                        | | clone1   | | 21  | | 179.09 | | 87.08  |
+|                                        | | clone2   | | 20  | | 179.90 | | 63.85  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[4] | | original | | 22  | | 167.16 | | 36.59  |
-|                                        | | clone1   | | 22  | | 181.09 | | 83.83  |
-|                                        | | clone2   | | 20  | | 176.34 | | 61.97  |
+| | stage2.interpolator2.disc_other_q[5] | | original | | 23  | | 173.15 | | 36.31  |
+|                                        | | clone1   | | 22  | | 178.55 | | 87.34  |
+|                                        | | clone2   | | 19  | | 178.98 | | 63.05  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[5] | | original | | 23  | | 168.45 | | 37.94  |
-|                                        | | clone1   | | 18  | | 178.50 | | 87.08  |
-|                                        | | clone2   | | 23  | | 178.34 | | 65.47  |
+| | stage2.interpolator2.disc_other_q[6] | | original | | 23  | | 176.39 | | 37.40  |
+|                                        | | clone1   | | 21  | | 178.88 | | 86.81  |
+|                                        | | clone2   | | 20  | | 179.79 | | 64.12  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[6] | | original | | 22  | | 168.94 | | 40.09  |
-|                                        | | clone1   | | 19  | | 178.77 | | 86.00  |
-|                                        | | clone2   | | 23  | | 176.66 | | 64.94  |
+| | stage2.interpolator2.disc_other_q[7] | | original | | 23  | | 175.04 | | 37.40  |
+|                                        | | clone1   | | 21  | | 179.79 | | 86.53  |
+|                                        | | clone2   | | 20  | | 179.90 | | 64.67  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[7] | | original | | 23  | | 170.56 | | 37.12  |
-|                                        | | clone1   | | 18  | | 178.23 | | 85.45  |
-|                                        | | clone2   | | 23  | | 178.12 | | 65.75  |
+| | stage2.interpolator2.disc_other_q[8] | | original | | 23  | | 174.01 | | 38.48  |
+|                                        | | clone1   | | 21  | | 179.15 | | 85.72  |
+|                                        | | clone2   | | 20  | | 178.55 | | 63.85  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[8] | | original | | 22  | | 169.80 | | 37.66  |
-|                                        | | clone1   | | 19  | | 178.93 | | 85.72  |
-|                                        | | clone2   | | 23  | | 177.79 | | 64.12  |
+| | stage2.interpolator2.disc_other_q[9] | | original | | 23  | | 174.77 | | 37.94  |
+|                                        | | clone1   | | 22  | | 177.36 | | 83.56  |
+|                                        | | clone2   | | 23  | | 177.63 | | 63.05  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.disc_other_q[9] | | original | | 23  | | 167.59 | | 35.77  |
-|                                        | | clone1   | | 21  | | 179.36 | | 84.92  |
-|                                        | | clone2   | | 21  | | 176.12 | | 63.31  |
+| | stage2.interpolator2.select_q        | | original | | 23  | | 166.46 | | 36.59  |
+|                                        | | clone1   | | 23  | | 172.72 | | 95.17  |
+|                                        | | clone2   | | 23  | | 179.41 | | 62.23  |
+|                                        | | clone3   | | 23  | | 166.19 | | 71.14  |
+|                                        | | clone4   | | 23  | | 164.89 | | 50.62  |
+|                                        | | clone5   | | 23  | | 174.39 | | 80.33  |
+|                                        | | clone6   | | 23  | | 166.62 | | 90.05  |
+|                                        | | clone7   | | 23  | | 168.99 | | 63.85  |
+|                                        | | clone8   | | 23  | | 164.73 | | 42.80  |
+|                                        | | clone9   | | 23  | | 176.66 | | 61.16  |
+|                                        | | clone10  | | 23  | | 172.72 | | 85.19  |
+|                                        | | clone11  | | 23  | | 171.59 | | 75.19  |
+|                                        | | clone12  | | 23  | | 165.27 | | 58.99  |
+|                                        | | clone13  | | 23  | | 170.78 | | 80.86  |
+|                                        | | clone14  | | 23  | | 165.54 | | 44.69  |
+|                                        | | clone15  | | 23  | | 175.53 | | 83.83  |
+|                                        | | clone16  | | 20  | | 171.69 | | 90.05  |
+|                                        | | clone17  | | 23  | | 166.29 | | 48.47  |
+|                                        | | clone18  | | 23  | | 168.94 | | 38.48  |
+|                                        | | clone19  | | 23  | | 165.81 | | 40.91  |
+|                                        | | clone20  | | 23  | | 167.53 | | 69.25  |
+|                                        | | clone21  | | 23  | | 175.91 | | 63.59  |
+|                                        | | clone22  | | 23  | | 172.34 | | 77.36  |
+|                                        | | clone23  | | 23  | | 166.94 | | 57.91  |
+|                                        | | clone24  | | 23  | | 173.53 | | 62.77  |
+|                                        | | clone25  | | 23  | | 168.40 | | 91.39  |
+|                                        | | clone26  | | 23  | | 171.64 | | 83.56  |
+|                                        | | clone27  | | 23  | | 171.21 | | 71.42  |
+|                                        | | clone28  | | 23  | | 165.97 | | 53.59  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.select_q        | | original | | 23  | | 165.38 | | 40.37  |
-|                                        | | clone1   | | 23  | | 180.22 | | 94.91  |
-|                                        | | clone2   | | 23  | | 175.91 | | 67.91  |
-|                                        | | clone3   | | 23  | | 174.50 | | 84.38  |
-|                                        | | clone4   | | 23  | | 162.68 | | 60.62  |
-|                                        | | clone5   | | 23  | | 165.91 | | 74.66  |
-|                                        | | clone6   | | 23  | | 167.75 | | 91.67  |
-|                                        | | clone7   | | 23  | | 179.36 | | 81.67  |
-|                                        | | clone8   | | 20  | | 173.37 | | 61.16  |
-|                                        | | clone9   | | 23  | | 182.66 | | 70.33  |
-|                                        | | clone10  | | 23  | | 164.46 | | 50.90  |
-|                                        | | clone11  | | 23  | | 167.75 | | 65.20  |
-|                                        | | clone12  | | 23  | | 175.91 | | 93.56  |
-|                                        | | clone13  | | 23  | | 168.78 | | 74.66  |
-|                                        | | clone14  | | 23  | | 178.93 | | 84.11  |
-|                                        | | clone15  | | 23  | | 172.56 | | 93.83  |
-|                                        | | clone16  | | 23  | | 168.62 | | 67.64  |
-|                                        | | clone17  | | 23  | | 177.25 | | 79.78  |
-|                                        | | clone18  | | 23  | | 170.45 | | 39.02  |
-|                                        | | clone19  | | 23  | | 165.43 | | 53.33  |
-|                                        | | clone20  | | 23  | | 163.97 | | 65.75  |
-|                                        | | clone21  | | 23  | | 179.52 | | 70.61  |
-|                                        | | clone22  | | 23  | | 163.65 | | 46.03  |
-|                                        | | clone23  | | 23  | | 175.80 | | 82.48  |
-|                                        | | clone24  | | 23  | | 163.86 | | 61.70  |
-|                                        | | clone25  | | 23  | | 164.62 | | 63.31  |
-|                                        | | clone26  | | 23  | | 164.29 | | 49.27  |
-|                                        | | clone27  | | 23  | | 172.88 | | 66.83  |
-|                                        | | clone28  | | 23  | | 170.34 | | 93.02  |
-|                                        | | clone29  | | 23  | | 166.29 | | 43.06  |
-|                                        | | clone30  | | 23  | | 174.93 | | 95.44  |
-|                                        | | clone31  | | 23  | | 179.09 | | 68.44  |
+| | stage2.interpolator2.xp_q[0]         | | original | | 23  | | 167.70 | | 47.12  |
+|                                        | | clone1   | | 22  | | 175.96 | | 78.70  |
+|                                        | | clone2   | | 19  | | 170.18 | | 63.05  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[0]         | | original | | 21  | | 168.13 | | 51.98  |
-|                                        | | clone1   | | 21  | | 173.58 | | 80.33  |
-|                                        | | clone2   | | 22  | | 180.12 | | 51.44  |
+| | stage2.interpolator2.xp_q[1]         | | original | | 23  | | 169.32 | | 46.58  |
+|                                        | | clone1   | | 23  | | 176.12 | | 78.17  |
+|                                        | | clone2   | | 18  | | 171.85 | | 63.05  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[1]         | | original | | 22  | | 167.37 | | 49.81  |
-|                                        | | clone1   | | 21  | | 173.69 | | 80.59  |
-|                                        | | clone2   | | 21  | | 180.17 | | 51.98  |
+| | stage2.interpolator2.xp_q[2]         | | original | | 23  | | 167.16 | | 41.72  |
+|                                        | | clone1   | | 22  | | 174.39 | | 79.25  |
+|                                        | | clone2   | | 16  | | 171.48 | | 61.70  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[2]         | | original | | 22  | | 168.45 | | 53.05  |
-|                                        | | clone1   | | 19  | | 174.39 | | 80.86  |
-|                                        | | clone2   | | 18  | | 181.25 | | 50.90  |
+| | stage2.interpolator2.xp_q[3]         | | original | | 23  | | 166.40 | | 46.84  |
+|                                        | | clone1   | | 23  | | 175.37 | | 80.06  |
+|                                        | | clone2   | | 18  | | 172.72 | | 63.59  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[3]         | | original | | 23  | | 167.64 | | 51.44  |
-|                                        | | clone1   | | 21  | | 174.61 | | 81.41  |
-|                                        | | clone2   | | 20  | | 182.66 | | 51.16  |
+| | stage2.interpolator2.xp_q[4]         | | original | | 23  | | 160.95 | | 44.41  |
+|                                        | | clone1   | | 23  | | 176.66 | | 80.59  |
+|                                        | | clone2   | | 18  | | 172.56 | | 61.16  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[4]         | | original | | 20  | | 167.37 | | 54.13  |
-|                                        | | clone1   | | 21  | | 174.88 | | 82.22  |
-|                                        | | clone2   | | 23  | | 181.36 | | 50.62  |
+| | stage2.interpolator2.xp_q[5]         | | original | | 23  | | 160.25 | | 45.23  |
+|                                        | | clone1   | | 23  | | 176.01 | | 78.44  |
+|                                        | | clone2   | | 18  | | 172.12 | | 63.31  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[5]         | | original | | 20  | | 165.38 | | 51.98  |
-|                                        | | clone1   | | 21  | | 172.88 | | 81.41  |
-|                                        | | clone2   | | 23  | | 181.31 | | 51.16  |
+| | stage2.interpolator2.xp_q[6]         | | original | | 23  | | 166.94 | | 45.23  |
+|                                        | | clone1   | | 23  | | 176.50 | | 80.33  |
+|                                        | | clone2   | | 18  | | 172.83 | | 61.70  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[6]         | | original | | 20  | | 164.73 | | 53.05  |
-|                                        | | clone1   | | 21  | | 173.53 | | 82.75  |
-|                                        | | clone2   | | 23  | | 179.41 | | 50.62  |
+| | stage2.interpolator2.xp_q[7]         | | original | | 23  | | 170.13 | | 44.15  |
+|                                        | | clone1   | | 21  | | 175.91 | | 82.22  |
+|                                        | | clone2   | | 20  | | 170.67 | | 62.77  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[7]         | | original | | 20  | | 167.05 | | 50.35  |
-|                                        | | clone1   | | 21  | | 173.42 | | 81.94  |
-|                                        | | clone2   | | 23  | | 181.47 | | 51.44  |
+| | stage2.interpolator2.xp_q[8]         | | original | | 22  | | 164.89 | | 41.72  |
+|                                        | | clone1   | | 23  | | 176.77 | | 80.86  |
+|                                        | | clone2   | | 19  | | 172.02 | | 62.77  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[8]         | | original | | 20  | | 167.53 | | 50.62  |
-|                                        | | clone1   | | 21  | | 173.75 | | 83.03  |
-|                                        | | clone2   | | 23  | | 180.28 | | 50.35  |
+| | stage2.interpolator2.xp_q[9]         | | original | | 23  | | 167.26 | | 39.28  |
+|                                        | | clone1   | | 23  | | 176.55 | | 81.14  |
+|                                        | | clone2   | | 21  | | 170.56 | | 61.16  |
 +----------------------------------------+------------+-------+----------+----------+
-| | stage2.interpolator2.xp_q[9]         | | original | | 21  | | 167.48 | | 53.59  |
-|                                        | | clone1   | | 21  | | 173.91 | | 82.48  |
-|                                        | | clone2   | | 23  | | 181.52 | | 51.98  |
+| | stage2.state_select_q                | | original | | 10  | | 119.64 | | 34.70  |
+|                                        | | clone1   | | 23  | | 125.69 | | 28.21  |
+|                                        | | clone2   | | 23  | | 85.51  | | 35.23  |
+|                                        | | clone3   | | 23  | | 130.00 | | 28.48  |
+|                                        | | clone4   | | 23  | | 119.85 | | 28.48  |
 +----------------------------------------+------------+-------+----------+----------+
 
-57 registers with 191 clones, at most 23 loads on a copy (limit 24): PASS. Source: final database.
+57 registers with 193 clones, at most 23 loads on a copy (limit 24): PASS. Source: final database.
 
 5 Worst paths
 =============
 
 The paths below are the worst of each grade on the extracted final database
-of release 1.6, setup in each mode at SS and hold at FF, in the timing
+of release 1.7, setup in each mode at SS and hold at FF, in the timing
 report's own lines (the path of least slack in ``setup.rpt`` or ``hold.rpt``
 of ``build/signoff/<configuration>/timing/<mode>/<corner>/`` of the recorded
 sign-off runs). Times are in ns. Figures through an SRAM rest on its
@@ -506,9 +512,9 @@ The worst setup path in functional mode at SS:
 
 ::
 
-   Startpoint: reencoder.rb_buf[0]$_DFFE_PP_
+   Startpoint: input_stage.step1_q$_SDFF_PP0_
                (rising edge-triggered flip-flop clocked by clk_core)
-   Endpoint: codeword_buffers.g_buffer[0].sram.macro
+   Endpoint: input_stage.entry_x[43][6]$_DFFE_PP_
              (rising edge-triggered flip-flop clocked by clk_core)
    Path Group: clk_core
    Path Type: max
@@ -517,83 +523,97 @@ The worst setup path in functional mode at SS:
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk_core (rise edge)
                                  0.0000    0.0000   clock source latency
-        2    9.9600    0.0499    0.0262    0.0262 ^ clk_core (in)
-        2   10.1869    0.0218    0.0407    0.0669 ^ clkbuf_0_clk_core/Y (BUFx12_ASAP7_75t_L)
-        4   10.7640    0.0271    0.0366    0.1035 ^ clkbuf_1_0_0_clk_core/Y (BUFx8_ASAP7_75t_L)
-        2    7.7153    0.0217    0.0378    0.1413 ^ clkbuf_3_3_0_clk_core/Y (BUFx8_ASAP7_75t_L)
-        8   19.9582    0.0315    0.0395    0.1809 ^ clkbuf_4_6__f_clk_core/Y (BUFx12_ASAP7_75t_L)
-        4   21.4927    0.0331    0.0431    0.2239 ^ clkbuf_leaf_30_clk_core/Y (BUFx12_ASAP7_75t_L)
-       12   19.3222    0.0689    0.0646    0.2885 ^ s1_gate.gate_leaf40/GCLK (ICGx5_ASAP7_75t_R)
-                       0.0705    0.0061    0.2947 ^ reencoder.rb_buf[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
-        6    8.6835    0.1174    0.1180    0.4127 ^ reencoder.rb_buf[0]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
-        2    1.2613    0.0368    0.0377    0.4504 v _080449_/Y (NAND2x1_ASAP7_75t_R)
-        3   22.6677    0.0967    0.1170    0.5674 v _097009_/Y (OR3x4_ASAP7_75t_R)
-        3    8.6527    0.0486    0.0647    0.6321 v place7000/Y (BUFx2_ASAP7_75t_L)
-       30   64.3398    0.1327    0.0703    0.7024 v place6999/Y (BUFx5_ASAP7_75t_L)
-        1    6.2664    0.0513    0.1368    0.8393 v _097951_/Y (OA222x2_ASAP7_75t_R)
-        1   16.0073    0.2513    0.1256    0.9649 ^ _097952_/Y (INVx1_ASAP7_75t_R)
-                       0.1907    0.0160    0.9808 ^ codeword_buffers.g_buffer[0].sram.macro/wd_in[40] (fakeram_256x64)
-                                           0.9808   data arrival time
+        2   10.1405    0.0506    0.0268    0.0268 ^ clk_core (in)
+        1    1.5322    0.0130    0.0359    0.0627 ^ clkbuf_regs_0_/Y (BUFx12_ASAP7_75t_L)
+        2   10.1083    0.0205    0.0293    0.0920 ^ clkbuf_0_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+        2    7.3436    0.0207    0.0345    0.1265 ^ clkbuf_1_0_0_clk_core_regs/Y (BUFx8_ASAP7_75t_L)
+        3   23.6578    0.0470    0.0411    0.1676 ^ clkbuf_2_1_0_clk_core_regs/Y (BUFx8_ASAP7_75t_L)
+        7   28.2976    0.0427    0.0587    0.2263 ^ clkbuf_3_2__f_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+        5    5.6664    0.0165    0.0483    0.2745 ^ clkbuf_leaf_14_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+                       0.0165    0.0006    0.2751 ^ input_stage.step1_q$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+        3    3.0393    0.0457    0.0757    0.3508 v input_stage.step1_q$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+       21   27.1189    0.0492    0.0400    0.3908 v place8951/Y (BUFx6f_ASAP7_75t_L)
+        2    1.7466    0.0179    0.0672    0.4580 v _101061_/Y (AND2x2_ASAP7_75t_SL)
+        2    3.5572    0.0602    0.0250    0.4830 ^ _101062_/Y (AOI21x1_ASAP7_75t_SL)
+        4    5.6487    0.0296    0.0386    0.5215 ^ place7703/Y (BUFx3_ASAP7_75t_L)
+       43   50.7888    0.0591    0.0340    0.5556 ^ place7699/Y (BUFx10_ASAP7_75t_L)
+        1    0.4948    0.0214    0.1653    0.7208 ^ _102469_/Y (OA22x2_ASAP7_75t_R)
+        2    1.6884    0.0336    0.0282    0.7490 ^ _102470_/Y (AO22x1_ASAP7_75t_SL)
+       17   13.1640    0.0782    0.0525    0.8015 ^ _102471_/Y (MAJx2_ASAP7_75t_SL)
+       25   19.9704    0.1140    0.0691    0.8707 ^ _102873_/Y (AND2x2_ASAP7_75t_SL)
+        1    0.6579    0.0191    0.0585    0.9292 ^ _104556_/Y (AO21x1_ASAP7_75t_R)
+        1    0.7286    0.0195    0.0260    0.9552 ^ _104557_/Y (AO21x1_ASAP7_75t_R)
+        1    0.6657    0.0139    0.0205    0.9757 ^ _104558_/Y (OA21x2_ASAP7_75t_SL)
+                       0.0139    0.0001    0.9757 ^ input_stage.entry_x[43][6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                           0.9757   data arrival time
 
                                  0.8333    0.8333   clock clk_core (rise edge)
                                  0.0000    0.8333   clock source latency
-        2    9.3749    0.0474    0.0224    0.8557 ^ clk_core (in)
-        2    9.7885    0.0211    0.0360    0.8917 ^ clkbuf_0_clk_core/Y (BUFx12_ASAP7_75t_L)
-        4    9.9673    0.0258    0.0324    0.9241 ^ clkbuf_1_0_0_clk_core/Y (BUFx8_ASAP7_75t_L)
-        2    8.2297    0.0226    0.0340    0.9581 ^ clkbuf_3_2_0_clk_core/Y (BUFx8_ASAP7_75t_L)
-       13   30.9679    0.0438    0.0401    0.9983 ^ clkbuf_4_5__f_clk_core/Y (BUFx12_ASAP7_75t_L)
-        1   25.4356    0.1038    0.0800    1.0783 ^ codeword_buffers.g_buffer[0].sram.clock_gate.gate/GCLK (ICGx4_ASAP7_75t_R)
-                       0.0783    0.0042    1.0824 ^ codeword_buffers.g_buffer[0].sram.macro/clk (fakeram_256x64)
-                                -0.0280    1.0544   clock uncertainty
-                                 0.0127    1.0671   clock reconvergence pessimism
-                                -0.0500    1.0171   library setup time
-                                           1.0171   data required time
+        2    9.5555    0.0480    0.0229    0.8562 ^ clk_core (in)
+        2   10.1471    0.0220    0.0362    0.8924 ^ clkbuf_0_clk_core/Y (BUFx12_ASAP7_75t_L)
+        4    9.4704    0.0247    0.0331    0.9255 ^ clkbuf_1_0_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+        2    6.9547    0.0203    0.0335    0.9590 ^ clkbuf_3_1_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+       11   23.3536    0.0351    0.0360    0.9950 ^ clkbuf_4_2__f_clk_core/Y (BUFx12_ASAP7_75t_L)
+        4   13.4570    0.0239    0.0377    1.0327 ^ clkbuf_leaf_162_clk_core/Y (BUFx12_ASAP7_75t_L)
+       15    7.9499    0.0331    0.0420    1.0747 ^ input_stage.symbol_gate.gate_leaf79/GCLK (ICGx5_ASAP7_75t_R)
+                       0.0332    0.0009    1.0756 ^ input_stage.entry_x[43][6]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0280    1.0476   clock uncertainty
+                                 0.0000    1.0476   clock reconvergence pessimism
+                                -0.0225    1.0251   library setup time
+                                           1.0251   data required time
    -------------------------------------------------------------------------------------
-                                           1.0171   data required time
-                                          -0.9808   data arrival time
+                                           1.0251   data required time
+                                          -0.9757   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.0363   slack (MET)
+                                           0.0494   slack (MET)
 
 The worst setup path in shift mode at SS:
 
 ::
 
-   Startpoint: core_reset_sync.rst$_DFF_P_
-               (rising edge-triggered flip-flop clocked by clk_core)
-   Endpoint: registers.core_reset_sync.meta_q$_DFF_P_
-             (rising edge-triggered flip-flop clocked by clk_reg)
+   Startpoint: registers.op_select_q[2]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk_reg)
+   Endpoint: registers.corrected_q[0]$_SDFFE_PP0P_
+             (rising edge-triggered flip-flop clocked by clk_core)
    Path Group: path delay
    Path Type: max
 
    Fanout       Cap      Slew     Delay      Time   Description
    -------------------------------------------------------------------------------------
-                       0.0141    0.0000    0.0000 ^ core_reset_sync.rst$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-        2    3.4425    0.0499    0.0769    0.0769 v core_reset_sync.rst$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-        3   10.3487    0.0258    0.0364    0.1133 v wire9062/Y (BUFx6f_ASAP7_75t_L)
-        4    8.6059    0.0211    0.0322    0.1455 v load_slew9061/Y (BUFx6f_ASAP7_75t_L)
-       18   29.3942    0.0660    0.0485    0.1940 v place8577/Y (BUFx5_ASAP7_75t_L)
-        9   30.5372    0.1024    0.0683    0.2623 ^ _070005_/Y (INVx4_ASAP7_75t_SL)
-       16   26.9949    0.0782    0.0789    0.3413 ^ place7665/Y (BUFx5_ASAP7_75t_L)
-       15   21.7615    0.1378    0.0924    0.4337 ^ place7663/Y (BUFx2_ASAP7_75t_L)
-                       0.1381    0.0043    0.4380 ^ registers.core_reset_sync.meta_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
-                                           0.4380   data arrival time
+                       0.0190    0.0000    0.0000 ^ registers.op_select_q[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    1.3535    0.0306    0.0643    0.0643 v registers.op_select_q[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.6587    0.0113    0.0359    0.1003 v hold9588/Y (BUFx2_ASAP7_75t_R)
+        1    0.6751    0.0111    0.0288    0.1290 v hold9535/Y (BUFx2_ASAP7_75t_R)
+        1    0.7228    0.0113    0.0288    0.1579 v hold9510/Y (BUFx2_ASAP7_75t_R)
+        1    0.5882    0.0107    0.0285    0.1864 v hold9536/Y (BUFx2_ASAP7_75t_R)
+        1    0.8972    0.0121    0.0293    0.2156 v hold9507/Y (BUFx2_ASAP7_75t_R)
+        1    0.5999    0.0107    0.0289    0.2445 v hold9537/Y (BUFx2_ASAP7_75t_R)
+       10    9.3412    0.0567    0.0529    0.2974 v hold9511/Y (BUFx2_ASAP7_75t_R)
+        2    3.0931    0.0573    0.0469    0.3443 ^ _083009_/Y (INVx1_ASAP7_75t_R)
+       18   14.5497    0.1595    0.0917    0.4360 ^ _083013_/Y (AND3x1_ASAP7_75t_SL)
+        1    0.5695    0.0173    0.0556    0.4916 ^ _083081_/Y (OR3x1_ASAP7_75t_R)
+        1    0.6988    0.0194    0.0288    0.5204 ^ _083083_/Y (AO21x1_ASAP7_75t_R)
+        1    0.5945    0.0164    0.0275    0.5478 ^ _083085_/Y (AND4x1_ASAP7_75t_SL)
+        1    0.5480    0.0106    0.0266    0.5745 ^ hold9514/Y (BUFx2_ASAP7_75t_R)
+                       0.0106    0.0000    0.5745 ^ registers.corrected_q[0]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
+                                           0.5745   data arrival time
 
                                  0.8333    0.8333   max_delay
-                                -0.0415    0.7918   library setup time
-                                           0.7918   data required time
+                                -0.0236    0.8097   library setup time
+                                           0.8097   data required time
    -------------------------------------------------------------------------------------
-                                           0.7918   data required time
-                                          -0.4380   data arrival time
+                                           0.8097   data required time
+                                          -0.5745   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.3538   slack (MET)
+                                           0.2352   slack (MET)
 
 The worst hold path at FF, in functional mode:
 
 ::
 
-   Startpoint: recovery.cb_wdata[59]$_DFF_P_
+   Startpoint: stage2.evu1.result_s2[14]$_DFF_P_
                (rising edge-triggered flip-flop clocked by clk_core)
-   Endpoint: codeword_buffers.g_buffer[3].sram.macro
+   Endpoint: stage2.evu1.memory.macro
              (rising edge-triggered flip-flop clocked by clk_core)
    Path Group: clk_core
    Path Type: min
@@ -602,40 +622,40 @@ The worst hold path at FF, in functional mode:
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk_core (rise edge)
                                  0.0000    0.0000   clock source latency
-        2    9.8497    0.0221    0.0129    0.0129 ^ clk_core (in)
-        2   10.1036    0.0118    0.0196    0.0325 ^ clkbuf_0_clk_core/Y (BUFx12_ASAP7_75t_L)
-        4   11.8277    0.0147    0.0188    0.0513 ^ clkbuf_1_1_0_clk_core/Y (BUFx8_ASAP7_75t_L)
-        2    8.5603    0.0123    0.0218    0.0731 ^ clkbuf_3_6_0_clk_core/Y (BUFx8_ASAP7_75t_L)
-       11   24.7846    0.0195    0.0210    0.0941 ^ clkbuf_4_13__f_clk_core/Y (BUFx12_ASAP7_75t_L)
-        4   11.4673    0.0119    0.0218    0.1159 ^ clkbuf_leaf_61_clk_core/Y (BUFx12_ASAP7_75t_L)
-       12    7.4232    0.0142    0.0213    0.1371 ^ s3_gate.gate_leaf90/GCLK (ICGx5_ASAP7_75t_R)
-                       0.0142    0.0005    0.1376 ^ recovery.cb_wdata[59]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-        2    1.2856    0.0143    0.0311    0.1687 ^ recovery.cb_wdata[59]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-        1    0.5511    0.0052    0.0135    0.1822 ^ hold9787/Y (BUFx2_ASAP7_75t_R)
-        5   21.7399    0.0666    0.0270    0.2092 ^ place8391/Y (BUFx2_ASAP7_75t_L)
-        1    9.4991    0.0422    0.0330    0.2422 v _097522_/Y (OAI22x1_ASAP7_75t_R)
-                       0.0330    0.0045    0.2467 v codeword_buffers.g_buffer[3].sram.macro/wd_in[59] (fakeram_256x64)
-                                           0.2467   data arrival time
+        2   10.0303    0.0221    0.0132    0.0132 ^ clk_core (in)
+        2   10.4621    0.0122    0.0196    0.0328 ^ clkbuf_0_clk_core/Y (BUFx12_ASAP7_75t_L)
+        4   11.0795    0.0143    0.0194    0.0522 ^ clkbuf_1_1_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+        2    6.3945    0.0103    0.0204    0.0726 ^ clkbuf_3_5_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+       15   35.7430    0.0262    0.0224    0.0951 ^ clkbuf_4_10__f_clk_core/Y (BUFx12_ASAP7_75t_L)
+        4   18.7695    0.0168    0.0260    0.1210 ^ clkbuf_leaf_135_clk_core/Y (BUFx12_ASAP7_75t_L)
+       20   12.0792    0.0125    0.0178    0.1389 ^ s2_gate.gate_leaf129/GCLK (ICGx8DC_ASAP7_75t_R)
+                       0.0127    0.0008    0.1397 ^ stage2.evu1.result_s2[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        3    1.7084    0.0167    0.0322    0.1719 ^ stage2.evu1.result_s2[14]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       25   24.6721    0.0514    0.0259    0.1978 ^ place8423/Y (BUFx3_ASAP7_75t_L)
+        1    0.6182    0.0090    0.0120    0.2098 v _078110_/Y (AOI22x1_ASAP7_75t_R)
+        1    6.9055    0.0185    0.0137    0.2235 v _078111_/Y (OA21x2_ASAP7_75t_SL)
+                       0.0146    0.0021    0.2256 v stage2.evu1.memory.macro/wd_in[14] (fakeram7_64x28)
+                                           0.2256   data arrival time
 
                                  0.0000    0.0000   clock clk_core (rise edge)
                                  0.0000    0.0000   clock source latency
-        2   10.4200    0.0232    0.0152    0.0152 ^ clk_core (in)
-        1    1.4396    0.0073    0.0199    0.0351 ^ clkbuf_regs_0_/Y (BUFx12_ASAP7_75t_L)
-        2   10.5523    0.0114    0.0166    0.0516 ^ clkbuf_0_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
-        2    7.3382    0.0108    0.0204    0.0720 ^ clkbuf_1_0_0_clk_core_regs/Y (BUFx8_ASAP7_75t_L)
-        2   11.9974    0.0149    0.0194    0.0914 ^ clkbuf_2_1_0_clk_core_regs/Y (BUFx8_ASAP7_75t_L)
-       10   37.7583    0.0254    0.0257    0.1171 ^ clkbuf_3_2__f_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
-        1   25.3562    0.0454    0.0619    0.1790 ^ codeword_buffers.g_buffer[3].sram.clock_gate.gate/GCLK (ICGx4_ASAP7_75t_R)
-                       0.0346    0.0033    0.1823 ^ codeword_buffers.g_buffer[3].sram.macro/clk (fakeram_256x64)
-                                 0.0080    0.1903   clock uncertainty
-                                 0.0000    0.1903   clock reconvergence pessimism
-                                 0.0500    0.2403   library hold time
-                                           0.2403   data required time
+        2   10.6005    0.0231    0.0154    0.0154 ^ clk_core (in)
+        2   10.8514    0.0125    0.0222    0.0376 ^ clkbuf_0_clk_core/Y (BUFx12_ASAP7_75t_L)
+        4   11.8580    0.0147    0.0218    0.0594 ^ clkbuf_1_1_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+        2    8.6832    0.0124    0.0234    0.0828 ^ clkbuf_3_4_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+        9   28.9612    0.0214    0.0234    0.1061 ^ clkbuf_4_8__f_clk_core/Y (BUFx12_ASAP7_75t_L)
+        1    2.4056    0.0055    0.0264    0.1325 ^ s2_gate.gate_stage2.evu1.memory.clock_gate.gate/GCLK (ICGx8DC_ASAP7_75t_R)
+        1   25.5262    0.0454    0.0295    0.1621 ^ stage2.evu1.memory.clock_gate.gate/GCLK (ICGx4_ASAP7_75t_R)
+                       0.0350    0.0043    0.1664 ^ stage2.evu1.memory.macro/clk (fakeram7_64x28)
+                                 0.0080    0.1744   clock uncertainty
+                                -0.0072    0.1673   clock reconvergence pessimism
+                                 0.0500    0.2173   library hold time
+                                           0.2173   data required time
    -------------------------------------------------------------------------------------
-                                           0.2403   data required time
-                                          -0.2467   data arrival time
+                                           0.2173   data required time
+                                          -0.2256   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.0063   slack (MET)
+                                           0.0083   slack (MET)
 
 5.2 Grade 1066
 --------------
@@ -644,9 +664,9 @@ The worst setup path in functional mode at SS:
 
 ::
 
-   Startpoint: reencoder.rb_buf[0]$_DFFE_PP_
+   Startpoint: input_stage.step1_q$_SDFF_PP0_
                (rising edge-triggered flip-flop clocked by clk_core)
-   Endpoint: codeword_buffers.g_buffer[0].sram.macro
+   Endpoint: input_stage.entry_x[43][6]$_DFFE_PP_
              (rising edge-triggered flip-flop clocked by clk_core)
    Path Group: clk_core
    Path Type: max
@@ -655,83 +675,97 @@ The worst setup path in functional mode at SS:
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk_core (rise edge)
                                  0.0000    0.0000   clock source latency
-        2    9.9600    0.0499    0.0262    0.0262 ^ clk_core (in)
-        2   10.1869    0.0218    0.0407    0.0669 ^ clkbuf_0_clk_core/Y (BUFx12_ASAP7_75t_L)
-        4   10.7640    0.0271    0.0366    0.1035 ^ clkbuf_1_0_0_clk_core/Y (BUFx8_ASAP7_75t_L)
-        2    7.7153    0.0217    0.0378    0.1413 ^ clkbuf_3_3_0_clk_core/Y (BUFx8_ASAP7_75t_L)
-        8   19.9582    0.0315    0.0395    0.1809 ^ clkbuf_4_6__f_clk_core/Y (BUFx12_ASAP7_75t_L)
-        4   21.4927    0.0331    0.0431    0.2239 ^ clkbuf_leaf_30_clk_core/Y (BUFx12_ASAP7_75t_L)
-       12   19.3222    0.0689    0.0646    0.2885 ^ s1_gate.gate_leaf40/GCLK (ICGx5_ASAP7_75t_R)
-                       0.0705    0.0061    0.2947 ^ reencoder.rb_buf[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
-        6    8.6835    0.1174    0.1180    0.4127 ^ reencoder.rb_buf[0]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
-        2    1.2613    0.0368    0.0377    0.4504 v _080449_/Y (NAND2x1_ASAP7_75t_R)
-        3   22.6677    0.0967    0.1170    0.5674 v _097009_/Y (OR3x4_ASAP7_75t_R)
-        3    8.6527    0.0486    0.0647    0.6321 v place7000/Y (BUFx2_ASAP7_75t_L)
-       30   64.3398    0.1327    0.0703    0.7024 v place6999/Y (BUFx5_ASAP7_75t_L)
-        1    6.2664    0.0513    0.1368    0.8393 v _097951_/Y (OA222x2_ASAP7_75t_R)
-        1   16.0073    0.2513    0.1256    0.9649 ^ _097952_/Y (INVx1_ASAP7_75t_R)
-                       0.1907    0.0160    0.9808 ^ codeword_buffers.g_buffer[0].sram.macro/wd_in[40] (fakeram_256x64)
-                                           0.9808   data arrival time
+        2   10.1405    0.0506    0.0268    0.0268 ^ clk_core (in)
+        1    1.5322    0.0130    0.0359    0.0627 ^ clkbuf_regs_0_/Y (BUFx12_ASAP7_75t_L)
+        2   10.1083    0.0205    0.0293    0.0920 ^ clkbuf_0_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+        2    7.3436    0.0207    0.0345    0.1265 ^ clkbuf_1_0_0_clk_core_regs/Y (BUFx8_ASAP7_75t_L)
+        3   23.6578    0.0470    0.0411    0.1676 ^ clkbuf_2_1_0_clk_core_regs/Y (BUFx8_ASAP7_75t_L)
+        7   28.2976    0.0427    0.0587    0.2263 ^ clkbuf_3_2__f_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+        5    5.6664    0.0165    0.0483    0.2745 ^ clkbuf_leaf_14_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+                       0.0165    0.0006    0.2751 ^ input_stage.step1_q$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+        3    3.0393    0.0457    0.0757    0.3508 v input_stage.step1_q$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+       21   27.1189    0.0492    0.0400    0.3908 v place8951/Y (BUFx6f_ASAP7_75t_L)
+        2    1.7466    0.0179    0.0672    0.4580 v _101061_/Y (AND2x2_ASAP7_75t_SL)
+        2    3.5572    0.0602    0.0250    0.4830 ^ _101062_/Y (AOI21x1_ASAP7_75t_SL)
+        4    5.6487    0.0296    0.0386    0.5215 ^ place7703/Y (BUFx3_ASAP7_75t_L)
+       43   50.7888    0.0591    0.0340    0.5556 ^ place7699/Y (BUFx10_ASAP7_75t_L)
+        1    0.4948    0.0214    0.1653    0.7208 ^ _102469_/Y (OA22x2_ASAP7_75t_R)
+        2    1.6884    0.0336    0.0282    0.7490 ^ _102470_/Y (AO22x1_ASAP7_75t_SL)
+       17   13.1640    0.0782    0.0525    0.8015 ^ _102471_/Y (MAJx2_ASAP7_75t_SL)
+       25   19.9704    0.1140    0.0691    0.8707 ^ _102873_/Y (AND2x2_ASAP7_75t_SL)
+        1    0.6579    0.0191    0.0585    0.9292 ^ _104556_/Y (AO21x1_ASAP7_75t_R)
+        1    0.7286    0.0195    0.0260    0.9552 ^ _104557_/Y (AO21x1_ASAP7_75t_R)
+        1    0.6657    0.0139    0.0205    0.9757 ^ _104558_/Y (OA21x2_ASAP7_75t_SL)
+                       0.0139    0.0001    0.9757 ^ input_stage.entry_x[43][6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                           0.9757   data arrival time
 
                                  0.9375    0.9375   clock clk_core (rise edge)
                                  0.0000    0.9375   clock source latency
-        2    9.3749    0.0474    0.0224    0.9599 ^ clk_core (in)
-        2    9.7885    0.0211    0.0360    0.9959 ^ clkbuf_0_clk_core/Y (BUFx12_ASAP7_75t_L)
-        4    9.9673    0.0258    0.0324    1.0283 ^ clkbuf_1_0_0_clk_core/Y (BUFx8_ASAP7_75t_L)
-        2    8.2297    0.0226    0.0340    1.0623 ^ clkbuf_3_2_0_clk_core/Y (BUFx8_ASAP7_75t_L)
-       13   30.9679    0.0438    0.0401    1.1025 ^ clkbuf_4_5__f_clk_core/Y (BUFx12_ASAP7_75t_L)
-        1   25.4356    0.1038    0.0800    1.1825 ^ codeword_buffers.g_buffer[0].sram.clock_gate.gate/GCLK (ICGx4_ASAP7_75t_R)
-                       0.0783    0.0042    1.1866 ^ codeword_buffers.g_buffer[0].sram.macro/clk (fakeram_256x64)
-                                -0.0280    1.1586   clock uncertainty
-                                 0.0127    1.1713   clock reconvergence pessimism
-                                -0.0500    1.1213   library setup time
-                                           1.1213   data required time
+        2    9.5555    0.0480    0.0229    0.9604 ^ clk_core (in)
+        2   10.1471    0.0220    0.0362    0.9966 ^ clkbuf_0_clk_core/Y (BUFx12_ASAP7_75t_L)
+        4    9.4704    0.0247    0.0331    1.0297 ^ clkbuf_1_0_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+        2    6.9547    0.0203    0.0335    1.0632 ^ clkbuf_3_1_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+       11   23.3536    0.0351    0.0360    1.0992 ^ clkbuf_4_2__f_clk_core/Y (BUFx12_ASAP7_75t_L)
+        4   13.4570    0.0239    0.0377    1.1369 ^ clkbuf_leaf_162_clk_core/Y (BUFx12_ASAP7_75t_L)
+       15    7.9499    0.0331    0.0420    1.1789 ^ input_stage.symbol_gate.gate_leaf79/GCLK (ICGx5_ASAP7_75t_R)
+                       0.0332    0.0009    1.1798 ^ input_stage.entry_x[43][6]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0280    1.1518   clock uncertainty
+                                 0.0000    1.1518   clock reconvergence pessimism
+                                -0.0225    1.1293   library setup time
+                                           1.1293   data required time
    -------------------------------------------------------------------------------------
-                                           1.1213   data required time
-                                          -0.9808   data arrival time
+                                           1.1293   data required time
+                                          -0.9757   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.1405   slack (MET)
+                                           0.1536   slack (MET)
 
 The worst setup path in shift mode at SS:
 
 ::
 
-   Startpoint: core_reset_sync.rst$_DFF_P_
-               (rising edge-triggered flip-flop clocked by clk_core)
-   Endpoint: registers.core_reset_sync.meta_q$_DFF_P_
-             (rising edge-triggered flip-flop clocked by clk_reg)
+   Startpoint: registers.op_select_q[2]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk_reg)
+   Endpoint: registers.corrected_q[0]$_SDFFE_PP0P_
+             (rising edge-triggered flip-flop clocked by clk_core)
    Path Group: path delay
    Path Type: max
 
    Fanout       Cap      Slew     Delay      Time   Description
    -------------------------------------------------------------------------------------
-                       0.0141    0.0000    0.0000 ^ core_reset_sync.rst$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-        2    3.4425    0.0499    0.0769    0.0769 v core_reset_sync.rst$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-        3   10.3487    0.0258    0.0364    0.1133 v wire9062/Y (BUFx6f_ASAP7_75t_L)
-        4    8.6059    0.0211    0.0322    0.1455 v load_slew9061/Y (BUFx6f_ASAP7_75t_L)
-       18   29.3942    0.0660    0.0485    0.1940 v place8577/Y (BUFx5_ASAP7_75t_L)
-        9   30.5372    0.1024    0.0683    0.2623 ^ _070005_/Y (INVx4_ASAP7_75t_SL)
-       16   26.9949    0.0782    0.0789    0.3413 ^ place7665/Y (BUFx5_ASAP7_75t_L)
-       15   21.7615    0.1378    0.0924    0.4337 ^ place7663/Y (BUFx2_ASAP7_75t_L)
-                       0.1381    0.0043    0.4380 ^ registers.core_reset_sync.meta_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
-                                           0.4380   data arrival time
+                       0.0190    0.0000    0.0000 ^ registers.op_select_q[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    1.3535    0.0306    0.0643    0.0643 v registers.op_select_q[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.6587    0.0113    0.0359    0.1003 v hold9588/Y (BUFx2_ASAP7_75t_R)
+        1    0.6751    0.0111    0.0288    0.1290 v hold9535/Y (BUFx2_ASAP7_75t_R)
+        1    0.7228    0.0113    0.0288    0.1579 v hold9510/Y (BUFx2_ASAP7_75t_R)
+        1    0.5882    0.0107    0.0285    0.1864 v hold9536/Y (BUFx2_ASAP7_75t_R)
+        1    0.8972    0.0121    0.0293    0.2156 v hold9507/Y (BUFx2_ASAP7_75t_R)
+        1    0.5999    0.0107    0.0289    0.2445 v hold9537/Y (BUFx2_ASAP7_75t_R)
+       10    9.3412    0.0567    0.0529    0.2974 v hold9511/Y (BUFx2_ASAP7_75t_R)
+        2    3.0931    0.0573    0.0469    0.3443 ^ _083009_/Y (INVx1_ASAP7_75t_R)
+       18   14.5497    0.1595    0.0917    0.4360 ^ _083013_/Y (AND3x1_ASAP7_75t_SL)
+        1    0.5695    0.0173    0.0556    0.4916 ^ _083081_/Y (OR3x1_ASAP7_75t_R)
+        1    0.6988    0.0194    0.0288    0.5204 ^ _083083_/Y (AO21x1_ASAP7_75t_R)
+        1    0.5945    0.0164    0.0275    0.5478 ^ _083085_/Y (AND4x1_ASAP7_75t_SL)
+        1    0.5480    0.0106    0.0266    0.5745 ^ hold9514/Y (BUFx2_ASAP7_75t_R)
+                       0.0106    0.0000    0.5745 ^ registers.corrected_q[0]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
+                                           0.5745   data arrival time
 
                                  0.9375    0.9375   max_delay
-                                -0.0415    0.8960   library setup time
-                                           0.8960   data required time
+                                -0.0236    0.9139   library setup time
+                                           0.9139   data required time
    -------------------------------------------------------------------------------------
-                                           0.8960   data required time
-                                          -0.4380   data arrival time
+                                           0.9139   data required time
+                                          -0.5745   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.4580   slack (MET)
+                                           0.3394   slack (MET)
 
 The worst hold path at FF, in functional mode:
 
 ::
 
-   Startpoint: recovery.cb_wdata[59]$_DFF_P_
+   Startpoint: stage2.evu1.result_s2[14]$_DFF_P_
                (rising edge-triggered flip-flop clocked by clk_core)
-   Endpoint: codeword_buffers.g_buffer[3].sram.macro
+   Endpoint: stage2.evu1.memory.macro
              (rising edge-triggered flip-flop clocked by clk_core)
    Path Group: clk_core
    Path Type: min
@@ -740,40 +774,40 @@ The worst hold path at FF, in functional mode:
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk_core (rise edge)
                                  0.0000    0.0000   clock source latency
-        2    9.8497    0.0221    0.0129    0.0129 ^ clk_core (in)
-        2   10.1036    0.0118    0.0196    0.0325 ^ clkbuf_0_clk_core/Y (BUFx12_ASAP7_75t_L)
-        4   11.8277    0.0147    0.0188    0.0513 ^ clkbuf_1_1_0_clk_core/Y (BUFx8_ASAP7_75t_L)
-        2    8.5603    0.0123    0.0218    0.0731 ^ clkbuf_3_6_0_clk_core/Y (BUFx8_ASAP7_75t_L)
-       11   24.7846    0.0195    0.0210    0.0941 ^ clkbuf_4_13__f_clk_core/Y (BUFx12_ASAP7_75t_L)
-        4   11.4673    0.0119    0.0218    0.1159 ^ clkbuf_leaf_61_clk_core/Y (BUFx12_ASAP7_75t_L)
-       12    7.4232    0.0142    0.0213    0.1371 ^ s3_gate.gate_leaf90/GCLK (ICGx5_ASAP7_75t_R)
-                       0.0142    0.0005    0.1376 ^ recovery.cb_wdata[59]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-        2    1.2856    0.0143    0.0311    0.1687 ^ recovery.cb_wdata[59]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-        1    0.5511    0.0052    0.0135    0.1822 ^ hold9787/Y (BUFx2_ASAP7_75t_R)
-        5   21.7399    0.0666    0.0270    0.2092 ^ place8391/Y (BUFx2_ASAP7_75t_L)
-        1    9.4991    0.0422    0.0330    0.2422 v _097522_/Y (OAI22x1_ASAP7_75t_R)
-                       0.0330    0.0045    0.2467 v codeword_buffers.g_buffer[3].sram.macro/wd_in[59] (fakeram_256x64)
-                                           0.2467   data arrival time
+        2   10.0303    0.0221    0.0132    0.0132 ^ clk_core (in)
+        2   10.4621    0.0122    0.0196    0.0328 ^ clkbuf_0_clk_core/Y (BUFx12_ASAP7_75t_L)
+        4   11.0795    0.0143    0.0194    0.0522 ^ clkbuf_1_1_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+        2    6.3945    0.0103    0.0204    0.0726 ^ clkbuf_3_5_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+       15   35.7430    0.0262    0.0224    0.0951 ^ clkbuf_4_10__f_clk_core/Y (BUFx12_ASAP7_75t_L)
+        4   18.7695    0.0168    0.0260    0.1210 ^ clkbuf_leaf_135_clk_core/Y (BUFx12_ASAP7_75t_L)
+       20   12.0792    0.0125    0.0178    0.1389 ^ s2_gate.gate_leaf129/GCLK (ICGx8DC_ASAP7_75t_R)
+                       0.0127    0.0008    0.1397 ^ stage2.evu1.result_s2[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        3    1.7084    0.0167    0.0322    0.1719 ^ stage2.evu1.result_s2[14]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       25   24.6721    0.0514    0.0259    0.1978 ^ place8423/Y (BUFx3_ASAP7_75t_L)
+        1    0.6182    0.0090    0.0120    0.2098 v _078110_/Y (AOI22x1_ASAP7_75t_R)
+        1    6.9055    0.0185    0.0137    0.2235 v _078111_/Y (OA21x2_ASAP7_75t_SL)
+                       0.0146    0.0021    0.2256 v stage2.evu1.memory.macro/wd_in[14] (fakeram7_64x28)
+                                           0.2256   data arrival time
 
                                  0.0000    0.0000   clock clk_core (rise edge)
                                  0.0000    0.0000   clock source latency
-        2   10.4200    0.0232    0.0152    0.0152 ^ clk_core (in)
-        1    1.4396    0.0073    0.0199    0.0351 ^ clkbuf_regs_0_/Y (BUFx12_ASAP7_75t_L)
-        2   10.5523    0.0114    0.0166    0.0516 ^ clkbuf_0_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
-        2    7.3382    0.0108    0.0204    0.0720 ^ clkbuf_1_0_0_clk_core_regs/Y (BUFx8_ASAP7_75t_L)
-        2   11.9974    0.0149    0.0194    0.0914 ^ clkbuf_2_1_0_clk_core_regs/Y (BUFx8_ASAP7_75t_L)
-       10   37.7583    0.0254    0.0257    0.1171 ^ clkbuf_3_2__f_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
-        1   25.3562    0.0454    0.0619    0.1790 ^ codeword_buffers.g_buffer[3].sram.clock_gate.gate/GCLK (ICGx4_ASAP7_75t_R)
-                       0.0346    0.0033    0.1823 ^ codeword_buffers.g_buffer[3].sram.macro/clk (fakeram_256x64)
-                                 0.0080    0.1903   clock uncertainty
-                                 0.0000    0.1903   clock reconvergence pessimism
-                                 0.0500    0.2403   library hold time
-                                           0.2403   data required time
+        2   10.6005    0.0231    0.0154    0.0154 ^ clk_core (in)
+        2   10.8514    0.0125    0.0222    0.0376 ^ clkbuf_0_clk_core/Y (BUFx12_ASAP7_75t_L)
+        4   11.8580    0.0147    0.0218    0.0594 ^ clkbuf_1_1_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+        2    8.6832    0.0124    0.0234    0.0828 ^ clkbuf_3_4_0_clk_core/Y (BUFx8_ASAP7_75t_L)
+        9   28.9612    0.0214    0.0234    0.1061 ^ clkbuf_4_8__f_clk_core/Y (BUFx12_ASAP7_75t_L)
+        1    2.4056    0.0055    0.0264    0.1325 ^ s2_gate.gate_stage2.evu1.memory.clock_gate.gate/GCLK (ICGx8DC_ASAP7_75t_R)
+        1   25.5262    0.0454    0.0295    0.1621 ^ stage2.evu1.memory.clock_gate.gate/GCLK (ICGx4_ASAP7_75t_R)
+                       0.0350    0.0043    0.1664 ^ stage2.evu1.memory.macro/clk (fakeram7_64x28)
+                                 0.0080    0.1744   clock uncertainty
+                                -0.0072    0.1673   clock reconvergence pessimism
+                                 0.0500    0.2173   library hold time
+                                           0.2173   data required time
    -------------------------------------------------------------------------------------
-                                           0.2403   data required time
-                                          -0.2467   data arrival time
+                                           0.2173   data required time
+                                          -0.2256   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.0063   slack (MET)
+                                           0.0083   slack (MET)
 
 6 Release 1.2
 =============
@@ -894,3 +928,18 @@ hold grade 1066 under the names of earlier releases, and
 (``handoff/release_1.5/sabang_rsd.lef``) and found 187 of 187 pins equal,
 and the file is byte-equal to it. Section 15 of the integration notes says
 what changes for the chip, and section 2 gives the sign-off.
+
+11 Release 1.7
+==============
+
+Release 1.7 is a new layout of release 1.6's function. The S2 state and phase
+are scalar one-hot flip-flops that keep their RTL names, and the state bit
+that selects the interpolators' operands (``state_select_q``, about 95 loads)
+is cloned from placed timing into four copies of at most 23 loads, listed in
+section 4; the netlist-against-RTL check pairs them. The shift-mode
+constraints of both grades check hold between the ``clk_core`` and
+``clk_reg`` registers, which the flow repairs: at FF, 112 endpoints into the
+``clk_core`` domain have at least +29.8 ps and 35 into the ``clk_reg`` domain
+at least +118.4 ps (``speed/crossing_hold.tcl``, ``runs/clone_crossing.rst``).
+The abstract is byte-equal to release 1.5's. Section 16 of the integration
+notes says what changes for the chip, and section 2 gives the sign-off.

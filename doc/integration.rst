@@ -36,15 +36,16 @@ Symbol clock            133.33 Msymbol/s          150 Msymbol/s
 Mode constraints        ``sabang_rsd_func.sdc``,  ``sabang_rsd_1200_func.sdc``,
                         ``sabang_rsd_shift.sdc``  ``sabang_rsd_1200_shift.sdc``
 Macro power assumed     9.8 mW                    11.04 mW
-Power at SS             27.15 mW                  30.18 mW
-Static drop, VDD        1.55% (9.75 mV)           1.73% (10.9 mV)
-Static drop, VSS        1.78% (11.2 mV)           1.99% (12.5 mV)
+Power at SS             26.88 mW                  29.90 mW
+Static drop, VDD        1.55% (9.74 mV)           1.73% (10.9 mV)
+Static drop, VSS        1.77% (11.2 mV)           1.98% (12.5 mV)
 ======================  ========================  =============================
 
 Each figure in these notes is either a design value of the floorplan and
 constraints, or is named with the run and the script that measured it. The
-current build is release 1.6, implemented against grade 1200 and judged at
-both grades by one ``make signoff`` of 4a914a3 (``runs/speed.rst``).
+current build is release 1.7, implemented against grade 1200 and judged at
+both grades by ``make signoff`` of a61c298, with the grade 1200 run made again
+at 46a1ddc (``doc/releases.rst``, section 2.2).
 
 2 Pins
 ======
@@ -99,30 +100,30 @@ for hold to the block at both grades. ``checks/views_check.py`` gives, for
 each grade, port group and corner, the least setup and hold margin left by the
 block against these budgets, once from each Liberty model and once from the
 layout with its 5% derates. The table gives the least margin of each group on
-the final database of release 1.6, from the models and from the layout with
+the final database of release 1.7, from the models and from the layout with
 derates.
 
 =====  ======  ==================  ======  ==========  ========  ================
 Grade  Corner  Group               Budget  Model (ps)  Layout    Least port
                                    (ps)                (ps)
 =====  ======  ==================  ======  ==========  ========  ================
-1200   SS      ``in_*`` setup      334     317.4       302.0     ``in_data[38]``
-1200   SS      ``in_*`` hold       334     83.0        68.1      ``in_valid``
-1200   SS      ``out_*`` setup     418     231.2       212.0     ``out_data[0]``
-1200   SS      ``reg_*`` in hold   2,250   36.0        30.7      ``reg_addr[4]``
-1200   FF      ``in_*`` hold       334     39.2        30.4      ``in_data[3]``
-1200   FF      ``out_*`` setup     418     309.7       299.0     ``out_data[14]``
-1200   FF      ``reg_*`` in hold   2,250   14.9        11.7      ``reg_addr[4]``
-1066   SS      ``in_*`` setup      375     380.6       365.2     ``in_data[38]``
-1066   SS      ``in_*`` hold       375     83.0        68.1      ``in_valid``
-1066   SS      ``out_*`` setup     470     283.4       264.2     ``out_data[0]``
-1066   SS      ``reg_*`` in hold   2,250   36.0        30.7      ``reg_addr[4]``
-1066   FF      ``in_*`` hold       375     39.2        30.4      ``in_data[3]``
-1066   FF      ``out_*`` setup     470     361.9       351.2     ``out_data[14]``
-1066   FF      ``reg_*`` in hold   2,250   14.9        11.7      ``reg_addr[4]``
+1200   SS      ``in_*`` setup      334     317.2       301.3     ``in_data[25]``
+1200   SS      ``in_*`` hold       334     95.9        79.2      ``in_valid``
+1200   SS      ``out_*`` setup     418     226.9       207.4     ``out_data[4]``
+1200   SS      ``reg_*`` in hold   2,250   63.2        56.6      ``reg_write``
+1200   FF      ``in_*`` hold       334     37.4        28.4      ``in_data[51]``
+1200   FF      ``out_*`` setup     418     307.0       296.1     ``out_data[7]``
+1200   FF      ``reg_*`` in hold   2,250   23.7        20.1      ``reg_write``
+1066   SS      ``in_*`` setup      375     380.4       364.5     ``in_data[25]``
+1066   SS      ``in_*`` hold       375     95.9        79.2      ``in_valid``
+1066   SS      ``out_*`` setup     470     279.1       259.6     ``out_data[4]``
+1066   SS      ``reg_*`` in hold   2,250   63.2        56.6      ``reg_write``
+1066   FF      ``in_*`` hold       375     37.4        28.4      ``in_data[51]``
+1066   FF      ``out_*`` setup     470     359.2       348.3     ``out_data[7]``
+1066   FF      ``reg_*`` in hold   2,250   23.7        20.1      ``reg_write``
 =====  ======  ==================  ======  ==========  ========  ================
 
-Every setup margin of the ``reg_*`` ports exceeds 2,385 ps at both grades.
+Every setup margin of the ``reg_*`` ports exceeds 2,330 ps at both grades.
 The output hold margin against the minimum budget is not checked, because the
 models give no minimum clock-to-output. ``reg_wdata[31:1]`` are not read (MODE
 holds one bit, and a counter write clears whatever the data), so they have no
@@ -145,18 +146,18 @@ SRAM clock pins. The insertion delay does not depend on the core period
 (the two grades gave equal figures on release 1.5's database), so ``make
 views-check`` measures it at grade 1200, against which the layout is
 implemented. The table gives its figures on the final database of release
-1.6. Release 1.5's means were 239.8 ps at SS and 142.1 ps at FF for the
+1.7. Release 1.6's means were 227.4 ps at SS and 137.3 ps at FF for the
 ``clk_core`` registers.
 
 ======  ====================  =======  ========  =========  ========
 Corner  Sinks                 Count    Min (ps)  Mean (ps)  Max (ps)
 ======  ====================  =======  ========  =========  ========
-SS      ``clk_core`` regs     12321    193.6     227.4      256.3
-SS      SRAM clock pins       8        239.0     254.7      270.2
-SS      ``clk_reg`` regs      49       51.1      53.0       53.8
-FF      ``clk_core`` regs     12321    118.7     137.3      154.5
-FF      SRAM clock pins       8        139.0     149.7      161.1
-FF      ``clk_reg`` regs      49       31.7      33.0       33.8
+SS      ``clk_core`` regs     12322    203.9     229.6      258.4
+SS      SRAM clock pins       8        230.0     247.1      265.8
+SS      ``clk_reg`` regs      49       51.6      54.0       55.8
+FF      ``clk_core`` regs     12322    124.7     138.7      154.9
+FF      SRAM clock pins       8        135.6     144.5      155.9
+FF      ``clk_reg`` regs      49       32.1      33.9       35.3
 ======  ====================  =======  ========  =========  ========
 
 The chip balances its clock to the mean arrival at the registers, because the
@@ -204,14 +205,17 @@ The scan flip-flop of the kit has only an inverted output, so the chains are
 stitched from QN to the next scan input and each flip-flop holds the
 inversion of its predecessor. A chain of an even length passes data through
 uninverted. Chains 0 to 6 are balanced strips of core flip-flops, spare
-flip-flops included, with 1,760 or 1,761 flip-flops each in release 1.6, and
+flip-flops included, with 1,760 or 1,761 flip-flops each in release 1.7, and
 chain 7 holds the 49 flip-flops of the ``clk_reg`` domain. The order of every
 flip-flop is in the flow's chain report (``scan_chains.rpt``).
 
 Chains 0 to 6 hold the ``clk_core`` domain and chain 7 the ``clk_reg`` domain,
-so a shift needs both clocks. No chain ends on the first stage of a
-synchronizer. ``scan_en`` also drives the test enable of every stage clock
-gate. The shift simulation (``checks/scan_shift.sh``) on release 1.6's final
+so a shift needs both clocks. A capture cycle clocks both domains on one
+tester edge, so the shift-mode constraints of both grades check hold between
+the registers of the two clocks, with no exception (112 endpoints into the
+``clk_core`` domain and 35 into the ``clk_reg`` domain). No chain ends on the
+first stage of a synchronizer. ``scan_en`` also drives the test enable of every stage clock
+gate. The shift simulation (``checks/scan_shift.sh``) on release 1.7's final
 netlist passes on all eight chains, with no wrong bit at any scan output.
 
 6 Register port
@@ -230,7 +234,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, with pins on M9 only. Each
 net has vertical straps of 1.2 um at a pitch of 5.4 um over the whole core
 (``flow/scripts/pdn.tcl``), and the two nets alternate 2.7 um apart. M8
 straps inside the block join them, so the chip connects only on M9. In
-release 1.6 the M8 grid between the macros has two straps of each net every
+releases 1.6 and 1.7 the M8 grid between the macros has two straps of each net every
 2.7 um (specification, section 7.3). The M9 straps, and so the supply pins of
 the abstract, are those of release 1.5.
 
@@ -240,16 +244,16 @@ VDD and one VSS bump every 50 um in each direction (VDD at (25 + 50i,
 points on the straps under its 16 um pad (``signoff/power_sources.toml``). The
 SRAMs were counted at each grade's macro power (9.8 mW at grade 1066, 11.04 mW
 at grade 1200) on top of their own Liberty power. The table gives the result
-of each grade's whole sign-off run of release 1.6, at SS with the workload's
+of each grade's whole sign-off run of release 1.7, at SS with the workload's
 power at that grade.
 
 =====  ========  ====  ================  =====  =====  ==============================
 Grade  Power     Rail  Block drop        Limit  Left   Worst point
 =====  ========  ====  ================  =====  =====  ==============================
-1200   30.18 mW  VDD   1.73% (10.9 mV)   2.5%   0.77%  codeword buffer ``g_buffer[2]``
-                 VSS   1.99% (12.5 mV)   2.5%   0.51%  codeword buffer ``g_buffer[0]``
-1066   27.15 mW  VDD   1.55% (9.75 mV)   2.5%   0.95%  codeword buffer ``g_buffer[2]``
-                 VSS   1.78% (11.2 mV)   2.5%   0.72%  codeword buffer ``g_buffer[0]``
+1200   29.90 mW  VDD   1.73% (10.9 mV)   2.5%   0.77%  codeword buffer ``g_buffer[2]``
+                 VSS   1.98% (12.5 mV)   2.5%   0.52%  codeword buffer ``g_buffer[0]``
+1066   26.88 mW  VDD   1.55% (9.74 mV)   2.5%   0.95%  codeword buffer ``g_buffer[2]``
+                 VSS   1.77% (11.2 mV)   2.5%   0.73%  codeword buffer ``g_buffer[0]``
 =====  ========  ====  ================  =====  =====  ==============================
 
 In a hierarchy the drops of the levels add, so the limit of 2.5% per rail is
@@ -478,3 +482,24 @@ changes:
 - The clock insertion delay is given in section 3. The mean arrival at the
   ``clk_core`` registers is 227.4 ps at SS and 137.3 ps at FF, against 239.8 ps
   and 142.1 ps for release 1.5.
+
+16 Release 1.7
+==============
+
+Release 1.7 is a new layout of release 1.6's function. The ports, the
+registers, the latency in cycles and the abstract (187 of 187 pins, byte-equal
+to release 1.5's) are unchanged, and firmware needs no change. For the chip
+the following changes:
+
+- The S2 state and phase are scalar one-hot flip-flops, and the state bit
+  that selects the interpolators' operands has four clones. The netlist and
+  the scan chains are new; the chains keep their ports, count and lengths, so
+  test patterns must be generated again on the release 1.7 netlist.
+- The shift-mode constraints of both grades check hold between the
+  ``clk_core`` and ``clk_reg`` registers (section 5). Chip-level timing of a
+  capture cycle must keep that check, with both clocks from one tester edge.
+- The timing models and the clock tree are new, so chip timing must be run
+  again with the release 1.7 views. The mean arrival at the ``clk_core``
+  registers is 229.6 ps at SS and 138.7 ps at FF (section 3).
+- The workload's power at SS is 26.88 mW at grade 1066 and 29.90 mW at grade
+  1200 (section 7).

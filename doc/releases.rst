@@ -15,7 +15,7 @@ with eight SRAM macros. Up to release 1.5 it had one core clock of
 1,066.7 MHz. From release 1.6 one layout is judged at two speed grades of the
 core clock, 1,066.7 MHz and 1,200 MHz. Each release is one commit of this
 repository with its build, its sign-off runs and its release run. Releases
-1.1 to 1.5 are signed off: the machine's ``signoff`` command gave SIGNOFF PASS
+1.1 to 1.6 are signed off: the machine's ``signoff`` command gave SIGNOFF PASS
 on every configuration of the release, and every own check passed on the
 same database. Only SIGNOFF PASS is signed off.
 
@@ -31,6 +31,12 @@ each one's build and sign-off.
      - Content
      - Sign-off
      - Record
+   * - 1.7
+     - 46a1ddc
+     - Clones of the S2 stage-control registers, and hold between the clocks
+       checked in shift mode, on a new layout
+     - SIGNOFF PASS at both grades; release run not made
+     - ``runs/clone_crossing.rst``
    * - 1.6
      - 4a914a3
      - A 1,200 MHz speed grade, judged with the 1,066.7 MHz grade on one
@@ -75,10 +81,145 @@ the CI run at 444c011 (``runs/place_ci.rst``): die 189.000 um wide and
 a review finding or a failing test. The changes made under that rule are
 given with the release that took them.
 
-2 Release 1.6
+2 Release 1.7
 =============
 
 2.1 Content
+-----------
+
+Release 1.7 (46a1ddc) closes two items that release 1.6 left against the
+requirements, in one new layout judged at both grades. No behaviour at the
+ports changes.
+
+- The stage-control registers of S2 are cloned from placed timing like the
+  other broadcast registers. The S2 state and phase are now one scalar
+  flip-flop a state (``state_idle_q`` to ``state_select_q`` and
+  ``phase_fetch_q`` to ``phase_wait_q``) instead of enumerated vectors, so that
+  synthesis keeps each under its RTL name and the netlist-against-RTL check
+  pairs its clones (specification, section 7.4). ``state_select_q``, which
+  selects the operands of both interpolators' lanes, gets four clones; the
+  other state and phase flip-flops drive one group of loads each. The clone
+  check fails when a register that the specification names for cloning is
+  missing from the flow's clone report, and the planted fault
+  ``clone_missing`` shows it. This is an RTL change after the freeze: its
+  reason is the requirement and design-review finding F4. Two earlier
+  codings (one-hot vectors kept by synthesis, with and without a second name
+  for the select bit) left the clones unpaired (``runs/clone_crossing.rst``).
+- Shift mode checks hold between ``clk_core`` and ``clk_reg``: a capture
+  cycle clocks both domains on one tester edge (specification, sections 6.5
+  and 8.3). The flow's form of the functional constraints keeps the same
+  check, so that repair meets it; functional sign-off still cuts it, since
+  the handshake orders each capture there. The hand-off shift-mode
+  constraints of both grades follow.
+
+2.2 Sign-off and rebuild
+------------------------
+
+The release was built in a clean clone of 22cc4ba with an empty build
+folder: ``make views`` ran the flow to GDS and wrote the views, and a61c298
+commits them. ``make signoff`` of a61c298 then judged the one layout with
+both configurations, first the 1,200 MHz one, which carries the planted
+faults. That run failed one planted fault: ``slvt_swap`` swapped 12,000 cells
+to SLVT, which left this layout's placement at 27.36%, below the 28% bar, so
+the check rightly passed. 46a1ddc swaps every RVT cell that has a twin
+(75.20%), and the recorded 1,200 MHz run was made again at 46a1ddc on the same
+database. It gave SIGNOFF PASS (30 checks, faults 10 of 10) on ``signoff/sabang_rsd_1200.toml``, and the run of
+``make signoff`` gave SIGNOFF PASS (29 checks) on ``signoff/sabang_rsd.toml``. The own checks,
+with the stage balance at each grade, gave 9 of 9, and the views check passed
+at both grades. The release
+run (``make signoff-release``) was not run on release 1.7. Figures are in
+``runs/signoff.csv``. In a clean clone checked out at 46a1ddc, with an empty
+build folder, the commands are ``make views`` and ``make signoff``.
+
+2.3 Targets
+-----------
+
+The figures come from the recorded sign-off runs (1,200 MHz at 46a1ddc,
+1,066.7 MHz at a61c298) and the own checks and views check of ``make
+signoff`` at a61c298.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Target
+     - Required
+     - 1,200 MHz
+     - 1,066.7 MHz
+   * - Power at SS on the workload
+     - at most 32.5 mW and 28.9 mW
+     - 29.90 mW
+     - 26.88 mW
+   * - Static drop
+     - at most 2.5% per rail
+     - 1.98% (VSS)
+     - 1.77% (VSS)
+   * - Setup at SS, ``func``
+     - not negative
+     - +49.4 ps
+     - +153.6 ps
+   * - Setup at SS, ``shift``
+     - not negative
+     - +235.2 ps
+     - +339.4 ps
+   * - Hold at SS and FF
+     - not negative, and at least +2 ps at FF
+     - +26.9, +8.3 ps
+     - +26.9, +8.3 ps
+   * - Hold between the clocks in ``shift`` at FF
+     - checked, not negative
+     - 147 endpoints, least +29.8 ps (``speed/crossing_hold.tcl``)
+     - the same
+   * - Function
+     - the locked testbench passes, decode interval at most 3,600 cycles
+     - 16 of 16 items, 2,102 cycles. Gate-level 24 of 24
+     - 16 of 16 items, 2,102 cycles. Gate-level 24 of 24
+   * - Coverage, mutants
+     - 90%, and 85% and 70%
+     - 99.7% and 98.8%. 27 of 30 and 18 of 20 at 1,200 MHz, 26 of 30 and 18 of 20 at 1,066.7 MHz
+     - 99.7% and 98.8%. 27 of 30 and 18 of 20 at 1,200 MHz, 26 of 30 and 18 of 20 at 1,066.7 MHz
+   * - Stage-slack spread
+     - at most 125.0 ps and 140.6 ps
+     - 78.5 ps
+     - 78.5 ps
+   * - Clones of the broadcast and S2 stage-control registers
+     - from placed timing, at most 24 loads a copy, in the scan chains,
+       ``rtl`` and ``equiv`` passing
+     - 57 registers with 193 clones, at most 23 loads; ``state_select_q``
+       4 clones; both checks pass; 8 of 8 chains shift
+     - the same layout
+   * - SLVT share
+     - at most 28% of cells
+     - 9.48% (7,338 of 77,436 cells)
+     - the same layout
+   * - Spare cells
+     - every cell within 20 um of a cluster, at most 2% of the cell area
+     - 17.71 um, 1.72% (1,550 cells in 62 clusters)
+     - the same layout
+   * - Abstract
+     - equal pin for pin to release 1.5's
+     - 187 of 187 pins equal
+     - the same
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 checks, faults 10 of 10)
+     - SIGNOFF PASS (29 checks)
+
+2.4 Work closed in release 1.7
+------------------------------
+
+- the S2 stage-control flip-flops cloned from placed timing, with the
+  netlist-against-RTL check pairing the clones
+- the clone check's list of the registers that the specification names for
+  cloning, and the planted fault ``clone_missing``
+- hold between ``clk_core`` and ``clk_reg`` checked in shift mode and met at
+  FF, with ``speed/crossing_hold.tcl``, and the hand-off shift-mode
+  constraints of both grades
+
+3 Release 1.6
+=============
+
+3.1 Content
 -----------
 
 Release 1.6 (4a914a3) adds a 1,200 MHz grade of the core clock to the
@@ -165,7 +306,7 @@ compares the abstract pin for pin with release 1.5's
 (``handoff/release_1.5/sabang_rsd.lef``) and judges each grade's SDC periods
 and port budgets.
 
-2.2 Sign-off and rebuild
+3.2 Sign-off and rebuild
 ------------------------
 
 The release was built in a clean clone of 024d5d0 with an empty build
@@ -184,7 +325,7 @@ SIGNOFF PASS with 31 checks, 10 of 10 planted faults caught and 16 of 16 figures
 Figures are in ``runs/signoff.csv``.
 
 The release commit holds every locked file, so it is rebuilt without the
-steps of section 9.2. In a clean clone checked out at 4a914a3, with an empty
+steps of section 10.2. In a clean clone checked out at 4a914a3, with an empty
 build folder, the commands are:
 
 .. code-block:: sh
@@ -196,7 +337,7 @@ build folder, the commands are:
 ``make signoff-release`` compares its figures with the record that
 ``make signoff`` wrote, so it must follow a recorded run of the same build.
 
-2.3 Targets
+3.3 Targets
 -----------
 
 The figures come from the recorded sign-off runs of 4a914a3 and the own
@@ -301,7 +442,7 @@ on the grade.
      - SIGNOFF PASS, 31 checks, faults 10 of 10, record 16 of 16
      - ``make signoff-release``
 
-2.4 Work closed in release 1.6
+3.4 Work closed in release 1.6
 ------------------------------
 
 Release 1.6 closed the following:
@@ -324,10 +465,10 @@ Release 1.6 closed the following:
   the views check at each grade's budgets, and release 1.5's abstract as the
   reference
 
-3 Release 1.5
+4 Release 1.5
 =============
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 1.5 (1559fc0) recovers power on a new base that has release 1.4's
@@ -348,7 +489,7 @@ testbench ``tb/sabang_rsd_tb.sv``, its pending list ``tb/pending`` and the
 workload's cases ``tests/cases/workload.hex`` are locked copies, which the
 lock check of every sign-off run compares.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 In a clean clone with an empty build folder, ``make views`` built the flow at
@@ -360,7 +501,7 @@ those stages and gave SIGNOFF PASS with 30 checks, every own check passing
 record. The power recovery, its analysis and measures are in
 ``runs/power.rst``.
 
-3.3 Targets
+4.3 Targets
 -----------
 
 The figures come from the recorded sign-off run of 1559fc0 in a clean clone
@@ -410,7 +551,7 @@ and the own checks of the same ``make signoff`` (``runs/signoff.csv`` at
        10 of 10, record 16 of 16)
      - sign-off and release runs
 
-3.4 Work closed in release 1.5
+4.4 Work closed in release 1.5
 ------------------------------
 
 Release 1.5 closed the following:
@@ -433,7 +574,7 @@ Release 1.5 closed the following:
 - the spare-cell check tracing ``scan_en`` through up to 64 repeaters
 - the short README, with the history of releases moved into these notes
 
-3.5 Open items at release 1.5
+4.5 Open items at release 1.5
 -----------------------------
 
 These items were open when release 1.5 was signed off.
@@ -459,10 +600,10 @@ These items were open when release 1.5 was signed off.
 - Figures that rest on the SRAM models are estimates, since the kit gives
   those macros typical timing only.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
-4.1 Content
+5.1 Content
 -----------
 
 Release 1.4 (e4c60d2) is release 1.3 with ECO 2 made in metal alone. With
@@ -486,7 +627,7 @@ used spares highlighted.
    Region of ECO 2 on the release 1.4 database: rerouted nets and used spare
    cells highlighted, wires of other nets hidden
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 In a clean clone, ``make views`` at 7c8daed built release 1.3 from an empty
@@ -504,12 +645,12 @@ record. Figures are in ``runs/signoff.csv``, and ``signoff/pending`` was
 empty. CI with the ECO 2 group took 895 s on a loaded machine
 (``runs/ci_time.rst``).
 
-4.3 Targets
+5.3 Targets
 -----------
 
 The figures come from the recorded sign-off runs of e4c60d2 and the own
 checks of the same ``make signoff`` (``runs/eco2.rst``). Every other target
-of release 1.3 (section 5.3) holds on the ECO database with the same or
+of release 1.3 (section 6.3) holds on the ECO database with the same or
 nearly the same figure.
 
 .. list-table::
@@ -582,7 +723,7 @@ nearly the same figure.
      - 32 checks passed, record 16 of 16
      - ECO 2 release run
 
-4.4 Work closed in release 1.4
+5.4 Work closed in release 1.4
 ------------------------------
 
 ECO 2 was closed with the following:
@@ -601,7 +742,7 @@ ECO 2 was closed with the following:
 - the ECO 2 configuration with its frozen layers, goals and two planted
   faults, and CI running the patched copy's lock, design and bench
 
-4.5 Open items at release 1.4
+5.5 Open items at release 1.4
 -----------------------------
 
 These items were open when release 1.4 was signed off. Those of ECO 2 come
@@ -672,10 +813,10 @@ first.
 - Figures that rest on the SRAM models are estimates, since the kit gives
   those macros typical timing only.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
-5.1 Content
+6.1 Content
 -----------
 
 Release 1.3 (8d9b5ad) is the base of release 1.4. The read restart of ECO 1
@@ -691,7 +832,7 @@ with the 62 spare-cell clusters highlighted.
    Cells of the release 1.3 final database with the spare-cell clusters
    highlighted
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The database was built from an empty build folder in a clean clone
@@ -703,7 +844,7 @@ clean clone ended in SIGNOFF PASS with 31 checks, 9 of 9 planted faults
 caught (the new ``restart_drops_event``, its proof and ``spare_moved`` among
 them) and the record 16 of 16.
 
-5.3 Targets
+6.3 Targets
 -----------
 
 The figures come from the recorded sign-off run of 8d9b5ad and the own checks
@@ -826,7 +967,7 @@ placement 356 s, clock tree 581 s, global route 361 s, detailed route 3,093 s
 route took 48 min in the router against 1 h 41 min (``runs/release13.rst``,
 section 6).
 
-5.4 Work closed in release 1.3
+6.4 Work closed in release 1.3
 ------------------------------
 
 Release 1.3 closed the following:
@@ -850,10 +991,10 @@ On the release 1.3 final database the SRAM clocks average 276.9 ps against
 259.6 ps for the registers at SS, and 161.3 against 156.6 ps at FF
 (``checks/clock_insertion.tcl``).
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Content and sign-off
+7.1 Content and sign-off
 ------------------------
 
 Release 1.2 (65370a6) is release 1.1 with ECO 1 made on its routed database
@@ -870,7 +1011,7 @@ configurations, and the release run of ``signoff/sabang_rsd_eco1.toml``
 ended in SIGNOFF PASS with 32 checks, 4 of 4 faults caught and the record 16
 of 16.
 
-6.2 Targets
+7.2 Targets
 -----------
 
 The table gives the main figures of the ECO database as recorded at the
@@ -924,7 +1065,7 @@ stage's log (``runs/eco1.rst``, section 5).
      - views check passes. 187 of 187 pins equal, supply pins listed first
      - views check, ``checks/lef_compare.py``
 
-6.3 Work closed in release 1.2
+7.3 Work closed in release 1.2
 ------------------------------
 
 Release 1.2 closed the following:
@@ -947,10 +1088,10 @@ Release 1.2 closed the following:
   ``signoff/sabang_rsd_eco1.toml`` (SIGNOFF PASS, 32 checks, 4 of 4 faults
   caught, record 16 of 16)
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Content and sign-off
+8.1 Content and sign-off
 ------------------------
 
 Release 1.1 (73a3170) is the first signed-off build (``runs/stage_clone.rst``).
@@ -964,7 +1105,7 @@ entries and picks the operand at the multiplier (4801190,
 ``runs/closure_trial.rst``). Neither changes a unit's cycle behaviour or
 latency.
 
-7.2 Targets
+8.2 Targets
 -----------
 
 The table gives the main figures of release 1.1 as recorded at the release,
@@ -1020,7 +1161,7 @@ from the recorded sign-off run and ``make own-checks`` of its build.
      - 72,178 after synthesis, 76,006 placed
      - sign-off run
 
-7.3 Work closed in release 1.1
+8.3 Work closed in release 1.1
 ------------------------------
 
 The work that releases 1.0 and 1.1 closed is the base of every later
@@ -1051,7 +1192,7 @@ release:
   and the hand-off views (``handoff/``), with their checks, the hand-off
   report and the integration notes
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 (b2a4eb2) was the first release build, made from an empty build
@@ -1097,11 +1238,11 @@ release.
      - 180 clones, at most 23 loads
      - ``make own-checks``
 
-9 Rebuilding a release
-======================
+10 Rebuilding a release
+=======================
 
-9.1 The locked files
---------------------
+10.1 The locked files
+---------------------
 
 Sign-off's lock check compares six files with the copies locked for the
 project: the four limits files, the testbench ``tb/sabang_rsd_tb.sv`` and
@@ -1148,8 +1289,8 @@ is missing from it. This was found by comparing the files with git, and the
 lock check was not run at that commit. Release 1.6 is rebuilt as its own
 commit stands (section 2.2).
 
-9.2 Steps
----------
+10.2 Steps
+----------
 
 Each release is rebuilt in a clean clone, checked out at its commit. The
 common steps bring in the locked files. The limits files come from main. The
@@ -1165,9 +1306,9 @@ Every other case file is the same at every release commit.
     git show e4c60d2:eco/eco2_bench.patch | patch -p1
     signoff lock
 
-The last command must print ``LOCK PASS``. The trial of section 9.4 was
+The last command must print ``LOCK PASS``. The trial of section 10.4 was
 made while five files were locked, without ``sabang_rsd_1200.limits.toml``.
-The rows of section 9.3 are then added to the commit's own
+The rows of section 10.3 are then added to the commit's own
 ``signoff/pending``. Sign-off accepts one pending
 list only: with both ``signoff/pending`` and ``tb/pending`` present every run
 stops with SIGNOFF ERROR, so ``tb/pending`` is not taken from main.
@@ -1210,8 +1351,8 @@ under ``build/eco2/src`` is then byte-equal to the one that the release build
 made. Its design file reads the cases from ``tests/cases``, which hold the
 same files, instead of from the copy's folder.
 
-9.3 Pending rows
-----------------
+10.3 Pending rows
+-----------------
 
 Each row names its configuration, so rows of one configuration leave the
 other alone. The table gives the rows with the figures of the bench runs of
@@ -1269,8 +1410,8 @@ section 9.4.
      - ``sabang_rsd:coverage:run``, ``sabang_rsd:mutants:run``
      - not measured, since five bench runs fail on the release 1.1 RTL
 
-9.4 Trial of the steps
-----------------------
+10.4 Trial of the steps
+-----------------------
 
 The steps were tried in a fresh clone of each release commit with an empty
 build folder. After the steps of section 9.2 the lock check passed at every

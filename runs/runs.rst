@@ -96,4 +96,8 @@ release 1.6, 024d5d0 build,     GDS, make       +36.3    0.0      +6.3 (FF,     
 ECO 08fec39, sign-off 4a914a3,  signoff, both   (1,200            sign-off)
 clean clone, 30.18 mW at 1,200  grades          MHz)
 MHz, spread 116.6 ps
+release 1.7, 22cc4ba build,     GDS, make       +49.4    0.0      +8.3 (FF,       0           0       11,220      ``clone_crossing.rst``
+sign-off a61c298 and 46a1ddc,   signoff, both   (1,200            sign-off)
+clean clone, S2 state clones,   grades          MHz)
+shift crossing hold
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================
