@@ -122,7 +122,8 @@ FINAL       = $(RESULTS)/6_final.odb
 FINAL_SPEF  = $(RESULTS)/6_final.spef
 XPROP       = checks/xprop.sh
 OWN         = build/own_checks
-OWN_CHECKS  = xprop scan_shift slvt_share stage_balance_1200 stage_balance_1066 clone_loads floorplan counter_read spare_cells
+OWN_CHECKS  = xprop scan_shift slvt_share stage_balance_1200 stage_balance_1066 clone_loads floorplan counter_read spare_cells \
+              supply_space
 
 .PHONY: signoff signoff-run signoff-release own-checks sources picture views views-check release-views $(addprefix own-,$(OWN_CHECKS))
 
@@ -189,6 +190,11 @@ own-spare_cells:
 	DATABASE=$(abspath $(FINAL)) SPARE_REPORT=$(abspath $(REPORTS)/spare_cells.rpt) \
 	  SCAN_CHAINS=$(abspath $(REPORTS)/scan_chains.rpt) $(if $(SPARE_USED),SPARE_USED=$(abspath $(SPARE_USED))) \
 	  openroad -no_init -no_splash -exit checks/spare_cells.tcl
+
+# Every gap on M8 and M9 over the whole die, short edges and corners included
+own-supply_space:
+	@mkdir -p build/checks
+	python3 checks/supply_space.py --gds $(RESULTS)/6_final.gds --report build/checks/supply_space.rpt
 
 own-floorplan:
 	$(ORFS) $(addprefix print-,$(SETTINGS)) > $(WORK)/flow_settings.txt
@@ -276,7 +282,7 @@ SIGNOFF_CONFIG = signoff/sabang_rsd_1200.toml
 SIGNOFF_BASE   = signoff/sabang_rsd.toml
 PLACED         = $(RESULTS)/3_place.odb
 
-.PHONY: ci bench mutants crosscheck early clones xprop
+.PHONY: ci bench mutants crosscheck early clones xprop supply-space-cases
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
@@ -289,6 +295,10 @@ crosscheck:
 
 xprop:
 	bash checks/xprop.sh
+
+# The supply spacing check on small layouts with and without violations
+supply-space-cases:
+	python3 tests/space/test_supply_space.py
 
 # The early sign-off of both speed grades on the placed database
 early: place
@@ -305,7 +315,7 @@ clones: place
 # function checks of sign-off (6 jobs) and the short steps (one thread each).
 CI_FLOW     = place early check clones
 CI_FUNCTION = mutants
-CI_SHORT    = crosscheck xprop own-counter_read
+CI_SHORT    = crosscheck xprop own-counter_read supply-space-cases
 CI_GROUPS   = flow function short
 CI_STEPS    = $(CI_FLOW) $(CI_FUNCTION) $(CI_SHORT)
 MUTANT_JOBS = 6

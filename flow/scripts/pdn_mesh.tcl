@@ -223,9 +223,14 @@ puts "M8 mesh: $mesh_straps straps between the macros"
 # stacks then land in the strap. A strap is left out where a pin of the other
 # net, with its stack pads, lies within spacing of its edge, or where it would
 # come within spacing of the strap below it.
+#
+# Macros that stand back to back are 0.02 um apart and have their pins at the
+# same heights, so one strap crosses each such pair: straps of one net on one
+# centre whose ends lie closer than the clearance to the mesh straps (1 um)
+# are joined. Two strap ends within the M8 spacing are an error.
 set m8_spacing [expr {round(0.08 * $dbu)}]
 set pad_half   [expr {round(0.05 * $dbu)}]
-set macro_straps 0
+set over_macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -256,7 +261,6 @@ foreach inst [$block getInsts] {
   if {[llength $pins] == 0} {
     error "pdn_mesh: macro [$inst getName] has no M4 supply pins"
   }
-  set span [list [list [$box xMin] [$box xMax]]]
   set last ""
   for {set i 1} {$i < [llength $pins]} {incr i 3} {
     lassign [lindex $pins $i] centre net
@@ -276,15 +280,47 @@ foreach inst [$block getInsts] {
     if {!$clear} {
       continue
     }
-    add_strap $net $centre $span
+    lappend over_macros [list [$net getName] $centre [$box xMin] [$box xMax]]
     set last $centre
-    incr macro_straps
   }
 }
-if {$macro_straps == 0} {
+if {[llength $over_macros] == 0} {
   error "pdn_mesh: no M8 strap fits over the macros"
 }
-puts "M8 mesh: $macro_straps straps over the macros, $cuts cuts to M9"
+
+# Join the straps of one net on one centre across narrow gaps
+set joined {}
+foreach strap [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $over_macros]]] {
+  lassign $strap net_name centre left right
+  if {[llength $joined] > 0} {
+    lassign [lindex $joined end] last_net last_centre last_left last_right
+    if {$net_name eq $last_net && $centre == $last_centre && $left - $last_right < $clearance} {
+      lset joined end 3 [expr {max($right, $last_right)}]
+      continue
+    }
+  }
+  lappend joined $strap
+}
+foreach strap $joined {
+  lassign $strap net_name centre left right
+  foreach other $joined {
+    lassign $other other_net other_centre other_left other_right
+    if {$other eq $strap || abs($other_centre - $centre) >= $width + $m8_spacing} {
+      continue
+    }
+    set gap [expr {max($other_left - $right, $left - $other_right)}]
+    if {$gap < $m8_spacing} {
+      error "pdn_mesh: M8 straps at y $centre and $other_centre over the macros lie [expr {double($gap) / $dbu}] um apart"
+    }
+  }
+}
+set macro_straps 0
+foreach strap $joined {
+  lassign $strap net_name centre left right
+  add_strap [$block findNet $net_name] $centre [list [list $left $right]]
+  incr macro_straps
+}
+puts "M8 mesh: $macro_straps straps over the macros ([llength $over_macros] before joining), $cuts cuts to M9"
 
 # Minimum-width pads in the stacks' M5-M6 cuts
 source $::env(FLOW_SCRIPTS)/pdn_vias.tcl
