@@ -10,15 +10,13 @@
 #   one edge < 80 nm, the other >= 80 nm    43 nm
 #   both edges < 80 nm                      46 nm
 #
-# Sign-off runs that deck on a sample of 10 um windows, and the deck measures
-# each gap by projection and keeps only markers whose projected edges are at
-# least 80 nm long, so a gap faced by a short edge, or met corner to corner,
-# is not measured there. This check reads every M8 and M9 shape of the GDS,
-# measures every gap under 46 nm in the Euclidean metric with the whole facing
-# edges, takes the class of the pair from the lengths of those edges and fails
-# on each gap below its class's spacing. Violations are counted as pairs of
-# facing edges, so a gap between two corners counts twice. A layer with no
-# shapes fails too.
+# Sign-off runs that deck on a sample of 10 um windows, and the deck, which
+# measures gaps by projection, misses some gaps at short edges. This check
+# reads every M8 and M9 shape of the GDS, measures every gap under 46 nm in
+# the Euclidean metric with the whole facing edges, takes the class of the
+# pair from the lengths of those edges and fails on each gap below its
+# class's spacing. Violations are counted as pairs of facing edges, so a gap
+# between two corners counts twice. A layer with no shapes fails too.
 #
 # Exit status: 0 clean, 1 violations, 2 the check could not run.
 import argparse

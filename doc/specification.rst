@@ -506,7 +506,14 @@ over the macros, one on every third supply pin, centred on it so that the
 pin's stacks land in the strap, with the nets alternating 1.152 um apart.
 Without them a macro's current can leave only along the M9 straps above it,
 and the drop at the codeword-buffer SRAMs, which lie between the bump columns,
-was 5%.
+was 5%. The codeword buffers stand back to back in two pairs 0.02 um apart,
+with their pins at the same heights, so each strap over such a pair runs
+unbroken across both macros: two straps ending at the gap would face each
+other 0.02 um apart, under M8's spacing of 0.04 um. Every M8 and M9 gap of the
+final GDS is measured over the whole die against its rule (own check
+``checks/supply_space.py``), since sign-off's DRC samples the die in windows,
+and its deck, which measures gaps by projection, misses some gaps at short
+edges.
 
 The grid is fed as the chip's bumps land on M9, one VDD and one VSS bump every
 50 um in each direction, each a set of points on the straps under a 16 um pad.
