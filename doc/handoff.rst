@@ -37,7 +37,7 @@ Layers                     signals M1 to M7, supply M8 and M9
 Scan                       eight chains, chain 7 on ``clk_reg``
 =========================  ====================================================
 
-The current build is release 1.7, implemented against grade 1200: 72,274
+The current build is release 1.8, implemented against grade 1200: 72,274
 cells after synthesis and 77,436 placed cells with 11,219.6 um2 of cell
 area, 1,550 of them spare cells in 62 clusters, and scan chains of 1,760 or
 1,761 flip-flops (chains 0 to 6) and 49 (chain 7). These figures come from
@@ -46,19 +46,20 @@ its sign-off runs and own checks.
 2 Sign-off status
 =================
 
-Release 1.7 clones the S2 stage-control registers and checks hold between the
-two clocks in shift mode, on a new layout judged at both grades. Its database
-was built from an empty build folder in a clean clone through a full detailed
-route and the ECO stage, and one ``make signoff`` of a61c298 judged it with
-``signoff/sabang_rsd_1200.toml`` and then ``signoff/sabang_rsd.toml``, ran
-the own checks with the stage balance at each grade, and ran the views check
-at both grades. Its grade 1200 run was made again at 46a1ddc, whose planted
-fault ``slvt_swap`` is strengthened (``doc/releases.rst``, section 2.2). The
-runs gave SIGNOFF PASS (30 checks, faults 10 of 10) at grade 1200 and SIGNOFF PASS (29 checks) at grade 1066,
-with 9 of 9 own checks passing and the views check passing. The release run
-was not run on release 1.7. ``tb/pending`` is empty. Releases 1.1 to 1.6 were
-signed off before it (``doc/releases.rst``). Release 1.0 was an earlier build
-that missed the stage-slack spread (``runs/clean_release.rst``).
+Release 1.8 runs each M8 strap over a back-to-back pair of codeword buffers
+unbroken across both macros, where release 1.7's GDS broke M8.S.1 at 72
+places (section 12). Its database was built from an empty build folder in a
+clean clone of 0f8f52a through a full detailed route and the ECO stage, and
+at 87120ba the same clone ran the recipe of ``make signoff``: the recorded
+runs of ``signoff/sabang_rsd_1200.toml`` and then ``signoff/sabang_rsd.toml``,
+the own checks with the stage balance at each grade, and the views check at
+both grades (``doc/releases.rst``, section 2.2). The runs gave SIGNOFF PASS
+(30 checks, faults 10 of 10) at grade 1200 and SIGNOFF PASS (29 checks) at grade 1066, with
+10 of 10 own checks passing and the views check passing. The release run was
+not run on release 1.8. ``tb/pending`` is empty. Releases 1.1 to 1.6 were
+signed off before it, and release 1.7 passed sign-off with the M8 gaps in
+its GDS (``doc/releases.rst``). Release 1.0 was an earlier build that missed
+the stage-slack spread (``runs/clean_release.rst``).
 
 The table gives the targets of the specification that are judged at each
 grade, with the figures of the recorded sign-off runs.
@@ -74,7 +75,7 @@ Setup at SS, ``shift``     0 ps or more                 +235.2 ps         +339.4
 Hold at SS and FF          0 ps or more, FF +2 ps       +26.9, +8.3 ps    +26.9, +8.3 ps
 Routing, DRC, LVS          clean                        pass              pass
 Netlist against RTL        every register matched       pass              pass
-Static drop                at most 2.5% per rail        1.98% (VSS)       1.77% (VSS)
+Static drop                at most 2.5% per rail        1.97% (VSS)       1.77% (VSS)
 Power at SS (workload)     at most 32.5 and 28.9 mW     29.90 mW          26.88 mW
 Stage-slack spread         at most 125.0 and 140.6 ps   78.5 ps           78.5 ps
 Views check                each grade's SDC and budget  pass              pass
@@ -91,6 +92,8 @@ Clone loads                at most 24 on any copy       23
 Scan shift                 every chain                  eight chains pass
 Spare cells                every cell within 20 um,     17.71 um, 1.72%
                            at most 2% of the area
+M8 and M9 spacing          no gap under its class's     none on the whole die
+                           spacing (40, 43, 46 nm)
 Abstract                   pin for pin as release 1.5   187 of 187 pins, byte-equal
 =========================  ===========================  ==================================
 
@@ -105,7 +108,7 @@ period, 125.0 ps at grade 1200 and 140.6 ps at grade 1066. Every group's
 slack moves by the same 104.2 ps between the grades, so the spread is the
 same figure at both and the tighter limit of grade 1200 binds (specification,
 section 8.3). The tables give each group's worst setup slack at SS on the
-extracted final database of release 1.7, and how far it lies above the least
+extracted final database of release 1.8, and how far it lies above the least
 of them. They were written by ``checks/handoff_tables.py``
 (``make views-check``).
 
@@ -156,8 +159,8 @@ Grade 1066: spread 78.5 ps against 140.6 ps (15% of 937.5 ps): PASS. Source: fin
 3.3 Earlier releases
 --------------------
 
-In release 1.7 the spread runs from EVU 0 stage 1 to recovery stage 1. It
-was 116.6 ps in release 1.6, from recovery stage 2 to EVU 1 stage 2. In
+In releases 1.7 and 1.8 the spread runs from EVU 0 stage 1 to recovery
+stage 1, 78.5 ps in both. It was 116.6 ps in release 1.6, from recovery stage 2 to EVU 1 stage 2. In
 release 1.5 it was 124.9 ps at grade 1066, from recovery stage 4 to recovery
 stage 3, and the same figure at 1,200 MHz on that layout (``runs/speed.rst``,
 section 2.3). It was 103.9 ps in release 1.3, from re-encoder stage 2 to
@@ -177,7 +180,7 @@ cloned from placed timing so that no copy drives more than 24 loads. Each clone 
 at the centre of its loads, named ``<register>_clone<n>``, and joins the scan
 chains. The clones belong to the layout, so one list serves both grades. The
 table lists every cloned register with its original and its clones, the
-loads of each in the final database of release 1.7 (counted through buffers
+loads of each in the final database of release 1.8 (counted through buffers
 and inverters) and the centre of each copy in die coordinates. It was
 written by ``checks/handoff_tables.py`` from that database and the flow's
 clone report.
@@ -502,7 +505,8 @@ The paths below are the worst of each grade on the extracted final database
 of release 1.7, setup in each mode at SS and hold at FF, in the timing
 report's own lines (the path of least slack in ``setup.rpt`` or ``hold.rpt``
 of ``build/signoff/<configuration>/timing/<mode>/<corner>/`` of the recorded
-sign-off runs). Times are in ns. Figures through an SRAM rest on its
+sign-off runs). Every line of them stands unchanged in the reports of
+release 1.8's recorded runs. Times are in ns. Figures through an SRAM rest on its
 typical-only timing and are estimates.
 
 5.1 Grade 1200
@@ -943,3 +947,19 @@ constraints of both grades check hold between the ``clk_core`` and
 at least +118.4 ps (``speed/crossing_hold.tcl``, ``runs/clone_crossing.rst``).
 The abstract is byte-equal to release 1.5's. Section 16 of the integration
 notes says what changes for the chip, and section 2 gives the sign-off.
+
+12 Release 1.8
+==============
+
+Release 1.8 changes the supply grid of release 1.7 alone. The codeword
+buffers stand back to back in two pairs 0.02 um apart, and each M8 strap
+over a pair now runs unbroken across both macros; in release 1.7 the straps
+ended at each macro's edge, so two strap ends faced each other 20 nm apart at
+72 places, under M8.S.1's 40 nm. The own check ``checks/supply_space.py``
+measures every M8 and M9 gap of the final GDS over the whole die and found
+none under its spacing. The placement and signal routing equal release
+1.7's in every figure compared (cells, cell area, wire length, slacks, the
+tables of sections 3 and 4), and the abstract, the SS and FF models and the
+mode constraints written from the new database are byte-equal to release
+1.7's, so ``handoff/`` is unchanged and the chip needs no new views. The record is
+``runs/supply_space.rst``.

@@ -37,15 +37,16 @@ Mode constraints        ``sabang_rsd_func.sdc``,  ``sabang_rsd_1200_func.sdc``,
                         ``sabang_rsd_shift.sdc``  ``sabang_rsd_1200_shift.sdc``
 Macro power assumed     9.8 mW                    11.04 mW
 Power at SS             26.88 mW                  29.90 mW
-Static drop, VDD        1.55% (9.74 mV)           1.73% (10.9 mV)
-Static drop, VSS        1.77% (11.2 mV)           1.98% (12.5 mV)
+Static drop, VDD        1.52% (9.55 mV)           1.69% (10.7 mV)
+Static drop, VSS        1.77% (11.1 mV)           1.97% (12.4 mV)
 ======================  ========================  =============================
 
 Each figure in these notes is either a design value of the floorplan and
 constraints, or is named with the run and the script that measured it. The
-current build is release 1.7, implemented against grade 1200 and judged at
-both grades by ``make signoff`` of a61c298, with the grade 1200 run made again
-at 46a1ddc (``doc/releases.rst``, section 2.2).
+current build is release 1.8, implemented against grade 1200 and judged at
+both grades by the recipe of ``make signoff`` at 87120ba
+(``doc/releases.rst``, section 2.2). Its views are byte-equal to release
+1.7's, so every figure taken from the views is the same for both releases.
 
 2 Pins
 ======
@@ -100,7 +101,7 @@ for hold to the block at both grades. ``checks/views_check.py`` gives, for
 each grade, port group and corner, the least setup and hold margin left by the
 block against these budgets, once from each Liberty model and once from the
 layout with its 5% derates. The table gives the least margin of each group on
-the final database of release 1.7, from the models and from the layout with
+the final database of release 1.8, from the models and from the layout with
 derates.
 
 =====  ======  ==================  ======  ==========  ========  ================
@@ -146,7 +147,7 @@ SRAM clock pins. The insertion delay does not depend on the core period
 (the two grades gave equal figures on release 1.5's database), so ``make
 views-check`` measures it at grade 1200, against which the layout is
 implemented. The table gives its figures on the final database of release
-1.7. Release 1.6's means were 227.4 ps at SS and 137.3 ps at FF for the
+1.8, equal to release 1.7's. Release 1.6's means were 227.4 ps at SS and 137.3 ps at FF for the
 ``clk_core`` registers.
 
 ======  ====================  =======  ========  =========  ========
@@ -205,7 +206,7 @@ The scan flip-flop of the kit has only an inverted output, so the chains are
 stitched from QN to the next scan input and each flip-flop holds the
 inversion of its predecessor. A chain of an even length passes data through
 uninverted. Chains 0 to 6 are balanced strips of core flip-flops, spare
-flip-flops included, with 1,760 or 1,761 flip-flops each in release 1.7, and
+flip-flops included, with 1,760 or 1,761 flip-flops each in release 1.8, and
 chain 7 holds the 49 flip-flops of the ``clk_reg`` domain. The order of every
 flip-flop is in the flow's chain report (``scan_chains.rpt``).
 
@@ -215,7 +216,7 @@ tester edge, so the shift-mode constraints of both grades check hold between
 the registers of the two clocks, with no exception (112 endpoints into the
 ``clk_core`` domain and 35 into the ``clk_reg`` domain). No chain ends on the
 first stage of a synchronizer. ``scan_en`` also drives the test enable of every stage clock
-gate. The shift simulation (``checks/scan_shift.sh``) on release 1.7's final
+gate. The shift simulation (``checks/scan_shift.sh``) on release 1.8's final
 netlist passes on all eight chains, with no wrong bit at any scan output.
 
 6 Register port
@@ -233,9 +234,10 @@ outcome of accesses that meet a reset are specified in ``doc/interface.rst``
 The block has one supply pair, ``VDD`` and ``VSS``, with pins on M9 only. Each
 net has vertical straps of 1.2 um at a pitch of 5.4 um over the whole core
 (``flow/scripts/pdn.tcl``), and the two nets alternate 2.7 um apart. M8
-straps inside the block join them, so the chip connects only on M9. In
-releases 1.6 and 1.7 the M8 grid between the macros has two straps of each net every
-2.7 um (specification, section 7.3). The M9 straps, and so the supply pins of
+straps inside the block join them, so the chip connects only on M9. From
+release 1.6 the M8 grid between the macros has two straps of each net every
+2.7 um, and from release 1.8 each M8 strap over a back-to-back pair of codeword
+buffers runs unbroken across both macros (specification, section 7.3). The M9 straps, and so the supply pins of
 the abstract, are those of release 1.5.
 
 The block's static drop was analysed with the chip's bumps landing on M9, one
@@ -244,16 +246,16 @@ VDD and one VSS bump every 50 um in each direction (VDD at (25 + 50i,
 points on the straps under its 16 um pad (``signoff/power_sources.toml``). The
 SRAMs were counted at each grade's macro power (9.8 mW at grade 1066, 11.04 mW
 at grade 1200) on top of their own Liberty power. The table gives the result
-of each grade's whole sign-off run of release 1.7, at SS with the workload's
+of each grade's whole sign-off run of release 1.8, at SS with the workload's
 power at that grade.
 
 =====  ========  ====  ================  =====  =====  ==============================
 Grade  Power     Rail  Block drop        Limit  Left   Worst point
 =====  ========  ====  ================  =====  =====  ==============================
-1200   29.90 mW  VDD   1.73% (10.9 mV)   2.5%   0.77%  codeword buffer ``g_buffer[2]``
-                 VSS   1.98% (12.5 mV)   2.5%   0.52%  codeword buffer ``g_buffer[0]``
-1066   26.88 mW  VDD   1.55% (9.74 mV)   2.5%   0.95%  codeword buffer ``g_buffer[2]``
-                 VSS   1.77% (11.2 mV)   2.5%   0.73%  codeword buffer ``g_buffer[0]``
+1200   29.90 mW  VDD   1.69% (10.7 mV)   2.5%   0.81%  codeword buffer ``g_buffer[2]``
+                 VSS   1.97% (12.4 mV)   2.5%   0.53%  codeword buffer ``g_buffer[0]``
+1066   26.88 mW  VDD   1.52% (9.55 mV)   2.5%   0.98%  codeword buffer ``g_buffer[2]``
+                 VSS   1.77% (11.1 mV)   2.5%   0.73%  codeword buffer ``g_buffer[0]``
 =====  ========  ====  ================  =====  =====  ==============================
 
 In a hierarchy the drops of the levels add, so the limit of 2.5% per rail is
@@ -503,3 +505,15 @@ the following changes:
   registers is 229.6 ps at SS and 138.7 ps at FF (section 3).
 - The workload's power at SS is 26.88 mW at grade 1066 and 29.90 mW at grade
   1200 (section 7).
+
+17 Release 1.8
+==============
+
+Release 1.8 changes the block's M8 supply straps over the two back-to-back
+pairs of codeword buffers, inside the block, and nothing the chip sees
+besides the GDS. The abstract, the SS and FF models and the mode constraints
+of both grades are byte-equal to release 1.7's; the cell count and area, the
+wire length (413,288 um), the slacks and the scan chains' lengths equal
+release 1.7's in the sign-off runs; and the static drop changed by at most
+0.04 points (section 7). A chip built on release 1.7's views takes release 1.8's GDS with
+no other change.

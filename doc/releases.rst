@@ -15,9 +15,11 @@ with eight SRAM macros. Up to release 1.5 it had one core clock of
 1,066.7 MHz. From release 1.6 one layout is judged at two speed grades of the
 core clock, 1,066.7 MHz and 1,200 MHz. Each release is one commit of this
 repository with its build, its sign-off runs and its release run. Releases
-1.1 to 1.6 are signed off: the machine's ``signoff`` command gave SIGNOFF PASS
+1.1 to 1.8 are signed off: the machine's ``signoff`` command gave SIGNOFF PASS
 on every configuration of the release, and every own check passed on the
-same database. Only SIGNOFF PASS is signed off.
+same database. Release 1.7's GDS breaks M8.S.1 at 72 places that sign-off's
+sampled windows did not meet, and release 1.8 supersedes it. Only SIGNOFF
+PASS is signed off.
 
 The table lists the releases, newest first, with the run record that holds
 each one's build and sign-off.
@@ -31,11 +33,18 @@ each one's build and sign-off.
      - Content
      - Sign-off
      - Record
+   * - 1.8
+     - 87120ba
+     - One M8 strap across each back-to-back pair of codeword buffers, and
+       the whole-die supply spacing check
+     - SIGNOFF PASS at both grades; release run not made
+     - ``runs/supply_space.rst``
    * - 1.7
      - 46a1ddc
      - Clones of the S2 stage-control registers, and hold between the clocks
        checked in shift mode, on a new layout
-     - SIGNOFF PASS at both grades; release run not made
+     - SIGNOFF PASS at both grades, but the GDS breaks M8.S.1 at 72 places;
+       release run not made
      - ``runs/clone_crossing.rst``
    * - 1.6
      - 4a914a3
@@ -81,10 +90,140 @@ the CI run at 444c011 (``runs/place_ci.rst``): die 189.000 um wide and
 a review finding or a failing test. The changes made under that rule are
 given with the release that took them.
 
-2 Release 1.7
+2 Release 1.8
 =============
 
 2.1 Content
+-----------
+
+Release 1.8 (87120ba) changes the supply grid alone. Over each pair of
+codeword buffers that stand back to back, 0.02 um apart, every M8 strap runs
+unbroken across both macros (specification, section 7.3). Release 1.7's GDS
+breaks M8.S.1 at 72 places there, where two strap ends faced each other
+20 nm apart; sign-off's DRC, which runs the deck on a sample of windows, did
+not meet them. The new own check ``checks/supply_space.py`` measures every M8
+and M9 gap of the final GDS over the whole die, short edges and corners
+included, against the spacing of its edge-length class. The RTL and the
+constraints are those of release 1.7, the placement and signal routing equal
+release 1.7's in every figure compared (cells, cell area, wire length,
+slacks), and the views written from the new database are byte-equal to
+release 1.7's in ``handoff/``. The record is ``runs/supply_space.rst``.
+
+2.2 Sign-off and rebuild
+------------------------
+
+The release was built in a clean clone of 0f8f52a with an empty build folder
+(``make gds`` and ``make views``). At 87120ba, which changes no input of the
+flow, the same clone ran the recorded sign-off runs of
+``signoff/sabang_rsd_1200.toml`` and then ``signoff/sabang_rsd.toml``, the
+own checks with the stage balance at each grade, and the views check at both
+grades (the recipe of ``make signoff``, with the views just written). It
+gave SIGNOFF PASS (30 checks, faults 10 of 10) on
+``signoff/sabang_rsd_1200.toml`` and SIGNOFF PASS (29 checks) on
+``signoff/sabang_rsd.toml``, 10 of 10 own checks, and the views check passed
+at both grades, in 4,578 s. The recorded figures equal release 1.7's in
+``runs/signoff.csv``.
+The release run (``make signoff-release``) was not run on release 1.8.
+Figures are in ``runs/signoff.csv``. In a clean clone checked out at the
+release commit, with an empty build folder, the commands are ``make views``
+and ``make signoff``.
+
+2.3 Targets
+-----------
+
+The figures come from the recorded sign-off runs and the own checks and views
+check at 87120ba.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Target
+     - Required
+     - 1,200 MHz
+     - 1,066.7 MHz
+   * - M8 and M9 spacing over the whole die
+     - no gap under the spacing of its edge-length class (40, 43, 46 nm)
+     - none (``checks/supply_space.py``)
+     - the same layout
+   * - Power at SS on the workload
+     - at most 32.5 mW and 28.9 mW
+     - 29.90 mW
+     - 26.88 mW
+   * - Static drop
+     - at most 2.5% per rail
+     - 1.97% (VSS), 1.69% (VDD)
+     - 1.77% (VSS), 1.52% (VDD)
+   * - Setup at SS, ``func``
+     - not negative
+     - +49.4 ps
+     - +153.6 ps
+   * - Setup at SS, ``shift``
+     - not negative
+     - +235.2 ps
+     - +339.4 ps
+   * - Hold at SS and FF
+     - not negative, and at least +2 ps at FF
+     - +26.9, +8.3 ps
+     - +26.9, +8.3 ps
+   * - Hold between the clocks in ``shift`` at FF
+     - checked, not negative
+     - 147 endpoints, least +29.8 ps (``speed/crossing_hold.tcl``)
+     - the same
+   * - Function
+     - the locked testbench passes, decode interval at most 3,600 cycles
+     - 16 of 16 items, 2,102 cycles. Gate-level 24 of 24
+     - 16 of 16 items, 2,102 cycles. Gate-level 24 of 24
+   * - Coverage, mutants
+     - 90%, and 85% and 70%
+     - 99.7% and 98.8%. 26 of 30 (1 more equivalent) and 18 of 20
+     - 99.7% and 98.8%. 26 of 30 (1 more equivalent) and 18 of 20
+   * - Stage-slack spread
+     - at most 125.0 ps and 140.6 ps
+     - 78.5 ps
+     - 78.5 ps
+   * - Clones of the broadcast and S2 stage-control registers
+     - from placed timing, at most 24 loads a copy, in the scan chains,
+       ``rtl`` and ``equiv`` passing
+     - 57 registers with 193 clones, at most 23 loads; ``state_select_q``
+       4 clones; both checks pass; 8 of 8 chains shift
+     - the same layout
+   * - SLVT share
+     - at most 28% of cells
+     - 9.48% (7,338 of 77,436 cells)
+     - the same layout
+   * - Spare cells
+     - every cell within 20 um of a cluster, at most 2% of the cell area
+     - 17.71 um, 1.72% (1,550 cells in 62 clusters)
+     - the same layout
+   * - Abstract
+     - equal pin for pin to release 1.5's
+     - 187 of 187 pins equal
+     - the same
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 checks, faults 10 of 10)
+     - SIGNOFF PASS (29 checks)
+
+On the same RTL, release 1.7's runs caught 27 and 26 of 30 mutants; here
+both grades caught 26 of 30. The survivors of the 1,200 MHz run are the
+stuck-at-1 enables of the S1 stage gate and of ``g_buffer[2]``'s clock gate,
+an inverted reset constant of ``load_done_q`` in S2 and the stuck-at-0 on
+``phase_evaluate_q``'s FETCH-to-EVALUATE step; whether release 1.7's draw
+held the same mutants was not compared.
+
+2.4 Work closed in release 1.8
+------------------------------
+
+- one M8 strap across each back-to-back pair of codeword buffers, so that no
+  two strap ends face each other across the macros' 0.02 um gap
+- the whole-die supply spacing check ``checks/supply_space.py`` in the own
+  checks, with its seven small test layouts in CI
+
+3 Release 1.7
+=============
+
+3.1 Content
 -----------
 
 Release 1.7 (46a1ddc) closes two items that release 1.6 left against the
@@ -112,7 +251,7 @@ ports changes.
   the handshake orders each capture there. The hand-off shift-mode
   constraints of both grades follow.
 
-2.2 Sign-off and rebuild
+3.2 Sign-off and rebuild
 ------------------------
 
 The release was built in a clean clone of 22cc4ba with an empty build
@@ -131,7 +270,7 @@ run (``make signoff-release``) was not run on release 1.7. Figures are in
 ``runs/signoff.csv``. In a clean clone checked out at 46a1ddc, with an empty
 build folder, the commands are ``make views`` and ``make signoff``.
 
-2.3 Targets
+3.3 Targets
 -----------
 
 The figures come from the recorded sign-off runs (1,200 MHz at 46a1ddc,
@@ -205,7 +344,7 @@ signoff`` at a61c298.
      - SIGNOFF PASS (30 checks, faults 10 of 10)
      - SIGNOFF PASS (29 checks)
 
-2.4 Work closed in release 1.7
+3.4 Work closed in release 1.7
 ------------------------------
 
 - the S2 stage-control flip-flops cloned from placed timing, with the
@@ -216,10 +355,10 @@ signoff`` at a61c298.
   FF, with ``speed/crossing_hold.tcl``, and the hand-off shift-mode
   constraints of both grades
 
-3 Release 1.6
+4 Release 1.6
 =============
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 1.6 (4a914a3) adds a 1,200 MHz grade of the core clock to the
@@ -306,7 +445,7 @@ compares the abstract pin for pin with release 1.5's
 (``handoff/release_1.5/sabang_rsd.lef``) and judges each grade's SDC periods
 and port budgets.
 
-3.2 Sign-off and rebuild
+4.2 Sign-off and rebuild
 ------------------------
 
 The release was built in a clean clone of 024d5d0 with an empty build
@@ -325,7 +464,7 @@ SIGNOFF PASS with 31 checks, 10 of 10 planted faults caught and 16 of 16 figures
 Figures are in ``runs/signoff.csv``.
 
 The release commit holds every locked file, so it is rebuilt without the
-steps of section 10.2. In a clean clone checked out at 4a914a3, with an empty
+steps of section 11.2. In a clean clone checked out at 4a914a3, with an empty
 build folder, the commands are:
 
 .. code-block:: sh
@@ -337,7 +476,7 @@ build folder, the commands are:
 ``make signoff-release`` compares its figures with the record that
 ``make signoff`` wrote, so it must follow a recorded run of the same build.
 
-3.3 Targets
+4.3 Targets
 -----------
 
 The figures come from the recorded sign-off runs of 4a914a3 and the own
@@ -442,7 +581,7 @@ on the grade.
      - SIGNOFF PASS, 31 checks, faults 10 of 10, record 16 of 16
      - ``make signoff-release``
 
-3.4 Work closed in release 1.6
+4.4 Work closed in release 1.6
 ------------------------------
 
 Release 1.6 closed the following:
@@ -465,10 +604,10 @@ Release 1.6 closed the following:
   the views check at each grade's budgets, and release 1.5's abstract as the
   reference
 
-4 Release 1.5
+5 Release 1.5
 =============
 
-4.1 Content
+5.1 Content
 -----------
 
 Release 1.5 (1559fc0) recovers power on a new base that has release 1.4's
@@ -489,7 +628,7 @@ testbench ``tb/sabang_rsd_tb.sv``, its pending list ``tb/pending`` and the
 workload's cases ``tests/cases/workload.hex`` are locked copies, which the
 lock check of every sign-off run compares.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 In a clean clone with an empty build folder, ``make views`` built the flow at
@@ -501,7 +640,7 @@ those stages and gave SIGNOFF PASS with 30 checks, every own check passing
 record. The power recovery, its analysis and measures are in
 ``runs/power.rst``.
 
-4.3 Targets
+5.3 Targets
 -----------
 
 The figures come from the recorded sign-off run of 1559fc0 in a clean clone
@@ -551,7 +690,7 @@ and the own checks of the same ``make signoff`` (``runs/signoff.csv`` at
        10 of 10, record 16 of 16)
      - sign-off and release runs
 
-4.4 Work closed in release 1.5
+5.4 Work closed in release 1.5
 ------------------------------
 
 Release 1.5 closed the following:
@@ -574,7 +713,7 @@ Release 1.5 closed the following:
 - the spare-cell check tracing ``scan_en`` through up to 64 repeaters
 - the short README, with the history of releases moved into these notes
 
-4.5 Open items at release 1.5
+5.5 Open items at release 1.5
 -----------------------------
 
 These items were open when release 1.5 was signed off.
@@ -600,10 +739,10 @@ These items were open when release 1.5 was signed off.
 - Figures that rest on the SRAM models are estimates, since the kit gives
   those macros typical timing only.
 
-5 Release 1.4
+6 Release 1.4
 =============
 
-5.1 Content
+6.1 Content
 -----------
 
 Release 1.4 (e4c60d2) is release 1.3 with ECO 2 made in metal alone. With
@@ -627,7 +766,7 @@ used spares highlighted.
    Region of ECO 2 on the release 1.4 database: rerouted nets and used spare
    cells highlighted, wires of other nets hidden
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 In a clean clone, ``make views`` at 7c8daed built release 1.3 from an empty
@@ -645,12 +784,12 @@ record. Figures are in ``runs/signoff.csv``, and ``signoff/pending`` was
 empty. CI with the ECO 2 group took 895 s on a loaded machine
 (``runs/ci_time.rst``).
 
-5.3 Targets
+6.3 Targets
 -----------
 
 The figures come from the recorded sign-off runs of e4c60d2 and the own
 checks of the same ``make signoff`` (``runs/eco2.rst``). Every other target
-of release 1.3 (section 6.3) holds on the ECO database with the same or
+of release 1.3 (section 7.3) holds on the ECO database with the same or
 nearly the same figure.
 
 .. list-table::
@@ -723,7 +862,7 @@ nearly the same figure.
      - 32 checks passed, record 16 of 16
      - ECO 2 release run
 
-5.4 Work closed in release 1.4
+6.4 Work closed in release 1.4
 ------------------------------
 
 ECO 2 was closed with the following:
@@ -742,7 +881,7 @@ ECO 2 was closed with the following:
 - the ECO 2 configuration with its frozen layers, goals and two planted
   faults, and CI running the patched copy's lock, design and bench
 
-5.5 Open items at release 1.4
+6.5 Open items at release 1.4
 -----------------------------
 
 These items were open when release 1.4 was signed off. Those of ECO 2 come
@@ -813,10 +952,10 @@ first.
 - Figures that rest on the SRAM models are estimates, since the kit gives
   those macros typical timing only.
 
-6 Release 1.3
+7 Release 1.3
 =============
 
-6.1 Content
+7.1 Content
 -----------
 
 Release 1.3 (8d9b5ad) is the base of release 1.4. The read restart of ECO 1
@@ -832,7 +971,7 @@ with the 62 spare-cell clusters highlighted.
    Cells of the release 1.3 final database with the spare-cell clusters
    highlighted
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The database was built from an empty build folder in a clean clone
@@ -844,7 +983,7 @@ clean clone ended in SIGNOFF PASS with 31 checks, 9 of 9 planted faults
 caught (the new ``restart_drops_event``, its proof and ``spare_moved`` among
 them) and the record 16 of 16.
 
-6.3 Targets
+7.3 Targets
 -----------
 
 The figures come from the recorded sign-off run of 8d9b5ad and the own checks
@@ -967,7 +1106,7 @@ placement 356 s, clock tree 581 s, global route 361 s, detailed route 3,093 s
 route took 48 min in the router against 1 h 41 min (``runs/release13.rst``,
 section 6).
 
-6.4 Work closed in release 1.3
+7.4 Work closed in release 1.3
 ------------------------------
 
 Release 1.3 closed the following:
@@ -991,10 +1130,10 @@ On the release 1.3 final database the SRAM clocks average 276.9 ps against
 259.6 ps for the registers at SS, and 161.3 against 156.6 ps at FF
 (``checks/clock_insertion.tcl``).
 
-7 Release 1.2
+8 Release 1.2
 =============
 
-7.1 Content and sign-off
+8.1 Content and sign-off
 ------------------------
 
 Release 1.2 (65370a6) is release 1.1 with ECO 1 made on its routed database
@@ -1011,7 +1150,7 @@ configurations, and the release run of ``signoff/sabang_rsd_eco1.toml``
 ended in SIGNOFF PASS with 32 checks, 4 of 4 faults caught and the record 16
 of 16.
 
-7.2 Targets
+8.2 Targets
 -----------
 
 The table gives the main figures of the ECO database as recorded at the
@@ -1065,7 +1204,7 @@ stage's log (``runs/eco1.rst``, section 5).
      - views check passes. 187 of 187 pins equal, supply pins listed first
      - views check, ``checks/lef_compare.py``
 
-7.3 Work closed in release 1.2
+8.3 Work closed in release 1.2
 ------------------------------
 
 Release 1.2 closed the following:
@@ -1088,10 +1227,10 @@ Release 1.2 closed the following:
   ``signoff/sabang_rsd_eco1.toml`` (SIGNOFF PASS, 32 checks, 4 of 4 faults
   caught, record 16 of 16)
 
-8 Release 1.1
+9 Release 1.1
 =============
 
-8.1 Content and sign-off
+9.1 Content and sign-off
 ------------------------
 
 Release 1.1 (73a3170) is the first signed-off build (``runs/stage_clone.rst``).
@@ -1105,7 +1244,7 @@ entries and picks the operand at the multiplier (4801190,
 ``runs/closure_trial.rst``). Neither changes a unit's cycle behaviour or
 latency.
 
-8.2 Targets
+9.2 Targets
 -----------
 
 The table gives the main figures of release 1.1 as recorded at the release,
@@ -1161,7 +1300,7 @@ from the recorded sign-off run and ``make own-checks`` of its build.
      - 72,178 after synthesis, 76,006 placed
      - sign-off run
 
-8.3 Work closed in release 1.1
+9.3 Work closed in release 1.1
 ------------------------------
 
 The work that releases 1.0 and 1.1 closed is the base of every later
@@ -1192,8 +1331,8 @@ release:
   and the hand-off views (``handoff/``), with their checks, the hand-off
   report and the integration notes
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Release 1.0 (b2a4eb2) was the first release build, made from an empty build
 folder through a full detailed route and the ECO stage to GDS
@@ -1238,10 +1377,10 @@ release.
      - 180 clones, at most 23 loads
      - ``make own-checks``
 
-10 Rebuilding a release
+11 Rebuilding a release
 =======================
 
-10.1 The locked files
+11.1 The locked files
 ---------------------
 
 Sign-off's lock check compares six files with the copies locked for the
@@ -1286,10 +1425,10 @@ configuration of release 1.4 can reach SIGNOFF PASS again.
 Release 1.5's commit (1559fc0) holds the locked testbench, cases and the
 three older limits files unchanged, so only ``sabang_rsd_1200.limits.toml``
 is missing from it. This was found by comparing the files with git, and the
-lock check was not run at that commit. Release 1.6 is rebuilt as its own
-commit stands (section 2.2).
+lock check was not run at that commit. Releases 1.6 to 1.8 are rebuilt as
+their own commits stand (sections 4.2, 3.2 and 2.2).
 
-10.2 Steps
+11.2 Steps
 ----------
 
 Each release is rebuilt in a clean clone, checked out at its commit. The
@@ -1306,9 +1445,9 @@ Every other case file is the same at every release commit.
     git show e4c60d2:eco/eco2_bench.patch | patch -p1
     signoff lock
 
-The last command must print ``LOCK PASS``. The trial of section 10.4 was
+The last command must print ``LOCK PASS``. The trial of section 11.4 was
 made while five files were locked, without ``sabang_rsd_1200.limits.toml``.
-The rows of section 10.3 are then added to the commit's own
+The rows of section 11.3 are then added to the commit's own
 ``signoff/pending``. Sign-off accepts one pending
 list only: with both ``signoff/pending`` and ``tb/pending`` present every run
 stops with SIGNOFF ERROR, so ``tb/pending`` is not taken from main.
@@ -1351,12 +1490,12 @@ under ``build/eco2/src`` is then byte-equal to the one that the release build
 made. Its design file reads the cases from ``tests/cases``, which hold the
 same files, instead of from the copy's folder.
 
-10.3 Pending rows
+11.3 Pending rows
 -----------------
 
 Each row names its configuration, so rows of one configuration leave the
 other alone. The table gives the rows with the figures of the bench runs of
-section 9.4.
+section 11.4.
 
 .. list-table::
    :header-rows: 1
@@ -1410,13 +1549,13 @@ section 9.4.
      - ``sabang_rsd:coverage:run``, ``sabang_rsd:mutants:run``
      - not measured, since five bench runs fail on the release 1.1 RTL
 
-10.4 Trial of the steps
+11.4 Trial of the steps
 -----------------------
 
 The steps were tried in a fresh clone of each release commit with an empty
-build folder. After the steps of section 9.2 the lock check passed at every
+build folder. After the steps of section 11.2 the lock check passed at every
 commit, and the patched copies of 65370a6 and e4c60d2 were made with the
-patch lists of the table in that section. With the rows of section 9.3 in
+patch lists of the table in that section. With the rows of section 11.3 in
 ``signoff/pending``, each configuration then ran with
 ``signoff run CONFIG --only lock,design,bench,coverage,mutants`` on two jobs.
 The table gives the results. Every run ended in SIGNOFF PARTIAL, as every
@@ -1472,7 +1611,7 @@ The ``mode`` run fails the same way on the RTL of every earlier release:
     fail run/test=mode: BENCH FAIL mode: codeword 1 beat 0 at edge 29370: out_data bf908
     fail 0 count 0, expected bf908 fail 0 count 20 (correction off) (10 errors)
 
-The flow, the whole sign-off runs and the own checks of section 9.2 were not
+The flow, the whole sign-off runs and the own checks of section 11.2 were not
 run, so the gate-level rows and the expected verdicts rest on the bench
 results above. The faults check was not run either. Where the ``workload``
 run fails (configuration ``sabang_rsd.toml`` of releases 1.1 and 1.2) the

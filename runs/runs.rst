@@ -100,4 +100,8 @@ release 1.7, 22cc4ba build,     GDS, make       +49.4    0.0      +8.3 (FF,     
 sign-off a61c298 and 46a1ddc,   signoff, both   (1,200            sign-off)
 clean clone, S2 state clones,   grades          MHz)
 shift crossing hold
+release 1.8, 0f8f52a build,     GDS, make       +49.4    0.0      +8.3 (FF,       0           0       11,220      ``supply_space.rst``
+sign-off 87120ba, clean clone,  signoff, both   (1,200            sign-off)
+M8 straps across back-to-back   grades          MHz)
+codeword buffers
 ==============================  ==============  =======  =======  ==============  ==========  ======  ==========  ============================
