@@ -953,9 +953,9 @@ notes says what changes for the chip, and section 2 gives the sign-off.
 
 Release 1.8 changes the supply grid of release 1.7 alone. The codeword
 buffers stand back to back in two pairs 0.02 um apart, and each M8 strap
-over a pair now runs unbroken across both macros; in release 1.7 the straps
-ended at each macro's edge, so two strap ends faced each other 20 nm apart at
-72 places, under M8.S.1's 40 nm. The own check ``checks/supply_space.py``
+over a pair runs unbroken across both macros. Release 1.7's GDS, whose straps
+end at each macro's edge, breaks M8.S.1 at 72 places there (two strap ends
+20 nm apart, under 40 nm). The own check ``checks/supply_space.py``
 measures every M8 and M9 gap of the final GDS over the whole die and found
 none under its spacing. The placement and signal routing equal release
 1.7's in every figure compared (cells, cell area, wire length, slacks, the

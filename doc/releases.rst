@@ -99,9 +99,8 @@ given with the release that took them.
 Release 1.8 (87120ba) changes the supply grid alone. Over each pair of
 codeword buffers that stand back to back, 0.02 um apart, every M8 strap runs
 unbroken across both macros (specification, section 7.3). Release 1.7's GDS
-breaks M8.S.1 at 72 places there, where two strap ends faced each other
-20 nm apart; sign-off's DRC, which runs the deck on a sample of windows, did
-not meet them. The new own check ``checks/supply_space.py`` measures every M8
+breaks M8.S.1 at 72 places there, two strap ends 20 nm apart, which the
+windows that sign-off's DRC samples do not hold. The new own check ``checks/supply_space.py`` measures every M8
 and M9 gap of the final GDS over the whole die, short edges and corners
 included, against the spacing of its edge-length class. The RTL and the
 constraints are those of release 1.7, the placement and signal routing equal

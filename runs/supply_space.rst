@@ -6,22 +6,22 @@
 Run: M8 spacing at the back-to-back codeword buffers
 ##########################################################
 
-1 Cause
-=======
+1 Finding
+=========
 
 The GDS of release 1.7 breaks M8.S.1 (spacing 40 nm between two M8 edges of
 80 nm or more) where the codeword buffers stand back to back. The buffers
 ``g_buffer[1]`` and ``g_buffer[2]`` lie 0.02 um apart (x 48.148 to
 48.168 um), and so do ``g_buffer[3]`` and ``g_buffer[4]`` (x 93.616 to
-93.636 um), because each macro's lower-left corner is rounded up to a site.
-``flow/scripts/pdn_mesh.tcl`` drew the M8 straps over the macros one macro at
-a time, each from the macro's west edge to its east edge, and the two macros
-of a pair have their supply pins at the same heights. Each strap over one
-macro of a pair therefore ended 20 nm from a strap over the other: 36 such
+93.636 um), since each macro's lower-left corner is rounded up to a site.
+Release 1.7's grid script (``flow/scripts/pdn_mesh.tcl`` at 0421994) draws
+each M8 strap over a macro from the macro's west edge to its east edge, and
+the two macros of a pair have their supply pins at the same heights, so each
+strap over one macro of a pair ends 20 nm from a strap over the other: 36
 pairs of 0.4 um ends at each of the two gaps, 72 in all, from y 107.472 um
 upward. Sign-off's DRC runs the deck on 61 of the die's 304 windows of
-10 um, and judges M8.S.1; the recorded runs of release 1.7 passed drc, so
-none of the windows that they drew held a gap.
+10 um and judges M8.S.1; the recorded runs of release 1.7 passed drc, so
+none of the windows that they drew holds a gap.
 
 2 Change
 ========

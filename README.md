@@ -21,8 +21,8 @@ The picture is the routed final database of release 1.8 (the build of 0f8f52a in
 Over each pair of codeword buffers that stand back to back, 0.02 um apart,
 every M8 strap now runs unbroken across both macros (specification,
 section 7.3). Release 1.7's GDS breaks M8.S.1 at 72 places there, two strap
-ends 20 nm apart, which sign-off's DRC, run on a sample of windows, did not
-meet; release 1.7 is superseded. The new own check `checks/supply_space.py`
+ends 20 nm apart, which the windows that sign-off's DRC samples do not hold;
+release 1.7 is superseded. The new own check `checks/supply_space.py`
 measures every M8 and M9 gap of the final GDS over the whole die, short edges
 and corners included, against the spacing of its edge-length class. It fails
 with 72 violations on a GDS of release 1.7's grid and passes on release 1.8's
