@@ -90,7 +90,10 @@ GDS of release 1.8 ran the deck on 61 of the 304 windows. Its window over
 x 39.2 to 50.3 um and y 103.4 to 114.0 um holds the first of the old gaps,
 (48.148, 107.472) um. The run gave drc PASS, 3 of 3 items, with 0 judged
 markers (25,240 markers in the 19 rule classes that stock blocks break too,
-which sign-off does not judge), in 1,043 s.
+which sign-off does not judge), in 1,043 s. Two more draws on the same GDS
+(``--seed 1`` and ``--seed 2``, 61 windows each, whose overlap with the others
+was not counted) also gave drc PASS with 0 judged markers, in 1,273 s and
+1,307 s.
 
 5 Sign-off of release 1.8
 =========================
@@ -124,7 +127,9 @@ constraints at FF gave 112 endpoints into ``clk_core`` at least +29.8 ps and
 35 into ``clk_reg`` at least +118.4 ps, as in release 1.7.
 
 The CI of 87120ba (``.ci/run`` in a clean clone with an empty HOME, while the
-release build ran beside it) passed 9 of 9 steps in 2,043 s of ``make ci``.
+release build ran beside it) passed 9 of 9 steps in 2,043 s of ``make ci``,
+and that of 825f9a3, which adds only records, 9 of 9 steps in 1,488 s, beside
+the two extra DRC draws.
 
 6 Not done
 ==========

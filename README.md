@@ -67,7 +67,7 @@ is listed in `tb/pending` with its figure and cause.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the flow to placement with the early sign-off of both grades, floorplan and clone checks, sign-off's lock, design, bench, coverage and mutants, the model cross-check, the four-state reset simulation, the read-restart proof and the supply spacing check's test layouts, in groups side by side (2,043 s, 9 of 9 steps, on a clean clone of 87120ba with `.ci/run` and an empty HOME, beside the release build) |
+| `make ci` | the test command: the flow to placement with the early sign-off of both grades, floorplan and clone checks, sign-off's lock, design, bench, coverage and mutants, the model cross-check, the four-state reset simulation, the read-restart proof and the supply spacing check's test layouts, in groups side by side (1,488 s, 9 of 9 steps, on a clean clone of 825f9a3 with `.ci/run` and an empty HOME; 2,043 s at 87120ba beside the release build) |
 | `make synth` to `make gds` | flow stages (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`), each redone only when its inputs' content changes |
 | `make signoff` | the flow to GDS and the views, the recorded sign-off runs of `signoff/sabang_rsd_1200.toml` and then `signoff/sabang_rsd.toml` on the one layout (figures to `runs/signoff.csv`), the own checks with the stage balance at each grade and the whole-die supply spacing check (`make own-checks`) and the views check at both grades |
 | `make signoff-release` | the release run of `signoff/sabang_rsd_1200.toml`, after a recorded run |
