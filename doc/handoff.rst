@@ -47,19 +47,21 @@ its sign-off runs and own checks.
 =================
 
 Release 1.8 runs each M8 strap over a back-to-back pair of codeword buffers
-unbroken across both macros, where release 1.7's GDS broke M8.S.1 at 72
-places (section 12). Its database was built from an empty build folder in a
-clean clone of 0f8f52a through a full detailed route and the ECO stage, and
+unbroken across both macros, where the GDS of every release from 1.0 to 1.7
+breaks M8.S.1 at the same 72 places (section 12). Its database was built from
+an empty build folder in a clean clone of 0f8f52a through a full detailed
+route and the ECO stage, and
 at 87120ba the same clone ran the recipe of ``make signoff``: the recorded
 runs of ``signoff/sabang_rsd_1200.toml`` and then ``signoff/sabang_rsd.toml``,
 the own checks with the stage balance at each grade, and the views check at
 both grades (``doc/releases.rst``, section 2.2). The runs gave SIGNOFF PASS
 (30 checks, faults 10 of 10) at grade 1200 and SIGNOFF PASS (29 checks) at grade 1066, with
 10 of 10 own checks passing and the views check passing. The release run was
-not run on release 1.8. ``tb/pending`` is empty. Releases 1.1 to 1.6 were
-signed off before it, and release 1.7 passed sign-off with the M8 gaps in
-its GDS (``doc/releases.rst``). Release 1.0 was an earlier build that missed
-the stage-slack spread (``runs/clean_release.rst``).
+not run on release 1.8. ``tb/pending`` is empty. Releases 1.1 to 1.7 passed
+sign-off and release 1.0 missed the stage-slack spread
+(``runs/clean_release.rst``); the GDS of each of them carries the 72 M8
+gaps, so release 1.8 supersedes them all and none is a release to fall back
+to (``doc/releases.rst``).
 
 The table gives the targets of the specification that are judged at each
 grade, with the figures of the recorded sign-off runs.
@@ -953,9 +955,10 @@ notes says what changes for the chip, and section 2 gives the sign-off.
 
 Release 1.8 changes the supply grid of release 1.7 alone. The codeword
 buffers stand back to back in two pairs 0.02 um apart, and each M8 strap
-over a pair runs unbroken across both macros. Release 1.7's GDS, whose straps
-end at each macro's edge, breaks M8.S.1 at 72 places there (two strap ends
-20 nm apart, under 40 nm). The own check ``checks/supply_space.py``
+over a pair runs unbroken across both macros. The GDS of every release from
+1.0 to 1.7, whose straps end at each macro's edge, breaks M8.S.1 at the same
+72 places there (two strap ends 20 nm apart, under 40 nm), and release 1.8
+supersedes them. The own check ``checks/supply_space.py``
 measures every M8 and M9 gap of the final GDS over the whole die and found
 none under its spacing. The placement and signal routing equal release
 1.7's in every figure compared (cells, cell area, wire length, slacks, the

@@ -515,5 +515,6 @@ besides the GDS. The abstract, the SS and FF models and the mode constraints
 of both grades are byte-equal to release 1.7's; the cell count and area, the
 wire length (413,288 um), the slacks and the scan chains' lengths equal
 release 1.7's in the sign-off runs; and the static drop changed by at most
-0.04 points (section 7). A chip built on release 1.7's views takes release 1.8's GDS with
-no other change.
+0.04 points (section 7). The GDS of every release from 1.0 to 1.7 breaks
+M8.S.1 at 72 places over those pairs, so a chip takes release 1.8's GDS; a
+chip built on release 1.7's views takes it with no other change.

@@ -15,11 +15,13 @@ with eight SRAM macros. Up to release 1.5 it had one core clock of
 1,066.7 MHz. From release 1.6 one layout is judged at two speed grades of the
 core clock, 1,066.7 MHz and 1,200 MHz. Each release is one commit of this
 repository with its build, its sign-off runs and its release run. Releases
-1.1 to 1.8 are signed off: the machine's ``signoff`` command gave SIGNOFF PASS
-on every configuration of the release, and every own check passed on the
-same database. Release 1.7's GDS breaks M8.S.1 at 72 places that sign-off's
-sampled windows did not meet, and release 1.8 supersedes it. Only SIGNOFF
-PASS is signed off.
+1.1 to 1.8 passed sign-off: the machine's ``signoff`` command gave SIGNOFF
+PASS on every configuration of the release, and every own check passed on
+the same database. The GDS of every release from 1.0 to 1.7 breaks M8.S.1 at
+the same 72 places, where the M8 straps over two codeword buffers that stand
+back to back, 0.02 um apart, end 20 nm from each other; sign-off's sampled
+windows did not meet them. Release 1.8 is the first release whose GDS does
+not, and it supersedes releases 1.0 to 1.7. Only SIGNOFF PASS is signed off.
 
 The table lists the releases, newest first, with the run record that holds
 each one's build and sign-off.
@@ -50,37 +52,43 @@ each one's build and sign-off.
      - 4a914a3
      - A 1,200 MHz speed grade, judged with the 1,066.7 MHz grade on one
        layout
-     - SIGNOFF PASS at both grades; release run SIGNOFF PASS (31 checks)
+     - SIGNOFF PASS at both grades; release run SIGNOFF PASS (31 checks),
+       but the GDS breaks M8.S.1 at 72 places
      - ``runs/speed.rst``
    * - 1.5
      - 1559fc0
      - Power recovery on a new base with release 1.4's function
-     - SIGNOFF PASS, release run PASS
+     - SIGNOFF PASS, release run PASS, but the GDS breaks M8.S.1 at 72
+       places
      - ``runs/power.rst``
    * - 1.4
      - e4c60d2
      - Release 1.3 with ECO 2 made in metal alone
-     - SIGNOFF PASS, release run PASS
+     - SIGNOFF PASS, release run PASS, but the GDS breaks M8.S.1 at 72
+       places
      - ``runs/eco2.rst``
    * - 1.3
      - 8d9b5ad
      - ECO 1 in the sources, 62 spare-cell clusters, a new build
-     - SIGNOFF PASS, release run PASS
+     - SIGNOFF PASS, release run PASS, but the GDS breaks M8.S.1 at 72
+       places
      - ``runs/release13.rst``
    * - 1.2
      - 65370a6
      - Release 1.1 with ECO 1 made on its routed database
-     - SIGNOFF PASS, release run PASS
+     - SIGNOFF PASS, release run PASS, but the GDS breaks M8.S.1 at 72
+       places
      - ``runs/eco1.rst``
    * - 1.1
      - 73a3170
      - The first signed-off build
-     - SIGNOFF PASS, release run PASS
+     - SIGNOFF PASS, release run PASS, but the GDS breaks M8.S.1 at 72
+       places
      - ``runs/stage_clone.rst``
    * - 1.0
      - b2a4eb2
      - The first release build, which missed the stage-slack spread
-     - not signed off
+     - not signed off; the GDS breaks M8.S.1 at 72 places
      - ``runs/clean_release.rst``
 
 The RTL was frozen at commit 19af122. The frozen outline is the one placed by
@@ -98,14 +106,15 @@ given with the release that took them.
 
 Release 1.8 (87120ba) changes the supply grid alone. Over each pair of
 codeword buffers that stand back to back, 0.02 um apart, every M8 strap runs
-unbroken across both macros (specification, section 7.3). Release 1.7's GDS
-breaks M8.S.1 at 72 places there, two strap ends 20 nm apart, which the
-windows that sign-off's DRC samples do not hold. The new own check ``checks/supply_space.py`` measures every M8
-and M9 gap of the final GDS over the whole die, short edges and corners
-included, against the spacing of its edge-length class. The RTL and the
-constraints are those of release 1.7, the placement and signal routing equal
-release 1.7's in every figure compared (cells, cell area, wire length,
-slacks), and the views written from the new database are byte-equal to
+unbroken across both macros (specification, section 7.3). The GDS of each
+release from 1.0 to 1.7 breaks M8.S.1 at 72 places there, two strap ends
+20 nm apart, which the windows that sign-off's DRC samples do not hold. The
+new own check ``checks/supply_space.py`` measures every M8 and M9 gap of the
+final GDS over the whole die, short edges and corners included, against the
+spacing of its edge-length class. The RTL and the constraints are those of
+release 1.7, the placement and signal routing equal release 1.7's in every
+figure compared (cells, cell area, wire length, slacks), and the views
+written from the new database are byte-equal to
 release 1.7's in ``handoff/``. The record is ``runs/supply_space.rst``.
 
 2.2 Sign-off and rebuild

@@ -23,6 +23,17 @@ upward. Sign-off's DRC runs the deck on 61 of the die's 304 windows of
 10 um and judges M8.S.1; the recorded runs of release 1.7 passed drc, so
 none of the windows that they drew holds a gap.
 
+The same gaps are in the GDS of every release from 1.0 to 1.7. At each
+release commit from 1.0 (b2a4eb2) to 1.7 (46a1ddc) the part of
+``flow/scripts/pdn_mesh.tcl`` that draws the straps over the macros is
+byte-equal (compared with ``git show`` at b2a4eb2, 73a3170, 65370a6,
+8d9b5ad, e4c60d2, 1559fc0, 4a914a3 and 46a1ddc), and the macro placement,
+floorplan size and grid definition scripts (``macro_place.tcl``,
+``floorplan_size.tcl``, ``pdn.tcl``) have not changed since they were first
+committed. Releases 1.2 and 1.4 are ECOs on the routed databases of releases
+1.1 and 1.3 and keep their grid. The GDS of releases 1.0 to 1.6 were not
+measured again with ``checks/supply_space.py``.
+
 2 Change
 ========
 

@@ -20,16 +20,16 @@ The picture is the routed final database of release 1.8 (the build of 0f8f52a in
 **Release 1.8 (87120ba)** changes the supply grid of release 1.7 alone.
 Over each pair of codeword buffers that stand back to back, 0.02 um apart,
 every M8 strap now runs unbroken across both macros (specification,
-section 7.3). Release 1.7's GDS breaks M8.S.1 at 72 places there, two strap
-ends 20 nm apart, which the windows that sign-off's DRC samples do not hold;
-release 1.7 is superseded. The new own check `checks/supply_space.py`
-measures every M8 and M9 gap of the final GDS over the whole die, short edges
-and corners included, against the spacing of its edge-length class. It fails
-with 72 violations on a GDS of release 1.7's grid and passes on release 1.8's
-final GDS. The placement and signal routing equal release 1.7's in every
-figure compared (cells, cell area, wire length, slacks), and the views
-written from the new database are byte-equal to `handoff/`. The record is
-`runs/supply_space.rst`.
+section 7.3). The GDS of every release from 1.0 to 1.7 breaks M8.S.1 at the
+same 72 places there, two strap ends 20 nm apart, which the windows that
+sign-off's DRC samples do not hold; release 1.8 supersedes releases 1.0 to
+1.7. The new own check `checks/supply_space.py` measures every M8 and M9 gap
+of the final GDS over the whole die, short edges and corners included,
+against the spacing of its edge-length class. It fails with 72 violations on
+a GDS of release 1.7's grid and passes on release 1.8's final GDS. The
+placement and signal routing equal release 1.7's in every figure compared
+(cells, cell area, wire length, slacks), and the views written from the new
+database are byte-equal to `handoff/`. The record is `runs/supply_space.rst`.
 
 The release was built in a clean clone of 0f8f52a with an empty build folder
 (`make gds`, `make views`). At 87120ba, which changes no input of the flow,
@@ -53,9 +53,9 @@ against those runs (`runs/signoff.csv`).
 | Abstract and views | abstract equal pin for pin to release 1.5's, each grade's SDC period and budgets | 187 of 187 pins, check passes | 187 of 187 pins, check passes |
 | Sign-off | SIGNOFF PASS at both grades | SIGNOFF PASS (30 checks, faults 10 of 10) | SIGNOFF PASS (29 checks) |
 
-Release 1.7 (46a1ddc) passed sign-off but its GDS breaks M8.S.1 (above);
-release 1.6 (4a914a3) is the signed-off release before it. Their status and
-targets, and the history of releases 1.0 to 1.5, are in `doc/releases.rst`.
+Releases 1.1 to 1.7 passed sign-off, but the GDS of each, and of release
+1.0, breaks M8.S.1 at the 72 places above, so none of them is a release to
+fall back to. Their status, targets and history are in `doc/releases.rst`.
 
 ## Build and test
 
@@ -80,9 +80,10 @@ is listed in `tb/pending` with its figure and cause.
 Closed: the specification, interface and design review, the reference model,
 the full-size RTL with ECO 1 and ECO 2 in it, the twelve-run self-checking
 testbench, the flow to GDS with spare-cell clusters, the ECO stage, the own
-checks, the hand-off views with their report and integration notes, and
-releases 1.1 to 1.6, each signed off (`doc/releases.rst`), and in release 1.7
-the clones of the S2 stage-control registers with the clone check's list of
+checks, the hand-off views with their report and integration notes,
+releases 1.1 to 1.6, each of which passed sign-off but carries the 72 M8.S.1
+gaps that release 1.8 removes (`doc/releases.rst`), and in release 1.7 the
+clones of the S2 stage-control registers with the clone check's list of
 the registers named for cloning, and hold between the two clocks in shift
 mode, and in release 1.8 the M8 straps across the back-to-back codeword
 buffers with the whole-die supply spacing check.
